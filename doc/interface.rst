@@ -1,0 +1,365 @@
+..
+   ----------------------------------------------------------------------------
+   interface.rst  Ports, ring protocol and register map
+   ----------------------------------------------------------------------------
+
+======================================
+Melfi-SIC Interface Specification
+======================================
+
+Melfi-SIC is seen from outside through four port groups of the top level
+``melfi_sic``: the sample interface on the west and east edges, the register
+ring on the north edge and the scan ports on the south edge. This document
+gives every port of both levels, the ring frame, the register map and the
+outcome of every access that can meet another request or a reset. The
+function behind the ports is given in the Melfi-SIC Specification.
+
+1. Top-Level Ports
+==================
+
+1.1 Sample interface
+--------------------
+
+The sample interface runs on ``clk``. All inputs are sampled on the rising
+edge of ``clk`` and all outputs change after it.
+
+=====================  =====  =====  ==============================================================
+Port                   Dir    Width  Description
+=====================  =====  =====  ==============================================================
+``clk``                in     1      Sample clock, 1.2288 GHz (813.8 ps)
+``rst_n``              in     1      Sample-domain reset, active low, asynchronous to the ring
+``in_rx``              in     128    Receive samples, chain c at bits 32c+31..32c, I in the upper half
+``in_tx``              in     64     Transmit samples, polarization p at bits 32p+31..32p, I upper
+``in_strobe``          in     1      All six samples valid, high for one cycle in every ten
+``in_symbol``          in     1      With ``in_strobe``: this sample is the first of a symbol
+``in_beam``            in     4      With ``in_strobe``: beam state announced for the next symbol
+``out_residual``       out    128    Residuals, same packing as ``in_rx``
+``out_strobe``         out    1      All four residuals valid
+``out_symbol``         out    1      With ``out_strobe``: residual of the first sample of a symbol
+=====================  =====  =====  ==============================================================
+
+I and Q are 16-bit two's complement numbers. ``in_symbol`` and ``in_beam``
+are read only in a cycle in which ``in_strobe`` is high.
+
+1.2 Register ring
+-----------------
+
+The ring runs on ``ring_clk``, which is asynchronous to ``clk``.
+
+=====================  =====  =====  ==============================================================
+Port                   Dir    Width  Description
+=====================  =====  =====  ==============================================================
+``ring_clk``           in     1      Ring clock, 100 MHz
+``ring_rst_n``         in     1      Ring-domain reset, active low
+``ring_in_data``       in     8      Frame byte from the previous node
+``ring_in_frame``      in     1      High with the first byte of a frame
+``ring_out_data``      out    8      Frame byte to the next node
+``ring_out_frame``     out    1      High with the first byte of a forwarded frame
+=====================  =====  =====  ==============================================================
+
+1.3 Test
+--------
+
+=====================  =====  =====  ==============================================================
+Port                   Dir    Width  Description
+=====================  =====  =====  ==============================================================
+``test_mode``          in     1      Scan test: clock gates open, memories bypassed, ring on ``clk``
+``scan_en``            in     1      Scan shift enable
+``scan_in``            in     16     Scan chain inputs
+``scan_out``           out    16     Scan chain outputs
+=====================  =====  =====  ==============================================================
+
+``test_mode`` and ``scan_en`` are held low in functional use. The scan
+chains are inserted after synthesis. In the RTL ``scan_out`` is driven low.
+
+2. Partition Ports
+==================
+
+Each ``sic_chain`` instance has the ports below, all on its spine-facing
+edge. Every input and output is registered inside the partition next to its
+pin, and the spine registers the other end.
+
+=====================  =====  =====  ==============================================================
+Port                   Dir    Width  Description
+=====================  =====  =====  ==============================================================
+``clk``                in     1      Sample clock
+``rst_n``              in     1      Synchronous reset, active low, already synchronized to ``clk``
+``in_tx``              in     64     Transmit samples of both polarizations
+``in_rx``              in     32     Receive sample of this chain
+``in_strobe``          in     1      Sample strobe
+``in_symbol``          in     1      Symbol start marker
+``in_beam``            in     4      Announced beam state
+``out_residual``       out    32     Residual, I in the upper half
+``out_strobe``         out    1      Residual valid
+``out_symbol``         out    1      Residual of the first sample of a symbol
+``reg_valid``          in     1      Register request, one-cycle pulse
+``reg_write``          in     1      With ``reg_valid``: write (1) or read (0)
+``reg_addr``           in     8      With ``reg_valid``: register address
+``reg_wdata``          in     32     With ``reg_valid``: write data
+``reg_ready``          out    1      Response, one-cycle pulse
+``reg_rdata``          out    32     With ``reg_ready``: read data
+``reg_status``         out    2      With ``reg_ready``: 01 done, 10 busy, 11 error
+``bist_mode``          in     1      BIST owns both memories
+``bist_read``          in     1      BIST read at ``bist_addr``
+``bist_write``         in     1      BIST write of the pattern at ``bist_addr``
+``bist_addr``          in     8      BIST word address
+``bist_pattern``       in     2      Data background, see section 5.2
+``bist_clear``         in     1      Clears both fail flags
+``bist_fail``          out    2      Sticky fail flag, bit 0 history memory, bit 1 tap memory
+``chain_ready``        out    1      Memory clear done and no BIST running
+``chain_enabled``      out    1      ``CTRL.enable`` of this chain
+``test_mode``          in     1      Scan test mode
+``scan_en``            in     1      Scan shift enable
+``scan_in``            in     4      Scan chain inputs
+``scan_out``           out    4      Scan chain outputs
+=====================  =====  =====  ==============================================================
+
+The register bus carries one access at a time. The spine issues a request
+pulse only after the response to the previous one, and the partition answers
+every request with exactly one response pulse within 32 cycles. A request
+pulse that arrives while an access is open is ignored.
+
+3. Sample Interface Timing
+==========================
+
+``in_strobe`` is high for exactly one cycle in every ten while samples flow.
+A burst of samples may stop and start again at any phase. Strobes closer
+than ten cycles are outside this specification. The chains accept samples
+only when ready (section 6), and ignore strobes before that.
+
+The residual of the sample that came with ``in_strobe`` in cycle T leaves
+with ``out_strobe`` in cycle T + 23, on all four chains, at every loop delay
+and in every state. ``out_symbol`` is high with it when ``in_symbol`` was high
+with the sample. While no residual is valid ``out_strobe`` is low.
+
+``in_beam`` announces the beam state of the next symbol. The bank that a
+symbol uses is the value of ``in_beam`` at the last strobe before the strobe
+that carries ``in_symbol``. From that strobe on, ``in_beam`` may already
+announce the symbol after. A symbol is at least 8 samples long, and the
+announced value is held for at least the last 4 strobes before its
+``in_symbol``. The outcome when either rule is broken is given in section
+7.3.
+
+4. Ring Protocol
+================
+
+4.1 Frame
+---------
+
+A frame is 8 bytes on consecutive ``ring_clk`` cycles. ``ring_in_frame`` is
+high with byte 0. Frames may follow each other without a gap.
+
+=====  ==========  ==========================================================================
+Byte   Field       Content
+=====  ==========  ==========================================================================
+0      hop         Hop count. The frame is for the node that receives it at 0
+1      command     Bit 7 write (1) or read (0), bits 2:0 target, bits 6:3 zero
+2      address     Register address within the target
+3      data[31:24] Write data, or read data on the way back
+4      data[23:16]
+5      data[15:8]
+6      data[7:0]
+7      status      Sent as 00h, filled in by the node that executes the frame
+=====  ==========  ==========================================================================
+
+Targets 0 to 3 are the chains ``u_chain0`` to ``u_chain3``, target 4 is the
+global register set. The status byte is one of:
+
+======  ==========================================================================
+Status  Meaning
+======  ==========================================================================
+00h     No node executed the frame
+01h     Done. For a read, bytes 3 to 6 hold the register
+02h     Busy. The access had no effect, and bytes 3 to 6 are forwarded unchanged
+03h     Error: unknown target, unmapped address, nonzero reserved bits or a write to a read-only register. No effect
+======  ==========================================================================
+
+4.2 Forwarding
+--------------
+
+Every node forwards every byte with a fixed latency of 12 ``ring_clk``
+cycles, so byte i of a frame that enters in cycle t leaves in cycle t + 12.
+The node decrements the hop count of every frame, modulo 256. A frame that
+arrives with hop count 0 is executed by this node, which writes the status
+byte and, for a read that is done, the four data bytes. All other bytes are
+forwarded unchanged. Bytes outside a frame are forwarded with
+``ring_out_frame`` low.
+
+A new ``ring_in_frame`` pulse before byte 7 of the current frame starts a new
+frame. The cut frame is forwarded but not executed.
+
+4.3 Answer time
+---------------
+
+The node starts the access once byte 6 has arrived and waits for it until
+the cycle in which byte 2 leaves the node. An access that has not completed
+by then is answered busy. It then never takes effect later, because the
+sample domain withdraws every request that it has not started when it
+leaves reset (section 7.1). Without a reset, every access completes in time,
+since the partition answers within 32 ``clk`` cycles.
+
+An access that cannot be started is answered busy at once. This is the case
+while the previous access of this node is still in flight, that is, while its
+completion has not yet returned to the ring domain.
+
+5. Register Map
+===============
+
+5.1 Chain registers
+-------------------
+
+Each chain has the registers below at target c. Addresses not listed answer
+with error.
+
+=======  ============  ======  =============================================================================
+Address  Name          Access  Content
+=======  ============  ======  =============================================================================
+00h      CTRL          RW      Bit 0 enable, bit 1 adapt. Reset 0
+01h      DELAY         RW      Bits 7:0 loop delay d in samples, 0 to 255. Reset 0
+02h      STEP          RW      Bits 4:0 update shift. Reset 0
+03h      CUT           RW      Bits 3:0 residual cut shift. Reset 0
+04h      STATUS        R/W1C   Bit 0 ready, bit 1 enabled, bit 2 bank valid, bits 7:4 current bank,
+                               bit 8 late (sticky, write 1 to clear)
+05h      TAP_INDEX     RW      Bits 4:0 tap index i = 5 * LANES * p + k. Reset 0
+06h      TAP_DATA      RW      Active tap at TAP_INDEX: bits 31:16 I, bits 15:0 Q
+07h      BANK_ADDR     RW      Bits 7:0 tap memory word address. Reset 0
+08h      BANK_LO       RW      Bits 31:0 of the tap memory word buffer
+09h      BANK_HI       RW      Bits 63:32 of the tap memory word buffer
+0Ah      BANK_CMD      W       Bit 0 write (1): buffer to word BANK_ADDR, or read (0): word to buffer.
+                               Reads as 0
+=======  ============  ======  =============================================================================
+
+Unused bits read as 0 and are ignored on write. A TAP_DATA access with
+TAP_INDEX of 5 * LANES * 2 or more answers error.
+
+5.2 Global registers
+--------------------
+
+The global registers sit in the spine at target 4.
+
+=======  ============  ======  =============================================================================
+Address  Name          Access  Content
+=======  ============  ======  =============================================================================
+00h      BIST_CTRL     W       Bit 0 start. Reads as 0
+01h      BIST_STATUS   R       Bit 0 running, bit 1 done, bits 15:8 fail, bit 8 + 2c history memory of
+                               chain c, bit 9 + 2c its tap memory
+02h      BIST_CYCLES   R       Bits 15:0 ``clk`` cycles from the accepted start to done
+03h      SEQ_STATUS    R/W1C   Bit 0 late announcement seen, bit 1 short symbol seen (both sticky,
+                               write 1 to clear), bits 31:16 symbol count
+=======  ============  ======  =============================================================================
+
+The BIST data backgrounds are all zeros (pattern 00), all ones (01), 55h in
+every byte (10) and AAh in every byte (11). Every wrapper regenerates the
+64-bit word from the pattern code.
+
+6. Ready and Resets
+===================
+
+After ``rst_n`` rises, each chain clears both memories, which takes 256
+cycles, and then reports ready. A strobe that comes less than 272 cycles
+after ``rst_n`` rises may be ignored, and every strobe from then on is
+accepted. Until the first accepted sample has passed through, ``out_strobe``
+stays low. While BIST runs the chains are not ready either.
+
+=================  ==================  ==================================================================
+Reset              Minimum length      What it clears
+=================  ==================  ==================================================================
+``rst_n``          8 ``clk`` cycles    Every sample-domain register and both memories of every chain
+                                       (by the clear that follows), the BIST result, the sequencer
+``ring_rst_n``     4 ``ring_clk``      The ring node, its frame parser, its forwarding pipeline
+                   cycles              and the ring side of the crossing
+=================  ==================  ==================================================================
+
+Each reset is asserted asynchronously at the pin and acts inside through a
+synchronizer of its own domain. Its effect starts within 4 cycles of the
+falling edge and ends within 4 cycles of the rising edge. In ``test_mode``
+both synchronizers are bypassed, so that scan controls the resets directly.
+
+7. Collisions and Outcomes
+==========================
+
+7.1 Resets during ring traffic
+------------------------------
+
+=====================================================  ====================================================
+Case                                                   Outcome
+=====================================================  ====================================================
+Ring access while ``rst_n`` is low                     Busy at the answer time, no effect
+Ring access during the memory clear                    Busy, no effect
+Ring access in flight when ``rst_n`` falls              Busy, no effect. A write done before the reset is
+                                                       cleared by it
+Ring access in flight when ``rst_n`` rises              Busy, no effect. The sample side adopts the request
+                                                       state it sees on leaving reset without executing it
+First ring access after the clear                      Executed normally
+Frame in progress when ``ring_rst_n`` falls             Lost. Its access, if started, may or may not take
+                                                       effect, and no answer is given
+Frame whose byte 0 comes within 3 ``ring_clk`` cycles   Not executed and not forwarded as a frame
+after ``ring_rst_n`` rises
+Samples while ``ring_rst_n`` is low                     Processed normally
+Ring frames while ``rst_n`` is low                      Forwarded normally, executed accesses answer busy
+=====================================================  ====================================================
+
+7.2 Register and resource conflicts
+-----------------------------------
+
+=====================================================  ====================================================
+Case                                                   Outcome
+=====================================================  ====================================================
+Write to DELAY, STEP or CUT while CTRL.enable is 1      Busy, no effect
+Write to CTRL at any time                              Done. A change of enable or adapt takes effect at a
+                                                       sample boundary, and which sample is the first
+                                                       affected is not specified
+TAP_DATA read while the chain adapts                   Done. The value is that of the active tap in one
+                                                       cycle of the access, and its order with respect to
+                                                       the updates is free
+TAP_DATA write while CTRL.enable is 1                   Busy, no effect
+BANK_CMD while CTRL.enable is 1                        Busy, no effect
+BIST start while a chain is enabled                    Busy, no effect
+BIST start while BIST runs or a memory clear runs      Busy, no effect
+Chain register access while BIST runs                  Busy, no effect
+CTRL.enable write while BIST runs                      Busy (chain registers are busy during BIST)
+Second frame to this node before the first completed    Busy, no effect
+=====================================================  ====================================================
+
+7.3 Beam and symbol rules
+-------------------------
+
+At the strobe s that carries ``in_symbol`` while the chain is enabled, the
+announced bank B is the ``in_beam`` value at the strobe before. The
+announcement is proper when ``in_beam`` equalled B at each of the three
+strobes s-3, s-2 and s-1, and none of them carried ``in_symbol``. Only
+strobes received while the chain was enabled count.
+
+=====================================================  ====================================================
+Case                                                   Outcome
+=====================================================  ====================================================
+Proper, B is the current bank                          The active taps carry on, and a copy of them is
+                                                       written back to bank B
+Proper, B differs or no bank is current                The active taps become bank B. The taps they
+                                                       replace are written back to the old bank, if any
+Not proper (late announcement or short symbol)         No bank change and no write-back. The active taps
+                                                       carry on and STATUS.late is set
+=====================================================  ====================================================
+
+The sequencer in the spine also records the rules of section 3 in
+SEQ_STATUS. A late announcement is an ``in_symbol`` strobe at which
+``in_beam`` differed among the four strobes before it, and a short symbol is
+an ``in_symbol`` strobe less than 8 strobes after the previous one. These
+flags only report, and never change what a chain does.
+
+7.4 Disable and enable
+----------------------
+
+When a chain is disabled it stops applying and updating its taps, and its
+residual equals its received sample. It keeps its active taps, and no bank
+is current any more, so the first symbol after the next enable writes
+nothing back. A write-back in progress completes.
+
+7.5 BIST
+--------
+
+BIST is started by one write of BIST_CTRL and runs on all eight memories at
+once. While it runs the chains are not ready, accept no samples and answer
+busy. It ends with both memories of every chain cleared, and each chain then
+behaves as after its clear at reset: history, window and taps are zero and
+no bank is current. The configuration registers keep their values.

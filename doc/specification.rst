@@ -1,0 +1,329 @@
+..
+   ----------------------------------------------------------------------------
+   specification.rst  Function, pipeline, clocking and floorplan
+   ----------------------------------------------------------------------------
+
+===========================
+Melfi-SIC Specification
+===========================
+
+1. Overview
+===========
+
+Melfi-SIC is the monostatic self-interference canceller of an ISAC radio
+unit's front-end ASIC. It removes transmit leakage from the four receive
+chains of one sensing subarray before the sensing FFT. The ASIC carries four
+such blocks, one per subarray.
+
+The block is built as one hardened partition, ``sic_chain``, placed four
+times (``u_chain0`` to ``u_chain3``, instance c serving receive chain c), and
+a top level, ``melfi_sic``. The top's spine carries sample distribution, the
+symbol and beam-state sequencer, the register-ring node and the memory BIST
+controller. Each partition holds two ``fakeram_256x64`` memories, so the
+block has eight. The process is ASAP7 and the sample clock is 1.2288 GHz.
+
+The ports, the ring protocol, the register map and the outcome of every
+conflict are given in the Melfi-SIC Interface Specification.
+
+=======================  ===================================================
+Parameter                Value
+=======================  ===================================================
+Sample clock             1.2288 GHz (813.8 ps), ten cycles per sample
+Sample rate per chain    122.88 Msps
+Ring clock               100 MHz, asynchronous
+Lanes per chain          ``LANES`` = 2 (accepted range 2 to 3)
+Taps per pair            K = 5 * ``LANES`` = 10
+Loop delay               0 to 255 samples
+Beam states              16
+Latency                  23 cycles, ``in_strobe`` to ``out_strobe``
+=======================  ===================================================
+
+2. Function
+===========
+
+2.1 Signal model
+----------------
+
+Chain c sees the received sample r(n) and the two transmit polarizations
+x_0(n) and x_1(n) of sample n. It models each transmit-receive pair as a
+complex FIR of K taps w_p,k applied at the programmed loop delay d, and
+subtracts the estimate from r(n). The residual e(n) drives a joint LMS
+update of all 2K taps.
+
+Samples are numbered by acceptance: n counts the strobes that the chain has
+accepted since its last memory clear, from 0. Transmit samples with a
+negative index are zero.
+
+2.2 Residual
+------------
+
+All values are two's complement integers, and complex values have I and Q
+parts computed separately. Each tap is 16-bit I and Q, read as a fraction
+of 2^15. For each tap the product with its regressor is
+
+    P_p,k = w_p,k * x_p(n-d-k)  (complex, each real product 32 bits)
+
+and the accumulator, at least 38 bits wide, holds
+
+    A = r(n) * 2^15 - sum over p = 0..1 and k = 0..K-1 of P_p,k.
+
+The residual is rounded half up and saturated to 16 bits:
+
+    e(n) = sat16((A + 2^14) >> 15)
+
+where >> is an arithmetic shift. While the chain is disabled the taps are not
+applied and e(n) = r(n). The residual leaves on ``out_residual``.
+
+2.3 Cut and update
+------------------
+
+The residual is cut to 8-bit I and Q with the shift s_c = CUT (0 to 15),
+rounded half up and saturated:
+
+    e8(n) = sat8((e(n) + h(s_c)) >> s_c),  h(s) = 2^(s-1) for s > 0, else 0.
+
+The update of tap k of pair p from sample n is
+
+    G = e8(n) * conj(x_p(n-d-k))
+    u_p,k(n) = (G + h(s_u)) >> s_u
+
+with s_u = STEP (0 to 31). The update rounds to nearest rather than
+truncating, because a truncating shift biases every tap by half an LSB a
+sample, and the taps would then settle offset by 0.5 / mu LSB. The new tap is
+sat16(w_p,k + u_p,k).
+
+2.4 Update timing
+-----------------
+
+The tap set W(n) used for sample n is
+
+    W(n) = W(n-1) + U(n-2)  if update n-2 applies, else W(n-1).
+
+Update m applies when the chain is enabled with CTRL.adapt set, samples m+1
+and m+2 follow sample m at exactly 10 and 20 cycles, and neither of them
+carries ``in_symbol``. The last two updates of a symbol are therefore
+dropped, because they would land on the next symbol's taps, and so are the
+last two updates before a gap in the strobe.
+
+2.5 Tap banks
+-------------
+
+The tap memory holds 16 banks of taps, one per beam state. Bank b occupies
+words 16b to 16b+15. Word 16b+j holds tap 2j in bits 31:0 and tap 2j+1 in
+bits 63:32, each with I in the upper half, where the tap index is
+i = K * p + k. With K = 10 a bank uses 10 words, and with ``LANES`` = 3 it uses
+15.
+
+At each ``in_symbol`` strobe the chain applies the rule of the Interface
+Specification, section 7.3. With a proper announcement of bank B, W(s) is
+either the old taps carried on or the contents of bank B, and the old taps
+W(s-1) are written to the old bank. The first symbol after reset, after BIST
+or after an enable writes nothing back. Until it starts the active taps are
+those left in the registers, which are zero after reset.
+
+2.6 Memory clear
+----------------
+
+After ``rst_n`` rises and after BIST, each chain writes zero to all 256 words
+of both memories. The clear takes 256 cycles, and the chain reports ready at
+its end.
+
+3. Chain Pipeline
+=================
+
+3.1 Sweep
+---------
+
+A window of K+1 flip-flop entries per polarization holds x_p(n-d-k). It
+shifts by one entry each sample, and its newest entry x_p(n-d) is read from
+the history memory at address (n-d) mod 256, or taken from the input
+register when d is 0. The history memory is written with sample n at address
+n mod 256, so it sees one write and one read in every ten cycles.
+
+``LANES`` complex multiply-accumulate lanes each take one tap and one window
+entry per cycle, so the 2K taps take the ten cycles of a sample. Each lane
+sweeps its oldest tap first, and the update follows in the same order, so
+every regressor that an update needs is still in the window. The newest
+entry is first needed in the last cycle of the sweep. Lane 0 starts from
+r(n) * 2^15, so its accumulator ends holding the residual once the other
+lanes are merged in.
+
+======  ===============================================
+Lane    Taps swept in cycles 0 to 9 (``LANES`` = 2)
+======  ===============================================
+0       p = 0, k = 9 down to 0
+1       p = 1, k = 9 down to 0
+======  ===============================================
+
+3.2 LMS loop
+------------
+
+The residual of sample n must reach every tap before the sweep of sample
+n+2 reads it, 20 cycles after the first operand load of sweep n. The
+allocation leaves one cycle spare.
+
+=============================================================  =========
+Step (cycle of sweep n)                                        Cycles
+=============================================================  =========
+Operand load, one tap per lane each cycle, oldest first        10
+Multiplier, three register stages                              3
+Accumulate, lane merge and cut, e8(n) registered at cycle 14   2
+Update of the tap swept at cycle c: operands 15+c,             4
+multiply 16+c and 17+c, add and saturate 18+c
+The same tap read again by sweep n+2 at 20+c                   1 spare
+=============================================================  =========
+
+The update written at cycle 18 of sweep n must know whether sample n+2
+starts a symbol. The partition therefore delays the samples, but not the
+symbol marker and the strobe that qualify update timing, by two cycles after
+its input register. The marker of sample n+2 is then in the input register
+at cycle 18 of sweep n.
+
+3.3 Latency
+-----------
+
+Every register from the west pins to the east pins is counted below. The two
+cycles of marker lead are the same on every chain.
+
+=====================================================  =========
+Stage                                                  Cycles
+=====================================================  =========
+West input register                                    1
+Spine register at the pair's column                    1
+Partition input register                               1
+Sample delay behind the marker                         2
+Window shift, sweep, multiply, accumulate, residual    15
+Partition output register                              1
+Spine register at the pair's column                    1
+East output register                                   1
+Total                                                  23
+=====================================================  =========
+
+The limit is 24 cycles. The one spare cycle may be spent only as an equal
+stage on every chain.
+
+4. Memories
+===========
+
+Each memory sits in the wrapper ``sic_sram_256x64``, which puts a BIST
+multiplexer on every input pin and a scan multiplexer on every output pin. In
+``test_mode`` the outputs come from a bypass register that captures the
+inputs, so the logic on both sides of the macro is testable by scan. Read
+data is valid only in the cycle after a read.
+
+=============  ===============  ==============================================================
+Memory         Instance         Words
+=============  ===============  ==============================================================
+History        ``u_history``    Word n mod 256: {x_1 I, x_1 Q, x_0 I, x_0 Q} of sample n
+Taps           ``u_taps``       Bank b at 16b to 16b+15, two taps a word (section 2.5)
+=============  ===============  ==============================================================
+
+5. Memory BIST
+==============
+
+The BIST controller in the spine runs on ``clk`` and tests all eight
+memories at once. One ring write of BIST_CTRL starts it while every chain is
+disabled. Its command (address, read, write and pattern) is registered in
+the spine, at the partition pins and again in each wrapper, which
+regenerates the 64-bit word and compares the read data locally. Each
+partition returns a sticky fail flag per memory.
+
+The test is a checkerboard pass followed by March C-. The checkerboard pass
+finds shorts between neighbouring data bits, which all-zero and all-one
+backgrounds cannot show.
+
+=====  ==========================  =========  =======
+Step   Operations                  Order      Cycles
+=====  ==========================  =========  =======
+1      write 55h                   up         256
+2      read 55h                    up         256
+3      write AAh                   up         256
+4      read AAh                    up         256
+5      write 0                     up         256
+6      read 0, write 1             up         512
+7      read 1, write 0             up         512
+8      read 0, write 1             down       512
+9      read 1, write 0             down       512
+10     read 0                      up         256
+=====  ==========================  =========  =======
+
+The operations take 3,584 cycles. The command pipeline and the return of
+the fail flags add a few cycles, and BIST_CYCLES gives the figure of a run,
+which must stay under 4,000. The memories end cleared.
+
+6. Clocking and Resets
+======================
+
+6.1 Clocks
+----------
+
+=============  ===========  =================================================================
+Clock          Period       Use
+=============  ===========  =================================================================
+``clk``        813.8 ps     Samples, chains, sequencer, register file, BIST (``func``, ``bist``)
+``clk``        10 ns        Scan shift (``scan``)
+``ring_clk``   10 ns        Ring node (``func``, ``bist``)
+=============  ===========  =================================================================
+
+In ``test_mode`` the ring-domain flops are clocked from ``clk`` through the
+clock-mux wrapper, so that shift has one clock. Clock gates are ICG cells
+behind a wrapper, with their test enable on ``test_mode``.
+
+6.2 Ring crossing
+-----------------
+
+The ring node and the sample-domain register file meet through a toggle
+handshake. The ring side holds the request fields stable and toggles a
+request bit, and the sample side captures the fields once the synchronized
+toggle differs from the last one it served. It answers with read data and
+status, held stable, and a toggled acknowledge, which the ring side
+synchronizes before it captures them. Both data paths are qualified by their
+synchronized toggle and bounded by a maximum delay of one sample period.
+
+On leaving reset the sample side adopts the synchronized request toggle for
+its first four cycles without serving it, and its status reads busy until it
+serves a request. A request that was pending across the reset therefore
+completes with busy and never takes effect.
+
+6.3 Resets
+----------
+
+Every register resets synchronously, because the kit's scan flops have no
+asynchronous reset. Each domain has a reset synchronizer of two flops. The
+sample-domain reset is registered once more in the spine and at each
+partition pin. Minimum lengths and effects are given in the Interface
+Specification, section 6.
+
+7. Test Modes
+=============
+
+=========  ============  ==========  =============================================================
+Mode       ``clk``       Test pins   Use
+=========  ============  ==========  =============================================================
+func       813.8 ps      both low    Normal operation
+scan       10 ns         both high   Shift through 16 chains
+bist       813.8 ps      both low    Memory BIST running at the sample clock
+=========  ============  ==========  =============================================================
+
+Scan uses 16 chains of at most 1,600 flops. Each partition has four chains,
+and top chain i is a segment of the top's own flops followed by chain i mod 4
+of partition i div 4. The ring-domain flops form one segment at the head of a
+top chain, with a lockup latch where it joins flops on the main clock tree.
+
+8. Floorplan and Power
+======================
+
+The four partitions sit as two mirrored pairs north and south of a
+west-east spine: ``u_chain0`` (north, R0) and ``u_chain1`` (south, MX) at
+the west, ``u_chain2`` and ``u_chain3`` at the east. Every partition's port
+edge faces the spine. Partitions route on M1 to M6 and the top on M1 to M7,
+while M8 and M9 carry power. The plain channel between west and east
+partitions is at most 12 um wide.
+
+The partition is drawn with its port edge at the bottom. Its ports and
+boundary registers sit in a band along that edge, the lanes, the window and
+the active taps fill the middle, and the two memories sit flush with the far
+edge, rotated so that their pin edge faces the spine.
+
+The 3% static drop limit is shared as 2% for the top and 1% for each
+partition, with each memory taken as 2 mW.
