@@ -149,18 +149,18 @@ announced value is held for at least the last 4 strobes before its
 A frame is 8 bytes on consecutive ``ring_clk`` cycles. ``ring_in_frame`` is
 high with byte 0. Frames may follow each other without a gap.
 
-=====  ==========  ==========================================================================
-Byte   Field       Content
-=====  ==========  ==========================================================================
-0      hop         Hop count. The frame is for the node that receives it at 0
-1      command     Bit 7 write (1) or read (0), bits 2:0 target, bits 6:3 zero
-2      address     Register address within the target
-3      data[31:24] Write data, or read data on the way back
+=====  ===========  ==========================================================================
+Byte   Field        Content
+=====  ===========  ==========================================================================
+0      hop          Hop count. The frame is for the node that receives it at 0
+1      command      Bit 7 write (1) or read (0), bits 2:0 target, bits 6:3 zero
+2      address      Register address within the target
+3      data[31:24]  Write data, or read data on the way back
 4      data[23:16]
 5      data[15:8]
 6      data[7:0]
-7      status      Sent as 00h, filled in by the node that executes the frame
-=====  ==========  ==========================================================================
+7      status       Sent as 00h, filled in by the node that executes the frame
+=====  ===========  ==========================================================================
 
 Targets 0 to 3 are the chains ``u_chain0`` to ``u_chain3``, target 4 is the
 global register set. The status byte is one of:
@@ -286,17 +286,17 @@ Case                                                   Outcome
 =====================================================  ====================================================
 Ring access while ``rst_n`` is low                     Busy at the answer time, no effect
 Ring access during the memory clear                    Busy, no effect
-Ring access in flight when ``rst_n`` falls              Busy, no effect. A write done before the reset is
+Ring access in flight when ``rst_n`` falls             Busy, no effect. A write done before the reset is
                                                        cleared by it
-Ring access in flight when ``rst_n`` rises              Busy, no effect. The sample side adopts the request
+Ring access in flight when ``rst_n`` rises             Busy, no effect. The sample side adopts the request
                                                        state it sees on leaving reset without executing it
 First ring access after the clear                      Executed normally
-Frame in progress when ``ring_rst_n`` falls             Lost. Its access, if started, may or may not take
+Frame in progress when ``ring_rst_n`` falls            Lost. Its access, if started, may or may not take
                                                        effect, and no answer is given
-Frame whose byte 0 comes within 3 ``ring_clk`` cycles   Not executed and not forwarded as a frame
+Frame whose byte 0 comes within 3 ``ring_clk`` cycles  Not executed and not forwarded as a frame
 after ``ring_rst_n`` rises
-Samples while ``ring_rst_n`` is low                     Processed normally
-Ring frames while ``rst_n`` is low                      Forwarded normally, executed accesses answer busy
+Samples while ``ring_rst_n`` is low                    Processed normally
+Ring frames while ``rst_n`` is low                     Forwarded normally, executed accesses answer busy
 =====================================================  ====================================================
 
 7.2 Register and resource conflicts
@@ -305,20 +305,20 @@ Ring frames while ``rst_n`` is low                      Forwarded normally, exec
 =====================================================  ====================================================
 Case                                                   Outcome
 =====================================================  ====================================================
-Write to DELAY, STEP or CUT while CTRL.enable is 1      Busy, no effect
+Write to DELAY, STEP or CUT while CTRL.enable is 1     Busy, no effect
 Write to CTRL at any time                              Done. A change of enable or adapt takes effect at a
                                                        sample boundary, and which sample is the first
                                                        affected is not specified
 TAP_DATA read while the chain adapts                   Done. The value is that of the active tap in one
                                                        cycle of the access, and its order with respect to
                                                        the updates is free
-TAP_DATA write while CTRL.enable is 1                   Busy, no effect
+TAP_DATA write while CTRL.enable is 1                  Busy, no effect
 BANK_CMD while CTRL.enable is 1                        Busy, no effect
 BIST start while a chain is enabled                    Busy, no effect
 BIST start while BIST runs or a memory clear runs      Busy, no effect
 Chain register access while BIST runs                  Busy, no effect
 CTRL.enable write while BIST runs                      Busy (chain registers are busy during BIST)
-Second frame to this node before the first completed    Busy, no effect
+Second frame to this node before the first completed   Busy, no effect
 =====================================================  ====================================================
 
 7.3 Beam and symbol rules
