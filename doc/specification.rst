@@ -54,6 +54,11 @@ Samples are numbered by acceptance: n counts the strobes that the chain has
 accepted since its last memory clear, from 0. Transmit samples with a
 negative index are zero.
 
+Each window entry is taken at the loop delay in force when it entered the
+window, so after a write of DELAY the formulas below hold from the (K+1)-th
+accepted sample on. DELAY is therefore written while the chain is disabled,
+and K+1 samples are passed before it is enabled.
+
 2.2 Residual
 ------------
 
@@ -160,24 +165,33 @@ Lane    Taps swept in cycles 0 to 9 (``LANES`` = 2)
 
 The residual of sample n must reach every tap before the sweep of sample
 n+2 reads it, 20 cycles after the first operand load of sweep n. The
-allocation leaves one cycle spare.
+schedule of the tap swept in slot c (0 to 9) is given below.
 
-=============================================================  =========
-Step (cycle of sweep n)                                        Cycles
-=============================================================  =========
-Operand load, one tap per lane each cycle, oldest first        10
-Multiplier, three register stages                              3
-Accumulate, lane merge and cut, e8(n) registered at cycle 14   2
-Update of the tap swept at cycle c: operands 15+c,             4
-multiply 16+c and 17+c, add and saturate 18+c
-The same tap read again by sweep n+2 at 20+c                   1 spare
-=============================================================  =========
+=====================================================  ====================
+Step                                                   Cycle of sweep n
+=====================================================  ====================
+Operand load, one tap per lane, oldest tap first       c
+Multiplier, three register stages                      c+1 to c+3
+Accumulate and lane merge                              c+4, last at 13
+Residual e(n) registered                               14
+Cut, e8(n) registered                                  15
+Update operands                                        15+c
+Byte products                                          16+c
+Gradient                                               17+c
+Rounded shift                                          18+c
+Add, saturate and write                                19+c
+Read again by sweep n+2                                20+c
+=====================================================  ====================
 
-The update written at cycle 18 of sweep n must know whether sample n+2
-starts a symbol. The partition therefore delays the samples, but not the
-symbol marker and the strobe that qualify update timing, by two cycles after
-its input register. The marker of sample n+2 is then in the input register
-at cycle 18 of sweep n.
+The plan allowed four update stages and one spare cycle. The gradient add
+and the rounded shift did not fit one stage at the slow corner, so the spare
+cycle became the fifth update stage. The loop still closes in 20 cycles.
+
+The update written at cycle 19 of sweep n must know whether sample n+2
+starts a symbol. The partition therefore starts the sweep two cycles after
+its input register captures a sample, while the symbol marker and the strobe
+are used from the input register itself. The marker of sample n+2 is then
+registered by cycle 18 of sweep n.
 
 3.3 Latency
 -----------
@@ -191,7 +205,7 @@ Stage                                                  Cycles
 West input register                                    1
 Spine register at the pair's column                    1
 Partition input register                               1
-Sample delay behind the marker                         2
+Sweep start behind the input register (marker lead)    2
 Window shift, sweep, multiply, accumulate, residual    15
 Partition output register                              1
 Spine register at the pair's column                    1

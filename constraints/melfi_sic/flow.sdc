@@ -1,0 +1,26 @@
+# ----------------------------------------------------------------------------
+# flow.sdc  melfi_sic implementation constraints
+# ----------------------------------------------------------------------------
+# Functional timing with scan_en free, so that placement and repair see the
+# shift paths too. test_mode stays low: with it free, the ring clock mux
+# would put both clocks on every ring-domain flop.
+
+set clk_period 813.8
+
+set_case_analysis 0 [get_ports test_mode]
+
+# Register ring clock
+create_clock -name ring_clk -period 10000 [get_ports ring_clk]
+set_clock_uncertainty -setup 25 [get_clocks ring_clk]
+set_clock_uncertainty -hold  8  [get_clocks ring_clk]
+
+source constraints/melfi_sic/interface.sdc
+source constraints/melfi_sic/ring.sdc
+
+# South edge
+set_input_delay  {*}$sample_clock -max [expr {$clk_period / 2.0}] [get_ports scan_en]
+set_input_delay  {*}$sample_clock -min 0   [get_ports scan_en]
+set_input_delay  {*}$sample_clock -max 330 [get_ports {scan_in[*]}]
+set_input_delay  {*}$sample_clock -min 0   [get_ports {scan_in[*]}]
+set_output_delay {*}$sample_clock -max 410 [get_ports {scan_out[*]}]
+set_output_delay {*}$sample_clock -min 0   [get_ports {scan_out[*]}]

@@ -1,0 +1,98 @@
+{
+  "top": "melfi_sic",
+  "files": [
+    "rtl/sic_clock_gate.v",
+    "rtl/sic_sram_256x64.v",
+    "rtl/sic_window.v",
+    "rtl/sic_lane.v",
+    "rtl/sic_residual.v",
+    "rtl/sic_update.v",
+    "rtl/sic_taps.v",
+    "rtl/sic_sweep_ctrl.v",
+    "rtl/sic_history_ctrl.v",
+    "rtl/sic_bank_ctrl.v",
+    "rtl/sic_chain_regs.v",
+    "rtl/sic_chain.v",
+    "rtl/sic_sync.v",
+    "rtl/sic_reset_sync.v",
+    "rtl/sic_clock_mux.v",
+    "rtl/sic_ring_node.v",
+    "rtl/sic_reg_file.v",
+    "rtl/sic_bist_ctrl.v",
+    "rtl/sic_sequencer.v",
+    "rtl/sic_spine_west.v",
+    "rtl/sic_spine_column.v",
+    "rtl/sic_spine_east.v",
+    "rtl/melfi_sic.v"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 0.8138,
+      "target_ns": 0.8138
+    },
+    {
+      "port": "ring_clk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "ring_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "melfi_sic_tb",
+    "files": [
+      "tb/ring_host.sv",
+      "tb/melfi_sic_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases/*"
+    ],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload",
+      "+test=taps",
+      "+test=beams",
+      "+test=converge",
+      "+test=ring",
+      "+test=bist",
+      "+test=rst",
+      "+test=ring_rst",
+      "+test=reset_min +seed=1",
+      "+test=reset_xfer"
+    ]
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/sic_model.tcl",
+  "macros": [
+    "fakeram_256x64",
+    "sic_chain"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/melfi_sic/config.mk",
+    "sdc": [
+      "constraints/melfi_sic/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

@@ -1,0 +1,257 @@
+# ----------------------------------------------------------------------------
+# scan.tcl  Scan flop replacement and stitching by location
+# ----------------------------------------------------------------------------
+
+# ----------------------------------------------------------------------------
+# Netlist queries
+# ----------------------------------------------------------------------------
+proc iterm_of {inst pin} {
+  set iterm [$inst findITerm $pin]
+  if {$iterm eq "NULL"} {
+    error "[$inst getName] has no pin $pin"
+  }
+  return $iterm
+}
+
+proc net_of {inst pin} {
+  return [[iterm_of $inst $pin] getNet]
+}
+
+# The output pin or port that drives a net, as {inst pin} or {port name}.
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [list [$iterm getInst] [[$iterm getMTerm] getName]]
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getIoType] eq "INPUT"} {
+      return [list port [$bterm getName]]
+    }
+  }
+  return {}
+}
+
+proc is_buffer {inst} {
+  return [regexp {^(BUF|HB|INV|CKINV)} [[$inst getMaster] getName]]
+}
+
+proc is_scan_flop {inst} {
+  return [string match SDFH* [[$inst getMaster] getName]]
+}
+
+# Follow a net back through buffers and inverters to the port or cell pin
+# that starts it: {port name} or {inst pin}.
+proc net_source {net} {
+  while {1} {
+    set driver [net_driver $net]
+    if {![llength $driver]} {
+      return {}
+    }
+    lassign $driver inst pin
+    if {$inst eq "port" || ![is_buffer $inst]} {
+      return $driver
+    }
+    set net [net_of $inst A]
+  }
+}
+
+# The root of a flop's clock: the clock port, or the output of the cell
+# (a clock mux) that starts its tree. Clock gates are passed through.
+proc clock_root {inst} {
+  set net [net_of $inst CLK]
+  while {1} {
+    lassign [net_source $net] source pin
+    if {$source eq "port"} {
+      return $pin
+    }
+    if {$source eq "" || ![string match ICG* [[$source getMaster] getName]]} {
+      return [expr {$source eq "" ? "" : [$source getName]}]
+    }
+    set net [net_of $source CLK]
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Replacement
+# ----------------------------------------------------------------------------
+# Replace every DFFHQN by the SDFH of the same drive and threshold voltage,
+# keeping its name and connections, with SE on the scan enable.
+proc scan_replace {scan_enable} {
+  set block  [ord::get_db_block]
+  set db     [ord::get_db]
+  set enable [[$block findBTerm $scan_enable] getNet]
+  set count  0
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {![regexp {^DFFHQN(x[0-9]+_ASAP7_75t_\w+)$} $master -> variant]} continue
+    set name [$inst getName]
+    set nets {}
+    foreach pin {D CLK QN} {
+      dict set nets $pin [net_of $inst $pin]
+    }
+    odb::dbInst_destroy $inst
+    set scan [odb::dbInst_create $block [$db findMaster SDFH$variant] $name]
+    dict for {pin net} $nets {
+      [iterm_of $scan $pin] connect $net
+    }
+    [iterm_of $scan SE] connect $enable
+    incr count
+  }
+  if {!$count} {
+    error "scan replacement found no DFFHQN flop"
+  }
+  puts "Scan: $count flops replaced by SDFH"
+}
+
+# ----------------------------------------------------------------------------
+# Ordering
+# ----------------------------------------------------------------------------
+proc inst_center {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# Serpentine through bands of the given height (dbu), upwards or downwards.
+proc serpentine {insts band upwards} {
+  set keyed {}
+  foreach inst $insts {
+    lassign [inst_center $inst] x y
+    set row [expr {$y / $band}]
+    if {!$upwards} {
+      set row [expr {-$row}]
+    }
+    set column [expr {$row % 2 ? -$x : $x}]
+    lappend keyed [list $row $column $inst]
+  }
+  return [lmap entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {lindex $entry 2}]
+}
+
+# Split flops into count groups of equal size by x, and order each group
+# up its left half and down its right half, so that a chain starts and
+# ends at the spine edge.
+proc scan_order {insts count band} {
+  set keyed [lmap inst $insts {list [lindex [inst_center $inst] 0] $inst}]
+  set sorted [lmap entry [lsort -integer -index 0 $keyed] {lindex $entry 1}]
+  set total  [llength $sorted]
+  set chains {}
+  for {set i 0} {$i < $count} {incr i} {
+    set group [lrange $sorted [expr {$i * $total / $count}] [expr {($i + 1) * $total / $count - 1}]]
+    set half  [expr {[llength $group] / 2}]
+    lappend chains [concat \
+      [serpentine [lrange $group 0 [expr {$half - 1}]] $band 1] \
+      [serpentine [lrange $group $half end] $band 0]]
+  }
+  return $chains
+}
+
+# Keep every synchronizer's first stage directly ahead of its second
+# stage, so that no chain ends on a first stage or takes its output
+# elsewhere. A first stage samples a port in asynchronous or a flop of
+# another clock root.
+proc keep_synchronizers {chains asynchronous} {
+  set roots {}
+  foreach chain $chains {
+    foreach inst $chain {
+      dict set roots $inst [clock_root $inst]
+    }
+  }
+  set pairs {}
+  foreach chain $chains {
+    foreach inst $chain {
+      lassign [net_source [net_of $inst D]] source pin
+      if {$source eq "port"} {
+        if {$pin ni $asynchronous} continue
+      } elseif {$source eq "" || ![dict exists $roots $source] ||
+                [dict get $roots $source] eq [dict get $roots $inst]} {
+        continue
+      }
+      set second {}
+      foreach iterm [[net_of $inst QN] getITerms] {
+        set load [$iterm getInst]
+        if {[[$iterm getMTerm] getName] eq "D" && [is_scan_flop $load]} {
+          set second $load
+        }
+      }
+      if {$second eq ""} {
+        error "synchronizer [$inst getName] has no second stage"
+      }
+      lappend pairs $inst $second
+    }
+  }
+  foreach {first second} $pairs {
+    set chains [lmap chain $chains {
+      set at [lsearch -exact $chain $second]
+      if {$at >= 0} {
+        set chain [lreplace $chain $at $at]
+      }
+      set at [lsearch -exact $chain $first]
+      if {$at >= 0} {
+        set chain [linsert $chain [expr {$at + 1}] $second]
+      }
+      set chain
+    }]
+  }
+  puts "Scan: [expr {[llength $pairs] / 2}] synchronizers kept in order"
+  return $chains
+}
+
+# ----------------------------------------------------------------------------
+# Stitching
+# ----------------------------------------------------------------------------
+# Connect a chain: the net at its head feeds the first SI, each QN the next
+# SI. Returns the QN net of the last flop.
+proc stitch {chain head} {
+  set net $head
+  foreach inst $chain {
+    [iterm_of $inst SI] connect $net
+    set net [net_of $inst QN]
+  }
+  return $net
+}
+
+# Drive an output port from a chain's last net. A tie cell left without
+# a load is removed.
+proc drive_port {port net} {
+  set bterm [[ord::get_db_block] findBTerm $port]
+  set old   [$bterm getNet]
+  $bterm connect $net
+  if {$old ne "NULL" && $old ne $net && ![llength [$old getBTerms]]} {
+    set loads [lmap iterm [$old getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set iterm
+    }]
+    if {![llength $loads]} {
+      foreach iterm [$old getITerms] {
+        if {[string match TIE* [[[$iterm getInst] getMaster] getName]]} {
+          odb::dbInst_destroy [$iterm getInst]
+        }
+      }
+      odb::dbNet_destroy $old
+    }
+  }
+}
+
+proc port_net {port} {
+  return [[[ord::get_db_block] findBTerm $port] getNet]
+}
+
+# Stitch the scan flops of a partition into count chains from
+# scan_in[i] to scan_out[i].
+proc scan_stitch {count scan_in scan_out asynchronous band} {
+  set flops  [lmap inst [[ord::get_db_block] getInsts] {
+    if {![is_scan_flop $inst]} continue
+    set inst
+  }]
+  set dbu    [[ord::get_db_block] getDefUnits]
+  set chains [scan_order $flops $count [expr {round($band * $dbu)}]]
+  set chains [keep_synchronizers $chains $asynchronous]
+  set index 0
+  foreach chain $chains {
+    set last [stitch $chain [port_net "$scan_in\[$index\]"]]
+    drive_port "$scan_out\[$index\]" $last
+    puts "Scan: chain $index holds [llength $chain] flops"
+    incr index
+  }
+  return $chains
+}

@@ -1,0 +1,1413 @@
+// ----------------------------------------------------------------------------
+// melfi_sic_tb.sv  Self-checking top-level testbench of Melfi-SIC
+// ----------------------------------------------------------------------------
+
+module melfi_sic_tb;
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  // ----------------------------------------------------------------------------
+  // Constants
+  // ----------------------------------------------------------------------------
+
+  localparam int LANES         = 2;
+  localparam int TAPS          = 5 * LANES;
+  localparam int LATENCY       = 23;
+  localparam int READY_CYCLES  = 272;
+  localparam int RESET_CYCLES  = 8;
+  localparam int RING_RESET    = 4;
+  localparam int BIST_OPS      = 3584;
+  localparam int BIST_LIMIT    = 3999;
+  localparam int MAX_STROBES   = 2048;
+  localparam int NEVER         = 32'h7fff_ffff;
+
+  localparam logic [7:0] DONE  = 8'h01;
+  localparam logic [7:0] BUSY  = 8'h02;
+  localparam logic [7:0] ERROR = 8'h03;
+
+  // Chain registers
+  localparam logic [7:0] CTRL      = 8'h00;
+  localparam logic [7:0] DELAY     = 8'h01;
+  localparam logic [7:0] STEP      = 8'h02;
+  localparam logic [7:0] CUT       = 8'h03;
+  localparam logic [7:0] STATUS    = 8'h04;
+  localparam logic [7:0] TAP_INDEX = 8'h05;
+  localparam logic [7:0] TAP_DATA  = 8'h06;
+  localparam logic [7:0] BANK_ADDR = 8'h07;
+  localparam logic [7:0] BANK_LO   = 8'h08;
+  localparam logic [7:0] BANK_HI   = 8'h09;
+  localparam logic [7:0] BANK_CMD  = 8'h0a;
+
+  // Global registers at target 4
+  localparam int         GLOBAL      = 4;
+  localparam logic [7:0] BIST_CTRL   = 8'h00;
+  localparam logic [7:0] BIST_STATUS = 8'h01;
+  localparam logic [7:0] BIST_CYCLES = 8'h02;
+  localparam logic [7:0] SEQ_STATUS  = 8'h03;
+
+  // ----------------------------------------------------------------------------
+  // Design
+  // ----------------------------------------------------------------------------
+
+  logic         clk;
+  logic         rst_n;
+  logic [127:0] in_rx;
+  logic [63:0]  in_tx;
+  logic         in_strobe;
+  logic         in_symbol;
+  logic [3:0]   in_beam;
+  wire  [127:0] out_residual;
+  wire          out_strobe;
+  wire          out_symbol;
+  logic         ring_clk;
+  wire          ring_rst_n;
+  wire  [7:0]   ring_in_data;
+  wire          ring_in_frame;
+  wire  [7:0]   ring_out_data;
+  wire          ring_out_frame;
+  logic         test_mode;
+  logic         scan_en;
+  logic [15:0]  scan_in;
+  wire  [15:0]  scan_out;
+
+  melfi_sic dut (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .in_rx          (in_rx),
+    .in_tx          (in_tx),
+    .in_strobe      (in_strobe),
+    .in_symbol      (in_symbol),
+    .in_beam        (in_beam),
+    .out_residual   (out_residual),
+    .out_strobe     (out_strobe),
+    .out_symbol     (out_symbol),
+    .ring_clk       (ring_clk),
+    .ring_rst_n     (ring_rst_n),
+    .ring_in_data   (ring_in_data),
+    .ring_in_frame  (ring_in_frame),
+    .ring_out_data  (ring_out_data),
+    .ring_out_frame (ring_out_frame),
+    .test_mode      (test_mode),
+    .scan_en        (scan_en),
+    .scan_in        (scan_in),
+    .scan_out       (scan_out)
+  );
+
+  ring_host host (
+    .ring_clk       (ring_clk),
+    .ring_rst_n     (ring_rst_n),
+    .ring_in_data   (ring_in_data),
+    .ring_in_frame  (ring_in_frame),
+    .ring_out_data  (ring_out_data),
+    .ring_out_frame (ring_out_frame)
+  );
+
+  // ----------------------------------------------------------------------------
+  // Run state
+  // ----------------------------------------------------------------------------
+
+  string       test;
+  int unsigned seed;
+  int unsigned xorshift;
+  int          errors;
+  int          error_prints;
+  int          cyc;
+  real         clk_half;
+
+  initial begin
+    test         = "workload";
+    seed         = 1;
+    errors       = 0;
+    error_prints = 0;
+    cyc          = 0;
+    clk          = 1'b0;
+    ring_clk     = 1'b0;
+    rst_n        = 1'b0;
+    test_mode    = 1'b0;
+    scan_en      = 1'b0;
+    scan_in      = 16'h0000;
+    in_rx        = '0;
+    in_tx        = '0;
+    in_strobe    = 1'b0;
+    in_symbol    = 1'b0;
+    in_beam      = 4'h0;
+  end
+
+  task automatic fail(input string message);
+    errors++;
+    if (error_prints < 60) begin
+      error_prints++;
+      $display("ERROR %s cycle %0d @ %0t ns: %s", test, cyc, $realtime, message);
+    end
+  endtask
+
+  function automatic int unsigned random32();
+    xorshift = xorshift ^ (xorshift << 13);
+    xorshift = xorshift ^ (xorshift >> 17);
+    xorshift = xorshift ^ (xorshift << 5);
+    return xorshift;
+  endfunction
+
+  function automatic int unsigned uniform(input int unsigned count);
+    return random32() % count;
+  endfunction
+
+  // ----------------------------------------------------------------------------
+  // Clocks
+  // ----------------------------------------------------------------------------
+
+  initial begin
+    real period_ns;
+    if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 0.8138;
+    clk_half = period_ns / 2.0;
+    forever #(clk_half) clk = ~clk;
+  end
+
+  // The ring clock starts at an odd offset, since the two clocks are unrelated
+  initial begin
+    #3.37;
+    forever #5.0 ring_clk = ~ring_clk;
+  end
+
+  always @(posedge clk) cyc <= cyc + 1;
+
+  // ----------------------------------------------------------------------------
+  // Sample driver and residual checker
+  // ----------------------------------------------------------------------------
+
+  typedef struct packed {
+    logic [31:0]      cycle;
+    logic [3:0][31:0] rx;
+    logic [1:0][31:0] tx;
+    logic             symbol;
+    logic [3:0]       beam;
+    logic [3:0][31:0] residual;
+    logic             check;
+    logic [15:0]      index;
+  } strobe_t;
+
+  typedef struct packed {
+    logic [31:0]      cycle;
+    logic [3:0][31:0] residual;
+    logic             symbol;
+    logic             check;
+    logic [15:0]      index;
+  } expect_t;
+
+  strobe_t  strobes[$];
+  expect_t  expected[$];
+  bit       idle_noise;
+  bit       check_outputs;
+  int       accept_from;
+  int       flush_at;
+  int       last_target;
+  int       max_latency;
+  int       latency_errors;
+  int       residuals_checked;
+  int       symbol_starts_checked;
+  int       strobes_driven;
+  longint   observed_power[4][MAX_STROBES];
+
+  // Throughput window of the workload
+  bit       measure;
+  int       measure_first;
+  int       measure_last;
+  int       measure_count;
+  realtime  measure_start_ns;
+  realtime  measure_end_ns;
+
+  initial begin
+    idle_noise            = 1'b1;
+    check_outputs         = 1'b0;
+    accept_from           = NEVER;
+    flush_at              = -1;
+    last_target           = -100;
+    max_latency           = 0;
+    latency_errors        = 0;
+    residuals_checked     = 0;
+    symbol_starts_checked = 0;
+    strobes_driven        = 0;
+    measure               = 1'b0;
+    measure_first         = -1;
+    measure_last          = -1;
+    measure_count         = 0;
+    measure_start_ns      = 0;
+    measure_end_ns        = 0;
+  end
+
+  function automatic logic [15:0] real_part(input logic [31:0] word);
+    return word[31:16];
+  endfunction
+
+  function automatic longint power_of(input logic [31:0] word);
+    longint re;
+    longint im;
+    re = longint'($signed(word[31:16]));
+    im = longint'($signed(word[15:0]));
+    return re * re + im * im;
+  endfunction
+
+  always @(negedge clk) begin
+    expect_t head;
+    strobe_t next;
+    int      latency;
+
+    // outputs of this cycle
+    if (flush_at >= 0 && cyc >= flush_at) begin
+      expected.delete();
+      flush_at = -1;
+    end
+    if (check_outputs) begin
+      if (out_strobe === 1'b1) begin
+        if (expected.size() == 0) begin
+          fail("out_strobe high with no accepted strobe 23 cycles before (Interface 3, 6)");
+        end else begin
+          head    = expected.pop_front();
+          latency = cyc - int'(head.cycle);
+          if (latency > max_latency) max_latency = latency;
+          if (latency != LATENCY) begin
+            latency_errors++;
+            fail($sformatf("residual of the strobe in cycle %0d left after %0d cycles, expected %0d (Interface 3)",
+                           head.cycle, latency, LATENCY));
+          end
+          if (measure) begin
+            if (measure_first < 0) measure_first = cyc;
+            measure_last = cyc;
+            measure_count++;
+            measure_end_ns = $realtime;
+          end
+          if (out_symbol !== head.symbol)
+            fail($sformatf("out_symbol %b with the residual of the strobe in cycle %0d, expected %b (Interface 3)",
+                           out_symbol, head.cycle, head.symbol));
+          if (head.check) begin
+            for (int c = 0; c < 4; c++) begin
+              if (out_residual[32 * c +: 32] !== head.residual[c])
+                fail($sformatf("chain %0d residual %08h of strobe %0d (cycle %0d), model %08h%s (Specification 2.2 to 2.5)",
+                               c, out_residual[32 * c +: 32], head.index, head.cycle, head.residual[c],
+                               head.symbol ? ", first of a symbol" : ""));
+              if (int'(head.index) < MAX_STROBES)
+                observed_power[c][head.index] = power_of(out_residual[32 * c +: 32]);
+            end
+            residuals_checked++;
+            if (head.symbol) symbol_starts_checked++;
+          end
+        end
+      end else if (out_strobe !== 1'b0) begin
+        fail("out_strobe unknown after reset (Interface 3)");
+      end else if (expected.size() > 0 && cyc - int'(expected[0].cycle) > LATENCY + 8) begin
+        head = expected.pop_front();
+        fail($sformatf("no residual for the strobe in cycle %0d (Interface 3)", head.cycle));
+      end
+    end
+
+    // inputs of this cycle
+    if (strobes.size() > 0 && int'(strobes[0].cycle) < cyc) begin
+      next = strobes.pop_front();
+      fail($sformatf("testbench could not drive the strobe planned for cycle %0d", next.cycle));
+    end
+    if (strobes.size() > 0 && int'(strobes[0].cycle) == cyc) begin
+      next      = strobes.pop_front();
+      in_strobe = 1'b1;
+      in_symbol = next.symbol;
+      in_beam   = next.beam;
+      in_rx     = next.rx;
+      in_tx     = next.tx;
+      strobes_driven++;
+      if (measure && measure_start_ns == 0) measure_start_ns = $realtime;
+      if (cyc >= accept_from) begin
+        head.cycle    = cyc;
+        head.residual = next.residual;
+        head.symbol   = next.symbol;
+        head.check    = next.check;
+        head.index    = next.index;
+        expected.push_back(head);
+      end
+    end else begin
+      in_strobe = 1'b0;
+      if (idle_noise) begin
+        in_symbol = random32() % 2 == 0;
+        in_beam   = 4'(random32());
+        in_rx     = {random32(), random32(), random32(), random32()};
+        in_tx     = {random32(), random32()};
+      end
+    end
+  end
+
+  // Plans one strobe. A strobe that follows the previous one in the same
+  // block comes exactly ten cycles later; any other comes at least eleven
+  // cycles later, so that the update timing sees a gap.
+  task automatic plan_strobe(input strobe_t item, input bit follows, input int at);
+    int target;
+    if (at > 0)
+      target = at;
+    else if (follows)
+      target = last_target + 10;
+    else
+      target = (cyc + 3 > last_target + 11) ? cyc + 3 : last_target + 11;
+    item.cycle  = target;
+    last_target = target;
+    strobes.push_back(item);
+  endtask
+
+  task automatic wait_strobes_sent();
+    while (strobes.size() > 0) @(negedge clk);
+  endtask
+
+  task automatic wait_drained();
+    wait_strobes_sent();
+    repeat (LATENCY + 4) @(negedge clk);
+  endtask
+
+  // Strobes that no model describes: random data, checked for timing only
+  task automatic random_strobes(input int count, input bit symbols);
+    strobe_t item;
+    for (int i = 0; i < count; i++) begin
+      item.rx       = {random32(), random32(), random32(), random32()};
+      item.tx       = {random32(), random32()};
+      item.symbol   = symbols && uniform(12) == 0;
+      item.beam     = 4'(uniform(16));
+      item.residual = '0;
+      item.check    = 1'b0;
+      item.index    = 0;
+      plan_strobe(item, i > 0, 0);
+    end
+  endtask
+
+  // ----------------------------------------------------------------------------
+  // Resets
+  // ----------------------------------------------------------------------------
+
+  int rst_fall;
+  int rst_rise;
+
+  initial begin
+    rst_fall = 0;
+    rst_rise = 0;
+  end
+
+  // Holds rst_n low for cycles clocks from the next falling clock edge. The
+  // effect starts within 4 cycles, so residuals due before then may still
+  // leave and none after.
+  task automatic sample_reset(input int cycles);
+    @(negedge clk);
+    rst_n       = 1'b0;
+    rst_fall    = cyc;
+    accept_from = NEVER;
+    flush_at    = cyc + 5;
+    repeat (cycles) @(negedge clk);
+    rst_n       = 1'b1;
+    rst_rise    = cyc;
+    accept_from = cyc + READY_CYCLES;
+  endtask
+
+  task automatic bring_up();
+    fork
+      host.reset(6);
+    join_none
+    repeat (RESET_CYCLES) @(negedge clk);
+    check_outputs = 1'b1;
+    sample_reset(12);
+    wait (ring_rst_n === 1'b1);
+    host.check_enable = 1'b1;
+    while (cyc < rst_rise + READY_CYCLES) @(negedge clk);
+    last_target = cyc;
+  endtask
+
+  // ----------------------------------------------------------------------------
+  // Ring accesses
+  // ----------------------------------------------------------------------------
+
+  function automatic string status_name(input logic [7:0] status);
+    case (status)
+      8'h00:   return "none";
+      DONE:    return "done";
+      BUSY:    return "busy";
+      ERROR:   return "error";
+      default: return $sformatf("%02h", status);
+    endcase
+  endfunction
+
+  task automatic ring_access(input bit write, input int target, input logic [7:0] address,
+                             input logic [31:0] wdata, output logic [31:0] rdata, output logic [7:0] status);
+    host.lock_ring();
+    host.access(write, target, address, wdata, rdata, status);
+    host.unlock_ring();
+  endtask
+
+  task automatic expect_write(input int target, input logic [7:0] address, input logic [31:0] data,
+                              input logic [7:0] expect_status, input string where);
+    logic [31:0] rdata;
+    logic [7:0]  status;
+    ring_access(1'b1, target, address, data, rdata, status);
+    if (status !== expect_status)
+      fail($sformatf("write %08h to %0d/%02h answered %s, expected %s (%s)", data, target, address,
+                     status_name(status), status_name(expect_status), where));
+  endtask
+
+  task automatic expect_read(input int target, input logic [7:0] address, input logic [31:0] data,
+                             input logic [31:0] mask, input logic [7:0] expect_status, input string where);
+    logic [31:0] rdata;
+    logic [7:0]  status;
+    logic [31:0] sent;
+    sent = expect_status == DONE ? 32'h0 : 32'ha5c3_5a3c;
+    ring_access(1'b0, target, address, sent, rdata, status);
+    if (status !== expect_status)
+      fail($sformatf("read of %0d/%02h answered %s, expected %s (%s)", target, address,
+                     status_name(status), status_name(expect_status), where));
+    else if (status == DONE && (rdata & mask) !== (data & mask))
+      fail($sformatf("read of %0d/%02h gave %08h, expected %08h under mask %08h (%s)", target, address,
+                     rdata, data, mask, where));
+  endtask
+
+  task automatic read_value(input int target, input logic [7:0] address, output logic [31:0] data,
+                            output logic [7:0] status);
+    ring_access(1'b0, target, address, 32'h0, data, status);
+  endtask
+
+  // ----------------------------------------------------------------------------
+  // Vector scripts
+  // ----------------------------------------------------------------------------
+
+  typedef struct packed {
+    logic [7:0]        op;
+    logic [11:0][31:0] arg;
+    logic [63:0]       wide;
+  } line_t;
+
+  line_t  script[$];
+  string  script_names[$];
+  int     section_start[string];
+  bit     abort_play;
+  bit     in_block;
+  int     section_strobes;
+
+  initial begin
+    abort_play      = 1'b0;
+    in_block        = 1'b0;
+    section_strobes = 0;
+  end
+
+  task automatic load_script(input string path);
+    int          file;
+    int          count;
+    int          lanes;
+    string       line;
+    string       name;
+    line_t       item;
+    logic [31:0] a [12];
+    logic [63:0] wide;
+    file = $fopen(path, "r");
+    if (file == 0) begin
+      fail($sformatf("cannot open %s", path));
+      return;
+    end
+    while ($fgets(line, file) != 0) begin
+      if (line.len() < 1 || line[0] == "#") continue;
+      item = '0;
+      item.op = line[0];
+      for (int i = 0; i < 12; i++) a[i] = 0;
+      wide  = 0;
+      count = 0;
+      case (line[0])
+        "L": begin
+          count = $sscanf(line, "L %d", lanes);
+          if (lanes != LANES)
+            fail($sformatf("%s was generated for LANES = %0d, the testbench is set for %0d", path, lanes, LANES));
+        end
+        "B": begin
+          count = $sscanf(line, "B %s", name);
+          section_start[name] = script.size();
+          script_names.push_back(name);
+        end
+        "H": count = $sscanf(line, "H %s", name);
+        "W": count = $sscanf(line, "W %d %h %h %d", a[0], a[1], a[2], a[3]);
+        "R": count = $sscanf(line, "R %d %h %h %h %d", a[0], a[1], a[2], a[3], a[4]);
+        "S": count = $sscanf(line, "S %h %h %h %h %h %h %d %h %h %h %h %h", a[0], a[1], a[2], a[3], a[4],
+                             a[5], a[6], a[7], a[8], a[9], a[10], a[11]);
+        "G": count = $sscanf(line, "G %d", a[0]);
+        "P": count = $sscanf(line, "P %d %d %d %h", a[0], a[1], a[2], wide);
+        "E": count = 1;
+        default: fail($sformatf("%s: unknown line '%s'", path, line));
+      endcase
+      if (count < 1) fail($sformatf("%s: unreadable line '%s'", path, line));
+      for (int i = 0; i < 12; i++) item.arg[i] = a[i];
+      item.wide = wide;
+      if (line[0] != "L" && line[0] != "B") script.push_back(item);
+    end
+    $fclose(file);
+  endtask
+
+  // Plays one section. The first strobe comes exactly at first_cycle if it
+  // is given, and the hook task runs at an H line.
+  task automatic play_section(input string name, input int first_cycle);
+    int          index;
+    int          strobe_index;
+    bit          follows;
+    bit          first;
+    strobe_t     item;
+    line_t       line;
+    longint      sum;
+    logic [31:0] rdata;
+    logic [7:0]  status;
+    if (!section_start.exists(name)) begin
+      fail($sformatf("no section %s in the vectors", name));
+      return;
+    end
+    index        = section_start[name];
+    strobe_index = 0;
+    follows      = 1'b0;
+    first        = 1'b1;
+    while (index < script.size() && !abort_play) begin
+      line = script[index];
+      index++;
+      if (line.op == "E") break;
+      if (line.op != "S" && follows) begin
+        follows  = 1'b0;
+        in_block = 1'b0;
+      end
+      case (line.op)
+        "S": begin
+          item.rx       = {line.arg[3], line.arg[2], line.arg[1], line.arg[0]};
+          item.tx       = {line.arg[5], line.arg[4]};
+          item.symbol   = line.arg[6][0];
+          item.beam     = line.arg[7][3:0];
+          item.residual = {line.arg[11], line.arg[10], line.arg[9], line.arg[8]};
+          item.check    = 1'b1;
+          item.index    = 16'(strobe_index);
+          plan_strobe(item, follows, first && first_cycle > 0 ? first_cycle : 0);
+          first    = 1'b0;
+          follows  = 1'b1;
+          in_block = 1'b1;
+          strobe_index++;
+          section_strobes = strobe_index;
+          // stay a few strobes ahead of the driver
+          while (strobes.size() > 4) @(negedge clk);
+        end
+        "G": begin
+          wait_strobes_sent();
+          repeat (line.arg[0]) @(negedge clk);
+        end
+        "W": begin
+          wait_drained();
+          expect_write(int'(line.arg[0]), line.arg[1][7:0], line.arg[2], line.arg[3][7:0],
+                       $sformatf("%s line %0d, Interface 5 and 7", name, index - section_start[name]));
+        end
+        "R": begin
+          wait_drained();
+          expect_read(int'(line.arg[0]), line.arg[1][7:0], line.arg[2], line.arg[3], line.arg[4][7:0],
+                      $sformatf("%s line %0d, Interface 5 and 7", name, index - section_start[name]));
+        end
+        "P": begin
+          wait_drained();
+          sum = 0;
+          for (int i = int'(line.arg[1]); i < int'(line.arg[2]) && i < MAX_STROBES; i++)
+            sum += observed_power[line.arg[0]][i];
+          if (sum != longint'(line.wide))
+            fail($sformatf("chain %0d residual power over strobes %0d to %0d is %0d, model %0d (Specification 2.3)",
+                           line.arg[0], line.arg[1], line.arg[2] - 1, sum, line.wide));
+          else
+            $display("chain %0d residual power over strobes %0d to %0d: %0d", line.arg[0], line.arg[1],
+                     line.arg[2] - 1, sum);
+        end
+        "H": begin
+          wait_drained();
+          hook();
+        end
+        default: ;
+      endcase
+    end
+    in_block = 1'b0;
+    if (!abort_play) wait_drained();
+  endtask
+
+  task automatic play_file(input string path, input string names[$]);
+    load_script(path);
+    foreach (names[i]) play_section(names[i], 0);
+  endtask
+
+  // ----------------------------------------------------------------------------
+  // Register checks
+  // ----------------------------------------------------------------------------
+
+  localparam logic [31:0] NO_BANK = 32'hffff_ff0f;
+
+  // Every register as after rst_n and the memory clear
+  task automatic check_reset_values(input string where);
+    for (int c = 0; c < 4; c++) begin
+      expect_read(c, CTRL,      0, '1, DONE, {where, ", CTRL reset value (Interface 5.1)"});
+      expect_read(c, DELAY,     0, '1, DONE, {where, ", DELAY reset value (Interface 5.1)"});
+      expect_read(c, STEP,      0, '1, DONE, {where, ", STEP reset value (Interface 5.1)"});
+      expect_read(c, CUT,       0, '1, DONE, {where, ", CUT reset value (Interface 5.1)"});
+      expect_read(c, STATUS,    1, NO_BANK, DONE, {where, ", STATUS ready after the clear (Interface 5.1, 6)"});
+      expect_read(c, TAP_INDEX, 0, '1, DONE, {where, ", TAP_INDEX reset value (Interface 5.1)"});
+      expect_read(c, TAP_DATA,  0, '1, DONE, {where, ", taps zero after reset (Specification 2.5)"});
+      expect_read(c, BANK_ADDR, 0, '1, DONE, {where, ", BANK_ADDR reset value (Interface 5.1)"});
+      expect_read(c, BANK_LO,   0, '1, DONE, {where, ", BANK_LO cleared by rst_n (Interface 6)"});
+      expect_read(c, BANK_HI,   0, '1, DONE, {where, ", BANK_HI cleared by rst_n (Interface 6)"});
+      expect_read(c, BANK_CMD,  0, '1, DONE, {where, ", BANK_CMD reads as 0 (Interface 5.1)"});
+    end
+    expect_read(GLOBAL, BIST_CTRL,   0, '1, DONE, {where, ", BIST_CTRL reads as 0 (Interface 5.2)"});
+    expect_read(GLOBAL, BIST_STATUS, 0, '1, DONE, {where, ", BIST result cleared by rst_n (Interface 6)"});
+    expect_read(GLOBAL, BIST_CYCLES, 0, '1, DONE, {where, ", BIST result cleared by rst_n (Interface 6)"});
+    expect_read(GLOBAL, SEQ_STATUS,  0, '1, DONE, {where, ", sequencer cleared by rst_n (Interface 6)"});
+  endtask
+
+  // Memory words read back through BANK_CMD
+  task automatic expect_memory_word(input int c, input logic [7:0] address, input logic [63:0] word,
+                                    input string where);
+    expect_write(c, BANK_ADDR, {24'h0, address}, DONE, where);
+    expect_write(c, BANK_CMD, 0, DONE, where);
+    expect_read(c, BANK_LO, word[31:0], '1, DONE, where);
+    expect_read(c, BANK_HI, word[63:32], '1, DONE, where);
+  endtask
+
+  // ----------------------------------------------------------------------------
+  // Hooks inside the vectors
+  // ----------------------------------------------------------------------------
+
+  int fill_delay [4];
+  int fill_step  [4];
+  int fill_cut   [4];
+
+  task automatic load_fill_config();
+    int    file;
+    int    c;
+    string line;
+    file = $fopen("tests/cases/fill_config.txt", "r");
+    if (file == 0) begin
+      fail("cannot open tests/cases/fill_config.txt");
+      return;
+    end
+    c = 0;
+    while ($fgets(line, file) != 0 && c < 4) begin
+      if (line.len() < 1 || line[0] == "#") continue;
+      if ($sscanf(line, "%d %d %d", fill_delay[c], fill_step[c], fill_cut[c]) == 3) c++;
+    end
+    $fclose(file);
+    if (c != 4) fail("tests/cases/fill_config.txt holds fewer than four chains");
+  endtask
+
+  task automatic hook();
+    int probe_taps [3] = '{0, 7, 13};
+    if (test == "bist") begin
+      load_fill_config();
+      for (int c = 0; c < 4; c++) begin
+        expect_read(c, DELAY, fill_delay[c], '1, DONE, "DELAY kept through BIST (Interface 7.5)");
+        expect_read(c, STEP,  fill_step[c],  '1, DONE, "STEP kept through BIST (Interface 7.5)");
+        expect_read(c, CUT,   fill_cut[c],   '1, DONE, "CUT kept through BIST (Interface 7.5)");
+        expect_read(c, STATUS, 1, NO_BANK, DONE, "STATUS after BIST: ready, disabled, no bank (Interface 7.5)");
+        foreach (probe_taps[i]) begin
+          expect_write(c, TAP_INDEX, probe_taps[i], DONE, "TAP_INDEX");
+          expect_read(c, TAP_DATA, 0, '1, DONE, "taps zero after BIST (Interface 7.5)");
+        end
+        expect_memory_word(c, 8'd16, 64'h0, "tap memory cleared by BIST (Specification 5)");
+        expect_memory_word(c, 8'd32, 64'h0, "tap memory cleared by BIST (Specification 5)");
+      end
+    end else if (test == "rst" || test == "reset_min") begin
+      check_reset_values("after rst_n");
+      for (int c = 0; c < 4; c++)
+        expect_memory_word(c, 8'd16, 64'h0, "tap memory cleared after rst_n (Specification 2.6)");
+    end
+  endtask
+
+  // ----------------------------------------------------------------------------
+  // Runs
+  // ----------------------------------------------------------------------------
+
+  // Sustained traffic on all chains, for throughput, latency and power
+  task automatic run_workload();
+    bring_up();
+    idle_noise = 1'b0;
+    load_script("tests/cases/workload.vec");
+    measure = 1'b1;
+    play_section("workload", 0);
+    measure = 1'b0;
+    if (measure_count > 1)
+      $display("FIGURE cycles_per_sample %0.2f",
+               real'(measure_last - measure_first) / real'(measure_count - 1));
+    else
+      fail("no residuals measured in the workload");
+    $display("FIGURE workload_start_ns %0.1f", measure_start_ns);
+    $display("FIGURE workload_end_ns %0.1f", measure_end_ns);
+  endtask
+
+  // Taps read back after a symbol at loop delays 0, 1 and 255 (R1)
+  task automatic run_taps();
+    bring_up();
+    load_script("tests/cases/taps.vec");
+    play_section("taps", 0);
+  endtask
+
+  // Held beam, beam changes, symbol starts and the announcement rule (R2 to R4)
+  task automatic run_beams();
+    bring_up();
+    load_script("tests/cases/beams.vec");
+    play_section("held_beam", 0);
+    play_section("announcement", 0);
+    play_section("banks", 0);
+  endtask
+
+  // Convergence from zero-mean noise (R7)
+  task automatic run_converge();
+    bring_up();
+    load_script("tests/cases/converge.vec");
+    play_section("converge", 0);
+  endtask
+
+  // ----------------------------------------------------------------------------
+  // Ring protocol, register map and conflicts
+  // ----------------------------------------------------------------------------
+
+  task automatic run_ring();
+    logic [63:0] bytes [$];
+    logic [15:0] tags  [$];
+    logic [63:0] answer;
+    logic [63:0] frame;
+    logic [15:0] tag;
+    logic [31:0] rdata;
+    logic [7:0]  status;
+    logic [7:0]  unmapped [7] = '{8'h0b, 8'h0c, 8'h0f, 8'h10, 8'h40, 8'h80, 8'hff};
+    logic [7:0]  unmapped_global [4] = '{8'h04, 8'h05, 8'h10, 8'hff};
+    logic [7:0]  reserved [3] = '{8'h08, 8'h40, 8'h78};
+    logic [7:0]  hops [4] = '{8'h01, 8'h02, 8'h80, 8'hff};
+    int          cuts [3] = '{3, 5, 6};
+
+    bring_up();
+    host.idle_noise = 1'b1;
+
+    // reset values
+    check_reset_values("after power-up reset");
+
+    // lanes in use
+    expect_write(0, TAP_INDEX, 2 * TAPS - 1, DONE, "TAP_INDEX");
+    expect_read(0, TAP_DATA, 0, '1, DONE, "last tap of the last pair (Interface 5.1)");
+    expect_write(0, TAP_INDEX, 2 * TAPS, DONE, "TAP_INDEX");
+    read_value(0, TAP_DATA, rdata, status);
+    if (status !== ERROR)
+      fail($sformatf("TAP_DATA at index %0d answered %s, so the design has more than LANES = %0d lanes",
+                     2 * TAPS, status_name(status), LANES));
+    expect_write(0, TAP_DATA, 32'h1234_5678, ERROR, "TAP_DATA write at index 2K (Interface 5.1)");
+    expect_write(0, TAP_INDEX, 31, DONE, "TAP_INDEX");
+    expect_read(0, TAP_DATA, 0, '1, ERROR, "TAP_DATA read at index 31 (Interface 5.1)");
+
+    // field widths and unused bits
+    for (int c = 0; c < 4; c++) begin
+      expect_write(c, DELAY,     '1, DONE, "DELAY all ones");
+      expect_write(c, STEP,      '1, DONE, "STEP all ones");
+      expect_write(c, CUT,       '1, DONE, "CUT all ones");
+      expect_write(c, TAP_INDEX, '1, DONE, "TAP_INDEX all ones");
+      expect_write(c, BANK_ADDR, '1, DONE, "BANK_ADDR all ones");
+      expect_write(c, BANK_LO,   32'hdead_beef ^ c, DONE, "BANK_LO");
+      expect_write(c, BANK_HI,   32'h0bad_cafe ^ c, DONE, "BANK_HI");
+    end
+    for (int c = 0; c < 4; c++) begin
+      expect_read(c, DELAY,     32'hff, '1, DONE, "DELAY bits 7:0, others read 0 (Interface 5.1)");
+      expect_read(c, STEP,      32'h1f, '1, DONE, "STEP bits 4:0, others read 0 (Interface 5.1)");
+      expect_read(c, CUT,       32'h0f, '1, DONE, "CUT bits 3:0, others read 0 (Interface 5.1)");
+      expect_read(c, TAP_INDEX, 32'h1f, '1, DONE, "TAP_INDEX bits 4:0 (Interface 5.1)");
+      expect_read(c, BANK_ADDR, 32'hff, '1, DONE, "BANK_ADDR bits 7:0 (Interface 5.1)");
+      expect_read(c, BANK_LO,   32'hdead_beef ^ c, '1, DONE, "BANK_LO (Interface 5.1)");
+      expect_read(c, BANK_HI,   32'h0bad_cafe ^ c, '1, DONE, "BANK_HI (Interface 5.1)");
+      expect_read(c, CTRL,      0, '1, DONE, "CTRL untouched by writes to other registers");
+    end
+
+    // tap memory word through the buffer
+    expect_write(1, BANK_ADDR, 8'h37, DONE, "BANK_ADDR");
+    expect_write(1, BANK_LO, 32'h0123_4567, DONE, "BANK_LO");
+    expect_write(1, BANK_HI, 32'h89ab_cdef, DONE, "BANK_HI");
+    expect_write(1, BANK_CMD, 1, DONE, "BANK_CMD write (Interface 5.1)");
+    expect_write(1, BANK_LO, 0, DONE, "BANK_LO");
+    expect_write(1, BANK_HI, 0, DONE, "BANK_HI");
+    expect_write(1, BANK_ADDR, 8'h36, DONE, "BANK_ADDR");
+    expect_write(1, BANK_CMD, 0, DONE, "BANK_CMD read (Interface 5.1)");
+    expect_read(1, BANK_LO, 0, '1, DONE, "untouched tap memory word is clear (Specification 2.6)");
+    expect_write(1, BANK_ADDR, 8'h37, DONE, "BANK_ADDR");
+    expect_write(1, BANK_CMD, 0, DONE, "BANK_CMD read (Interface 5.1)");
+    expect_read(1, BANK_LO, 32'h0123_4567, '1, DONE, "tap memory word bits 31:0 (Interface 5.1)");
+    expect_read(1, BANK_HI, 32'h89ab_cdef, '1, DONE, "tap memory word bits 63:32 (Interface 5.1)");
+    expect_read(1, BANK_CMD, 0, '1, DONE, "BANK_CMD reads as 0 (Interface 5.1)");
+    expect_read(2, BANK_LO, 32'hdead_beef ^ 2, '1, DONE, "another chain's buffer untouched");
+
+    // active taps while disabled
+    expect_write(3, TAP_INDEX, 2 * TAPS - 2, DONE, "TAP_INDEX");
+    expect_write(3, TAP_DATA, 32'h8001_7ffe, DONE, "TAP_DATA write while disabled (Interface 5.1)");
+    expect_write(3, TAP_INDEX, 3, DONE, "TAP_INDEX");
+    expect_write(3, TAP_DATA, 32'h1234_abcd, DONE, "TAP_DATA write while disabled (Interface 5.1)");
+    expect_read(3, TAP_DATA, 32'h1234_abcd, '1, DONE, "TAP_DATA read back (Interface 5.1)");
+    expect_write(3, TAP_INDEX, 2 * TAPS - 2, DONE, "TAP_INDEX");
+    expect_read(3, TAP_DATA, 32'h8001_7ffe, '1, DONE, "TAP_DATA read back (Interface 5.1)");
+    expect_write(3, TAP_DATA, 0, DONE, "TAP_DATA");
+    expect_write(3, TAP_INDEX, 3, DONE, "TAP_INDEX");
+    expect_write(3, TAP_DATA, 0, DONE, "TAP_DATA");
+
+    // unmapped addresses, unknown targets, reserved bits and read-only registers
+    foreach (unmapped[i]) begin
+      expect_read(i % 4, unmapped[i], 0, '1, ERROR, "unmapped chain address (Interface 5.1, 4.1)");
+      expect_write(i % 4, unmapped[i], 32'h5555_aaaa, ERROR, "unmapped chain address (Interface 5.1, 4.1)");
+    end
+    foreach (unmapped_global[i]) begin
+      expect_read(GLOBAL, unmapped_global[i], 0, '1, ERROR, "unmapped global address (Interface 4.1)");
+      expect_write(GLOBAL, unmapped_global[i], 1, ERROR, "unmapped global address (Interface 4.1)");
+    end
+    for (int t = 5; t < 8; t++) begin
+      expect_read(t, 8'h00, 0, '1, ERROR, "unknown target (Interface 4.1)");
+      expect_write(t, 8'h00, 3, ERROR, "unknown target (Interface 4.1)");
+    end
+    foreach (reserved[i]) begin
+      host.lock_ring();
+      frame = host.frame_bytes(8'h00, 8'h80 | reserved[i], CTRL, 32'h3);
+      host.issue(frame, 8, tag);
+      host.collect(tag, frame, answer);
+      host.unlock_ring();
+      if (answer[7:0] !== ERROR)
+        fail($sformatf("command %02h with reserved bits answered %s, expected error (Interface 4.1)",
+                       frame[55:48], status_name(answer[7:0])));
+    end
+    expect_read(0, CTRL, 0, '1, DONE, "write with reserved command bits had no effect (Interface 4.1)");
+    expect_write(GLOBAL, BIST_STATUS, 32'hffff, ERROR, "write to read-only BIST_STATUS (Interface 4.1)");
+    expect_write(GLOBAL, BIST_CYCLES, 32'hffff, ERROR, "write to read-only BIST_CYCLES (Interface 4.1)");
+    expect_read(GLOBAL, BIST_STATUS, 0, '1, DONE, "BIST not started by the rejected writes");
+    expect_read(GLOBAL, BIST_CTRL, 0, '1, DONE, "BIST_CTRL reads as 0 (Interface 5.2)");
+
+    // conflicts while a chain is enabled
+    expect_write(2, DELAY, 8'h21, DONE, "DELAY while disabled");
+    expect_write(2, STEP,  5, DONE, "STEP while disabled");
+    expect_write(2, CUT,   6, DONE, "CUT while disabled");
+    expect_write(2, CTRL,  1, DONE, "CTRL write (Interface 7.2)");
+    expect_read(2, STATUS, 32'h3, NO_BANK, DONE, "STATUS enabled (Interface 5.1)");
+    expect_write(2, DELAY, 8'h44, BUSY, "DELAY write while enabled (Interface 7.2)");
+    expect_write(2, STEP,  9, BUSY, "STEP write while enabled (Interface 7.2)");
+    expect_write(2, CUT,   2, BUSY, "CUT write while enabled (Interface 7.2)");
+    expect_write(2, TAP_INDEX, 4, DONE, "TAP_INDEX write while enabled");
+    expect_write(2, TAP_DATA, 32'h7777_1111, BUSY, "TAP_DATA write while enabled (Interface 7.2)");
+    expect_read(2, TAP_DATA, 0, '1, DONE, "TAP_DATA read while enabled (Interface 7.2)");
+    expect_write(2, BANK_LO, 32'h1111_2222, DONE, "BANK_LO write while enabled");
+    expect_write(2, BANK_CMD, 1, BUSY, "BANK_CMD write while enabled (Interface 7.2)");
+    expect_write(2, BANK_CMD, 0, BUSY, "BANK_CMD read while enabled (Interface 7.2)");
+    expect_read(2, BANK_LO, 32'h1111_2222, '1, DONE, "busy BANK_CMD read left the buffer (Interface 7.2)");
+    expect_write(GLOBAL, BIST_CTRL, 1, BUSY, "BIST start while a chain is enabled (Interface 7.2)");
+    expect_read(GLOBAL, BIST_STATUS, 0, '1, DONE, "busy BIST start had no effect (Interface 7.2)");
+    expect_write(2, CTRL, 3, DONE, "CTRL write while enabled (Interface 7.2)");
+    expect_read(2, CTRL, 3, '1, DONE, "CTRL read back");
+    expect_write(2, CTRL, 32'hffff_fffc, DONE, "CTRL write disabling the chain");
+    expect_read(2, CTRL, 0, '1, DONE, "CTRL unused bits ignored (Interface 5.1)");
+    expect_read(2, DELAY, 8'h21, '1, DONE, "busy DELAY write had no effect (Interface 7.2)");
+    expect_read(2, STEP,  5, '1, DONE, "busy STEP write had no effect (Interface 7.2)");
+    expect_read(2, CUT,   6, '1, DONE, "busy CUT write had no effect (Interface 7.2)");
+    expect_read(2, TAP_DATA, 0, '1, DONE, "busy TAP_DATA write had no effect (Interface 7.2)");
+    expect_write(2, BANK_ADDR, 0, DONE, "BANK_ADDR");
+    expect_write(2, BANK_CMD, 0, DONE, "BANK_CMD read");
+    expect_read(2, BANK_LO, 0, '1, DONE, "busy BANK_CMD write had no effect (Interface 7.2)");
+    expect_write(2, STATUS, 32'hffff_feff, DONE, "STATUS write without bit 8");
+    expect_read(2, STATUS, 1, NO_BANK, DONE, "STATUS write changes nothing but late (Interface 5.1)");
+
+    // frames for other nodes are forwarded, not executed
+    foreach (hops[i]) begin
+      host.lock_ring();
+      frame = host.frame_bytes(hops[i], 8'h80, CTRL, 32'h3);
+      frame[7:0] = 8'h5a;
+      host.issue(frame, 8, tag);
+      host.collect(tag, frame, answer);
+      host.unlock_ring();
+    end
+    expect_read(0, CTRL, 0, '1, DONE, "frames with a nonzero hop count not executed (Interface 4.2)");
+
+    // back-to-back frames without gaps (R9)
+    host.lock_ring();
+    bytes.delete();
+    tags.delete();
+    for (int i = 0; i < 24; i++) begin
+      case (i % 6)
+        0: frame = host.frame_bytes(8'h00, 8'h80 | 8'(i % 4), TAP_INDEX, i);
+        1: frame = host.frame_bytes(8'h00, 8'h00 | 8'((i - 1) % 4), TAP_INDEX, 0);
+        2: frame = host.frame_bytes(8'h01, 8'h80, CTRL, 3);
+        3: frame = host.frame_bytes(8'h00, 8'h80 | 8'(i % 4), BANK_LO, 32'hc0de_0000 + i);
+        4: frame = host.frame_bytes(8'h00, 8'h00 | 8'((i - 1) % 4), BANK_LO, 0);
+        default: frame = host.frame_bytes(8'h00, 8'h04, SEQ_STATUS, 0);
+      endcase
+      host.issue(frame, 8, tag);
+      bytes.push_back(frame);
+      tags.push_back(tag);
+    end
+    foreach (tags[i]) begin
+      host.collect(tags[i], bytes[i], answer);
+      if (bytes[i][63:56] == 8'h00 && answer[7:0] !== DONE)
+        fail($sformatf("back-to-back frame %0d answered %s, expected done (Interface 4.1, 4.3)", i,
+                       status_name(answer[7:0])));
+      else if (i % 6 == 1 && answer[39:8] !== 32'(i - 1))
+        fail($sformatf("back-to-back read of TAP_INDEX gave %08h, expected %08h", answer[39:8], i - 1));
+      else if (i % 6 == 4 && answer[39:8] !== 32'hc0de_0000 + 32'(i - 1))
+        fail($sformatf("back-to-back read of BANK_LO gave %08h, expected %08h", answer[39:8],
+                       32'hc0de_0000 + i - 1));
+    end
+    for (int i = 1; i < tags.size(); i++)
+      if (host.frame_start[tags[i]] != host.frame_start[tags[i - 1]] + 8)
+        fail("testbench left a gap between back-to-back frames");
+    host.unlock_ring();
+
+    // a frame cut by the next one is forwarded and not executed
+    foreach (cuts[i]) begin
+      host.lock_ring();
+      frame = host.frame_bytes(8'h00, 8'h83, CTRL, 32'h3);
+      host.issue(frame, cuts[i], tag);
+      frame = host.frame_bytes(8'h00, 8'h03, CTRL, 32'h0);
+      host.issue(frame, 8, tag);
+      host.collect(tag, frame, answer);
+      host.unlock_ring();
+      if (answer[7:0] !== DONE || answer[39:8] !== 32'h0)
+        fail($sformatf("read after a frame cut at byte %0d answered %s with %08h, expected done with 0 (Interface 4.2)",
+                       cuts[i], status_name(answer[7:0]), answer[39:8]));
+    end
+
+    // write one to clear
+    expect_write(GLOBAL, SEQ_STATUS, 32'hffff_ffff, DONE, "SEQ_STATUS write one to clear (Interface 5.2)");
+    expect_read(GLOBAL, SEQ_STATUS, 0, '1, DONE, "SEQ_STATUS count not writable (Interface 5.2)");
+    host.idle(40);
+    $display("ring: %0d frames, %0d forwarded bytes checked", host.frames_sent, host.bytes_checked);
+  endtask
+
+  // ----------------------------------------------------------------------------
+  // BIST
+  // ----------------------------------------------------------------------------
+
+  task automatic run_bist();
+    logic [31:0] rdata;
+    logic [7:0]  status;
+    logic [63:0] frame;
+    logic [63:0] answer;
+    logic [15:0] tag;
+    int          start_cycle;
+    int          done_cycle;
+    int          polls;
+    int          bist_cycles;
+    bit          done;
+
+    bring_up();
+    load_script("tests/cases/fresh.vec");
+    play_section("fill", 0);
+
+    // refused while a chain runs
+    expect_write(GLOBAL, BIST_CTRL, 1, BUSY, "BIST start while chains are enabled (Interface 7.2)");
+    expect_read(GLOBAL, BIST_STATUS, 0, 32'h0000_ff03, DONE, "BIST not started (Interface 7.2)");
+    for (int c = 0; c < 4; c++)
+      expect_write(c, CTRL, 0, DONE, "CTRL disable");
+
+    // start
+    host.lock_ring();
+    frame = host.frame_bytes(8'h00, 8'h84, BIST_CTRL, 32'h1);
+    host.issue(frame, 8, tag);
+    wait (host.frame_started[tag]);
+    start_cycle = cyc;
+    host.collect(tag, frame, answer);
+    host.unlock_ring();
+    if (answer[7:0] !== DONE)
+      fail($sformatf("BIST start with every chain disabled answered %s (Interface 5.2)", status_name(answer[7:0])));
+
+    // strobes during BIST are not accepted
+    accept_from = NEVER;
+    random_strobes(150, 1'b0);
+
+    // accesses while BIST runs
+    expect_read(GLOBAL, BIST_STATUS, 32'h1, 32'h0000_ff03, DONE, "BIST_STATUS running (Interface 5.2)");
+    expect_read(0, STATUS, 0, 0, BUSY, "chain register read while BIST runs (Interface 7.2)");
+    expect_write(1, CTRL, 3, BUSY, "CTRL.enable write while BIST runs (Interface 7.2)");
+    expect_write(2, DELAY, 8'h55, BUSY, "chain register write while BIST runs (Interface 7.2)");
+    expect_write(3, BANK_CMD, 1, BUSY, "BANK_CMD while BIST runs (Interface 7.2)");
+    expect_write(GLOBAL, BIST_CTRL, 1, BUSY, "BIST start while BIST runs (Interface 7.2)");
+    expect_read(GLOBAL, SEQ_STATUS, 0, 0, DONE, "global register read while BIST runs");
+
+    // poll for done
+    done  = 0;
+    polls = 0;
+    while (!done && polls < 400) begin
+      read_value(GLOBAL, BIST_STATUS, rdata, status);
+      polls++;
+      if (status !== DONE) begin
+        fail($sformatf("BIST_STATUS poll answered %s (Interface 5.2)", status_name(status)));
+      end else if (rdata[1]) begin
+        done       = 1;
+        done_cycle = cyc;
+        if (rdata[0]) fail("BIST_STATUS shows running and done together (Interface 5.2)");
+        if (rdata[15:8] !== 8'h00)
+          fail($sformatf("BIST reports fail flags %08b on a fault-free design (Interface 5.2)", rdata[15:8]));
+      end else if (!rdata[0]) begin
+        fail("BIST_STATUS shows neither running nor done after an accepted start (Interface 5.2)");
+      end
+    end
+    if (!done) fail("BIST never reported done");
+    wait_strobes_sent();
+
+    read_value(GLOBAL, BIST_CYCLES, rdata, status);
+    bist_cycles = int'(rdata[15:0]);
+    if (status !== DONE) fail($sformatf("BIST_CYCLES read answered %s", status_name(status)));
+    $display("FIGURE bist_cycles %0d", bist_cycles);
+    if (bist_cycles < BIST_OPS || bist_cycles > BIST_LIMIT)
+      fail($sformatf("BIST_CYCLES %0d outside %0d to %0d (Specification 5)", bist_cycles, BIST_OPS, BIST_LIMIT));
+    if (done && bist_cycles > done_cycle - start_cycle)
+      fail($sformatf("BIST_CYCLES %0d longer than the %0d cycles from start frame to done", bist_cycles,
+                     done_cycle - start_cycle));
+    expect_read(GLOBAL, BIST_STATUS, 32'h2, '1, DONE, "BIST_STATUS done and pass after the run (Interface 5.2)");
+
+    // chains ready again, configuration kept, memories cleared
+    for (int c = 0; c < 4; c++) begin
+      polls = 0;
+      do begin
+        read_value(c, STATUS, rdata, status);
+        polls++;
+      end while ((status !== DONE || !rdata[0]) && polls < 60);
+      if (status !== DONE || !rdata[0]) fail($sformatf("chain %0d not ready after BIST (Interface 7.5)", c));
+    end
+    accept_from = cyc;
+    play_section("fresh", 0);
+  endtask
+
+  // ----------------------------------------------------------------------------
+  // Reset runs
+  // ----------------------------------------------------------------------------
+
+  // Random strobes until a cycle, symbol-free so that the sequencer sees nothing
+  task automatic strobes_until(input int stop);
+    strobe_t item;
+    bit      follows;
+    follows = 1'b0;
+    while (last_target + 10 < stop) begin
+      item.rx       = {random32(), random32(), random32(), random32()};
+      item.tx       = {random32(), random32()};
+      item.symbol   = 1'b0;
+      item.beam     = 4'h4;
+      item.residual = '0;
+      item.check    = 1'b0;
+      item.index    = 0;
+      plan_strobe(item, follows, 0);
+      follows = 1'b1;
+      while (strobes.size() > 2) @(negedge clk);
+    end
+  endtask
+
+  // Waits for the ring cycle in which byte 6 of a frame is sampled
+  task automatic wait_byte(input logic [15:0] tag, input int position);
+    wait (host.frame_started[tag]);
+    while (host.cycle < host.frame_start[tag] + position + 1) @(posedge ring_clk);
+  endtask
+
+  // rst_n alone in mid-traffic, with ring accesses in every phase (R5)
+  task automatic run_rst();
+    logic [63:0] frame;
+    logic [63:0] answer;
+    logic [63:0] frame2;
+    logic [63:0] answer2;
+    logic [15:0] tag;
+    logic [15:0] tag2;
+    int          stop;
+
+    bring_up();
+    load_script("tests/cases/fresh.vec");
+    fork
+      play_section("fill", 0);
+    join_none
+    wait (in_block && section_strobes > 150);
+
+    // a read in flight when rst_n falls
+    host.lock_ring();
+    frame = host.frame_bytes(8'h00, 8'h01, STATUS, 32'h0);
+    host.issue(frame, 8, tag);
+    wait_byte(tag, 6);
+    repeat (2) @(negedge clk);
+    abort_play = 1'b1;
+    fork
+      sample_reset(1229);
+    join_none
+    host.collect(tag, frame, answer);
+    if (answer[7:0] !== DONE && answer[7:0] !== BUSY)
+      fail($sformatf("read in flight at rst_n answered %s (Interface 7.1)", status_name(answer[7:0])));
+    host.unlock_ring();
+    wait (rst_n === 1'b0);
+    strobes_until(cyc + 1000);
+
+    // accesses while rst_n is low
+    expect_read(1, STATUS, 0, 0, BUSY, "chain read while rst_n is low (Interface 7.1)");
+    expect_read(GLOBAL, BIST_STATUS, 0, 0, BUSY, "global read while rst_n is low (Interface 7.1)");
+    host.lock_ring();
+    frame  = host.frame_bytes(8'h00, 8'h81, CTRL, 32'h3);
+    frame2 = host.frame_bytes(8'h00, 8'h02, DELAY, 32'h0);
+    host.issue(frame, 8, tag);
+    host.issue(frame2, 8, tag2);
+    host.collect(tag, frame, answer);
+    host.collect(tag2, frame2, answer2);
+    frame = host.frame_bytes(8'h03, 8'h80, CTRL, 32'h3);
+    host.issue(frame, 8, tag);
+    host.collect(tag, frame, answer);
+    host.unlock_ring();
+    if (answer[7:0] !== 8'h00) fail("frame for another node changed while rst_n is low (Interface 7.1)");
+    if (answer2[7:0] !== BUSY)
+      fail($sformatf("back-to-back read while rst_n is low answered %s, expected busy (Interface 7.1)",
+                     status_name(answer2[7:0])));
+
+    // a write pending across the rising edge
+    while (cyc < rst_fall + 1229 - 140) @(negedge clk);
+    host.lock_ring();
+    frame = host.frame_bytes(8'h00, 8'h80, DELAY, 32'h5a);
+    host.issue(frame, 8, tag);
+    wait_byte(tag, 6);
+    stop = cyc;
+    host.collect(tag, frame, answer);
+    host.unlock_ring();
+    if (stop < rst_fall + 1229 && answer[7:0] !== BUSY)
+      fail($sformatf("write pending across the end of rst_n answered %s, expected busy (Interface 6.2, 7.1)",
+                     status_name(answer[7:0])));
+    wait (rst_n === 1'b1);
+
+    // the first access after the rising edge falls in the memory clear
+    expect_read(2, STATUS, 0, 0, BUSY, "chain read at the end of rst_n, during the clear (Interface 7.1)");
+    expect_write(GLOBAL, BIST_CTRL, 1, BUSY, "BIST start during the memory clear (Interface 7.2)");
+    expect_read(GLOBAL, SEQ_STATUS, 0, 0, BUSY, "global read during the memory clear (Interface 7.1)");
+    strobes_until(rst_rise + 240);
+    wait_strobes_sent();
+
+    // the first strobe of the next window is accepted, and so is the first access
+    abort_play = 1'b0;
+    fork
+      begin
+        while (cyc < rst_rise + READY_CYCLES - 70) @(negedge clk);
+        expect_read(3, STATUS, 1, NO_BANK, DONE, "first ring access after the clear (Interface 7.1)");
+      end
+    join_none
+    play_section("fresh", rst_rise + READY_CYCLES);
+  endtask
+
+  // ring_rst_n alone in mid-traffic. Frames whose first byte comes within 3
+  // cycles of the rising edge are not executed. (R5)
+  task automatic run_ring_rst();
+    logic [63:0] frame;
+    logic [63:0] answer;
+    logic [15:0] tag;
+    logic [31:0] rdata;
+    logic [7:0]  status;
+
+    bring_up();
+    host.idle_noise = 1'b1;
+    load_script("tests/cases/fresh.vec");
+    fork
+      play_section("fill", 0);
+    join_none
+    wait (in_block && section_strobes > 20);
+    host.lock_ring();
+
+    // a frame cut by the reset gets no answer
+    frame = host.frame_bytes(8'h00, 8'h80, TAP_INDEX, 32'h7);
+    host.issue(frame, 8, tag);
+    wait_byte(tag, 3);
+    host.reset(RING_RESET);
+
+    for (int offset = 1; offset <= 5; offset++) begin
+      // offset 4 is judged only for forwarding, offset 5 must be executed
+      host.idle(offset - 1);
+      frame = host.frame_bytes(8'h00, 8'h80 | 8'(offset % 4), TAP_INDEX, 32'(8 + offset));
+      host.issue(frame, 8, tag);
+      host.idle(24);
+      if (offset == 5) begin
+        host.collect(tag, frame, answer);
+        if (answer[7:0] !== DONE)
+          fail($sformatf("frame 5 cycles after ring_rst_n rises answered %s, expected done (Interface 6, 7.1)",
+                         status_name(answer[7:0])));
+      end
+      if (offset == 4) begin
+        host.collect(tag, frame, answer);
+        $display("ring_rst: frame 4 cycles after the rising edge answered %s", status_name(answer[7:0]));
+      end
+      host.unlock_ring();
+      read_value(offset % 4, TAP_INDEX, rdata, status);
+      host.lock_ring();
+      if (status !== DONE)
+        fail($sformatf("first read after a ring reset answered %s (Interface 7.1)", status_name(status)));
+      else if (offset <= 3 && rdata == 32'(8 + offset))
+        fail($sformatf("frame %0d cycles after ring_rst_n rises was executed (Interface 7.1)", offset));
+      else if (offset == 5 && rdata != 32'(8 + offset))
+        fail("frame 5 cycles after ring_rst_n rises had no effect (Interface 7.1)");
+
+      // an odd or even number of accesses before the next reset
+      if (offset % 2 == 0) begin
+        host.unlock_ring();
+        expect_read(0, DELAY, 1, '1, DONE, "sample-domain register kept through ring_rst_n (Interface 6)");
+        host.lock_ring();
+      end
+      host.reset(offset == 3 ? 40 : RING_RESET);
+    end
+    host.unlock_ring();
+    expect_read(1, DELAY, 6, '1, DONE, "sample-domain register kept through ring_rst_n (Interface 6)");
+    expect_read(2, CTRL, 3, '1, DONE, "sample-domain register kept through ring_rst_n (Interface 6)");
+    wait (!in_block);
+    while (section_strobes < 300 && !abort_play) @(negedge clk);
+  endtask
+
+  // ----------------------------------------------------------------------------
+  // Minimum-length resets from a random start state
+  // ----------------------------------------------------------------------------
+
+  logic [31:0] kept_ctrl  [4];
+  logic [31:0] kept_delay [4];
+  logic [31:0] kept_step  [4];
+  logic [31:0] kept_cut   [4];
+
+  task automatic random_state();
+    logic [31:0] value;
+    for (int c = 0; c < 4; c++) begin
+      expect_write(c, CTRL, 0, DONE, "CTRL");
+      kept_delay[c] = 32'(uniform(256));
+      kept_step[c]  = 32'(uniform(32));
+      kept_cut[c]   = 32'(uniform(16));
+      expect_write(c, DELAY, kept_delay[c], DONE, "DELAY");
+      expect_write(c, STEP, kept_step[c], DONE, "STEP");
+      expect_write(c, CUT, kept_cut[c], DONE, "CUT");
+      expect_write(c, TAP_INDEX, 32'(uniform(2 * TAPS)), DONE, "TAP_INDEX");
+      expect_write(c, TAP_DATA, random32(), DONE, "TAP_DATA");
+      expect_write(c, BANK_ADDR, 32'(uniform(256)), DONE, "BANK_ADDR");
+      expect_write(c, BANK_LO, random32(), DONE, "BANK_LO");
+      expect_write(c, BANK_HI, random32(), DONE, "BANK_HI");
+      expect_write(c, BANK_CMD, 1, DONE, "BANK_CMD");
+      kept_ctrl[c] = 32'(uniform(4));
+      expect_write(c, CTRL, kept_ctrl[c], DONE, "CTRL");
+    end
+    random_strobes(20 + int'(uniform(60)), 1'b1);
+  endtask
+
+  task automatic reset_scenario(input int kind, input int number);
+    int lead;
+    int offset;
+    string name;
+    name = kind == 0 ? "rst_n alone" : kind == 1 ? "ring_rst_n alone" : "both resets";
+    $display("reset_min: scenario %0d, %s at minimum length", number, name);
+    random_state();
+    wait_strobes_sent();
+    lead = int'(uniform(200));
+    repeat (lead) @(negedge clk);
+    abort_play = 1'b0;
+    if (kind == 1) begin
+      host.lock_ring();
+      host.reset(RING_RESET);
+      host.unlock_ring();
+      for (int c = 0; c < 4; c++) begin
+        expect_read(c, CTRL,  kept_ctrl[c],  '1, DONE, "CTRL kept through ring_rst_n (Interface 6)");
+        expect_read(c, DELAY, kept_delay[c], '1, DONE, "DELAY kept through ring_rst_n (Interface 6)");
+        expect_read(c, STEP,  kept_step[c],  '1, DONE, "STEP kept through ring_rst_n (Interface 6)");
+        expect_read(c, CUT,   kept_cut[c],   '1, DONE, "CUT kept through ring_rst_n (Interface 6)");
+      end
+      return;
+    end
+    offset = int'(uniform(40));
+    fork
+      sample_reset(RESET_CYCLES);
+      if (kind == 2) begin
+        repeat (offset) @(negedge clk);
+        host.lock_ring();
+        host.reset(RING_RESET);
+        host.unlock_ring();
+      end
+    join
+    strobes_until(rst_rise + 240);
+    wait_strobes_sent();
+    while (cyc < rst_rise + READY_CYCLES - 80) @(negedge clk);
+    expect_read(int'(uniform(4)), STATUS, 1, NO_BANK, DONE, "first ring access after the clear (Interface 7.1)");
+    play_section("fresh", 0);
+  endtask
+
+  task automatic run_reset_min();
+    bring_up();
+    load_script("tests/cases/fresh.vec");
+    reset_scenario(0, 1);
+    reset_scenario(1, 2);
+    reset_scenario(2, 3);
+    reset_scenario(int'(uniform(3)), 4);
+  endtask
+
+  // rst_n in every clock cycle of a ring-to-sample transfer (R5)
+  task automatic run_reset_xfer();
+    logic [63:0] frame;
+    logic [63:0] answer;
+    logic [15:0] tag;
+    int          done_count;
+    int          busy_count;
+    int          length;
+    int          c;
+
+    bring_up();
+    done_count = 0;
+    busy_count = 0;
+    for (int offset = 0; offset <= 112; offset++) begin
+      c      = offset % 4;
+      length = offset % 16 == 15 ? 60 : RESET_CYCLES;
+      host.lock_ring();
+      frame = host.frame_bytes(8'h00, 8'h80 | 8'(c), DELAY, 32'h80 | offset);
+      host.issue(frame, 8, tag);
+      wait_byte(tag, 5);
+      repeat (offset) @(negedge clk);
+      sample_reset(length);
+      host.collect(tag, frame, answer);
+      host.unlock_ring();
+      if (answer[7:0] == DONE)
+        done_count++;
+      else if (answer[7:0] == BUSY)
+        busy_count++;
+      else
+        fail($sformatf("write with rst_n %0d cycles after byte 5 answered %s (Interface 7.1)", offset,
+                       status_name(answer[7:0])));
+      while (cyc < rst_rise + READY_CYCLES) @(negedge clk);
+      expect_read(c, DELAY, 0, '1, DONE,
+                  $sformatf("write with rst_n %0d cycles after byte 5 took effect after the reset (Interface 7.1)", offset));
+    end
+    $display("reset_xfer: %0d writes answered done, %0d busy", done_count, busy_count);
+    if (done_count == 0 || busy_count == 0)
+      fail("the sweep never saw both outcomes, so it missed the transfer");
+  endtask
+
+  // ----------------------------------------------------------------------------
+  // Main
+  // ----------------------------------------------------------------------------
+
+  initial begin
+    realtime limit;
+    void'($value$plusargs("test=%s", test));
+    void'($value$plusargs("seed=%d", seed));
+    xorshift = 32'h9e37_79b9 ^ (seed * 32'h0100_0193);
+    if (xorshift == 0) xorshift = 1;
+    host.xorshift = xorshift ^ 32'h5555_aaaa;
+    $display("melfi_sic_tb: test %s, seed %0d, LANES %0d", test, seed, LANES);
+
+    case (test)
+      "workload":   run_workload();
+      "taps":       run_taps();
+      "beams":      run_beams();
+      "converge":   run_converge();
+      "ring":       run_ring();
+      "bist":       run_bist();
+      "rst":        run_rst();
+      "ring_rst":   run_ring_rst();
+      "reset_min":  run_reset_min();
+      "reset_xfer": run_reset_xfer();
+      default:      fail($sformatf("unknown test %s", test));
+    endcase
+
+    wait_drained();
+    if (strobes_driven > 0) $display("FIGURE latency_cycles %0d", max_latency);
+    $display("%s: %0d residuals checked, %0d of them first of a symbol, %0d ring frames",
+             test, residuals_checked, symbol_starts_checked, host.frames_sent);
+    errors += host.errors;
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("%0d errors", errors);
+      $display("BENCH FAIL");
+    end
+    $finish;
+  end
+
+  // Watchdog
+  initial begin
+    #1ms;
+    $display("ERROR %s: watchdog expired at cycle %0d", test, cyc);
+    $display("BENCH FAIL");
+    $finish;
+  end
+
+endmodule
