@@ -60,7 +60,7 @@
     "data": [
       "tests/cases/*"
     ],
-    "seconds": 40,
+    "seconds": 20,
     "plusargs": [
       "+test=workload",
       "+test=taps",
@@ -71,7 +71,9 @@
       "+test=rst",
       "+test=ring_rst",
       "+test=reset_min +seed=1",
-      "+test=reset_xfer"
+      "+test=reset_min +seed=2",
+      "+test=reset_xfer",
+      "+test=delay_change"
     ]
   },
   "spec": "doc/specification.rst",

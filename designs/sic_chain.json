@@ -48,7 +48,7 @@
     "data": [
       "tests/cases/*"
     ],
-    "seconds": 40,
+    "seconds": 20,
     "instance": "dut.u_chain0",
     "plusargs": [
       "+test=workload",
@@ -60,7 +60,9 @@
       "+test=rst",
       "+test=ring_rst",
       "+test=reset_min +seed=1",
-      "+test=reset_xfer"
+      "+test=reset_min +seed=2",
+      "+test=reset_xfer",
+      "+test=delay_change"
     ]
   },
   "spec": "doc/specification.rst",

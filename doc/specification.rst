@@ -335,9 +335,44 @@ while M8 and M9 carry power. The plain channel between west and east
 partitions is at most 12 um wide.
 
 The partition is drawn with its port edge at the bottom. Its ports and
-boundary registers sit in a band along that edge, the lanes, the window and
-the active taps fill the middle, and the two memories sit flush with the far
-edge, rotated so that their pin edge faces the spine.
+boundary registers sit in a band along that edge, and the lanes, the window
+and the active taps fill the middle. The two memories sit flush with the far
+edge, unrotated, with their pin edges facing the middle of the partition: the
+history memory at the left in MY and the tap memory at the right in R0.
+
+The plan turned the memories by 90 degrees so that their pins faced the
+spine. The first global route of the partition showed that the router cannot
+reach the memory pins in that orientation, because the kit's memory has its
+pins as small M4 squares on one edge, and after the turn that edge runs
+along M4, which is a horizontal layer. The memories therefore keep their
+drawn orientation. Their pins face the partition's own logic, and only the
+partition's ports face the spine.
 
 The 3% static drop limit is shared as 2% for the top and 1% for each
 partition, with each memory taken as 2 mW.
+
+9. Budgets and Margins
+======================
+
+The path budgets at the slow corner (SS, 0.63 V, 100 C) are below. The OCV
+derate is 5% on cells and nets, and 10% on the memories, whose timing view is
+typical only. Port budgets count from the mean clock arrival at the port
+registers.
+
+=====================================================  ============================================
+Path                                                   Budget
+=====================================================  ============================================
+Register to register                                   813.8 ps less 25 ps uncertainty
+Memory read (218 ps access, scan multiplexer, wire)    at least 40 ps slack on flat timing
+Memory input (BIST multiplexer, wire, setup)           at least 40 ps slack on flat timing
+West pin to first register                             813.8 less 330 less 25 ps
+Last register to east pin                              813.8 less 410 less 25 ps
+Spine register to partition pin                        406.9 ps (half a period)
+Partition pin to its register                          406.9 ps (half a period)
+Ring crossings and asynchronous resets                 ``set_max_delay`` of 813.8 ps
+Scan shift, partition pins                             5 ns (half the 10 ns period)
+Scan shift, top scan pins                              3 ns in and out
+=====================================================  ============================================
+
+Timing closes at the slow corner with LVT logic and SLVT only where needed,
+at most 25% of the cells. Hold closes at the slow and fast corners.

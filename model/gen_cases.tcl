@@ -4,20 +4,6 @@
 # ----------------------------------------------------------------------------
 #
 # Usage: tclsh model/gen_cases.tcl ?lanes? ?directory?
-#
-# Each file is a script of lines played in order by the top testbench:
-#
-#   L lanes                     lanes the vectors were made for
-#   B name                      start of a section
-#   W target address data st    ring write, expected status (1 done, 2 busy, 3 error)
-#   R target address data mask st
-#                               ring read, expected data under mask and status
-#   S rx0 rx1 rx2 rx3 tx0 tx1 symbol beam e0 e1 e2 e3
-#                               one strobe with the expected residuals; strobes
-#                               on consecutive S lines are exactly ten cycles apart
-#   G cycles                    idle cycles, so the next strobe does not follow
-#   P chain first last power    sum of |e|^2 over strobes first to last-1 of the section
-#   E                           end of a section
 
 source [file join [file dirname [info script]] sic_model.tcl]
 
@@ -63,6 +49,21 @@ proc noise_sample {rms} {
 # ----------------------------------------------------------------------------
 # Writer
 # ----------------------------------------------------------------------------
+
+# Each file is a script of lines that the testbench plays in order:
+#
+#   L lanes                     lanes the vectors were made for
+#   B name                      start of a section
+#   W target address data st    ring write, expected status (1 done, 2 busy, 3 error)
+#   R target address data mask st
+#                               ring read, expected data under mask and status
+#   S rx0 rx1 rx2 rx3 tx0 tx1 symbol beam e0 e1 e2 e3
+#                               one strobe with the expected residuals. Strobes
+#                               on consecutive S lines are exactly ten cycles apart.
+#   G cycles                    idle cycles, so that the next strobe does not follow
+#   H name                      checks of the testbench's own at this point
+#   P chain first last power    sum of |e|^2 over strobes first to last-1 of the section
+#   E                           end of a section
 
 proc open_case {name description} {
     global directory lanes
@@ -168,6 +169,17 @@ proc configure {c delay step cut control} {
     write $c 2 $step  1
     write $c 3 $cut   1
     write $c 0 $control 1
+}
+
+proc read_all_registers {} {
+    for {set c 0} {$c < 4} {incr c} {
+        for {set address 0} {$address <= 10} {incr address} {
+            read $c $address
+        }
+    }
+    for {set address 0} {$address <= 3} {incr address} {
+        read 4 $address
+    }
 }
 
 proc power_check {c first last} {
@@ -341,6 +353,76 @@ read 0 6
 write 0 6 0x12345678 3
 write 0 5 [expr {2 * $taps - 1}]
 read 0 6
+end_section
+
+# Saturation and the ends of every field, continuing from the taps section.
+# New loop delays get K + 1 disabled strobes before the chains are enabled.
+section extremes
+for {set c 0} {$c < 4} {incr c} {
+    write $c 0 0 1
+}
+set settings {{0 0 0} {1 31 15} {2 0 0} {3 4 0}}
+foreach setting $settings {
+    lassign $setting c step cut
+    write $c 1 $c 1
+    write $c 2 $step 1
+    write $c 3 $cut 1
+}
+for {set i 0} {$i < 2 * $taps} {incr i} {
+    write 2 5 $i
+    write 2 6 [expr {$i % 2 ? 0x7fff8000 : 0x80007fff}] 1
+    write 3 5 $i
+    write 3 6 0x80008000 1
+}
+proc full_scale {} {
+    list [expr {[uniform 2] ? 32767 : -32768}] [expr {[uniform 2] ? 32767 : -32768}]
+}
+set big {}
+for {set n 0} {$n < 60} {incr n} {
+    set rx {}
+    for {set c 0} {$c < 4} {incr c} {
+        lappend rx [expr {$n % 3 ? [full_scale] : [noise_sample 9000]}]
+    }
+    lappend big [list $rx [full_scale] [noise_sample 12000]]
+}
+play $big 0 12 {} {0}
+gap 20
+write 0 0 3 1
+write 1 0 3 1
+write 2 0 1 1
+write 3 0 3 1
+play $big 12 48 {} {0}
+gap 48
+for {set c 0} {$c < 4} {incr c} {
+    read_taps $c
+    read $c 0
+}
+write 4 0 0 1
+read 4 1
+end_section
+
+# Enabled right after a DELAY change. Chain 0 keeps its delay.
+sic::block_new $lanes
+section delay_change
+set delays {3 5 0 20}
+for {set c 0} {$c < 4} {incr c} {
+    configure $c [lindex $delays $c] 10 3 3
+}
+set samples [traffic_new 130 1600 $responses {3 2 4 1} 4.0]
+lassign [schedule 130 4 {126} {3}] symbols beams
+play $samples 0 100 $symbols $beams
+gap 48
+set new_delays {3 2 4 1}
+for {set c 0} {$c < 4} {incr c} {
+    write $c 0 0 1
+    write $c 1 [lindex $new_delays $c] 1
+    write $c 0 3 1
+}
+play $samples 100 30 $symbols $beams
+gap 48
+for {set c 0} {$c < 4} {incr c} {
+    read_taps $c {0 9 10 19}
+}
 end_section
 close_case
 
@@ -528,35 +610,55 @@ for {set c 0} {$c < 4} {incr c} {
     read_taps $c {0 7 13}
 }
 end_section
-set fill_config {}
-for {set c 0} {$c < 4} {incr c} {
-    lappend fill_config [list [lindex $delays $c] 10 3]
-}
 
-# First strobes after the clear, with every chain disabled
-section fresh
-sic::bist_run
+# Checks after BIST, which the testbench starts with every chain disabled
 for {set c 0} {$c < 4} {incr c} {
     sic::chain_write $c 0 0
 }
+sic::bist_run
+section after_bist
+for {set c 0} {$c < 4} {incr c} {
+    read $c 1
+    read $c 2
+    read $c 3
+    read $c 4
+    read_taps $c {0 7 13}
+    read_bank_words $c 16 1
+    read_bank_words $c 32 1
+}
+read 4 1
+read 4 2
+end_section
+
+# First strobes after the clear, with every chain disabled
+section fresh
 set delays {2 0 9 1}
 set responses {}
 for {set c 0} {$c < 4} {incr c} {
     lappend responses [leakage_new [expr {min(5, $taps)}] 1.2]
 }
-set samples [traffic_new 120 1500 $responses $delays 4.0]
+set samples [traffic_new 132 1500 $responses $delays 4.0]
 play $samples 0 12 {} {4}
 gap 48
 puts $::out "H checks"
+
+# The window takes K + 1 strobes to refill at a new loop delay
 for {set c 0} {$c < 4} {incr c} {
-    configure $c [lindex $delays $c] 11 3 3
+    write $c 1 [lindex $delays $c] 1
+    write $c 2 11 1
+    write $c 3 3 1
+}
+play $samples 12 12 {} {4}
+gap 48
+for {set c 0} {$c < 4} {incr c} {
+    write $c 0 3 1
 }
 lassign [schedule 108 5 {60 48} {4 4}] symbols beams
 set shifted_symbols [dict create]
 dict for {index value} $symbols {
-    dict set shifted_symbols [expr {$index + 12}] 1
+    dict set shifted_symbols [expr {$index + 24}] 1
 }
-play $samples 12 108 $shifted_symbols [concat [lrepeat 12 4] $beams]
+play $samples 24 108 $shifted_symbols [concat [lrepeat 24 4] $beams]
 gap 48
 for {set c 0} {$c < 4} {incr c} {
     read $c 4
@@ -565,14 +667,135 @@ for {set c 0} {$c < 4} {incr c} {
 end_section
 close_case
 
-# Configuration kept through BIST, for the checks of the bist run
-set file [open [file join $directory fill_config.txt] w]
-set rule [string repeat - 76]
-puts $file "# $rule"
-puts $file "# fill_config.txt  Chain configuration left by the fill section"
-puts $file "# $rule"
-puts $file "# Generated by model/gen_cases.tcl, do not edit. One line per chain: delay step cut."
-foreach config $fill_config {
-    puts $file $config
+# Every register after rst_n and the memory clear
+sic::block_new $lanes
+open_case reset_values.vec "Registers after rst_n and the memory clear"
+section reset_values
+read_all_registers
+read_bank_words 0 16 1
+read_bank_words 1 32 1
+read_bank_words 2 255 1
+read_bank_words 3 0 1
+end_section
+close_case
+
+# ----------------------------------------------------------------------------
+# Register map and conflicts
+# ----------------------------------------------------------------------------
+
+sic::block_new $lanes
+open_case registers.vec "Register map, unused bits and conflicts"
+section registers
+read_all_registers
+
+# lanes in use
+write 0 5 [expr {2 * $taps - 1}]
+read 0 6
+write 0 5 [expr {2 * $taps}]
+read 0 6
+write 0 6 0x12345678 3
+write 0 5 31
+read 0 6
+
+# field widths and unused bits
+for {set c 0} {$c < 4} {incr c} {
+    foreach address {1 2 3 5 7} {
+        write $c $address 0xffffffff 1
+    }
+    write $c 8 [expr {0xdeadbeef ^ $c}] 1
+    write $c 9 [expr {0x0badcafe ^ $c}] 1
 }
-close $file
+for {set c 0} {$c < 4} {incr c} {
+    foreach address {0 1 2 3 5 7 8 9} {
+        read $c $address
+    }
+}
+
+# tap memory word through the buffer
+write 1 7 0x37
+write 1 8 0x01234567
+write 1 9 0x89abcdef
+write 1 10 1
+write 1 8 0
+write 1 9 0
+write 1 7 0x36
+write 1 10 0
+read 1 8
+read 1 9
+write 1 7 0x37
+write 1 10 0
+read 1 8
+read 1 9
+read 1 10
+read 2 8
+
+# active taps while disabled
+write 3 5 [expr {2 * $taps - 2}]
+write 3 6 0x80017ffe 1
+write 3 5 3
+write 3 6 0x1234abcd 1
+read 3 6
+write 3 5 [expr {2 * $taps - 2}]
+read 3 6
+write 3 6 0
+write 3 5 3
+write 3 6 0
+
+# unmapped addresses, unknown targets and read-only registers
+set c 0
+foreach address {0x0b 0x0c 0x0f 0x10 0x40 0x80 0xff} {
+    read $c $address
+    write $c $address 0x5555aaaa 3
+    set c [expr {($c + 1) % 4}]
+}
+foreach address {0x04 0x05 0x10 0xff} {
+    read 4 $address
+    write 4 $address 1 3
+}
+for {set target 5} {$target < 8} {incr target} {
+    read $target 0
+    write $target 0 3 3
+}
+write 4 1 0xffff 3
+write 4 2 0xffff 3
+read 4 0
+read 4 1
+read 4 2
+
+# conflicts while a chain is enabled
+write 2 1 0x21 1
+write 2 2 5 1
+write 2 3 6 1
+write 2 0 1 1
+read 2 4
+write 2 1 0x44 2
+write 2 2 9 2
+write 2 3 2 2
+write 2 5 4 1
+write 2 6 0x77771111 2
+read 2 6
+write 2 8 0x11112222 1
+write 2 10 1 2
+write 2 10 0 2
+read 2 8
+write 4 0 1 2
+read 4 1
+write 2 0 3 1
+read 2 0
+write 2 0 0xfffffffc 1
+read 2 0
+read 2 1
+read 2 2
+read 2 3
+read 2 6
+write 2 7 0
+write 2 10 0 1
+read 2 8
+write 2 4 0xfffffeff 1
+read 2 4
+
+# sequencer flags
+write 4 3 0xffffffff 1
+read 4 3
+end_section
+close_case

@@ -7,11 +7,7 @@ namespace eval sic {
     variable taps   10
     variable chain
     variable seq
-
-    # Register addresses
-    variable chain_regs {CTRL 0 DELAY 1 STEP 2 CUT 3 STATUS 4 TAP_INDEX 5 TAP_DATA 6
-                         BANK_ADDR 7 BANK_LO 8 BANK_HI 9 BANK_CMD 10}
-    variable global_regs {BIST_CTRL 0 BIST_STATUS 1 BIST_CYCLES 2 SEQ_STATUS 3}
+    variable bist_done 0
 
     # Ring status codes
     variable DONE  1
@@ -58,6 +54,8 @@ proc sic::pack {complex} {
 proc sic::block_new {{lane_count 2}} {
     variable lanes
     variable taps
+    variable bist_done
+    set bist_done 0
     set lanes $lane_count
     set taps  [expr {5 * $lanes}]
     for {set c 0} {$c < 4} {incr c} {
@@ -76,6 +74,7 @@ proc sic::chain_clear {c} {
     variable chain
     set chain($c,n)        0
     set chain($c,history)  {}
+    set chain($c,delays)   {}
     set chain($c,w)        [zero_taps]
     set chain($c,memory)   [lrepeat 256 0]
     set chain($c,bank)     -1
@@ -94,6 +93,8 @@ proc sic::chain_reset {c} {
 # BIST leaves every memory cleared and no bank current, configuration kept
 proc sic::bist_run {} {
     variable chain
+    variable bist_done
+    set bist_done 1
     for {set c 0} {$c < 4} {incr c} {
         chain_clear $c
     }
@@ -127,6 +128,15 @@ proc sic::bank_load {c bank} {
 # Chain datapath
 # ----------------------------------------------------------------------------
 
+# Window entry k of sample n entered with sample n-k, read at the loop delay
+# in force then, so a DELAY write takes K+1 samples to fill the window.
+proc sic::window_index {c n k} {
+    variable chain
+    set entered [expr {$n - $k}]
+    if {$entered < 0} {return -1}
+    expr {$entered - [lindex $chain($c,delays) $entered]}
+}
+
 # Transmit sample of polarization p at index m, zero before the clear
 proc sic::regressor {c p m} {
     variable chain
@@ -143,6 +153,7 @@ proc sic::chain_strobe {c rx tx0 tx1 symbol beam follows} {
     # history
     set n $chain($c,n)
     lappend chain($c,history) [concat $tx0 $tx1]
+    lappend chain($c,delays) $chain($c,delay)
 
     # tap set for this sample
     if {$chain($c,enable)} {
@@ -158,11 +169,10 @@ proc sic::chain_strobe {c rx tx0 tx1 symbol beam follows} {
     if {$chain($c,enable)} {
         set acc_re [expr {$rx_re << 15}]
         set acc_im [expr {$rx_im << 15}]
-        set d $chain($c,delay)
         for {set p 0} {$p < 2} {incr p} {
             for {set k 0} {$k < $taps} {incr k} {
                 lassign [lindex $chain($c,w) [expr {$taps * $p + $k}]] w_re w_im
-                lassign [regressor $c $p [expr {$n - $d - $k}]] x_re x_im
+                lassign [regressor $c $p [window_index $c $n $k]] x_re x_im
                 set acc_re [expr {$acc_re - ($w_re * $x_re - $w_im * $x_im)}]
                 set acc_im [expr {$acc_im - ($w_re * $x_im + $w_im * $x_re)}]
             }
@@ -197,11 +207,10 @@ proc sic::lms_update {c n e_re e_im} {
     set step $chain($c,step)
     set e8_re [sat [expr {($e_re + [half $cut]) >> $cut}] 8]
     set e8_im [sat [expr {($e_im + [half $cut]) >> $cut}] 8]
-    set d $chain($c,delay)
     set update {}
     for {set p 0} {$p < 2} {incr p} {
         for {set k 0} {$k < $taps} {incr k} {
-            lassign [regressor $c $p [expr {$n - $d - $k}]] x_re x_im
+            lassign [regressor $c $p [window_index $c $n $k]] x_re x_im
             set g_re [expr {$e8_re * $x_re + $e8_im * $x_im}]
             set g_im [expr {$e8_im * $x_re - $e8_re * $x_im}]
             lappend update [list [expr {($g_re + [half $step]) >> $step}] \
@@ -329,7 +338,7 @@ proc sic::chain_write {c address value} {
     return $DONE
 }
 
-# Returns {status data mask}. Bits outside mask are not specified.
+# Returns {status data mask}. Bits outside mask have no defined value.
 proc sic::chain_read {c address} {
     variable chain
     variable taps
@@ -360,16 +369,6 @@ proc sic::chain_read {c address} {
         10 {return [list $DONE 0 $full]}
     }
     return [list $ERROR 0 0]
-}
-
-proc sic::chain_taps {c} {
-    variable chain
-    return $chain($c,w)
-}
-
-proc sic::chain_memory_word {c address} {
-    variable chain
-    lindex $chain($c,memory) $address
 }
 
 # ----------------------------------------------------------------------------
@@ -430,28 +429,53 @@ proc sic::block_strobe {rx tx0 tx1 symbol beam follows} {
     return $residuals
 }
 
-# Returns the ring status of a write to target 0 to 4
+# Returns the ring status of a write to target 0 to 4. A BIST start runs the
+# whole test at once.
 proc sic::block_write {target address value} {
+    variable chain
     variable DONE
+    variable BUSY
     variable ERROR
     if {$target < 4} {
         return [chain_write $target $address $value]
     }
-    if {$target == 4 && $address == 3} {
-        seq_write $value
-        return $DONE
+    if {$target != 4} {
+        return $ERROR
+    }
+    switch -- $address {
+        0 {
+            if {$value & 1} {
+                for {set c 0} {$c < 4} {incr c} {
+                    if {$chain($c,enable)} {return $BUSY}
+                }
+                bist_run
+            }
+            return $DONE
+        }
+        3 {
+            seq_write $value
+            return $DONE
+        }
     }
     return $ERROR
 }
 
+# BIST_CYCLES is known only as zero before any BIST
 proc sic::block_read {target address} {
+    variable bist_done
     variable DONE
     variable ERROR
     if {$target < 4} {
         return [chain_read $target $address]
     }
-    if {$target == 4 && $address == 3} {
-        return [list $DONE [seq_status] 0xffffffff]
+    if {$target != 4} {
+        return [list $ERROR 0 0]
+    }
+    switch -- $address {
+        0 {return [list $DONE 0 0xffffffff]}
+        1 {return [list $DONE [expr {$bist_done << 1}] 0xffffffff]}
+        2 {return [list $DONE 0 [expr {$bist_done ? 0xffff0000 : 0xffffffff}]]}
+        3 {return [list $DONE [seq_status] 0xffffffff]}
     }
     return [list $ERROR 0 0]
 }

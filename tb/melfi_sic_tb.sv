@@ -26,6 +26,12 @@ module melfi_sic_tb;
   localparam logic [7:0] BUSY  = 8'h02;
   localparam logic [7:0] ERROR = 8'h03;
 
+  // Read frames carry this in their data bytes, which a done read replaces
+  localparam logic [31:0] READ_PATTERN = 32'ha5c3_5a3c;
+
+  // STATUS bits 7:4 hold no bank number while bit 2 is clear
+  localparam logic [31:0] NO_BANK = 32'hffff_ff0f;
+
   // Chain registers
   localparam logic [7:0] CTRL      = 8'h00;
   localparam logic [7:0] DELAY     = 8'h01;
@@ -94,8 +100,11 @@ module melfi_sic_tb;
     .scan_out       (scan_out)
   );
 
+  // In test_mode the ring node runs on clk, and so does the host
+  wire host_clk = test_mode ? clk : ring_clk;
+
   ring_host host (
-    .ring_clk       (ring_clk),
+    .ring_clk       (host_clk),
     .ring_rst_n     (ring_rst_n),
     .ring_in_data   (ring_in_data),
     .ring_in_frame  (ring_in_frame),
@@ -116,8 +125,6 @@ module melfi_sic_tb;
   real         clk_half;
 
   initial begin
-    test         = "workload";
-    seed         = 1;
     errors       = 0;
     error_prints = 0;
     cyc          = 0;
@@ -138,7 +145,7 @@ module melfi_sic_tb;
     errors++;
     if (error_prints < 60) begin
       error_prints++;
-      $display("ERROR %s cycle %0d @ %0t ns: %s", test, cyc, $realtime, message);
+      $display("ERROR %s cycle %0d @ %0.1f ns: %s", test, cyc, $realtime, message);
     end
   endtask
 
@@ -192,6 +199,7 @@ module melfi_sic_tb;
     logic [3:0][31:0] residual;
     logic             symbol;
     logic             check;
+    logic             optional;
     logic [15:0]      index;
   } expect_t;
 
@@ -200,10 +208,11 @@ module melfi_sic_tb;
   bit       idle_noise;
   bit       check_outputs;
   int       accept_from;
+  int       maybe_from;
   int       flush_at;
   int       last_target;
   int       max_latency;
-  int       latency_errors;
+  int       max_symbol_latency;
   int       residuals_checked;
   int       symbol_starts_checked;
   int       strobes_driven;
@@ -221,10 +230,11 @@ module melfi_sic_tb;
     idle_noise            = 1'b1;
     check_outputs         = 1'b0;
     accept_from           = NEVER;
+    maybe_from            = NEVER;
     flush_at              = -1;
     last_target           = -100;
     max_latency           = 0;
-    latency_errors        = 0;
+    max_symbol_latency    = 0;
     residuals_checked     = 0;
     symbol_starts_checked = 0;
     strobes_driven        = 0;
@@ -235,10 +245,6 @@ module melfi_sic_tb;
     measure_start_ns      = 0;
     measure_end_ns        = 0;
   end
-
-  function automatic logic [15:0] real_part(input logic [31:0] word);
-    return word[31:16];
-  endfunction
 
   function automatic longint power_of(input logic [31:0] word);
     longint re;
@@ -252,22 +258,27 @@ module melfi_sic_tb;
     expect_t head;
     strobe_t next;
     int      latency;
+    string   note;
 
     // outputs of this cycle
     if (flush_at >= 0 && cyc >= flush_at) begin
       expected.delete();
       flush_at = -1;
     end
+    while (expected.size() > 0 && expected[0].optional && int'(expected[0].cycle) + LATENCY < cyc)
+      void'(expected.pop_front());
     if (check_outputs) begin
       if (out_strobe === 1'b1) begin
+        if (expected.size() > 0 && expected[0].optional && int'(expected[0].cycle) + LATENCY != cyc)
+          void'(expected.pop_front());
         if (expected.size() == 0) begin
           fail("out_strobe high with no accepted strobe 23 cycles before (Interface 3, 6)");
         end else begin
           head    = expected.pop_front();
           latency = cyc - int'(head.cycle);
           if (latency > max_latency) max_latency = latency;
+          if (head.symbol && latency > max_symbol_latency) max_symbol_latency = latency;
           if (latency != LATENCY) begin
-            latency_errors++;
             fail($sformatf("residual of the strobe in cycle %0d left after %0d cycles, expected %0d (Interface 3)",
                            head.cycle, latency, LATENCY));
           end
@@ -281,11 +292,12 @@ module melfi_sic_tb;
             fail($sformatf("out_symbol %b with the residual of the strobe in cycle %0d, expected %b (Interface 3)",
                            out_symbol, head.cycle, head.symbol));
           if (head.check) begin
+            note = "";
+            if (head.symbol) note = ", first of a symbol";
             for (int c = 0; c < 4; c++) begin
               if (out_residual[32 * c +: 32] !== head.residual[c])
                 fail($sformatf("chain %0d residual %08h of strobe %0d (cycle %0d), model %08h%s (Specification 2.2 to 2.5)",
-                               c, out_residual[32 * c +: 32], head.index, head.cycle, head.residual[c],
-                               head.symbol ? ", first of a symbol" : ""));
+                               c, out_residual[32 * c +: 32], head.index, head.cycle, head.residual[c], note));
               if (int'(head.index) < MAX_STROBES)
                 observed_power[c][head.index] = power_of(out_residual[32 * c +: 32]);
             end
@@ -295,7 +307,7 @@ module melfi_sic_tb;
         end
       end else if (out_strobe !== 1'b0) begin
         fail("out_strobe unknown after reset (Interface 3)");
-      end else if (expected.size() > 0 && cyc - int'(expected[0].cycle) > LATENCY + 8) begin
+      end else if (expected.size() > 0 && !expected[0].optional && cyc - int'(expected[0].cycle) > LATENCY + 8) begin
         head = expected.pop_front();
         fail($sformatf("no residual for the strobe in cycle %0d (Interface 3)", head.cycle));
       end
@@ -315,11 +327,12 @@ module melfi_sic_tb;
       in_tx     = next.tx;
       strobes_driven++;
       if (measure && measure_start_ns == 0) measure_start_ns = $realtime;
-      if (cyc >= accept_from) begin
+      if (cyc >= maybe_from) begin
         head.cycle    = cyc;
         head.residual = next.residual;
         head.symbol   = next.symbol;
-        head.check    = next.check;
+        head.check    = next.check && cyc >= accept_from;
+        head.optional = cyc < accept_from;
         head.index    = next.index;
         expected.push_back(head);
       end
@@ -388,17 +401,21 @@ module melfi_sic_tb;
 
   // Holds rst_n low for cycles clocks from the next falling clock edge. The
   // effect starts within 4 cycles, so residuals due before then may still
-  // leave and none after.
+  // leave and none after. Strobes from 240 cycles after the rising edge may
+  // be accepted before the 272 cycles after which they must be.
   task automatic sample_reset(input int cycles);
     @(negedge clk);
     rst_n       = 1'b0;
     rst_fall    = cyc;
     accept_from = NEVER;
+    maybe_from  = NEVER;
     flush_at    = cyc + 5;
     repeat (cycles) @(negedge clk);
     rst_n       = 1'b1;
     rst_rise    = cyc;
     accept_from = cyc + READY_CYCLES;
+    maybe_from  = cyc + READY_CYCLES - 32;
+    if ($test$plusargs("trace_reset")) $display("rst_n low in cycles %0d to %0d", rst_fall, rst_rise - 1);
   endtask
 
   task automatic bring_up();
@@ -449,9 +466,7 @@ module melfi_sic_tb;
                              input logic [31:0] mask, input logic [7:0] expect_status, input string where);
     logic [31:0] rdata;
     logic [7:0]  status;
-    logic [31:0] sent;
-    sent = expect_status == DONE ? 32'h0 : 32'ha5c3_5a3c;
-    ring_access(1'b0, target, address, sent, rdata, status);
+    ring_access(1'b0, target, address, READ_PATTERN, rdata, status);
     if (status !== expect_status)
       fail($sformatf("read of %0d/%02h answered %s, expected %s (%s)", target, address,
                      status_name(status), status_name(expect_status), where));
@@ -462,7 +477,7 @@ module melfi_sic_tb;
 
   task automatic read_value(input int target, input logic [7:0] address, output logic [31:0] data,
                             output logic [7:0] status);
-    ring_access(1'b0, target, address, 32'h0, data, status);
+    ring_access(1'b0, target, address, READ_PATTERN, data, status);
   endtask
 
   // ----------------------------------------------------------------------------
@@ -476,14 +491,13 @@ module melfi_sic_tb;
   } line_t;
 
   line_t  script[$];
-  string  script_names[$];
   int     section_start[string];
-  bit     abort_play;
+  int     play_generation;
   bit     in_block;
   int     section_strobes;
 
   initial begin
-    abort_play      = 1'b0;
+    play_generation = 0;
     in_block        = 1'b0;
     section_strobes = 0;
   end
@@ -518,7 +532,6 @@ module melfi_sic_tb;
         "B": begin
           count = $sscanf(line, "B %s", name);
           section_start[name] = script.size();
-          script_names.push_back(name);
         end
         "H": count = $sscanf(line, "H %s", name);
         "W": count = $sscanf(line, "W %d %h %h %d", a[0], a[1], a[2], a[3]);
@@ -539,8 +552,10 @@ module melfi_sic_tb;
   endtask
 
   // Plays one section. The first strobe comes exactly at first_cycle if it
-  // is given, and the hook task runs at an H line.
+  // is given, and the hook task runs at an H line. A reset in mid-section
+  // stops it by moving on the play generation.
   task automatic play_section(input string name, input int first_cycle);
+    int          generation;
     int          index;
     int          strobe_index;
     bit          follows;
@@ -550,18 +565,25 @@ module melfi_sic_tb;
     longint      sum;
     logic [31:0] rdata;
     logic [7:0]  status;
+    int          return_index[$];
+    string       hook_name;
     if (!section_start.exists(name)) begin
       fail($sformatf("no section %s in the vectors", name));
       return;
     end
+    generation   = play_generation;
     index        = section_start[name];
     strobe_index = 0;
     follows      = 1'b0;
     first        = 1'b1;
-    while (index < script.size() && !abort_play) begin
+    while (index < script.size() && generation == play_generation) begin
       line = script[index];
       index++;
-      if (line.op == "E") break;
+      if (line.op == "E") begin
+        if (return_index.size() == 0) break;
+        index = return_index.pop_back();
+        continue;
+      end
       if (line.op != "S" && follows) begin
         follows  = 1'b0;
         in_block = 1'b0;
@@ -575,6 +597,8 @@ module melfi_sic_tb;
           item.residual = {line.arg[11], line.arg[10], line.arg[9], line.arg[8]};
           item.check    = 1'b1;
           item.index    = 16'(strobe_index);
+          if (first && first_cycle > 0)
+            while (cyc < first_cycle - 20) @(negedge clk);
           plan_strobe(item, follows, first && first_cycle > 0 ? first_cycle : 0);
           first    = 1'b0;
           follows  = 1'b1;
@@ -582,7 +606,7 @@ module melfi_sic_tb;
           strobe_index++;
           section_strobes = strobe_index;
           // stay a few strobes ahead of the driver
-          while (strobes.size() > 4) @(negedge clk);
+          while (strobes.size() > 4 && generation == play_generation) @(negedge clk);
         end
         "G": begin
           wait_strobes_sent();
@@ -612,13 +636,21 @@ module melfi_sic_tb;
         end
         "H": begin
           wait_drained();
-          hook();
+          hook_name = hook_section();
+          if (hook_name != "" && !section_start.exists(hook_name))
+            fail($sformatf("no section %s in the vectors", hook_name));
+          else if (hook_name != "") begin
+            return_index.push_back(index);
+            index = section_start[hook_name];
+          end
         end
         default: ;
       endcase
     end
-    in_block = 1'b0;
-    if (!abort_play) wait_drained();
+    if (generation == play_generation) begin
+      in_block = 1'b0;
+      wait_drained();
+    end
   endtask
 
   task automatic play_file(input string path, input string names[$]);
@@ -627,89 +659,18 @@ module melfi_sic_tb;
   endtask
 
   // ----------------------------------------------------------------------------
-  // Register checks
+  // Hook inside the vectors
   // ----------------------------------------------------------------------------
 
-  localparam logic [31:0] NO_BANK = 32'hffff_ff0f;
-
-  // Every register as after rst_n and the memory clear
-  task automatic check_reset_values(input string where);
-    for (int c = 0; c < 4; c++) begin
-      expect_read(c, CTRL,      0, '1, DONE, {where, ", CTRL reset value (Interface 5.1)"});
-      expect_read(c, DELAY,     0, '1, DONE, {where, ", DELAY reset value (Interface 5.1)"});
-      expect_read(c, STEP,      0, '1, DONE, {where, ", STEP reset value (Interface 5.1)"});
-      expect_read(c, CUT,       0, '1, DONE, {where, ", CUT reset value (Interface 5.1)"});
-      expect_read(c, STATUS,    1, NO_BANK, DONE, {where, ", STATUS ready after the clear (Interface 5.1, 6)"});
-      expect_read(c, TAP_INDEX, 0, '1, DONE, {where, ", TAP_INDEX reset value (Interface 5.1)"});
-      expect_read(c, TAP_DATA,  0, '1, DONE, {where, ", taps zero after reset (Specification 2.5)"});
-      expect_read(c, BANK_ADDR, 0, '1, DONE, {where, ", BANK_ADDR reset value (Interface 5.1)"});
-      expect_read(c, BANK_LO,   0, '1, DONE, {where, ", BANK_LO cleared by rst_n (Interface 6)"});
-      expect_read(c, BANK_HI,   0, '1, DONE, {where, ", BANK_HI cleared by rst_n (Interface 6)"});
-      expect_read(c, BANK_CMD,  0, '1, DONE, {where, ", BANK_CMD reads as 0 (Interface 5.1)"});
-    end
-    expect_read(GLOBAL, BIST_CTRL,   0, '1, DONE, {where, ", BIST_CTRL reads as 0 (Interface 5.2)"});
-    expect_read(GLOBAL, BIST_STATUS, 0, '1, DONE, {where, ", BIST result cleared by rst_n (Interface 6)"});
-    expect_read(GLOBAL, BIST_CYCLES, 0, '1, DONE, {where, ", BIST result cleared by rst_n (Interface 6)"});
-    expect_read(GLOBAL, SEQ_STATUS,  0, '1, DONE, {where, ", sequencer cleared by rst_n (Interface 6)"});
-  endtask
-
-  // Memory words read back through BANK_CMD
-  task automatic expect_memory_word(input int c, input logic [7:0] address, input logic [63:0] word,
-                                    input string where);
-    expect_write(c, BANK_ADDR, {24'h0, address}, DONE, where);
-    expect_write(c, BANK_CMD, 0, DONE, where);
-    expect_read(c, BANK_LO, word[31:0], '1, DONE, where);
-    expect_read(c, BANK_HI, word[63:32], '1, DONE, where);
-  endtask
-
-  // ----------------------------------------------------------------------------
-  // Hooks inside the vectors
-  // ----------------------------------------------------------------------------
-
-  int fill_delay [4];
-  int fill_step  [4];
-  int fill_cut   [4];
-
-  task automatic load_fill_config();
-    int    file;
-    int    c;
-    string line;
-    file = $fopen("tests/cases/fill_config.txt", "r");
-    if (file == 0) begin
-      fail("cannot open tests/cases/fill_config.txt");
-      return;
-    end
-    c = 0;
-    while ($fgets(line, file) != 0 && c < 4) begin
-      if (line.len() < 1 || line[0] == "#") continue;
-      if ($sscanf(line, "%d %d %d", fill_delay[c], fill_step[c], fill_cut[c]) == 3) c++;
-    end
-    $fclose(file);
-    if (c != 4) fail("tests/cases/fill_config.txt holds fewer than four chains");
-  endtask
-
-  task automatic hook();
-    int probe_taps [3] = '{0, 7, 13};
-    if (test == "bist") begin
-      load_fill_config();
-      for (int c = 0; c < 4; c++) begin
-        expect_read(c, DELAY, fill_delay[c], '1, DONE, "DELAY kept through BIST (Interface 7.5)");
-        expect_read(c, STEP,  fill_step[c],  '1, DONE, "STEP kept through BIST (Interface 7.5)");
-        expect_read(c, CUT,   fill_cut[c],   '1, DONE, "CUT kept through BIST (Interface 7.5)");
-        expect_read(c, STATUS, 1, NO_BANK, DONE, "STATUS after BIST: ready, disabled, no bank (Interface 7.5)");
-        foreach (probe_taps[i]) begin
-          expect_write(c, TAP_INDEX, probe_taps[i], DONE, "TAP_INDEX");
-          expect_read(c, TAP_DATA, 0, '1, DONE, "taps zero after BIST (Interface 7.5)");
-        end
-        expect_memory_word(c, 8'd16, 64'h0, "tap memory cleared by BIST (Specification 5)");
-        expect_memory_word(c, 8'd32, 64'h0, "tap memory cleared by BIST (Specification 5)");
-      end
-    end else if (test == "rst" || test == "reset_min") begin
-      check_reset_values("after rst_n");
-      for (int c = 0; c < 4; c++)
-        expect_memory_word(c, 8'd16, 64'h0, "tap memory cleared after rst_n (Specification 2.6)");
-    end
-  endtask
+  // Register checks after BIST or a reset, played between the first strobes
+  // after the clear and the configuration
+  function automatic string hook_section();
+    if (test == "bist")
+      return "after_bist";
+    if (test == "rst" || test == "reset_min")
+      return "reset_values";
+    return "";
+  endfunction
 
   // ----------------------------------------------------------------------------
   // Runs
@@ -732,14 +693,22 @@ module melfi_sic_tb;
     $display("FIGURE workload_end_ns %0.1f", measure_end_ns);
   endtask
 
-  // Taps read back after a symbol at loop delays 0, 1 and 255 (R1)
+  // Taps read back after a symbol at loop delays 0, 1 and 255, then saturation
   task automatic run_taps();
     bring_up();
     load_script("tests/cases/taps.vec");
     play_section("taps", 0);
+    play_section("extremes", 0);
   endtask
 
-  // Held beam, beam changes, symbol starts and the announcement rule (R2 to R4)
+  // Residuals right after a DELAY change
+  task automatic run_delay_change();
+    bring_up();
+    load_script("tests/cases/taps.vec");
+    play_section("delay_change", 0);
+  endtask
+
+  // Held beam, beam changes, symbol starts and the announcement rule
   task automatic run_beams();
     bring_up();
     load_script("tests/cases/beams.vec");
@@ -748,7 +717,7 @@ module melfi_sic_tb;
     play_section("banks", 0);
   endtask
 
-  // Convergence from zero-mean noise (R7)
+  // Convergence from zero-mean noise
   task automatic run_converge();
     bring_up();
     load_script("tests/cases/converge.vec");
@@ -767,8 +736,6 @@ module melfi_sic_tb;
     logic [15:0] tag;
     logic [31:0] rdata;
     logic [7:0]  status;
-    logic [7:0]  unmapped [7] = '{8'h0b, 8'h0c, 8'h0f, 8'h10, 8'h40, 8'h80, 8'hff};
-    logic [7:0]  unmapped_global [4] = '{8'h04, 8'h05, 8'h10, 8'hff};
     logic [7:0]  reserved [3] = '{8'h08, 8'h40, 8'h78};
     logic [7:0]  hops [4] = '{8'h01, 8'h02, 8'h80, 8'hff};
     int          cuts [3] = '{3, 5, 6};
@@ -776,131 +743,22 @@ module melfi_sic_tb;
     bring_up();
     host.idle_noise = 1'b1;
 
-    // reset values
-    check_reset_values("after power-up reset");
+    // register map, unused bits, unmapped addresses and conflicts
+    load_script("tests/cases/registers.vec");
+    play_section("registers", 0);
 
-    // lanes in use
-    expect_write(0, TAP_INDEX, 2 * TAPS - 1, DONE, "TAP_INDEX");
-    expect_read(0, TAP_DATA, 0, '1, DONE, "last tap of the last pair (Interface 5.1)");
-    expect_write(0, TAP_INDEX, 2 * TAPS, DONE, "TAP_INDEX");
-    read_value(0, TAP_DATA, rdata, status);
-    if (status !== ERROR)
-      fail($sformatf("TAP_DATA at index %0d answered %s, so the design has more than LANES = %0d lanes",
-                     2 * TAPS, status_name(status), LANES));
-    expect_write(0, TAP_DATA, 32'h1234_5678, ERROR, "TAP_DATA write at index 2K (Interface 5.1)");
-    expect_write(0, TAP_INDEX, 31, DONE, "TAP_INDEX");
-    expect_read(0, TAP_DATA, 0, '1, ERROR, "TAP_DATA read at index 31 (Interface 5.1)");
-
-    // field widths and unused bits
-    for (int c = 0; c < 4; c++) begin
-      expect_write(c, DELAY,     '1, DONE, "DELAY all ones");
-      expect_write(c, STEP,      '1, DONE, "STEP all ones");
-      expect_write(c, CUT,       '1, DONE, "CUT all ones");
-      expect_write(c, TAP_INDEX, '1, DONE, "TAP_INDEX all ones");
-      expect_write(c, BANK_ADDR, '1, DONE, "BANK_ADDR all ones");
-      expect_write(c, BANK_LO,   32'hdead_beef ^ c, DONE, "BANK_LO");
-      expect_write(c, BANK_HI,   32'h0bad_cafe ^ c, DONE, "BANK_HI");
-    end
-    for (int c = 0; c < 4; c++) begin
-      expect_read(c, DELAY,     32'hff, '1, DONE, "DELAY bits 7:0, others read 0 (Interface 5.1)");
-      expect_read(c, STEP,      32'h1f, '1, DONE, "STEP bits 4:0, others read 0 (Interface 5.1)");
-      expect_read(c, CUT,       32'h0f, '1, DONE, "CUT bits 3:0, others read 0 (Interface 5.1)");
-      expect_read(c, TAP_INDEX, 32'h1f, '1, DONE, "TAP_INDEX bits 4:0 (Interface 5.1)");
-      expect_read(c, BANK_ADDR, 32'hff, '1, DONE, "BANK_ADDR bits 7:0 (Interface 5.1)");
-      expect_read(c, BANK_LO,   32'hdead_beef ^ c, '1, DONE, "BANK_LO (Interface 5.1)");
-      expect_read(c, BANK_HI,   32'h0bad_cafe ^ c, '1, DONE, "BANK_HI (Interface 5.1)");
-      expect_read(c, CTRL,      0, '1, DONE, "CTRL untouched by writes to other registers");
-    end
-
-    // tap memory word through the buffer
-    expect_write(1, BANK_ADDR, 8'h37, DONE, "BANK_ADDR");
-    expect_write(1, BANK_LO, 32'h0123_4567, DONE, "BANK_LO");
-    expect_write(1, BANK_HI, 32'h89ab_cdef, DONE, "BANK_HI");
-    expect_write(1, BANK_CMD, 1, DONE, "BANK_CMD write (Interface 5.1)");
-    expect_write(1, BANK_LO, 0, DONE, "BANK_LO");
-    expect_write(1, BANK_HI, 0, DONE, "BANK_HI");
-    expect_write(1, BANK_ADDR, 8'h36, DONE, "BANK_ADDR");
-    expect_write(1, BANK_CMD, 0, DONE, "BANK_CMD read (Interface 5.1)");
-    expect_read(1, BANK_LO, 0, '1, DONE, "untouched tap memory word is clear (Specification 2.6)");
-    expect_write(1, BANK_ADDR, 8'h37, DONE, "BANK_ADDR");
-    expect_write(1, BANK_CMD, 0, DONE, "BANK_CMD read (Interface 5.1)");
-    expect_read(1, BANK_LO, 32'h0123_4567, '1, DONE, "tap memory word bits 31:0 (Interface 5.1)");
-    expect_read(1, BANK_HI, 32'h89ab_cdef, '1, DONE, "tap memory word bits 63:32 (Interface 5.1)");
-    expect_read(1, BANK_CMD, 0, '1, DONE, "BANK_CMD reads as 0 (Interface 5.1)");
-    expect_read(2, BANK_LO, 32'hdead_beef ^ 2, '1, DONE, "another chain's buffer untouched");
-
-    // active taps while disabled
-    expect_write(3, TAP_INDEX, 2 * TAPS - 2, DONE, "TAP_INDEX");
-    expect_write(3, TAP_DATA, 32'h8001_7ffe, DONE, "TAP_DATA write while disabled (Interface 5.1)");
-    expect_write(3, TAP_INDEX, 3, DONE, "TAP_INDEX");
-    expect_write(3, TAP_DATA, 32'h1234_abcd, DONE, "TAP_DATA write while disabled (Interface 5.1)");
-    expect_read(3, TAP_DATA, 32'h1234_abcd, '1, DONE, "TAP_DATA read back (Interface 5.1)");
-    expect_write(3, TAP_INDEX, 2 * TAPS - 2, DONE, "TAP_INDEX");
-    expect_read(3, TAP_DATA, 32'h8001_7ffe, '1, DONE, "TAP_DATA read back (Interface 5.1)");
-    expect_write(3, TAP_DATA, 0, DONE, "TAP_DATA");
-    expect_write(3, TAP_INDEX, 3, DONE, "TAP_INDEX");
-    expect_write(3, TAP_DATA, 0, DONE, "TAP_DATA");
-
-    // unmapped addresses, unknown targets, reserved bits and read-only registers
-    foreach (unmapped[i]) begin
-      expect_read(i % 4, unmapped[i], 0, '1, ERROR, "unmapped chain address (Interface 5.1, 4.1)");
-      expect_write(i % 4, unmapped[i], 32'h5555_aaaa, ERROR, "unmapped chain address (Interface 5.1, 4.1)");
-    end
-    foreach (unmapped_global[i]) begin
-      expect_read(GLOBAL, unmapped_global[i], 0, '1, ERROR, "unmapped global address (Interface 4.1)");
-      expect_write(GLOBAL, unmapped_global[i], 1, ERROR, "unmapped global address (Interface 4.1)");
-    end
-    for (int t = 5; t < 8; t++) begin
-      expect_read(t, 8'h00, 0, '1, ERROR, "unknown target (Interface 4.1)");
-      expect_write(t, 8'h00, 3, ERROR, "unknown target (Interface 4.1)");
-    end
+    // reserved command bits
     foreach (reserved[i]) begin
       host.lock_ring();
       frame = host.frame_bytes(8'h00, 8'h80 | reserved[i], CTRL, 32'h3);
       host.issue(frame, 8, tag);
-      host.collect(tag, frame, answer);
+      host.collect(tag, answer);
       host.unlock_ring();
       if (answer[7:0] !== ERROR)
         fail($sformatf("command %02h with reserved bits answered %s, expected error (Interface 4.1)",
                        frame[55:48], status_name(answer[7:0])));
     end
     expect_read(0, CTRL, 0, '1, DONE, "write with reserved command bits had no effect (Interface 4.1)");
-    expect_write(GLOBAL, BIST_STATUS, 32'hffff, ERROR, "write to read-only BIST_STATUS (Interface 4.1)");
-    expect_write(GLOBAL, BIST_CYCLES, 32'hffff, ERROR, "write to read-only BIST_CYCLES (Interface 4.1)");
-    expect_read(GLOBAL, BIST_STATUS, 0, '1, DONE, "BIST not started by the rejected writes");
-    expect_read(GLOBAL, BIST_CTRL, 0, '1, DONE, "BIST_CTRL reads as 0 (Interface 5.2)");
-
-    // conflicts while a chain is enabled
-    expect_write(2, DELAY, 8'h21, DONE, "DELAY while disabled");
-    expect_write(2, STEP,  5, DONE, "STEP while disabled");
-    expect_write(2, CUT,   6, DONE, "CUT while disabled");
-    expect_write(2, CTRL,  1, DONE, "CTRL write (Interface 7.2)");
-    expect_read(2, STATUS, 32'h3, NO_BANK, DONE, "STATUS enabled (Interface 5.1)");
-    expect_write(2, DELAY, 8'h44, BUSY, "DELAY write while enabled (Interface 7.2)");
-    expect_write(2, STEP,  9, BUSY, "STEP write while enabled (Interface 7.2)");
-    expect_write(2, CUT,   2, BUSY, "CUT write while enabled (Interface 7.2)");
-    expect_write(2, TAP_INDEX, 4, DONE, "TAP_INDEX write while enabled");
-    expect_write(2, TAP_DATA, 32'h7777_1111, BUSY, "TAP_DATA write while enabled (Interface 7.2)");
-    expect_read(2, TAP_DATA, 0, '1, DONE, "TAP_DATA read while enabled (Interface 7.2)");
-    expect_write(2, BANK_LO, 32'h1111_2222, DONE, "BANK_LO write while enabled");
-    expect_write(2, BANK_CMD, 1, BUSY, "BANK_CMD write while enabled (Interface 7.2)");
-    expect_write(2, BANK_CMD, 0, BUSY, "BANK_CMD read while enabled (Interface 7.2)");
-    expect_read(2, BANK_LO, 32'h1111_2222, '1, DONE, "busy BANK_CMD read left the buffer (Interface 7.2)");
-    expect_write(GLOBAL, BIST_CTRL, 1, BUSY, "BIST start while a chain is enabled (Interface 7.2)");
-    expect_read(GLOBAL, BIST_STATUS, 0, '1, DONE, "busy BIST start had no effect (Interface 7.2)");
-    expect_write(2, CTRL, 3, DONE, "CTRL write while enabled (Interface 7.2)");
-    expect_read(2, CTRL, 3, '1, DONE, "CTRL read back");
-    expect_write(2, CTRL, 32'hffff_fffc, DONE, "CTRL write disabling the chain");
-    expect_read(2, CTRL, 0, '1, DONE, "CTRL unused bits ignored (Interface 5.1)");
-    expect_read(2, DELAY, 8'h21, '1, DONE, "busy DELAY write had no effect (Interface 7.2)");
-    expect_read(2, STEP,  5, '1, DONE, "busy STEP write had no effect (Interface 7.2)");
-    expect_read(2, CUT,   6, '1, DONE, "busy CUT write had no effect (Interface 7.2)");
-    expect_read(2, TAP_DATA, 0, '1, DONE, "busy TAP_DATA write had no effect (Interface 7.2)");
-    expect_write(2, BANK_ADDR, 0, DONE, "BANK_ADDR");
-    expect_write(2, BANK_CMD, 0, DONE, "BANK_CMD read");
-    expect_read(2, BANK_LO, 0, '1, DONE, "busy BANK_CMD write had no effect (Interface 7.2)");
-    expect_write(2, STATUS, 32'hffff_feff, DONE, "STATUS write without bit 8");
-    expect_read(2, STATUS, 1, NO_BANK, DONE, "STATUS write changes nothing but late (Interface 5.1)");
 
     // frames for other nodes are forwarded, not executed
     foreach (hops[i]) begin
@@ -908,30 +766,30 @@ module melfi_sic_tb;
       frame = host.frame_bytes(hops[i], 8'h80, CTRL, 32'h3);
       frame[7:0] = 8'h5a;
       host.issue(frame, 8, tag);
-      host.collect(tag, frame, answer);
+      host.collect(tag, answer);
       host.unlock_ring();
     end
     expect_read(0, CTRL, 0, '1, DONE, "frames with a nonzero hop count not executed (Interface 4.2)");
 
-    // back-to-back frames without gaps (R9)
+    // back-to-back frames without gaps
     host.lock_ring();
     bytes.delete();
     tags.delete();
     for (int i = 0; i < 24; i++) begin
       case (i % 6)
         0: frame = host.frame_bytes(8'h00, 8'h80 | 8'(i % 4), TAP_INDEX, i);
-        1: frame = host.frame_bytes(8'h00, 8'h00 | 8'((i - 1) % 4), TAP_INDEX, 0);
+        1: frame = host.frame_bytes(8'h00, 8'h00 | 8'((i - 1) % 4), TAP_INDEX, READ_PATTERN);
         2: frame = host.frame_bytes(8'h01, 8'h80, CTRL, 3);
         3: frame = host.frame_bytes(8'h00, 8'h80 | 8'(i % 4), BANK_LO, 32'hc0de_0000 + i);
-        4: frame = host.frame_bytes(8'h00, 8'h00 | 8'((i - 1) % 4), BANK_LO, 0);
-        default: frame = host.frame_bytes(8'h00, 8'h04, SEQ_STATUS, 0);
+        4: frame = host.frame_bytes(8'h00, 8'h00 | 8'((i - 1) % 4), BANK_LO, READ_PATTERN);
+        default: frame = host.frame_bytes(8'h00, 8'h04, SEQ_STATUS, READ_PATTERN);
       endcase
       host.issue(frame, 8, tag);
       bytes.push_back(frame);
       tags.push_back(tag);
     end
     foreach (tags[i]) begin
-      host.collect(tags[i], bytes[i], answer);
+      host.collect(tags[i], answer);
       if (bytes[i][63:56] == 8'h00 && answer[7:0] !== DONE)
         fail($sformatf("back-to-back frame %0d answered %s, expected done (Interface 4.1, 4.3)", i,
                        status_name(answer[7:0])));
@@ -951,19 +809,40 @@ module melfi_sic_tb;
       host.lock_ring();
       frame = host.frame_bytes(8'h00, 8'h83, CTRL, 32'h3);
       host.issue(frame, cuts[i], tag);
-      frame = host.frame_bytes(8'h00, 8'h03, CTRL, 32'h0);
+      frame = host.frame_bytes(8'h00, 8'h03, CTRL, READ_PATTERN);
       host.issue(frame, 8, tag);
-      host.collect(tag, frame, answer);
+      host.collect(tag, answer);
       host.unlock_ring();
       if (answer[7:0] !== DONE || answer[39:8] !== 32'h0)
         fail($sformatf("read after a frame cut at byte %0d answered %s with %08h, expected done with 0 (Interface 4.2)",
                        cuts[i], status_name(answer[7:0]), answer[39:8]));
     end
 
-    // write one to clear
-    expect_write(GLOBAL, SEQ_STATUS, 32'hffff_ffff, DONE, "SEQ_STATUS write one to clear (Interface 5.2)");
-    expect_read(GLOBAL, SEQ_STATUS, 0, '1, DONE, "SEQ_STATUS count not writable (Interface 5.2)");
     host.idle(40);
+
+    // Scan test mode with scan_en low: the ring runs on clk with the same
+    // forwarding, and both resets act without their synchronizers
+    host.check_enable = 1'b0;
+    host.lock_ring();
+    fork
+      sample_reset(12);
+    join_none
+    @(negedge clk);
+    test_mode = 1'b1;
+    host.reset(8);
+    host.check_enable = 1'b1;
+    host.idle(20);
+    foreach (hops[i]) begin
+      frame = host.frame_bytes(hops[i], 8'h80, CTRL, 32'h3 + i);
+      host.issue(frame, 8, tag);
+    end
+    frame = host.frame_bytes(8'h00, 8'h04, SEQ_STATUS, READ_PATTERN);
+    host.issue(frame, 8, tag);
+    frame = host.frame_bytes(8'h00, 8'h84, 8'h20, 32'h0);
+    host.issue(frame, 8, tag);
+    host.collect(tag, answer);
+    host.idle(30);
+    host.unlock_ring();
     $display("ring: %0d frames, %0d forwarded bytes checked", host.frames_sent, host.bytes_checked);
   endtask
 
@@ -981,7 +860,9 @@ module melfi_sic_tb;
     int          done_cycle;
     int          polls;
     int          bist_cycles;
+    int          busy;
     bit          done;
+    bit          seen_running;
 
     bring_up();
     load_script("tests/cases/fresh.vec");
@@ -999,13 +880,14 @@ module melfi_sic_tb;
     host.issue(frame, 8, tag);
     wait (host.frame_started[tag]);
     start_cycle = cyc;
-    host.collect(tag, frame, answer);
+    host.collect(tag, answer);
     host.unlock_ring();
     if (answer[7:0] !== DONE)
       fail($sformatf("BIST start with every chain disabled answered %s (Interface 5.2)", status_name(answer[7:0])));
 
     // strobes during BIST are not accepted
     accept_from = NEVER;
+    maybe_from  = NEVER;
     random_strobes(150, 1'b0);
 
     // accesses while BIST runs
@@ -1017,13 +899,17 @@ module melfi_sic_tb;
     expect_write(GLOBAL, BIST_CTRL, 1, BUSY, "BIST start while BIST runs (Interface 7.2)");
     expect_read(GLOBAL, SEQ_STATUS, 0, 0, DONE, "global register read while BIST runs");
 
-    // poll for done
+    // Poll for done. The memory clear that follows the test answers busy.
     done  = 0;
     polls = 0;
+    busy  = 0;
+    seen_running = 0;
     while (!done && polls < 400) begin
       read_value(GLOBAL, BIST_STATUS, rdata, status);
       polls++;
-      if (status !== DONE) begin
+      if (status === BUSY) begin
+        busy++;
+      end else if (status !== DONE) begin
         fail($sformatf("BIST_STATUS poll answered %s (Interface 5.2)", status_name(status)));
       end else if (rdata[1]) begin
         done       = 1;
@@ -1031,14 +917,22 @@ module melfi_sic_tb;
         if (rdata[0]) fail("BIST_STATUS shows running and done together (Interface 5.2)");
         if (rdata[15:8] !== 8'h00)
           fail($sformatf("BIST reports fail flags %08b on a fault-free design (Interface 5.2)", rdata[15:8]));
-      end else if (!rdata[0]) begin
+      end else if (rdata[0]) begin
+        seen_running = 1;
+      end else begin
         fail("BIST_STATUS shows neither running nor done after an accepted start (Interface 5.2)");
       end
     end
     if (!done) fail("BIST never reported done");
+    if (!seen_running) fail("BIST_STATUS never showed running (Interface 5.2)");
+    $display("bist: %0d polls, %0d answered busy", polls, busy);
     wait_strobes_sent();
 
-    read_value(GLOBAL, BIST_CYCLES, rdata, status);
+    polls = 0;
+    do begin
+      read_value(GLOBAL, BIST_CYCLES, rdata, status);
+      polls++;
+    end while (status === BUSY && polls < 20);
     bist_cycles = int'(rdata[15:0]);
     if (status !== DONE) fail($sformatf("BIST_CYCLES read answered %s", status_name(status)));
     $display("FIGURE bist_cycles %0d", bist_cycles);
@@ -1059,6 +953,7 @@ module melfi_sic_tb;
       if (status !== DONE || !rdata[0]) fail($sformatf("chain %0d not ready after BIST (Interface 7.5)", c));
     end
     accept_from = cyc;
+    maybe_from  = cyc;
     play_section("fresh", 0);
   endtask
 
@@ -1091,18 +986,27 @@ module melfi_sic_tb;
     while (host.cycle < host.frame_start[tag] + position + 1) @(posedge ring_clk);
   endtask
 
-  // rst_n alone in mid-traffic, with ring accesses in every phase (R5)
+  // rst_n alone in mid-traffic, with ring accesses in every phase
+  localparam int LONG_RESET = 2000;
+
   task automatic run_rst();
     logic [63:0] frame;
     logic [63:0] answer;
     logic [63:0] frame2;
     logic [63:0] answer2;
+    logic [63:0] answer3;
+    logic [63:0] answer4;
     logic [15:0] tag;
     logic [15:0] tag2;
+    logic [15:0] tag3;
+    logic [15:0] tag4;
+    int          rise;
     int          stop;
+    int          first;
 
     bring_up();
     load_script("tests/cases/fresh.vec");
+    load_script("tests/cases/reset_values.vec");
     fork
       play_section("fill", 0);
     join_none
@@ -1110,74 +1014,99 @@ module melfi_sic_tb;
 
     // a read in flight when rst_n falls
     host.lock_ring();
-    frame = host.frame_bytes(8'h00, 8'h01, STATUS, 32'h0);
+    frame = host.frame_bytes(8'h00, 8'h01, STATUS, READ_PATTERN);
     host.issue(frame, 8, tag);
     wait_byte(tag, 6);
     repeat (2) @(negedge clk);
-    abort_play = 1'b1;
+    play_generation++;
+    strobes.delete();
+    in_block = 1'b0;
     fork
-      sample_reset(1229);
+      sample_reset(LONG_RESET);
     join_none
-    host.collect(tag, frame, answer);
+    host.collect(tag, answer);
     if (answer[7:0] !== DONE && answer[7:0] !== BUSY)
       fail($sformatf("read in flight at rst_n answered %s (Interface 7.1)", status_name(answer[7:0])));
     host.unlock_ring();
     wait (rst_n === 1'b0);
-    strobes_until(cyc + 1000);
+    rise = rst_fall + LONG_RESET;
+    fork
+      strobes_until(rise + 240);
+    join_none
 
     // accesses while rst_n is low
     expect_read(1, STATUS, 0, 0, BUSY, "chain read while rst_n is low (Interface 7.1)");
     expect_read(GLOBAL, BIST_STATUS, 0, 0, BUSY, "global read while rst_n is low (Interface 7.1)");
     host.lock_ring();
     frame  = host.frame_bytes(8'h00, 8'h81, CTRL, 32'h3);
-    frame2 = host.frame_bytes(8'h00, 8'h02, DELAY, 32'h0);
+    frame2 = host.frame_bytes(8'h00, 8'h02, DELAY, READ_PATTERN);
     host.issue(frame, 8, tag);
     host.issue(frame2, 8, tag2);
-    host.collect(tag, frame, answer);
-    host.collect(tag2, frame2, answer2);
+    host.collect(tag, answer);
+    host.collect(tag2, answer2);
     frame = host.frame_bytes(8'h03, 8'h80, CTRL, 32'h3);
     host.issue(frame, 8, tag);
-    host.collect(tag, frame, answer);
+    host.collect(tag, answer);
     host.unlock_ring();
     if (answer[7:0] !== 8'h00) fail("frame for another node changed while rst_n is low (Interface 7.1)");
     if (answer2[7:0] !== BUSY)
       fail($sformatf("back-to-back read while rst_n is low answered %s, expected busy (Interface 7.1)",
                      status_name(answer2[7:0])));
+    if (cyc > rise - 200) fail("testbench spent too long while rst_n was low");
 
-    // a write pending across the rising edge
-    while (cyc < rst_fall + 1229 - 140) @(negedge clk);
-    host.lock_ring();
-    frame = host.frame_bytes(8'h00, 8'h80, DELAY, 32'h5a);
-    host.issue(frame, 8, tag);
-    wait_byte(tag, 6);
-    stop = cyc;
-    host.collect(tag, frame, answer);
-    host.unlock_ring();
-    if (stop < rst_fall + 1229 && answer[7:0] !== BUSY)
-      fail($sformatf("write pending across the end of rst_n answered %s, expected busy (Interface 6.2, 7.1)",
-                     status_name(answer[7:0])));
-    wait (rst_n === 1'b1);
-
-    // the first access after the rising edge falls in the memory clear
-    expect_read(2, STATUS, 0, 0, BUSY, "chain read at the end of rst_n, during the clear (Interface 7.1)");
-    expect_write(GLOBAL, BIST_CTRL, 1, BUSY, "BIST start during the memory clear (Interface 7.2)");
-    expect_read(GLOBAL, SEQ_STATUS, 0, 0, BUSY, "global read during the memory clear (Interface 7.1)");
-    strobes_until(rst_rise + 240);
-    wait_strobes_sent();
-
-    // the first strobe of the next window is accepted, and so is the first access
-    abort_play = 1'b0;
     fork
+      // A write pending across the rising edge, then back-to-back frames
+      // whose byte 6 arrives in the first ring cycles after it and during the
+      // clear
       begin
-        while (cyc < rst_rise + READY_CYCLES - 70) @(negedge clk);
+        while (cyc < rise - 170) @(negedge clk);
+        host.lock_ring();
+        frame = host.frame_bytes(8'h00, 8'h80, DELAY, 32'h5a);
+        host.issue(frame, 8, tag);
+        frame = host.frame_bytes(8'h00, 8'h02, STATUS, READ_PATTERN);
+        host.issue(frame, 8, tag2);
+        frame = host.frame_bytes(8'h00, 8'h04, SEQ_STATUS, READ_PATTERN);
+        host.issue(frame, 8, tag3);
+        frame = host.frame_bytes(8'h00, 8'h84, BIST_CTRL, 32'h1);
+        host.issue(frame, 8, tag4);
+        wait_byte(tag, 6);
+        stop = cyc;
+        wait_byte(tag2, 6);
+        first = cyc;
+        host.collect(tag, answer);
+        host.collect(tag2, answer2);
+        host.collect(tag3, answer3);
+        host.collect(tag4, answer4);
+        host.unlock_ring();
+        $display("rst: pending write with byte 6 %0d cycles before the rising edge, next frame %0d cycles after it",
+                 rise - stop, first - rise);
+        if (stop < rise && answer[7:0] !== BUSY)
+          fail($sformatf("write pending across the end of rst_n answered %s, expected busy (Interface 6.2, 7.1)",
+                         status_name(answer[7:0])));
+        if (answer2[7:0] !== BUSY)
+          fail($sformatf("chain read in the first cycles after rst_n answered %s, expected busy (Interface 7.1)",
+                         status_name(answer2[7:0])));
+        if (answer3[7:0] !== BUSY)
+          fail($sformatf("global read during the memory clear answered %s, expected busy (Interface 7.1)",
+                         status_name(answer3[7:0])));
+        if (answer4[7:0] !== BUSY)
+          fail($sformatf("BIST start during the memory clear answered %s, expected busy (Interface 7.2)",
+                         status_name(answer4[7:0])));
+      end
+
+      // the first ring access after the clear is executed
+      begin
+        while (cyc < rise + READY_CYCLES - 70) @(negedge clk);
         expect_read(3, STATUS, 1, NO_BANK, DONE, "first ring access after the clear (Interface 7.1)");
       end
-    join_none
-    play_section("fresh", rst_rise + READY_CYCLES);
+
+      // the first strobe at 272 cycles is accepted
+      play_section("fresh", rise + READY_CYCLES);
+    join
   endtask
 
-  // ring_rst_n alone in mid-traffic. Frames whose first byte comes within 3
-  // cycles of the rising edge are not executed. (R5)
+  // ring_rst_n alone in mid-traffic. Frames whose first byte is sampled at
+  // one of the first 3 edges after the rising edge are not executed.
   task automatic run_ring_rst();
     logic [63:0] frame;
     logic [63:0] answer;
@@ -1195,36 +1124,37 @@ module melfi_sic_tb;
     host.lock_ring();
 
     // a frame cut by the reset gets no answer
-    frame = host.frame_bytes(8'h00, 8'h80, TAP_INDEX, 32'h7);
+    frame = host.frame_bytes(8'h00, 8'h80, BANK_LO, 32'h7);
     host.issue(frame, 8, tag);
     wait_byte(tag, 3);
     host.reset(RING_RESET);
 
-    for (int offset = 1; offset <= 5; offset++) begin
-      // offset 4 is judged only for forwarding, offset 5 must be executed
-      host.idle(offset - 1);
-      frame = host.frame_bytes(8'h00, 8'h80 | 8'(offset % 4), TAP_INDEX, 32'(8 + offset));
-      host.issue(frame, 8, tag);
+    // Frames start in the cycle in which ring_rst_n rises and up to 3 cycles
+    // later. The fourth is the first whose byte 0 is sampled after the reset
+    // has ended, and a long reset comes before the last one.
+    for (int offset = 0; offset <= 4; offset++) begin
+      int length;
+      int delay;
+      length = offset == 3 ? 40 : RING_RESET;
+      delay  = offset == 4 ? 3 : offset;
+      host.idle(1);
+      frame = host.frame_bytes(8'h00, 8'h80 | 8'(offset % 4), BANK_LO, 32'h5ee0 + offset);
+      host.issue_at(frame, 8, host.cycle + 1 + length + delay, tag);
+      host.reset(length);
       host.idle(24);
-      if (offset == 5) begin
-        host.collect(tag, frame, answer);
-        if (answer[7:0] !== DONE)
-          fail($sformatf("frame 5 cycles after ring_rst_n rises answered %s, expected done (Interface 6, 7.1)",
-                         status_name(answer[7:0])));
-      end
-      if (offset == 4) begin
-        host.collect(tag, frame, answer);
-        $display("ring_rst: frame 4 cycles after the rising edge answered %s", status_name(answer[7:0]));
-      end
+      host.collect(tag, answer);
+      if (delay == 3 && answer[7:0] !== DONE)
+        fail($sformatf("frame sampled first at the fourth edge after ring_rst_n rises answered %s, expected done (Interface 6, 7.1)",
+                       status_name(answer[7:0])));
       host.unlock_ring();
-      read_value(offset % 4, TAP_INDEX, rdata, status);
+      read_value(offset % 4, BANK_LO, rdata, status);
       host.lock_ring();
       if (status !== DONE)
         fail($sformatf("first read after a ring reset answered %s (Interface 7.1)", status_name(status)));
-      else if (offset <= 3 && rdata == 32'(8 + offset))
-        fail($sformatf("frame %0d cycles after ring_rst_n rises was executed (Interface 7.1)", offset));
-      else if (offset == 5 && rdata != 32'(8 + offset))
-        fail("frame 5 cycles after ring_rst_n rises had no effect (Interface 7.1)");
+      else if (delay < 3 && rdata == 32'h5ee0 + offset)
+        fail($sformatf("frame %0d cycles after ring_rst_n rises was executed (Interface 7.1)", delay));
+      else if (delay == 3 && rdata != 32'h5ee0 + offset)
+        fail("frame sampled first at the fourth edge after ring_rst_n rises had no effect (Interface 7.1)");
 
       // an odd or even number of accesses before the next reset
       if (offset % 2 == 0) begin
@@ -1232,13 +1162,13 @@ module melfi_sic_tb;
         expect_read(0, DELAY, 1, '1, DONE, "sample-domain register kept through ring_rst_n (Interface 6)");
         host.lock_ring();
       end
-      host.reset(offset == 3 ? 40 : RING_RESET);
     end
+    host.reset(RING_RESET);
+    host.idle(RING_RESET + 1);
     host.unlock_ring();
     expect_read(1, DELAY, 6, '1, DONE, "sample-domain register kept through ring_rst_n (Interface 6)");
     expect_read(2, CTRL, 3, '1, DONE, "sample-domain register kept through ring_rst_n (Interface 6)");
     wait (!in_block);
-    while (section_strobes < 300 && !abort_play) @(negedge clk);
   endtask
 
   // ----------------------------------------------------------------------------
@@ -1251,7 +1181,6 @@ module melfi_sic_tb;
   logic [31:0] kept_cut   [4];
 
   task automatic random_state();
-    logic [31:0] value;
     for (int c = 0; c < 4; c++) begin
       expect_write(c, CTRL, 0, DONE, "CTRL");
       kept_delay[c] = 32'(uniform(256));
@@ -1270,22 +1199,29 @@ module melfi_sic_tb;
       expect_write(c, CTRL, kept_ctrl[c], DONE, "CTRL");
     end
     random_strobes(20 + int'(uniform(60)), 1'b1);
+    wait_strobes_sent();
   endtask
 
+  // Traffic runs into the reset, and a ring write is at a random point of
+  // its transfer when the reset comes
   task automatic reset_scenario(input int kind, input int number);
-    int lead;
-    int offset;
-    string name;
+    logic [63:0] frame;
+    logic [63:0] answer;
+    logic [15:0] tag;
+    int          offset;
+    string       name;
     name = kind == 0 ? "rst_n alone" : kind == 1 ? "ring_rst_n alone" : "both resets";
     $display("reset_min: scenario %0d, %s at minimum length", number, name);
     random_state();
-    wait_strobes_sent();
-    lead = int'(uniform(200));
-    repeat (lead) @(negedge clk);
-    abort_play = 1'b0;
+    random_strobes(30, 1'b0);
+    host.lock_ring();
+    frame = host.frame_bytes(8'h00, 8'h80 | 8'(uniform(4)), TAP_INDEX, 32'h13);
+    host.issue(frame, 8, tag);
+    repeat (uniform(150)) @(negedge clk);
     if (kind == 1) begin
-      host.lock_ring();
       host.reset(RING_RESET);
+      host.idle(RING_RESET + 1);
+      host.collect(tag, answer);
       host.unlock_ring();
       for (int c = 0; c < 4; c++) begin
         expect_read(c, CTRL,  kept_ctrl[c],  '1, DONE, "CTRL kept through ring_rst_n (Interface 6)");
@@ -1300,11 +1236,12 @@ module melfi_sic_tb;
       sample_reset(RESET_CYCLES);
       if (kind == 2) begin
         repeat (offset) @(negedge clk);
-        host.lock_ring();
         host.reset(RING_RESET);
-        host.unlock_ring();
+        host.idle(RING_RESET + 1);
       end
     join
+    host.collect(tag, answer);
+    host.unlock_ring();
     strobes_until(rst_rise + 240);
     wait_strobes_sent();
     while (cyc < rst_rise + READY_CYCLES - 80) @(negedge clk);
@@ -1315,13 +1252,14 @@ module melfi_sic_tb;
   task automatic run_reset_min();
     bring_up();
     load_script("tests/cases/fresh.vec");
+    load_script("tests/cases/reset_values.vec");
     reset_scenario(0, 1);
     reset_scenario(1, 2);
     reset_scenario(2, 3);
     reset_scenario(int'(uniform(3)), 4);
   endtask
 
-  // rst_n in every clock cycle of a ring-to-sample transfer (R5)
+  // rst_n in every clock cycle of a ring-to-sample transfer
   task automatic run_reset_xfer();
     logic [63:0] frame;
     logic [63:0] answer;
@@ -1343,7 +1281,7 @@ module melfi_sic_tb;
       wait_byte(tag, 5);
       repeat (offset) @(negedge clk);
       sample_reset(length);
-      host.collect(tag, frame, answer);
+      host.collect(tag, answer);
       host.unlock_ring();
       if (answer[7:0] == DONE)
         done_count++;
@@ -1366,9 +1304,8 @@ module melfi_sic_tb;
   // ----------------------------------------------------------------------------
 
   initial begin
-    realtime limit;
-    void'($value$plusargs("test=%s", test));
-    void'($value$plusargs("seed=%d", seed));
+    if (!$value$plusargs("test=%s", test)) test = "workload";
+    if (!$value$plusargs("seed=%d", seed)) seed = 1;
     xorshift = 32'h9e37_79b9 ^ (seed * 32'h0100_0193);
     if (xorshift == 0) xorshift = 1;
     host.xorshift = xorshift ^ 32'h5555_aaaa;
@@ -1378,6 +1315,7 @@ module melfi_sic_tb;
       "workload":   run_workload();
       "taps":       run_taps();
       "beams":      run_beams();
+      "delay_change": run_delay_change();
       "converge":   run_converge();
       "ring":       run_ring();
       "bist":       run_bist();
@@ -1390,8 +1328,10 @@ module melfi_sic_tb;
 
     wait_drained();
     if (strobes_driven > 0) $display("FIGURE latency_cycles %0d", max_latency);
-    $display("%s: %0d residuals checked, %0d of them first of a symbol, %0d ring frames",
+    $display("%s: %0d residuals checked on all four chains, %0d of them first of a symbol, %0d ring frames",
              test, residuals_checked, symbol_starts_checked, host.frames_sent);
+    if (strobes_driven > 0)
+      $display("%s: latency %0d cycles at most, %0d at symbol starts", test, max_latency, max_symbol_latency);
     errors += host.errors;
     if (errors == 0) begin
       $display("BENCH PASS");

@@ -26,6 +26,7 @@ module ring_host (
   localparam logic [7:0] ERROR = 8'h03;
 
   typedef struct packed {
+    logic [31:0] start;
     logic [7:0]  data;
     logic        frame;
     logic [2:0]  kind;
@@ -106,7 +107,7 @@ module ring_host (
     errors++;
     if (error_prints < 40) begin
       error_prints++;
-      $display("ERROR ring cycle %0d @ %0t ns: %s", cycle, $realtime, message);
+      $display("ERROR ring cycle %0d @ %0.1f ns: %s", cycle, $realtime, message);
     end
   endtask
 
@@ -116,14 +117,15 @@ module ring_host (
   // Per-cycle forwarding check and drive
   // ----------------------------------------------------------------------------
 
-  // Reset windows. The effect starts within 4 cycles of the falling edge and
-  // ends within 4 cycles of the rising edge, so the bytes at those edges are
-  // not judged and no frame may leave in between.
+  // Reset windows, counted in sampling edges: ring_rst_n driven in cycle r
+  // is first sampled at the edge that ends cycle r. The effect starts within
+  // 4 edges of the falling edge, so the bytes leaving then are not judged. A
+  // byte sampled at one of the first 3 edges after the rising edge starts no
+  // frame, and from the fourth edge on the node works normally.
   function automatic int window_kind(input int unsigned out_cycle);
     if (!reset_seen) return -1;
     if (out_cycle >= reset_fall && out_cycle <= reset_fall + 4) return KIND_UNKNOWN;
-    if (out_cycle > reset_fall + 4 && out_cycle <= reset_rise + 3 + LATENCY) return KIND_NOT_FRAME;
-    if (out_cycle == reset_rise + 4 + LATENCY) return KIND_UNKNOWN;
+    if (out_cycle > reset_fall + 4 && out_cycle <= reset_rise + 2 + LATENCY) return KIND_NOT_FRAME;
     return -1;
   endfunction
 
@@ -155,21 +157,24 @@ module ring_host (
         end
         KIND_ANSWER, KIND_NOT_FRAME: begin
           if (ring_out_frame !== 1'b0)
-            fail("ring_out_frame high on a byte that starts no frame (Interface 4.2, 7.1)");
+            fail($sformatf("ring_out_frame high on a byte that starts no frame, entered in cycle %0d (Interface 4.2, 7.1)",
+                           cycle - LATENCY));
         end
         default: ;
       endcase
     end
 
     // input of this cycle
-    if (pending.size() > 0) begin
+    if (pending.size() > 0 && pending[0].start <= cycle) begin
       next = pending.pop_front();
       if (next.position == 0 && next.frame) begin
+        if ($test$plusargs("trace_ring")) $display("frame %0d starts in ring cycle %0d", next.tag, cycle);
         frame_start[next.tag]   = cycle;
         frame_started[next.tag] = 1;
         frames_sent++;
       end
     end else begin
+      next.start    = 0;
       next.data     = idle_noise ? noise_byte() : 8'h00;
       next.frame    = 1'b0;
       next.kind     = 3'(KIND_PLAIN);
@@ -177,10 +182,10 @@ module ring_host (
       next.position = 0;
     end
 
-    // A frame that starts within 4 cycles of a rising reset edge is not
-    // forwarded as a frame, and at the fourth cycle it is not judged.
-    if (next.frame && reset_seen && cycle > reset_rise && cycle <= reset_rise + 4) begin
-      mark_kind  = cycle == reset_rise + 4 ? KIND_UNKNOWN : KIND_NOT_FRAME;
+    // A frame whose first byte is sampled at one of the first 3 edges after
+    // the rising edge is not forwarded as a frame.
+    if (next.frame && reset_seen && cycle >= reset_rise && cycle <= reset_rise + 2) begin
+      mark_kind  = KIND_NOT_FRAME;
       mark_until = cycle + 7;
     end
     if (cycle <= mark_until) next.kind = 3'(mark_kind);
@@ -202,15 +207,26 @@ module ring_host (
   endfunction
 
   // Queues count bytes of a frame; a count below 8 sends a frame that the
-  // next frame cuts.
+  // next frame cuts. The frame starts in cycle start or later.
   task automatic issue(input logic [63:0] bytes, input int count, output logic [15:0] tag);
+    issue_at(bytes, count, 0, tag);
+  endtask
+
+  task automatic issue_at(input logic [63:0] bytes, input int count, input int unsigned start,
+                          output logic [15:0] tag);
     entry_t item;
     bit executed;
     executed = bytes[63:56] == 8'h00 && count == 8;
     tag = next_tag;
     next_tag++;
     frame_started[tag] = 0;
+    answered[tag]      = 0;
+    killed[tag]        = 0;
+    issued.push_back(bytes);
+    issued_tag.push_back(tag);
+    issued_count.push_back(4'(count));
     for (int i = 0; i < count; i++) begin
+      item.start    = i == 0 ? start : 0;
       item.data     = bytes[63 - 8 * i -: 8];
       item.frame    = i == 0;
       item.tag      = tag;
@@ -229,33 +245,54 @@ module ring_host (
     repeat (cycles) @(negedge ring_clk);
   endtask
 
-  // Waits for the answer of a frame and checks the bytes that must come back
-  // unchanged. Returns the eight bytes as seen at ring_out.
-  task automatic collect(input logic [15:0] tag, input logic [63:0] bytes, output logic [63:0] answer);
+  // Answers are taken in frame order by one process. A frame cut by a ring
+  // reset, or one whose first byte is sampled at one of the first 3 edges
+  // after it, gets no answer and is not judged.
+  logic [63:0] issued [$];
+  logic [15:0] issued_tag [$];
+  logic [3:0]  issued_count [$];
+  logic [63:0] answers [65536];
+  bit          answered [65536];
+  bit          killed [65536];
+
+  always @(negedge ring_clk) begin
     int unsigned start;
-    int unsigned slot;
+    logic [63:0] bytes;
+    logic [63:0] answer;
+    logic [15:0] tag;
+    logic [3:0]  count;
     logic [7:0]  status;
     bit          read_done;
-    wait (frame_started[tag]);
-    start = frame_start[tag];
-    while (cycle < start + LATENCY + 8) @(negedge ring_clk);
-    for (int i = 0; i < 8; i++) begin
-      slot = (start + LATENCY + i) % DEPTH;
-      answer[63 - 8 * i -: 8] = seen_data[slot];
+    while (issued.size() > 0 && frame_started[issued_tag[0]] &&
+           cycle > frame_start[issued_tag[0]] + LATENCY + 7) begin
+      bytes = issued.pop_front();
+      tag   = issued_tag.pop_front();
+      count = issued_count.pop_front();
+      start = frame_start[tag];
+      for (int i = 0; i < 8; i++)
+        answer[63 - 8 * i -: 8] = seen_data[(start + LATENCY + i) % DEPTH];
+      answers[tag] = answer;
+      killed[tag]  = reset_seen && start + LATENCY + 7 >= reset_fall && start <= reset_rise + 2;
+      status       = answer[7:0];
+      read_done    = bytes[55] == 1'b0 && status == DONE;
+      if (!killed[tag] && count == 8 && bytes[63:56] == 8'h00) begin
+        if (status != DONE && status != BUSY && status != ERROR)
+          fail($sformatf("frame %016h answered with status %02h (Interface 4.1)", bytes, status));
+        if (!read_done && answer[39:8] !== bytes[39:8])
+          fail($sformatf("frame %016h: data bytes changed to %08h with status %02h (Interface 4.1)",
+                         bytes, answer[39:8], status));
+        if (answer[55:40] !== bytes[55:40])
+          fail($sformatf("frame %016h: command or address changed to %016h (Interface 4.2)", bytes, answer));
+      end else if (!killed[tag] && count == 8 && answer[55:0] !== bytes[55:0]) begin
+        fail($sformatf("frame %016h with hop %0d was changed to %016h (Interface 4.2)", bytes, bytes[63:56], answer));
+      end
+      answered[tag] = 1;
     end
-    status    = answer[7:0];
-    read_done = bytes[55] == 1'b0 && status == DONE;
-    if (bytes[63:56] == 8'h00) begin
-      if (status != DONE && status != BUSY && status != ERROR)
-        fail($sformatf("frame %016h answered with status %02h (Interface 4.1)", bytes, status));
-      if (!read_done && answer[39:8] !== bytes[39:8])
-        fail($sformatf("frame %016h: data bytes changed to %08h with status %02h (Interface 4.1)",
-                       bytes, answer[39:8], status));
-    end else if (answer[7:0] !== bytes[7:0] || answer[39:8] !== bytes[39:8]) begin
-      fail($sformatf("frame %016h with hop %0d was changed to %016h (Interface 4.2)", bytes, bytes[63:56], answer));
-    end
-    if (answer[55:40] !== bytes[55:40])
-      fail($sformatf("frame %016h: command or address changed to %016h (Interface 4.2)", bytes, answer));
+  end
+
+  task automatic collect(input logic [15:0] tag, output logic [63:0] answer);
+    wait (answered[tag]);
+    answer = answers[tag];
   endtask
 
   task automatic lock_ring();
@@ -275,7 +312,7 @@ module ring_host (
     logic [15:0] tag;
     bytes = frame_bytes(8'h00, {write, 4'b0000, 3'(target)}, address, wdata);
     issue(bytes, 8, tag);
-    collect(tag, bytes, answer);
+    collect(tag, answer);
     rdata  = answer[39:8];
     status = answer[7:0];
   endtask
@@ -294,6 +331,7 @@ module ring_host (
     repeat (cycles) @(negedge ring_clk);
     ring_rst_n = 1'b1;
     reset_rise = cycle;
+    if ($test$plusargs("trace_ring")) $display("ring_rst_n low in ring cycles %0d to %0d", reset_fall, reset_rise - 1);
   endtask
 
 endmodule

@@ -3,10 +3,11 @@
 # ----------------------------------------------------------------------------
 # openroad -exit -no_init tests/cases/floorplan_bad.tcl, from the repository
 # root with PLATFORM_DIR and ODB (the database to write) set. The memory
-# faces sideways below the far edge, a flop sits in its halo, the core is
-# over 54% full, one pin is on the wrong edge and the others are unplaced,
-# and a single chain of 1,601 flops stands for four. The flow settings in
-# floorplan_bad.mk route up to M7.
+# sits low at the left with its pins facing the core's left edge instead of
+# its middle, a flop sits in its halo, the core is over 54% full, one pin is
+# on the wrong edge and the others are unplaced, and a single chain of 1,601
+# flops stands for four. The flow settings in floorplan_bad.mk route up to
+# M7.
 
 set platform $::env(PLATFORM_DIR)
 read_lef $platform/lef/asap7_tech_1x_201209.lef
