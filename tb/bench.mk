@@ -77,3 +77,18 @@ bist-fault: $(BENCH_DIR)/bist_fault_tb
 	  [ "$$verdict" = "BENCH PASS" ] || failed=1; \
 	done; \
 	exit $$failed
+
+# Four-state reset check in Icarus, on the corrected memory model and, as
+# the bad input it must reject, on the kit's model that ORs each write. Icarus
+# cannot parse the kit model's timing block, so a run-time copy drops it.
+RESET_X_SOURCES := $(RTL_FILES) $(BENCH_DIR)/kit_cells.v tests/reset_x_tb.v
+
+.PHONY: reset-x
+reset-x: $(BENCH_DIR)/kit_cells.v
+	iverilog -g2012 -o $(BENCH_DIR)/reset_x $(RESET_X_SOURCES) tests/fakeram_256x64.v
+	vvp -n $(BENCH_DIR)/reset_x | tee $(BENCH_DIR)/reset_x.log
+	grep -q '^RESET-X PASS' $(BENCH_DIR)/reset_x.log
+	sed '/^ *specify/,/endspecify/d' $(FLOW_HOME)/platforms/asap7/verilog/fakeram_256x64.v > $(BENCH_DIR)/kit_fakeram.v
+	iverilog -g2012 -o $(BENCH_DIR)/reset_x_kit $(RESET_X_SOURCES) $(BENCH_DIR)/kit_fakeram.v
+	vvp -n $(BENCH_DIR)/reset_x_kit | tee $(BENCH_DIR)/reset_x_kit.log
+	grep -q '^RESET-X FAIL' $(BENCH_DIR)/reset_x_kit.log
