@@ -130,7 +130,8 @@ only when ready (section 6), and ignore strobes before that.
 The residual of the sample that came with ``in_strobe`` in cycle T leaves
 with ``out_strobe`` in cycle T + 23, on all four chains, at every loop delay
 and in every state. ``out_symbol`` is high with it when ``in_symbol`` was high
-with the sample. While no residual is valid ``out_strobe`` is low.
+with the sample. While no residual is valid ``out_strobe`` and
+``out_symbol`` are low, and ``out_residual`` holds the last residual.
 
 ``in_beam`` announces the beam state of the next symbol. The bank that a
 symbol uses is the value of ``in_beam`` at the last strobe before the strobe
