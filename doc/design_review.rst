@@ -85,3 +85,28 @@ S4    medium    A ring write answered busy takes effect after   The sample side 
 S5    medium    The update from the second-last residual is     Samples are delayed two cycles behind the       ``test=beams`` and ``test=workload``: taps
                 written before the symbol marker is known       marker in every partition (latency 23)          and residuals around every symbol start
 ====  ========  ==============================================  ==============================================  ==========================================
+
+4. Findings From Runs
+=====================
+
+The first runs of the flow found the faults below in the plan. They were
+handled as the review findings were.
+
+====  ========  ==============================================  ==============================================  ==========================================
+ID    Severity  Failing case                                    Fix or reason                                   Test or run
+====  ========  ==============================================  ==============================================  ==========================================
+F1    high      The plan turned both memories by 90 degrees so  Both memories keep their drawn orientation,     Run 01 (failed pin access) and the
+                that their pins faced the spine. The router     flush with the far edge, with their pin edges   pin-access check of the revised partition
+                finds no access point on the turned memories'   facing the partition's logic (Specification,
+                M4 pins (DRT-0073), because the pin edge then   section 8)
+                runs along M4, a horizontal layer
+F2    medium    The partition synthesizes to 46,830 cells and   The core is sized from the placed area at 54%,  check_floorplan.tcl holds the placed
+                6,988 um2 with memories, against the plan's     and the outline is fixed at RTL freeze from     partition to 54% in CI
+                27,000 cells and 3,200 um2 of logic, so the     the routed partition. LANES = 2 is the setting
+                plan's 100 x 95 um core placed at 80%           nearest the planned size
+F3    low       The bench found that for K samples after a      The window is the plan's shift register, so     ``test=delay_change``: residuals and taps
+                DELAY write the window still holds regressors   the specification now states that each entry    after a DELAY write and an immediate
+                read at the old delay, while the first          keeps the delay at which it entered             enable
+                specification applied the new delay at once     (Specification, section 2.1), and the model
+                                                                follows it
+====  ========  ==============================================  ==============================================  ==========================================
