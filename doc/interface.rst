@@ -70,7 +70,10 @@ Port                   Dir    Width  Description
 =====================  =====  =====  ==============================================================
 
 ``test_mode`` and ``scan_en`` are held low in functional use. The scan
-chains are inserted after synthesis. In the RTL ``scan_out`` is driven low.
+chains are inserted after synthesis. In the RTL ``scan_out`` is driven low. In
+``test_mode`` the input registers load in every cycle and the memories are
+bypassed, so only the strobe timing, the markers, the ring and the resets
+behave as in functional use, and the residual values are not specified.
 
 2. Partition Ports
 ==================
@@ -131,7 +134,9 @@ The residual of the sample that came with ``in_strobe`` in cycle T leaves
 with ``out_strobe`` in cycle T + 23, on all four chains, at every loop delay
 and in every state. ``out_symbol`` is high with it when ``in_symbol`` was high
 with the sample. While no residual is valid ``out_strobe`` and
-``out_symbol`` are low, and ``out_residual`` holds the last residual.
+``out_symbol`` are low, and ``out_residual`` holds the last residual. From
+8 cycles after ``rst_n`` falls until the first residual after the reset,
+``out_residual`` reads 0.
 
 ``in_beam`` announces the beam state of the next symbol. The bank that a
 symbol uses is the value of ``in_beam`` at the last strobe before the strobe

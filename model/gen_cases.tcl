@@ -408,8 +408,8 @@ set delays {3 5 0 20}
 for {set c 0} {$c < 4} {incr c} {
     configure $c [lindex $delays $c] 10 3 3
 }
-set samples [traffic_new 130 1600 $responses {3 2 4 1} 4.0]
-lassign [schedule 130 4 {126} {3}] symbols beams
+set samples [traffic_new 170 1600 $responses {3 2 4 1} 4.0]
+lassign [schedule 170 4 {126} {3}] symbols beams
 play $samples 0 100 $symbols $beams
 gap 48
 set new_delays {3 2 4 1}
@@ -422,6 +422,17 @@ play $samples 100 30 $symbols $beams
 gap 48
 for {set c 0} {$c < 4} {incr c} {
     read_taps $c {0 9 10 19}
+}
+
+# Enabled without adapt the taps stay as they are
+for {set c 0} {$c < 4} {incr c} {
+    write $c 0 1 1
+}
+play $samples 130 40 $symbols $beams
+gap 48
+for {set c 0} {$c < 4} {incr c} {
+    read_taps $c {0 5 10 19}
+    read $c 0
 }
 end_section
 close_case
@@ -472,6 +483,15 @@ symbol_run 9 5 9 5
 symbol_run 8 9 5 0
 symbol_run 8 5 9 4
 symbol_run 10 9 9 0
+
+# Announcements that change at the next strobe, while the fetch of the
+# first one is still running, and one that returns to the current bank
+# before a proper start on a bank fetched earlier
+run {1 0 0 0 0 0 0 0 0 0 0 0} {9 9 9 9 9 5 2 9 9 5 5 5}
+run {1 0 0 0 0 0 0 0 0 0} {5 5 5 5 2 9 5 5 5 5}
+run {1 0 0 0 0 0 0 0 0 0} {5 5 5 9 5 5 9 9 9 9}
+run {1 0 0 0 0 0 0 0 0 0} {9 9 9 9 9 9 2 5 5 5}
+run {1 0 0 0 0 0 0 0} {5 5 5 5 5 5 5 5}
 gap 48
 for {set c 0} {$c < 4} {incr c} {
     read_taps $c
@@ -688,12 +708,19 @@ open_case registers.vec "Register map, unused bits and conflicts"
 section registers
 read_all_registers
 
-# lanes in use
-write 0 5 [expr {2 * $taps - 1}]
-read 0 6
-write 0 5 [expr {2 * $taps}]
-read 0 6
-write 0 6 0x12345678 3
+# lanes in use, on every chain
+for {set c 0} {$c < 4} {incr c} {
+    write $c 5 [expr {2 * $taps - 1}]
+    read $c 6
+    write $c 6 [expr {0x1357 * ($c + 1)}] 1
+    read $c 6
+    write $c 5 [expr {2 * $taps}]
+    read $c 6
+    write $c 6 0x12345678 3
+    write $c 5 [expr {2 * $taps - 1}]
+    read $c 6
+    write $c 6 0
+}
 write 0 5 31
 read 0 6
 

@@ -218,6 +218,15 @@ module melfi_sic_tb;
   int       strobes_driven;
   longint   observed_power[4][MAX_STROBES];
 
+  // What out_residual shows while out_strobe is low
+  localparam int HOLD_NONE = 0;
+  localparam int HOLD_ZERO = 1;
+  localparam int HOLD_LAST = 2;
+
+  int           hold_kind;
+  int           zero_from;
+  logic [127:0] last_residual;
+
   // Throughput window of the workload
   bit       measure;
   int       measure_first;
@@ -238,6 +247,9 @@ module melfi_sic_tb;
     residuals_checked     = 0;
     symbol_starts_checked = 0;
     strobes_driven        = 0;
+    hold_kind             = HOLD_NONE;
+    zero_from             = -1;
+    last_residual         = '0;
     measure               = 1'b0;
     measure_first         = -1;
     measure_last          = -1;
@@ -267,6 +279,10 @@ module melfi_sic_tb;
     end
     while (expected.size() > 0 && expected[0].optional && int'(expected[0].cycle) + LATENCY < cyc)
       void'(expected.pop_front());
+    if (zero_from >= 0 && cyc >= zero_from) begin
+      hold_kind = HOLD_ZERO;
+      zero_from = -1;
+    end
     if (check_outputs) begin
       if (out_strobe === 1'b1) begin
         if (expected.size() > 0 && expected[0].optional && int'(expected[0].cycle) + LATENCY != cyc)
@@ -305,11 +321,23 @@ module melfi_sic_tb;
             if (head.symbol) symbol_starts_checked++;
           end
         end
+        last_residual = out_residual;
+        hold_kind     = HOLD_LAST;
       end else if (out_strobe !== 1'b0) begin
         fail("out_strobe unknown after reset (Interface 3)");
-      end else if (expected.size() > 0 && !expected[0].optional && cyc - int'(expected[0].cycle) > LATENCY + 8) begin
-        head = expected.pop_front();
-        fail($sformatf("no residual for the strobe in cycle %0d (Interface 3)", head.cycle));
+      end else begin
+        if (out_symbol !== 1'b0)
+          fail($sformatf("out_symbol %b while out_strobe is low (Interface 3)", out_symbol));
+        if (hold_kind == HOLD_LAST && zero_from < 0 && out_residual !== last_residual)
+          fail($sformatf("out_residual changed to %032h between strobes, last residual %032h (Interface 3)",
+                         out_residual, last_residual));
+        if (hold_kind == HOLD_ZERO && out_residual !== '0)
+          fail($sformatf("out_residual %032h after rst_n and before the first residual, expected the cleared value 0 (Interface 3, 6)",
+                         out_residual));
+        if (expected.size() > 0 && !expected[0].optional && cyc - int'(expected[0].cycle) > LATENCY + 8) begin
+          head = expected.pop_front();
+          fail($sformatf("no residual for the strobe in cycle %0d (Interface 3)", head.cycle));
+        end
       end
     end
 
@@ -402,7 +430,8 @@ module melfi_sic_tb;
   // Holds rst_n low for cycles clocks from the next falling clock edge. The
   // effect starts within 4 cycles, so residuals due before then may still
   // leave and none after. Strobes from 240 cycles after the rising edge may
-  // be accepted before the 272 cycles after which they must be.
+  // be accepted before the 272 cycles after which they must be. The cleared
+  // output registers reach the east pins 8 cycles after the falling edge.
   task automatic sample_reset(input int cycles);
     @(negedge clk);
     rst_n       = 1'b0;
@@ -410,6 +439,8 @@ module melfi_sic_tb;
     accept_from = NEVER;
     maybe_from  = NEVER;
     flush_at    = cyc + 5;
+    hold_kind   = HOLD_NONE;
+    zero_from   = cyc + 8;
     repeat (cycles) @(negedge clk);
     rst_n       = 1'b1;
     rst_rise    = cyc;
@@ -701,11 +732,49 @@ module melfi_sic_tb;
     play_section("extremes", 0);
   endtask
 
-  // Residuals right after a DELAY change
+  // Residuals right after a DELAY change, then a TAP_DATA write right after
+  // disabling a chain that adapts to random strobes. Updates still in flight
+  // must not overwrite the written tap, which is the last one an update
+  // sweep writes (k = 0).
   task automatic run_delay_change();
+    logic [31:0] written [4];
+    logic [15:0] tags [3];
+    logic [63:0] answer;
+
     bring_up();
     load_script("tests/cases/taps.vec");
     play_section("delay_change", 0);
+
+    for (int c = 0; c < 4; c++) begin
+      written[c] = 32'h2468_0000 | 32'(16'h1111 * (c + 1));
+      expect_write(c, TAP_INDEX, c % 2 == 0 ? 0 : TAPS, DONE, "TAP_INDEX");
+      expect_write(c, CTRL, 3, DONE, "CTRL");
+    end
+    random_strobes(400, 1'b0);
+    repeat (100) @(negedge clk);
+
+    // disable, write and read back in back-to-back frames
+    for (int c = 0; c < 4; c++) begin
+      host.lock_ring();
+      host.issue(host.frame_bytes(8'h00, 8'h80 | 8'(c), CTRL, 32'h0), 8, tags[0]);
+      host.issue(host.frame_bytes(8'h00, 8'h80 | 8'(c), TAP_DATA, written[c]), 8, tags[1]);
+      host.issue(host.frame_bytes(8'h00, 8'(c), TAP_DATA, READ_PATTERN), 8, tags[2]);
+      for (int i = 0; i < 3; i++) begin
+        host.collect(tags[i], answer);
+        if (answer[7:0] !== DONE)
+          fail($sformatf("chain %0d frame %0d of disable, TAP_DATA write and read answered %s, expected done (Interface 4.3, 7.2)",
+                         c, i, status_name(answer[7:0])));
+        else if (i == 2 && answer[39:8] !== written[c])
+          fail($sformatf("chain %0d TAP_DATA read right after a disable and a write gave %08h, expected %08h (Interface 7.4)",
+                         c, answer[39:8], written[c]));
+      end
+      host.unlock_ring();
+      repeat (50) @(negedge clk);
+    end
+    if (strobes.size() == 0) fail("strobes ended before the disables");
+    wait_drained();
+    for (int c = 0; c < 4; c++)
+      expect_read(c, TAP_DATA, written[c], '1, DONE, "TAP_DATA kept while disabled (Interface 7.4)");
   endtask
 
   // Held beam, beam changes, symbol starts and the announcement rule
@@ -727,6 +796,8 @@ module melfi_sic_tb;
   // ----------------------------------------------------------------------------
   // Ring protocol, register map and conflicts
   // ----------------------------------------------------------------------------
+
+  localparam int TEST_RESET = 320;
 
   task automatic run_ring();
     logic [63:0] bytes [$];
@@ -844,6 +915,20 @@ module melfi_sic_tb;
     host.idle(30);
     host.unlock_ring();
     $display("ring: %0d frames, %0d forwarded bytes checked", host.frames_sent, host.bytes_checked);
+
+    // In test_mode rst_n acts without its synchronizer. Strobes while it is
+    // low are ignored, and strobes after the clear come out 23 cycles later.
+    // The open clock gates of test_mode leave the residual values
+    // unspecified, so only the strobes and markers are checked.
+    fork
+      sample_reset(TEST_RESET);
+    join_none
+    wait (rst_n === 1'b0);
+    random_strobes(TEST_RESET / 10 - 2, 1'b1);
+    wait (rst_n === 1'b1);
+    while (cyc < rst_rise + READY_CYCLES) @(negedge clk);
+    random_strobes(24, 1'b1);
+    wait_drained();
   endtask
 
   // ----------------------------------------------------------------------------
@@ -1027,6 +1112,9 @@ module melfi_sic_tb;
     host.collect(tag, answer);
     if (answer[7:0] !== DONE && answer[7:0] !== BUSY)
       fail($sformatf("read in flight at rst_n answered %s (Interface 7.1)", status_name(answer[7:0])));
+    else if (answer[7:0] === DONE && answer[9:8] !== 2'b11)
+      fail($sformatf("read of STATUS in flight at rst_n answered done with %08h, not a ready and enabled chain (Interface 4.1)",
+                     answer[39:8]));
     host.unlock_ring();
     wait (rst_n === 1'b0);
     rise = rst_fall + LONG_RESET;
@@ -1259,7 +1347,9 @@ module melfi_sic_tb;
     reset_scenario(int'(uniform(3)), 4);
   endtask
 
-  // rst_n in every clock cycle of a ring-to-sample transfer
+  // rst_n in every clock cycle of a ring-to-sample transfer. Odd offsets
+  // carry a read of CUT, which is 0 before and after the reset, right after
+  // a done read of another value, so that a done answer can only hold 0.
   task automatic run_reset_xfer();
     logic [63:0] frame;
     logic [63:0] answer;
@@ -1268,15 +1358,24 @@ module melfi_sic_tb;
     int          busy_count;
     int          length;
     int          c;
+    bit          reading;
 
     bring_up();
     done_count = 0;
     busy_count = 0;
     for (int offset = 0; offset <= 112; offset++) begin
-      c      = offset % 4;
-      length = offset % 16 == 15 ? 60 : RESET_CYCLES;
+      c       = offset % 4;
+      length  = offset % 16 == 15 ? 60 : RESET_CYCLES;
+      reading = offset % 2 == 1;
+      if (reading) begin
+        expect_write(c, DELAY, 32'h80 | offset, DONE, "DELAY before the reset");
+        expect_read(c, DELAY, 32'h80 | offset, '1, DONE, "DELAY before the reset");
+      end
       host.lock_ring();
-      frame = host.frame_bytes(8'h00, 8'h80 | 8'(c), DELAY, 32'h80 | offset);
+      if (reading)
+        frame = host.frame_bytes(8'h00, 8'(c), CUT, READ_PATTERN);
+      else
+        frame = host.frame_bytes(8'h00, 8'h80 | 8'(c), DELAY, 32'h80 | offset);
       host.issue(frame, 8, tag);
       wait_byte(tag, 5);
       repeat (offset) @(negedge clk);
@@ -1288,11 +1387,14 @@ module melfi_sic_tb;
       else if (answer[7:0] == BUSY)
         busy_count++;
       else
-        fail($sformatf("write with rst_n %0d cycles after byte 5 answered %s (Interface 7.1)", offset,
+        fail($sformatf("access with rst_n %0d cycles after byte 5 answered %s (Interface 7.1)", offset,
                        status_name(answer[7:0])));
+      if (reading && answer[7:0] == DONE && answer[39:8] !== 32'h0)
+        fail($sformatf("read of CUT with rst_n %0d cycles after byte 5 answered done with %08h, expected 0 (Interface 4.1, 7.1)",
+                       offset, answer[39:8]));
       while (cyc < rst_rise + READY_CYCLES) @(negedge clk);
       expect_read(c, DELAY, 0, '1, DONE,
-                  $sformatf("write with rst_n %0d cycles after byte 5 took effect after the reset (Interface 7.1)", offset));
+                  $sformatf("DELAY written before or during the reset at offset %0d kept after it (Interface 7.1)", offset));
     end
     $display("reset_xfer: %0d writes answered done, %0d busy", done_count, busy_count);
     if (done_count == 0 || busy_count == 0)
