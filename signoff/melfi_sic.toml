@@ -26,12 +26,35 @@ name = "bist"
 sdc  = ["constraints/melfi_sic/bist.sdc"]
 
 # ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "the flow inserts the top's own scan segments between scan_in and the partitions' chains"
+
+[[allow]]
+what   = "latch"
+names  = ["scan_lockup_ring"]
+reason = "lockup latch where the ring-domain scan segment joins flops on the clk tree"
+
+# ----------------------------------------------------------------------------
+# Power
+# ----------------------------------------------------------------------------
+# Bump sites on M9, each rail on a 50 um grid, the two rails staggered by
+# 25 um, as the chip's bump map feeds them.
+[power]
+sources.VDD = [["M9", 32.08, 19.58], ["M9", 32.08, 69.58], ["M9", 32.08, 119.58], ["M9", 32.08, 169.58], ["M9", 32.08, 219.58], ["M9", 32.08, 269.58], ["M9", 82.08, 19.58], ["M9", 82.08, 69.58], ["M9", 82.08, 119.58], ["M9", 82.08, 169.58], ["M9", 82.08, 219.58], ["M9", 82.08, 269.58], ["M9", 132.08, 19.58], ["M9", 132.08, 69.58], ["M9", 132.08, 119.58], ["M9", 132.08, 169.58], ["M9", 132.08, 219.58], ["M9", 132.08, 269.58], ["M9", 182.08, 19.58], ["M9", 182.08, 69.58], ["M9", 182.08, 119.58], ["M9", 182.08, 169.58], ["M9", 182.08, 219.58], ["M9", 182.08, 269.58], ["M9", 232.08, 19.58], ["M9", 232.08, 69.58], ["M9", 232.08, 119.58], ["M9", 232.08, 169.58], ["M9", 232.08, 219.58], ["M9", 232.08, 269.58]]
+sources.VSS = [["M9", 7.08, 44.58], ["M9", 57.08, 44.58], ["M9", 107.08, 44.58], ["M9", 157.08, 44.58], ["M9", 207.08, 44.58], ["M9", 257.08, 44.58], ["M9", 7.08, 94.58], ["M9", 57.08, 94.58], ["M9", 107.08, 94.58], ["M9", 157.08, 94.58], ["M9", 207.08, 94.58], ["M9", 257.08, 94.58], ["M9", 7.08, 144.58], ["M9", 57.08, 144.58], ["M9", 107.08, 144.58], ["M9", 157.08, 144.58], ["M9", 207.08, 144.58], ["M9", 257.08, 144.58], ["M9", 7.08, 194.58], ["M9", 57.08, 194.58], ["M9", 107.08, 194.58], ["M9", 157.08, 194.58], ["M9", 207.08, 194.58], ["M9", 257.08, 194.58], ["M9", 7.08, 244.58], ["M9", 57.08, 244.58], ["M9", 107.08, 244.58], ["M9", 157.08, 244.58], ["M9", 207.08, 244.58], ["M9", 257.08, 244.58]]
+
+# ----------------------------------------------------------------------------
 # Partition views
 # ----------------------------------------------------------------------------
 [[macro]]
 name = "sic_chain"
 lef  = "build/views/sic_chain/sic_chain.lef"
-gds  = "build/views/sic_chain/sic_chain.gds"
+gds  = "build/sic_chain/results/asap7/sic_chain/base/6_final.gds"
 lib  = { slow = "build/views/sic_chain/sic_chain_SS.lib", typical = "build/views/sic_chain/sic_chain_TT.lib", fast = "build/views/sic_chain/sic_chain_FF.lib" }
 
 # ----------------------------------------------------------------------------

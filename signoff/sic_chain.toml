@@ -25,6 +25,15 @@ name = "bist"
 sdc  = ["constraints/sic_chain/bist.sdc"]
 
 # ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in and stitched by location after synthesis"
+
+# ----------------------------------------------------------------------------
 # Port budgets
 # ----------------------------------------------------------------------------
 # Every partition port is registered at both ends, so the top-to-pin wire
