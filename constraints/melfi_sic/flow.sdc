@@ -24,3 +24,10 @@ set_input_delay  {*}$sample_clock -max 330 [get_ports {scan_in[*]}]
 set_input_delay  {*}$sample_clock -min 0   [get_ports {scan_in[*]}]
 set_output_delay {*}$sample_clock -max 410 [get_ports {scan_out[*]}]
 set_output_delay {*}$sample_clock -min 0   [get_ports {scan_out[*]}]
+
+# scan_en changes only between shift and capture, while clk runs at the
+# 10 ns shift period, so its setup check gets twelve sample periods (9.77 ns)
+# and its hold check stays on the launch edge.
+set_multicycle_path -setup 12 -from [get_ports scan_en]
+# Hold check returned to the launch edge of the twelve-cycle setup above.
+set_multicycle_path -hold 11 -from [get_ports scan_en]
