@@ -1,0 +1,121 @@
+..
+   ----------------------------------------------------------------------------
+   verification.rst  Testbench, model and own tests
+   ----------------------------------------------------------------------------
+
+================================
+Melfi-SIC Verification
+================================
+
+1. Method
+=========
+
+The block is verified against a bit-accurate reference model of the
+Melfi-SIC Specification, written in Tcl (``model/sic_model.tcl``) before the
+RTL. The generator ``model/gen_cases.tcl`` plays each test case through the
+model and writes the stimulus, the expected residuals, taps, bank words and
+register answers into ``tests/cases/*.vec``. The self-checking bench
+``melfi_sic_tb`` reads them, drives the sample ports and a behavioural ring
+host, and compares every residual of every chain in the cycle in which it
+leaves. The bench was written from the specification by an engineer who did
+not write the RTL. The partition ``sic_chain`` is tested where it stands in
+this bench.
+
+2. Bench Runs
+=============
+
+Each run is named by its plusargs. All twelve run in about 13 s together.
+
+============================  ========================================================================  ==========
+Run                           What it checks                                                            Review
+============================  ========================================================================  ==========
+``test=workload``             640 strobes on all chains at delays 0, 1, 255 and 37, 25 symbols over     R3, S5
+                              5 beams, every residual and marker, latency 23 at every strobe
+``test=taps``                 All taps of every chain read back over the ring after a symbol at         R1
+                              delays 0, 1, 255 and 254, saturation, CUT and STEP at both ends
+``test=beams``                Three symbols on one beam, another beam and back, bank words, an          R2, R4, S2
+                              ``in_beam`` change at the ``in_symbol`` strobe, late and short cases,
+                              interrupted fetches
+``test=converge``             900 strobes of zero-mean noise, taps and residual power against the       R7
+                              model
+``test=ring``                 Register map, reset values, busy and error rules, 24 frames without a     R9
+                              gap, forwarding latency, the ring and reset bypass in ``test_mode``
+``test=bist``                 BIST from one write, busy answers during BIST, pass on all eight          R5
+                              memories, memories and chains as after a clear
+``test=rst``                  ``rst_n`` in mid-traffic, accesses during the reset and the clear, the    R5
+                              first strobe and the first access after the clear
+``test=ring_rst``             ``ring_rst_n`` in mid-traffic, frames in the first cycles after it        R5
+``test=reset_min +seed=1``    Both resets at their minimum length, alone and together, from a           R5
+                              random start state, with a write in flight
+``test=reset_min +seed=2``    The same from another random start state                                  R5
+``test=reset_xfer``           ``rst_n`` in each of 113 cycles of one ring-to-sample transfer            S4
+``test=delay_change``         Residuals and taps after a DELAY write, adapt off, a tap write after a    F3
+                              disable
+============================  ========================================================================  ==========
+
+The bench prints the figures below, read from ``signoff run --only
+lock,design,bench,mutants`` at commit 921a6a9.
+
+================================  =========  =========
+Figure                            Measured   Limit
+================================  =========  =========
+``bench_cycles_per_sample``       10         10
+``bench_max_latency_cycles``      23         24
+``bench_max_bist_cycles``         3,596      3,999
+================================  =========  =========
+
+3. Mutants
+==========
+
+``signoff`` draws the mutants and runs the bench on each. The scores at
+commit 921a6a9 are below.
+
+============  ===============  ==================
+Level         All modules      Control logic
+============  ===============  ==================
+melfi_sic     30 of 30         19 of 20
+sic_chain     28 of 30         19 of 20
+============  ===============  ==================
+
+Four mutants survive. They are listed as weaknesses of the bench.
+
+======  ==============================================  ==================================================
+Level   Mutant                                          Reason it survives
+======  ==============================================  ==================================================
+top     ``sic_sweep_ctrl.v:203`` update_valid stuck at  A TAP_DATA write waits for updates in flight, but
+        0 in the update-busy term                       at the specified clocks the next ring access comes
+                                                        about 98 cycles after a disable, while the last
+                                                        update ends within 29. No access reaches the wait
+chain   ``sic_bank_ctrl.v:250`` fetch_last stuck at 1   A wrong staged-bank label only causes a second
+        as the condition of the staged bank             fetch of the same bank, which ends before any
+                                                        proper swap
+chain   ``sic_sram_256x64.v:113`` bypass bit            The specification does not define the residual in
+                                                        ``test_mode``, so the bypass data cannot be checked
+                                                        from the pins
+chain   ``sic_clock_gate.v:12`` test enable inverted    The request fields only change when a new request
+                                                        is issued, so an open gate changes no output
+======  ==============================================  ==================================================
+
+4. Own Tests
+============
+
+The tests below sit outside the sign-off bench, because they need a faulty
+or a kit memory model or a four-state simulator. Each is seen to fail on a
+bad input.
+
+======================  ===============================================================  =====================================
+Target                  What it checks                                                   Bad input it rejects
+======================  ===============================================================  =====================================
+``make bist-fault``     A stuck bit in each of the eight memories in turn fails exactly  The fault-free run must pass, each
+                        that memory, and a short between data bits 6 and 7 fails         faulty one must fail its memory
+``make reset-x``        No control output or valid residual is unknown after reset, in   The kit's memory model, whose ORed
+                        Icarus, with every chain enabled                                 writes keep the power-up X
+``make check-cases``    The flow's checks and the floorplan check                        Small bad layouts and constraints
+======================  ===============================================================  =====================================
+
+5. Not Run Yet
+==============
+
+Coverage, gate-level simulation of the synthesized and final netlists, the
+scan shift simulation through all 16 chains and the equivalence checks have
+not been run. They belong to the first full pass.
