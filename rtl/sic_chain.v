@@ -214,7 +214,7 @@ module sic_chain #(
     wire [31:0]                 residual;
     wire                        residual_valid;
     wire                        residual_symbol;
-    wire [15:0]                 error;
+    wire [LANES*16-1:0]         error;
 
     // Strobes are ignored until the memory clear is done
     assign sample_accept = strobe & ready;
@@ -389,7 +389,7 @@ module sic_chain #(
                 .clk           (clk),
                 .taps          (taps),
                 .window        (window),
-                .error         (error),
+                .error         (error[16*l +: 16]),
                 .step          (step),
                 .update_active (update_active),
                 .update_cycle  (update_cycle),

@@ -47,9 +47,16 @@ module sic_lane #(
     // Operands
     // ------------------------------------------------------------------------
 
+    // The operands are held twice, once for the real products ii and qq and
+    // once for the cross products iq and qi, to halve the fan-out of each
+    // register into the byte multipliers. The attribute stops synthesis
+    // from merging the copies.
     reg [31:0] weight;
     reg [31:0] sample;
+    reg [31:0] cross_weight;
+    reg [31:0] cross_sample;
 
+    (* keep *)
     always @(posedge clk) begin
         if (sweep_active) begin
             weight <= sweep_enabled ? slot_tap[sweep_cycle] : 32'd0;
@@ -57,18 +64,34 @@ module sic_lane #(
         end
     end
 
+    (* keep *)
+    always @(posedge clk) begin
+        if (sweep_active) begin
+            cross_weight <= sweep_enabled ? slot_tap[sweep_cycle] : 32'd0;
+            cross_sample <= slot_sample[sweep_cycle];
+        end
+    end
+
     // ------------------------------------------------------------------------
     // Partial products
     // ------------------------------------------------------------------------
 
-    wire signed [7:0]  weight_i_high = weight[31:24];
-    wire signed [8:0]  weight_i_low  = {1'b0, weight[23:16]};
-    wire signed [7:0]  weight_q_high = weight[15:8];
-    wire signed [8:0]  weight_q_low  = {1'b0, weight[7:0]};
-    wire signed [7:0]  sample_i_high = sample[31:24];
-    wire signed [8:0]  sample_i_low  = {1'b0, sample[23:16]};
-    wire signed [7:0]  sample_q_high = sample[15:8];
-    wire signed [8:0]  sample_q_low  = {1'b0, sample[7:0]};
+    wire signed [7:0]  weight_i_high       = weight[31:24];
+    wire signed [8:0]  weight_i_low        = {1'b0, weight[23:16]};
+    wire signed [7:0]  weight_q_high       = weight[15:8];
+    wire signed [8:0]  weight_q_low        = {1'b0, weight[7:0]};
+    wire signed [7:0]  sample_i_high       = sample[31:24];
+    wire signed [8:0]  sample_i_low        = {1'b0, sample[23:16]};
+    wire signed [7:0]  sample_q_high       = sample[15:8];
+    wire signed [8:0]  sample_q_low        = {1'b0, sample[7:0]};
+    wire signed [7:0]  cross_weight_i_high = cross_weight[31:24];
+    wire signed [8:0]  cross_weight_i_low  = {1'b0, cross_weight[23:16]};
+    wire signed [7:0]  cross_weight_q_high = cross_weight[15:8];
+    wire signed [8:0]  cross_weight_q_low  = {1'b0, cross_weight[7:0]};
+    wire signed [7:0]  cross_sample_i_high = cross_sample[31:24];
+    wire signed [8:0]  cross_sample_i_low  = {1'b0, cross_sample[23:16]};
+    wire signed [7:0]  cross_sample_q_high = cross_sample[15:8];
+    wire signed [8:0]  cross_sample_q_low  = {1'b0, cross_sample[7:0]};
 
     // Each 16x16 product is split into four byte products
     reg signed [15:0] ii_high_high;
@@ -97,14 +120,14 @@ module sic_lane #(
         qq_high_low  <= weight_q_high * sample_q_low;
         qq_low_high  <= weight_q_low  * sample_q_high;
         qq_low_low   <= weight[7:0]   * sample[7:0];
-        iq_high_high <= weight_i_high * sample_q_high;
-        iq_high_low  <= weight_i_high * sample_q_low;
-        iq_low_high  <= weight_i_low  * sample_q_high;
-        iq_low_low   <= weight[23:16] * sample[7:0];
-        qi_high_high <= weight_q_high * sample_i_high;
-        qi_high_low  <= weight_q_high * sample_i_low;
-        qi_low_high  <= weight_q_low  * sample_i_high;
-        qi_low_low   <= weight[7:0]   * sample[23:16];
+        iq_high_high <= cross_weight_i_high * cross_sample_q_high;
+        iq_high_low  <= cross_weight_i_high * cross_sample_q_low;
+        iq_low_high  <= cross_weight_i_low  * cross_sample_q_high;
+        iq_low_low   <= cross_weight[23:16] * cross_sample[7:0];
+        qi_high_high <= cross_weight_q_high * cross_sample_i_high;
+        qi_high_low  <= cross_weight_q_high * cross_sample_i_low;
+        qi_low_high  <= cross_weight_q_low  * cross_sample_i_high;
+        qi_low_low   <= cross_weight[7:0]   * cross_sample[23:16];
     end
 
     // ------------------------------------------------------------------------

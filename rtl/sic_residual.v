@@ -24,7 +24,7 @@ module sic_residual #(
     output reg  [31:0]            residual,
     output reg                    residual_valid,
     output reg                    residual_symbol,
-    output reg  [15:0]            error
+    output wire [LANES*16-1:0]    error
 );
 
     localparam SUM_WIDTH = 35;
@@ -34,18 +34,63 @@ module sic_residual #(
     // Lane merge
     // ------------------------------------------------------------------------
 
-    reg signed [SUM_WIDTH-1:0] lane_sum_i;
-    reg signed [SUM_WIDTH-1:0] lane_sum_q;
+    wire [SUM_WIDTH-1:0] wide_ii [0:LANES-1];
+    wire [SUM_WIDTH-1:0] wide_qq [0:LANES-1];
+    wire [SUM_WIDTH-1:0] wide_iq [0:LANES-1];
+    wire [SUM_WIDTH-1:0] wide_qi [0:LANES-1];
 
-    integer l;
+    genvar l;
+    generate
+        for (l = 0; l < LANES; l = l + 1) begin : g_wide
+            assign wide_ii[l] = {{3{product_ii[32*l+31]}}, product_ii[32*l +: 32]};
+            assign wide_qq[l] = {{3{product_qq[32*l+31]}}, product_qq[32*l +: 32]};
+            assign wide_iq[l] = {{3{product_iq[32*l+31]}}, product_iq[32*l +: 32]};
+            assign wide_qi[l] = {{3{product_qi[32*l+31]}}, product_qi[32*l +: 32]};
+        end
+    endgenerate
+
+    // The products are reduced in carry-save form, so that only the last
+    // pair passes a carry adder. A subtracted product enters inverted, and
+    // the ones that complete its negation fill the free low bits of the
+    // carry words.
+    reg [SUM_WIDTH-1:0] save_i;
+    reg [SUM_WIDTH-1:0] save_q;
+    reg [SUM_WIDTH-1:0] carry_i;
+    reg [SUM_WIDTH-1:0] carry_q;
+    reg [SUM_WIDTH-1:0] term_i;
+    reg [SUM_WIDTH-1:0] term_q;
+    reg [SUM_WIDTH-1:0] next_i;
+    reg [SUM_WIDTH-1:0] next_q;
+    reg [SUM_WIDTH-2:0] majority_i;
+    reg [SUM_WIDTH-2:0] majority_q;
+    reg [SUM_WIDTH-1:0] lane_sum_i;
+    reg [SUM_WIDTH-1:0] lane_sum_q;
+
+    integer t;
 
     always @(*) begin
-        lane_sum_i = {SUM_WIDTH{1'b0}};
-        lane_sum_q = {SUM_WIDTH{1'b0}};
-        for (l = 0; l < LANES; l = l + 1) begin
-            lane_sum_i = lane_sum_i + {{3{product_ii[32*l+31]}}, product_ii[32*l +: 32]} - {{3{product_qq[32*l+31]}}, product_qq[32*l +: 32]};
-            lane_sum_q = lane_sum_q + {{3{product_iq[32*l+31]}}, product_iq[32*l +: 32]} + {{3{product_qi[32*l+31]}}, product_qi[32*l +: 32]};
+        save_i  = wide_ii[0];
+        carry_i = ~wide_qq[0];
+        save_q  = wide_iq[0];
+        carry_q = wide_qi[0];
+        for (t = 2; t < 2 * LANES; t = t + 1) begin
+            term_i     = (t % 2 == 0) ? wide_ii[t/2] : ~wide_qq[t/2];
+            term_q     = (t % 2 == 0) ? wide_iq[t/2] : wide_qi[t/2];
+            next_i     = save_i ^ carry_i ^ term_i;
+            next_q     = save_q ^ carry_q ^ term_q;
+            majority_i = (save_i[SUM_WIDTH-2:0] & carry_i[SUM_WIDTH-2:0])
+                       | (save_i[SUM_WIDTH-2:0] & term_i[SUM_WIDTH-2:0])
+                       | (carry_i[SUM_WIDTH-2:0] & term_i[SUM_WIDTH-2:0]);
+            majority_q = (save_q[SUM_WIDTH-2:0] & carry_q[SUM_WIDTH-2:0])
+                       | (save_q[SUM_WIDTH-2:0] & term_q[SUM_WIDTH-2:0])
+                       | (carry_q[SUM_WIDTH-2:0] & term_q[SUM_WIDTH-2:0]);
+            carry_i    = {majority_i, (t - 2 < LANES)};
+            carry_q    = {majority_q, 1'b0};
+            save_i     = next_i;
+            save_q     = next_q;
         end
+        lane_sum_i = save_i + carry_i;
+        lane_sum_q = save_q + carry_q;
     end
 
     reg signed [SUM_WIDTH-1:0] sum_i;
@@ -87,10 +132,19 @@ module sic_residual #(
     reg signed [ACC_WIDTH-1:0] accumulator_q;
     reg                        accumulate_symbol;
 
+    // Both sums are formed and the first product only selects between
+    // them, which keeps the widely loaded select off the carry chain.
+    wire [ACC_WIDTH-1:0] wide_sum_i  = {{3{sum_i[SUM_WIDTH-1]}}, sum_i};
+    wire [ACC_WIDTH-1:0] wide_sum_q  = {{3{sum_q[SUM_WIDTH-1]}}, sum_q};
+    wire [ACC_WIDTH-1:0] restart_i   = start_i - wide_sum_i;
+    wire [ACC_WIDTH-1:0] restart_q   = start_q - wide_sum_q;
+    wire [ACC_WIDTH-1:0] continued_i = accumulator_i - wide_sum_i;
+    wire [ACC_WIDTH-1:0] continued_q = accumulator_q - wide_sum_q;
+
     always @(posedge clk) begin
         if (sum_valid) begin
-            accumulator_i <= (sum_first ? start_i : accumulator_i) - {{3{sum_i[SUM_WIDTH-1]}}, sum_i};
-            accumulator_q <= (sum_first ? start_q : accumulator_q) - {{3{sum_q[SUM_WIDTH-1]}}, sum_q};
+            accumulator_i <= sum_first ? restart_i : continued_i;
+            accumulator_q <= sum_first ? restart_q : continued_q;
         end
     end
 
@@ -145,11 +199,26 @@ module sic_residual #(
     wire               high_i    = (rounded_i[16:7] != {10{rounded_i[7]}});
     wire               high_q    = (rounded_q[16:7] != {10{rounded_q[7]}});
 
-    always @(posedge clk) begin
-        if (residual_valid) begin
-            error[15:8] <= high_i ? {rounded_i[16], {7{~rounded_i[16]}}} : rounded_i[7:0];
-            error[7:0]  <= high_q ? {rounded_q[16], {7{~rounded_q[16]}}} : rounded_q[7:0];
+    wire [15:0] cut_error;
+
+    assign cut_error[15:8] = high_i ? {rounded_i[16], {7{~rounded_i[16]}}} : rounded_i[7:0];
+    assign cut_error[7:0]  = high_q ? {rounded_q[16], {7{~rounded_q[16]}}} : rounded_q[7:0];
+
+    // Each update lane gets its own copy of e8, so that no register drives
+    // the byte multipliers of more than one lane. The attribute stops
+    // synthesis from merging the copies.
+    genvar copy;
+    generate
+        for (copy = 0; copy < LANES; copy = copy + 1) begin : g_error
+            reg [15:0] value;
+            (* keep *)
+            always @(posedge clk) begin
+                if (residual_valid) begin
+                    value <= cut_error;
+                end
+            end
+            assign error[16*copy +: 16] = value;
         end
-    end
+    endgenerate
 
 endmodule

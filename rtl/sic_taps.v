@@ -65,19 +65,24 @@ module sic_taps #(
             localparam SLOT  = 2 * (TAPS - 1 - i % TAPS) + i / TAPS;
             localparam LANE  = SLOT % LANES;
             localparam CYCLE = SLOT / LANES;
-            reg [31:0] value;
+            reg  [31:0] value;
+            wire        update_hit;
+
+            // The update write is decoded first, so that the new tap passes
+            // a single multiplexer. Clear and swap keep their priority in
+            // its select.
+            assign update_hit = update_write & (update_index == CYCLE[3:0]) & ~clear & ~swap;
+
             always @(posedge lane_clk[LANE]) begin
-                if (clear) begin
+                if (update_hit) begin
+                    value <= update_tap[32*LANE +: 32];
+                end else if (clear) begin
                     value <= 32'd0;
                 end else if (swap) begin
                     if (!swap_copy) begin
                         value <= staged[32*i +: 32];
                     end
-                end else if (update_write) begin
-                    if (update_index == CYCLE[3:0]) begin
-                        value <= update_tap[32*LANE +: 32];
-                    end
-                end else if (ring_write && (ring_index == i)) begin
+                end else if (!update_write && ring_write && (ring_index == i)) begin
                     value <= ring_data;
                 end
             end

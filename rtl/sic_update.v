@@ -108,16 +108,29 @@ module sic_update #(
     // through the shift, and is zero when step is 0.
     wire signed [25:0] widened_i = {gradient_i, 1'b0};
     wire signed [25:0] widened_q = {gradient_q, 1'b0};
+    wire signed [25:0] shifted_i = widened_i >>> step;
+    wire signed [25:0] shifted_q = widened_q >>> step;
+
+    // The update is clamped to 17 bits here, which leaves the saturated tap
+    // unchanged because a 16-bit tap saturates with any larger update. The
+    // rounding bit is added later as the carry into the tap sum, so that
+    // this stage has no carry chain.
+    wire        clamp_i = (shifted_i[25:17] != {9{shifted_i[25]}});
+    wire        clamp_q = (shifted_q[25:17] != {9{shifted_q[25]}});
+
+    reg  [16:0] update_i;
+    reg  [16:0] update_q;
+    reg         round_i;
+    reg         round_q;
+    reg  [31:0] current;
 
     // The tap is read one cycle ahead of its write. Nothing else writes it
     // in that cycle while an update applies.
-    reg        [25:0] scaled_i;
-    reg        [25:0] scaled_q;
-    reg        [31:0] current;
-
     always @(posedge clk) begin
-        scaled_i <= widened_i >>> step;
-        scaled_q <= widened_q >>> step;
+        update_i <= clamp_i ? {shifted_i[25], {16{~shifted_i[25]}}} : shifted_i[17:1];
+        update_q <= clamp_q ? {shifted_q[25], {16{~shifted_q[25]}}} : shifted_q[17:1];
+        round_i  <= shifted_i[0];
+        round_q  <= shifted_q[0];
         current  <= slot_tap[read_index];
     end
 
@@ -125,12 +138,12 @@ module sic_update #(
     // Tap sum and saturation
     // ------------------------------------------------------------------------
 
-    wire [25:0] sum_i  = {{10{current[31]}}, current[31:16]} + {scaled_i[25], scaled_i[25:1]} + {25'd0, scaled_i[0]};
-    wire [25:0] sum_q  = {{10{current[15]}}, current[15:0]} + {scaled_q[25], scaled_q[25:1]} + {25'd0, scaled_q[0]};
-    wire        over_i = (sum_i[25:15] != {11{sum_i[15]}});
-    wire        over_q = (sum_q[25:15] != {11{sum_q[15]}});
+    wire [17:0] sum_i  = {{2{current[31]}}, current[31:16]} + {update_i[16], update_i} + {17'd0, round_i};
+    wire [17:0] sum_q  = {{2{current[15]}}, current[15:0]} + {update_q[16], update_q} + {17'd0, round_q};
+    wire        over_i = (sum_i[17:15] != {3{sum_i[17]}});
+    wire        over_q = (sum_q[17:15] != {3{sum_q[17]}});
 
-    assign new_tap[31:16] = over_i ? {sum_i[25], {15{~sum_i[25]}}} : sum_i[15:0];
-    assign new_tap[15:0]  = over_q ? {sum_q[25], {15{~sum_q[25]}}} : sum_q[15:0];
+    assign new_tap[31:16] = over_i ? {sum_i[17], {15{~sum_i[17]}}} : sum_i[15:0];
+    assign new_tap[15:0]  = over_q ? {sum_q[17], {15{~sum_q[17]}}} : sum_q[15:0];
 
 endmodule
