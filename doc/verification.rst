@@ -54,7 +54,7 @@ Run                           What it checks                                    
 ============================  ========================================================================  ==========
 
 The bench prints the figures below, read from ``signoff run --only
-lock,design,bench,mutants`` at commit 921a6a9.
+lock,design,bench,mutants`` at commit 95a3d23.
 
 ================================  =========  =========
 Figure                            Measured   Limit
@@ -68,16 +68,16 @@ Figure                            Measured   Limit
 ==========
 
 ``signoff`` draws the mutants and runs the bench on each. The scores at
-commit 921a6a9 are below.
+commit 95a3d23 are below.
 
 ============  ===============  ==================
 Level         All modules      Control logic
 ============  ===============  ==================
-melfi_sic     30 of 30         19 of 20
+melfi_sic     29 of 30         19 of 20
 sic_chain     28 of 30         19 of 20
 ============  ===============  ==================
 
-Four mutants survive. They are listed as weaknesses of the bench.
+Five mutants survive. They are listed as weaknesses of the bench.
 
 ======  ==============================================  ==================================================
 Level   Mutant                                          Reason it survives
@@ -86,6 +86,11 @@ top     ``sic_sweep_ctrl.v:203`` update_valid stuck at  A TAP_DATA write waits f
         0 in the update-busy term                       at the specified clocks the next ring access comes
                                                         about 98 cycles after a disable, while the last
                                                         update ends within 29. No access reaches the wait
+top     ``sic_residual.v:217`` residual_valid stuck at  The cut residual then reloads in every cycle, but
+        1 on the cut residual copy of lane 0            its source changes only when the next residual is
+                                                        registered, after the last update product has read
+                                                        the old value, so no output changes with strobes
+                                                        ten cycles apart
 chain   ``sic_bank_ctrl.v:250`` fetch_last stuck at 1   A wrong staged-bank label only causes a second
         as the condition of the staged bank             fetch of the same bank, which ends before any
                                                         proper swap
