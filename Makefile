@@ -33,7 +33,8 @@ openroad = openroad -exit -no_init -threads $(THREADS)
 
 .PHONY: help
 help:
-	@echo "Flow     sic_chain-synth sic_chain-floorplan sic_chain-place sic_chain-grt"
+	@echo "Flow     sic_chain-synth sic_chain-floorplan sic_chain-place sic_chain-grt sic_chain-timing"
+	@echo "         sic_chain-cts sic_chain-route"
 	@echo "         melfi_sic-synth"
 	@echo "Checks   check-floorplan check-cases sic_chain-early melfi_sic-early"
 	@echo "CI       ci"
@@ -44,7 +45,8 @@ help:
 # ----------------------------------------------------------------------------
 # Each ORFS stage stops the run on a constraint that matches nothing, an
 # unconstrained endpoint, an illegal macro or an unconnected supply.
-.PHONY: sic_chain-synth sic_chain-floorplan sic_chain-place sic_chain-grt sic_chain-clean
+.PHONY: sic_chain-synth sic_chain-floorplan sic_chain-place sic_chain-grt sic_chain-timing
+.PHONY: sic_chain-cts sic_chain-route sic_chain-clean
 
 sic_chain-synth:
 	$(call orfs,sic_chain) synth
@@ -55,11 +57,31 @@ sic_chain-floorplan:
 sic_chain-place:
 	$(call orfs,sic_chain) place
 
-# One trial global route of the placed partition, with pin access to the
-# turned memories. Results in the level's reports folder.
+# One trial global route of the placed partition, with the router's pin
+# access to every memory pin. Results in the level's reports folder.
+# GRT_STAGE=4_cts takes the partition after the tree instead.
+GRT_STAGE ?= 3_place
+
 sic_chain-grt: sic_chain-place
-	$(call orfs,sic_chain) RUN_SCRIPT=flow/common/global_route.tcl RUN_LOG_NAME_STEM=global_route run
+	$(call orfs,sic_chain) GRT_STAGE=$(GRT_STAGE) RUN_SCRIPT=flow/common/global_route.tcl RUN_LOG_NAME_STEM=global_route run
+	grep -hE "^#macro|^Total |GRT-0018" build/sic_chain/logs/asap7/sic_chain/base/global_route.log
 	cat build/sic_chain/reports/asap7/sic_chain/base/global_route_check.rpt
+
+# Setup slack of the placed partition at SS in each sign-off mode.
+sic_chain-timing: sic_chain-place
+	rm -f build/sic_chain/reports/asap7/sic_chain/base/mode_timing.rpt
+	for mode in func scan bist; do \
+	  $(call orfs,sic_chain) MODE=$$mode RUN_SCRIPT=flow/common/mode_timing.tcl RUN_LOG_NAME_STEM=timing_$$mode run > /dev/null; \
+	done
+	cat build/sic_chain/reports/asap7/sic_chain/base/mode_timing.rpt
+
+# The tree, with the memories' clock pins hung on it, and the repair after
+# it, then global and detailed routing.
+sic_chain-cts: sic_chain-place
+	$(call orfs,sic_chain) cts
+
+sic_chain-route: sic_chain-cts
+	$(call orfs,sic_chain) route
 
 sic_chain-clean:
 	rm -rf build/sic_chain
@@ -67,11 +89,75 @@ sic_chain-clean:
 # ----------------------------------------------------------------------------
 # melfi_sic top level
 # ----------------------------------------------------------------------------
-.PHONY: melfi_sic-synth melfi_sic-clean
+.PHONY: melfi_sic-views melfi_sic-synth melfi_sic-place melfi_sic-timing melfi_sic-place-early
+.PHONY: melfi_sic-scan melfi_sic-grt melfi_sic-image melfi_sic-clean
 
-# The partition has no abstract yet, so the top stops at the netlist.
+top_results = $(call results,melfi_sic)
+top_reports = build/melfi_sic/reports/asap7/melfi_sic/base
+
+# Partition views
+# An abstract and one timing model a corner, each written in a session of
+# its own from a copy of the placed partition, which the partition's own
+# runs then leave alone.
+VIEWS_DIR       = build/views/sic_chain
+PARTITION_ODB  ?= $(call results,sic_chain)/3_place.odb
+VIEW_CORNERS    = SS TT FF
+partition_copy  = $(VIEWS_DIR)/sic_chain.odb
+partition_views = $(VIEWS_DIR)/sic_chain.lef $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/sic_chain_$(corner).lib)
+
+melfi_sic-views: $(partition_views)
+
+$(partition_copy): $(PARTITION_ODB)
+	mkdir -p $(VIEWS_DIR)
+	cp $< $@
+
+$(partition_views) &: $(partition_copy) flow/melfi_sic/partition_views.tcl $(wildcard constraints/sic_chain/*.sdc)
+	for corner in $(VIEW_CORNERS); do \
+	  $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	    DESIGN_CONFIG=flow/sic_chain/config.mk WORK_HOME=$(VIEWS_DIR)/work \
+	    NUM_CORES=$(THREADS) DONT_USE_CELLS="$(DONT_USE)" DESIGN_RTL="$(RTL_FILES)" \
+	    VIEW_CORNER=$$corner VIEWS_DIR=$(VIEWS_DIR) PARTITION_ODB=$(partition_copy) \
+	    RUN_SCRIPT=flow/melfi_sic/partition_views.tcl RUN_LOG_NAME_STEM=views_$$corner run > /dev/null; \
+	done
+	ls -l $(partition_views)
+
 melfi_sic-synth:
 	$(call orfs,melfi_sic) $(call results,melfi_sic)/1_2_yosys.v
+
+# The flow does not know the views, so newer views restart it at the
+# floorplan.
+melfi_sic-place: $(partition_views)
+	if [ -n "$$(find $(partition_views) -newer $(top_results)/2_1_floorplan.odb 2>/dev/null)" ]; then \
+	  $(call orfs,melfi_sic) clean_floorplan clean_place; \
+	fi
+	$(call orfs,melfi_sic) place
+
+# Setup slack of the placed top at SS in each sign-off mode, on the
+# partition views. Paths inside the partitions are not in these figures.
+melfi_sic-timing: melfi_sic-place
+	rm -f $(top_reports)/mode_timing.rpt
+	for mode in func scan bist; do \
+	  $(call orfs,melfi_sic) MODE=$$mode RUN_SCRIPT=flow/common/mode_timing.tcl RUN_LOG_NAME_STEM=timing_$$mode run > /dev/null; \
+	done
+	cat $(top_reports)/mode_timing.rpt
+
+# Each top chain through its partition chain, at most 1,600 flops.
+melfi_sic-scan: melfi_sic-place
+	FLOW_LIBRARY=flow/common PARTITION_ODB=$(partition_copy) TOP_ODB=$(top_results)/3_place.odb \
+	  REPORT=$(top_reports)/scan_lengths.rpt $(openroad) flow/melfi_sic/scan_lengths.tcl
+
+melfi_sic-place-early: melfi_sic-place
+	signoff run signoff/melfi_sic.toml --early $(top_results)/3_place.odb
+
+# One trial global route of the placed top.
+melfi_sic-grt: melfi_sic-place
+	$(call orfs,melfi_sic) RUN_SCRIPT=flow/common/global_route.tcl RUN_LOG_NAME_STEM=global_route run
+	cat $(top_reports)/global_route_check.rpt
+
+melfi_sic-image: melfi_sic-place
+	QT_QPA_PLATFORM=offscreen ODB=$(top_results)/3_place.odb IMAGE=$(top_reports)/placed_full.png \
+	  $(openroad) flow/melfi_sic/image.tcl
+	convert $(top_reports)/placed_full.png -resize 900x build/melfi_sic/placed.png
 
 melfi_sic-clean:
 	rm -rf build/melfi_sic
@@ -106,9 +192,6 @@ sic_chain-early: sic_chain-place
 melfi_sic-early: melfi_sic-synth
 	signoff run signoff/melfi_sic.toml --early $(call results,melfi_sic)/1_2_yosys.v
 
-# ----------------------------------------------------------------------------
-# Continuous integration
-# ----------------------------------------------------------------------------
-.PHONY: ci
+include tb/bench.mk
 
-ci: check-cases sic_chain-place check-floorplan melfi_sic-early
+include flow/ci.mk

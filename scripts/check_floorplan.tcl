@@ -13,7 +13,7 @@ set targets {
     utilization_pct   54
     halo_um           2.0
     pin_edges         {bottom *}
-    memory_pin_edge   bottom
+    memory_pin_edge   middle
     memory_flush      top
     scan_chains       4
     scan_max_flops    1600
@@ -169,8 +169,16 @@ foreach macro $macros {
     }
   }
   set facing [lsort -unique [dict keys $edges]]
-  if {$facing ne [dict get $target memory_pin_edge]} {
-    lappend wrong "[$macro getName] pins face $facing"
+  set wanted [dict get $target memory_pin_edge]
+  if {$wanted eq "middle"} {
+    set middle [expr {([$core xMin] + [$core xMax]) / 2}]
+    set wanted [expr {[$box xMax] <= $middle ? "right" : ([$box xMin] >= $middle ? "left" : "none")}]
+  }
+  if {[$macro getOrient] ni {R0 MY MX R180}} {
+    lappend wrong "[$macro getName] turned to [$macro getOrient]"
+  }
+  if {$facing ne $wanted} {
+    lappend wrong "[$macro getName] pins face $facing, wanted $wanted"
   }
   if {[dict get $target memory_flush] eq "top" && [$box yMax] != [$core yMax]} {
     lappend wrong "[$macro getName] top edge at [um [$box yMax]], core at [um [$core yMax]]"

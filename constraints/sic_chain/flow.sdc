@@ -7,3 +7,10 @@
 set clk_period 813.8
 
 source constraints/sic_chain/interface.sdc
+
+# test_mode and scan_en change only between test sessions or between shift
+# and capture, while clk runs at the 10 ns shift period, so their setup check
+# gets twelve sample periods (9.77 ns).
+set_multicycle_path -setup 12 -from [get_ports {test_mode scan_en}]
+# Hold check returned to the launch edge of the twelve-cycle setup above.
+set_multicycle_path -hold 11 -from [get_ports {test_mode scan_en}]

@@ -11,6 +11,16 @@ create_clock -name clk -period $clk_period [get_ports clk]
 set_clock_uncertainty -setup 25 [get_clocks clk]
 set_clock_uncertainty -hold  8  [get_clocks clk]
 
+# Memory bypass registers
+# The bypass registers' clock gate has its enable tied low and opens on
+# test_mode alone. OpenSTA evaluates the gate's output to a constant 0 from
+# the tied enable whatever test_mode is, which leaves the 128 bypass
+# registers and the scan inputs after them untimed even in scan mode. The
+# output is declared unknown in every mode. In scan mode that is the gate's
+# real state, and in func and bist it times a stopped clock as running,
+# which can only add paths.
+set_logic_dc [get_pins *.u_bypass_gate.u_icg/GCLK]
+
 # ----------------------------------------------------------------------------
 # Derates
 # ----------------------------------------------------------------------------

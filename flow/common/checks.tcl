@@ -36,16 +36,17 @@ proc check_constraints {sdc} {
 proc check_timing_coverage {allowed} {
   set failures {}
   foreach error [sta::check_timing_cmd 1 1 1 1 1 1 1] {
-    set title [lindex $error 0]
+    set title   [lindex $error 0]
     set objects [lrange $error 1 end]
     if {[string match "*no input delay*" $title]} {
       set objects [lmap object $objects {
         if {[lsearch -exact $allowed $object] >= 0} continue
         set object
       }]
-      if {![llength $objects]} continue
     }
-    lappend failures "$title [lrange $objects 0 9]"
+    if {[llength $objects]} {
+      lappend failures "$title [lrange $objects 0 9]"
+    }
   }
   if {[llength $failures]} {
     error "timing coverage:\n[join $failures \n]"

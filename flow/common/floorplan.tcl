@@ -23,7 +23,8 @@ proc ports_matching {patterns} {
 
 # Spread the ports of the plan evenly along the bottom or top edge between
 # x_from and x_to (um), group after group and bus bit after bus bit, on the
-# tracks of a vertical layer.
+# tracks of a vertical layer. The pins are fixed, because the flow's pin
+# placer would otherwise move them again after global placement.
 proc place_pin_plan {edge layer x_from x_to plan} {
   set block [ord::get_db_block]
   set dbu   [$block getDefUnits]
@@ -57,7 +58,10 @@ proc place_pin_plan {edge layer x_from x_to plan} {
     set x [expr {$x_from + ($index + 0.5) * $step}]
     set x [expr {$offset + round(($x - $offset) / $pitch) * $pitch}]
     place_pin -pin_name $name -layer $layer -location [list $x $y] \
-      -pin_size [list $width $length] -force_to_die_boundary -placed_status
+      -pin_size [list $width $length] -force_to_die_boundary
+    foreach bpin [[$block findBTerm $name] getBPins] {
+      $bpin setPlacementStatus FIRM
+    }
     incr index
   }
   puts "Pins: [llength $names] on the $edge edge, one per [format %.3f $step] um"
@@ -77,37 +81,50 @@ proc find_macro {master pattern} {
   return [lindex $found 0]
 }
 
-# Place a macro with its top edge at top_y and its left edge at or just
-# right of left_x (um), on a site column where its signal pins sit on the
-# tracks of pin_layer, and fix it there.
-proc place_macro_below {inst left_x top_y orientation pin_layer} {
+# Place a macro flush with the top edge of the core, against its left or
+# right edge, and fix it there. The core's top must put the macro's signal
+# pins on the tracks of pin_layer, a horizontal layer, since the router
+# reaches those pins from the side.
+proc place_macro_flush {inst side orientation pin_layer} {
   set block  [ord::get_db_block]
   set dbu    [$block getDefUnits]
-  set site   [[lindex [$block getRows] 0] getSite]
-  set column [$site getWidth]
+  set core   [$block getCoreArea]
   set master [$inst getMaster]
-  set height [expr {$orientation in {R90 R270 MXR90 MYR90} ? [$master getWidth] : [$master getHeight]}]
-  set y [expr {round($top_y * $dbu) - $height}]
-  set x [expr {int(ceil($left_x * $dbu / double($column))) * $column}]
-
-  set tech_layer [[ord::get_db_tech] findLayer $pin_layer]
-  set grid   [$block findTrackGrid $tech_layer]
-  lassign [$grid getGridPatternX 0] offset count pitch
-  set probe  [lindex [lmap iterm [$inst getITerms] {
-    if {[[$iterm getMTerm] getSigType] ne "SIGNAL"} continue
-    set iterm
-  }] 0]
-  for {set step 0} {$step < $pitch} {incr step} {
-    $inst setOrient $orientation
-    $inst setLocation $x $y
-    set box [$probe getBBox]
-    set center [expr {([$box xMin] + [$box xMax]) / 2}]
-    if {($center - $offset) % $pitch == 0} break
-    incr x $column
-  }
-  if {$step == $pitch} {
-    error "[$inst getName]: no site column puts its pins on $pin_layer tracks"
-  }
+  set y [expr {[$core yMax] - [$master getHeight]}]
+  set x [expr {$side eq "left" ? [$core xMin] : [$core xMax] - [$master getWidth]}]
+  $inst setOrient $orientation
+  $inst setLocation $x $y
   $inst setPlacementStatus FIRM
+
+  set grid [$block findTrackGrid [[ord::get_db_tech] findLayer $pin_layer]]
+  lassign [$grid getGridPatternY 0] offset count pitch
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] ne "SIGNAL"} continue
+    set box [$iterm getBBox]
+    set center [expr {([$box yMin] + [$box yMax]) / 2}]
+    if {($center - $offset) % $pitch} {
+      error "[$inst getName]/[[$iterm getMTerm] getName] lies off the $pin_layer tracks"
+    }
+  }
   puts [format "Macro %s at (%.3f, %.3f) %s" [$inst getName] [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] $orientation]
+}
+
+# Keep global placement out of a band beside a macro's pin edge, so that
+# the hold buffers on its inputs find room close to the pins later. The
+# blockage is soft, so that the detailed placer can still put cells there.
+proc reserve_pin_band {inst side halo width} {
+  set block [ord::get_db_block]
+  set dbu   [$block getDefUnits]
+  set box   [$inst getBBox]
+  set gap   [expr {round($halo * $dbu)}]
+  set span  [expr {round($width * $dbu)}]
+  if {$side eq "right"} {
+    set x_from [expr {[$box xMax] + $gap}]
+  } else {
+    set x_from [expr {[$box xMin] - $gap - $span}]
+  }
+  set band [odb::dbBlockage_create $block $x_from [expr {[$box yMin] - $gap}] \
+    [expr {$x_from + $span}] [$box yMax]]
+  $band setSoft
+  puts [format "Band of %.2f um beside the pins of %s" $width [$inst getName]]
 }

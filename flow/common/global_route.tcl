@@ -6,36 +6,35 @@
 # overflow and the slack at global route.
 
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 3_place.odb 3_place.sdc
+set stage [expr {[info exists ::env(GRT_STAGE)] ? $::env(GRT_STAGE) : "3_place"}]
+load_design $stage.odb $stage.sdc
+if {$stage ne "3_place"} {
+  set_propagated_clock [all_clocks]
+}
 
 source $::env(FASTROUTE_TCL)
 set report_dir $::env(REPORTS_DIR)
 
 # Pin access
-pin_access
-set block [ord::get_db_block]
-set unreachable {}
-foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} continue
-  foreach iterm [$inst getITerms] {
-    if {[$iterm getNet] eq "NULL" || [[$iterm getMTerm] getSigType] ne "SIGNAL"} continue
-    if {![llength [$iterm getPrefAccessPoints]] && ![llength [$iterm getAccessPoints]]} {
-      lappend unreachable "[$inst getName]/[[$iterm getMTerm] getName]"
-    }
-  }
+# A pin without an access point stops pin_access with DRT-0073, and its
+# summary counts the macro pins with and without one (#macroNoAp). The
+# message is kept and the global route still runs, so that its overflow is
+# known as well.
+set access_error ""
+if {[catch {pin_access} message]} {
+  set access_error $message
 }
-puts "Memory pins without an access point: [llength $unreachable] [lrange $unreachable 0 9]"
+puts "Pin access: [expr {$access_error eq "" ? "every pin reached" : $access_error}]"
 
 # Global route
 global_route -congestion_report_file $report_dir/global_route_congestion.rpt -verbose -allow_congestion
-set_propagated_clock [all_clocks]
 estimate_parasitics -global_routing
 
 # Results
 set results [open $report_dir/global_route_check.rpt w]
-puts $results "memory_pins_unreachable [llength $unreachable]"
-foreach scene [sta::scenes] {
-  set name [$scene name]
+puts $results "pin_access [expr {$access_error eq "" ? "clean" : [list $access_error]}]"
+foreach name [sta::scenes] {
+  set scene [sta::find_scene $name]
   foreach {figure value} [list \
       setup_wns [sta::worst_slack_scene $scene max] \
       setup_tns [sta::total_negative_slack_scene_cmd $scene max] \
@@ -46,6 +45,6 @@ foreach scene [sta::scenes] {
 close $results
 report_wns
 report_tns
-if {[llength $unreachable]} {
-  error "[llength $unreachable] memory pins cannot be reached"
+if {$access_error ne ""} {
+  error "pin access failed: $access_error"
 }

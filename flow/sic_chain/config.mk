@@ -18,10 +18,11 @@ export SDC_FILE            = $(FLOW_SDC)
 # ----------------------------------------------------------------------------
 # Floorplan
 # ----------------------------------------------------------------------------
-# The core is the plan's first estimate. It is fixed from the first routed
-# partition at 54% utilization.
-export DIE_AREA            = 0 0 102.06 97.2
-export CORE_AREA           = 1.08 1.08 100.98 96.12
+# The core holds the placed area at 54% with room for the tree and repair.
+# Its height is a whole number of rows that also puts the memories' M4 pins,
+# flush with the top edge, on M4 tracks.
+export DIE_AREA            = 0 0 126.144 126.36
+export CORE_AREA           = 1.08 1.08 125.064 125.28
 export FOOTPRINT_TCL       = $(LEVEL_DIR)/floorplan.tcl
 export POST_FLOORPLAN_TCL  = $(FLOW_LIBRARY)/scan_replace.tcl
 export PDN_TCL             = $(LEVEL_DIR)/pdn.tcl
@@ -42,3 +43,15 @@ export MIN_CLK_ROUTING_LAYER = M4
 # core, whatever the netlist's size.
 export PLACE_DENSITY_LB_ADDON = 0.20
 export POST_GLOBAL_PLACE_TCL = $(FLOW_LIBRARY)/scan_stitch.tcl
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+# The memories' clock pins are hung on the register tree after it is built,
+# and the repair follows in the same hook, once the port budgets can count
+# from the tree's mean arrival.
+export PRE_CTS_TCL         = $(LEVEL_DIR)/clock.tcl
+export POST_CTS_TCL        = $(LEVEL_DIR)/clock_repair.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export CTS_BUF_LIST        = BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
+export HOLD_SLACK_MARGIN   = 10

@@ -13,19 +13,13 @@ set dbu   [$block getDefUnits]
 set core  [$block getCoreArea]
 set core_left   [expr {[$core xMin] / double($dbu)}]
 set core_right  [expr {[$core xMax] / double($dbu)}]
-set core_top    [expr {[$core yMax] / double($dbu)}]
 place_pin_plan $::pin_edge $::pin_layer $core_left $core_right $::pin_plan
 
 # Memories
-foreach {name pattern side} $::memories {
+foreach {name pattern side orientation} $::memories {
   set inst [find_macro $::memory_master $pattern]
-  if {$side eq "left"} {
-    set left $core_left
-  } else {
-    set width [expr {[[$inst getMaster] getHeight] / double($dbu)}]
-    set left  [expr {$core_right - $width - 0.5}]
-  }
-  place_macro_below $inst $left $core_top $::memory_orientation $::memory_pin_layer
+  place_macro_flush $inst $side $orientation $::memory_pin_layer
+  reserve_pin_band $inst [expr {$side eq "left" ? "right" : "left"}] $::env(MACRO_ROWS_HALO_X) $::memory_buffer_band
 }
 
 check_macro_legality $::memory_spacing

@@ -24,10 +24,13 @@ add_pdn_connect -grid core -layers {M5 M6}
 # ----------------------------------------------------------------------------
 # Memory grid
 # ----------------------------------------------------------------------------
-# Turned by 90 degrees, the memories' M4 supply bars run upright, parallel to
-# M5. The core's M6 straps cross the memories and drop onto the bars through
-# stacked vias, while the M5 straps stop at the halo, which keeps the pin
-# edge free for the router.
+# The memories' M4 supply bars run across the macro, parallel to M6, so M5
+# straps over each memory pick them up and carry them to the core's M6
+# straps. The straps keep 1 um from the pin edge, and the halo keeps the
+# core's M5 straps away from it as well.
+set halo $::env(MACRO_ROWS_HALO_X)
 define_pdn_grid -name memory -voltage_domains CORE -macro -cells fakeram_256x64 \
-  -orient {R90 R270 MXR90 MYR90} -halo {2 2 2 2}
-add_pdn_connect -grid memory -layers {M4 M6}
+  -orient {R0 MY} -halo [list $halo $halo $halo $halo]
+add_pdn_stripe -grid memory -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 1.0
+add_pdn_connect -grid memory -layers {M4 M5}
+add_pdn_connect -grid memory -layers {M5 M6}

@@ -4,24 +4,30 @@
 # Sourced by every hook of this level. ORFS sources hooks inside a
 # procedure, so the settings are global.
 
-foreach file {checks floorplan scan} {
+foreach file {checks floorplan scan clock} {
   source $::env(FLOW_LIBRARY)/$file.tcl
 }
 
 # ----------------------------------------------------------------------------
 # Memories
 # ----------------------------------------------------------------------------
-# Both memories sit flush with the far edge, turned so that their pin edge
-# faces the spine: the history memory above the window at the left, the tap
-# memory above the tap registers at the right.
-set ::memory_master      fakeram_256x64
-set ::memory_orientation R90
-set ::memory_pin_layer   M5
-set ::memory_spacing     4.0
+# Both memories sit flush with the far edge in their drawn orientation, with
+# the pin edge facing the logic in the middle: the history memory above the
+# window at the left, mirrored, and the tap memory above the tap registers
+# at the right. Turned by 90 degrees, their M4 pins lay along an edge that
+# M4, a horizontal layer, cannot approach.
+set ::memory_master    fakeram_256x64
+set ::memory_pin_layer M4
+set ::memory_spacing   4.0
 set ::memories {
-  history *u_history* left
-  taps    *u_taps*    right
+  history *u_history* left  MY
+  taps    *u_taps*    right R0
 }
+
+# Each of the 74 data inputs of a memory takes about five BUFx2 hold
+# buffers (27 um2 a memory). A 2 um band beside the pin halo holds them at
+# a third of its area.
+set ::memory_buffer_band 2.0
 
 # ----------------------------------------------------------------------------
 # Pins

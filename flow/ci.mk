@@ -1,0 +1,52 @@
+# ----------------------------------------------------------------------------
+# ci.mk  Continuous integration steps and their tally
+# ----------------------------------------------------------------------------
+
+CI_DIR   := build/ci
+CI_STEPS := function-melfi_sic function-sic_chain bist-fault reset-x check-cases \
+            sic_chain-flow melfi_sic-early
+
+# Each step records pass or fail and its time, so that one failure does not
+# hide the others. The tally fails when any step failed.
+define ci_step
+	@mkdir -p $(CI_DIR)
+	@start=$$(date +%s); \
+	if $(2) > $(CI_DIR)/$(1).log 2>&1; then verdict=pass; else verdict=fail; fi; \
+	echo "$$verdict $(1) $$(( $$(date +%s) - start )) s" | tee $(CI_DIR)/$(1).result
+endef
+
+.PHONY: ci ci-tally $(addprefix ci-,$(CI_STEPS))
+
+ci-function-melfi_sic:
+	$(call ci_step,function-melfi_sic,signoff run signoff/melfi_sic.toml --only lock,design,bench,mutants)
+
+# The partition's bench runs in the same top bench, so it waits for the top's
+# to keep the cores free for the flow.
+ci-function-sic_chain: ci-function-melfi_sic
+	$(call ci_step,function-sic_chain,signoff run signoff/sic_chain.toml --only lock,design,bench,mutants)
+
+ci-bist-fault:
+	$(call ci_step,bist-fault,$(MAKE) --no-print-directory bist-fault)
+
+ci-reset-x: ci-bist-fault
+	$(call ci_step,reset-x,$(MAKE) --no-print-directory reset-x)
+
+ci-check-cases:
+	$(call ci_step,check-cases,$(MAKE) --no-print-directory check-cases)
+
+ci-sic_chain-flow:
+	$(call ci_step,sic_chain-flow,$(MAKE) --no-print-directory sic_chain-place check-floorplan sic_chain-early)
+
+ci-melfi_sic-early: ci-check-cases
+	$(call ci_step,melfi_sic-early,$(MAKE) --no-print-directory melfi_sic-early)
+
+ci-tally: $(addprefix ci-,$(CI_STEPS))
+	@cat $(addprefix $(CI_DIR)/,$(addsuffix .result,$(CI_STEPS)))
+	@passed=$$(grep -c '^pass' $(addprefix $(CI_DIR)/,$(addsuffix .result,$(CI_STEPS))) | awk -F: '{s += $$2} END {print s}'); \
+	failed=$$(grep -c '^fail' $(addprefix $(CI_DIR)/,$(addsuffix .result,$(CI_STEPS))) | awk -F: '{s += $$2} END {print s}'); \
+	echo "$$passed passed, $$failed failed"; \
+	[ "$$failed" -eq 0 ]
+
+ci:
+	rm -rf $(CI_DIR)
+	$(MAKE) --no-print-directory -j 4 ci-tally
