@@ -3,27 +3,30 @@
 # ----------------------------------------------------------------------------
 
 CI_DIR   := build/ci
+FUNCTION := lock,design,bench,mutants
 CI_STEPS := function-melfi_sic function-sic_chain bist-fault reset-x check-cases \
             sic_chain-flow melfi_sic-early
 
 # Each step records pass or fail and its time, so that one failure does not
-# hide the others. The tally fails when any step failed.
+# hide the others. The tally fails when any step failed. A step runs its own
+# make without the job server, because the flow's stages are not safe to run
+# in parallel.
 define ci_step
 	@mkdir -p $(CI_DIR)
 	@start=$$(date +%s); \
-	if $(2) > $(CI_DIR)/$(1).log 2>&1; then verdict=pass; else verdict=fail; fi; \
+	if MAKEFLAGS= $(2) > $(CI_DIR)/$(1).log 2>&1; then verdict=pass; else verdict=fail; fi; \
 	echo "$$verdict $(1) $$(( $$(date +%s) - start )) s" | tee $(CI_DIR)/$(1).result
 endef
 
 .PHONY: ci ci-tally $(addprefix ci-,$(CI_STEPS))
 
 ci-function-melfi_sic:
-	$(call ci_step,function-melfi_sic,signoff run signoff/melfi_sic.toml --only lock,design,bench,mutants)
+	$(call ci_step,function-melfi_sic,signoff run signoff/melfi_sic.toml --only $(FUNCTION))
 
 # The partition's bench runs in the same top bench, so it waits for the top's
 # to keep the cores free for the flow.
 ci-function-sic_chain: ci-function-melfi_sic
-	$(call ci_step,function-sic_chain,signoff run signoff/sic_chain.toml --only lock,design,bench,mutants)
+	$(call ci_step,function-sic_chain,signoff run signoff/sic_chain.toml --only $(FUNCTION))
 
 ci-bist-fault:
 	$(call ci_step,bist-fault,$(MAKE) --no-print-directory bist-fault)
