@@ -26,7 +26,7 @@ module sic_sweep_ctrl (
     output reg  [3:0] update_read_index,
     output reg  [3:0] update_index,
     output wire       update_write,
-    output wire       update_busy
+    output reg        update_busy
 );
 
     // ------------------------------------------------------------------------
@@ -200,6 +200,17 @@ module sic_sweep_ctrl (
     end
 
     assign update_write = update_valid & (update_first ? update_start : update_apply);
-    assign update_busy  = update_active | update_operand_valid | update_partial_valid | update_gradient_valid | update_valid;
+
+    // Busy is registered from the next state of every update stage, so that
+    // it equals their OR in each cycle without lying on the tap write path.
+    wire update_active_next = residual_done ? update_pending : (update_active & (update_cycle != 4'd9));
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            update_busy <= 1'b0;
+        end else begin
+            update_busy <= update_active_next | update_active | update_operand_valid | update_partial_valid | update_gradient_valid;
+        end
+    end
 
 endmodule

@@ -138,12 +138,31 @@ module sic_update #(
     // Tap sum and saturation
     // ------------------------------------------------------------------------
 
-    wire [17:0] sum_i  = {{2{current[31]}}, current[31:16]} + {update_i[16], update_i} + {17'd0, round_i};
-    wire [17:0] sum_q  = {{2{current[15]}}, current[15:0]} + {update_q[16], update_q} + {17'd0, round_q};
-    wire        over_i = (sum_i[17:15] != {3{sum_i[17]}});
-    wire        over_q = (sum_q[17:15] != {3{sum_q[17]}});
+    // Carry-select sum: the upper half is formed for both carries out of the
+    // lower half and saturated ahead, so the lower carry only picks a result.
+    wire [17:0] tap_i       = {{2{current[31]}}, current[31:16]};
+    wire [17:0] tap_q       = {{2{current[15]}}, current[15:0]};
+    wire [17:0] increment_i = {update_i[16], update_i};
+    wire [17:0] increment_q = {update_q[16], update_q};
 
-    assign new_tap[31:16] = over_i ? {sum_i[17], {15{~sum_i[17]}}} : sum_i[15:0];
-    assign new_tap[15:0]  = over_q ? {sum_q[17], {15{~sum_q[17]}}} : sum_q[15:0];
+    wire [9:0]  low_i       = {1'b0, tap_i[8:0]} + {1'b0, increment_i[8:0]} + {9'd0, round_i};
+    wire [9:0]  low_q       = {1'b0, tap_q[8:0]} + {1'b0, increment_q[8:0]} + {9'd0, round_q};
+    wire [8:0]  high_zero_i = tap_i[17:9] + increment_i[17:9];
+    wire [8:0]  high_zero_q = tap_q[17:9] + increment_q[17:9];
+    wire [8:0]  high_one_i  = tap_i[17:9] + increment_i[17:9] + 9'd1;
+    wire [8:0]  high_one_q  = tap_q[17:9] + increment_q[17:9] + 9'd1;
+
+    wire        over_zero_i = (high_zero_i[8:6] != {3{high_zero_i[8]}});
+    wire        over_zero_q = (high_zero_q[8:6] != {3{high_zero_q[8]}});
+    wire        over_one_i  = (high_one_i[8:6] != {3{high_one_i[8]}});
+    wire        over_one_q  = (high_one_q[8:6] != {3{high_one_q[8]}});
+
+    wire [15:0] tap_zero_i  = over_zero_i ? {high_zero_i[8], {15{~high_zero_i[8]}}} : {high_zero_i[6:0], low_i[8:0]};
+    wire [15:0] tap_zero_q  = over_zero_q ? {high_zero_q[8], {15{~high_zero_q[8]}}} : {high_zero_q[6:0], low_q[8:0]};
+    wire [15:0] tap_one_i   = over_one_i ? {high_one_i[8], {15{~high_one_i[8]}}} : {high_one_i[6:0], low_i[8:0]};
+    wire [15:0] tap_one_q   = over_one_q ? {high_one_q[8], {15{~high_one_q[8]}}} : {high_one_q[6:0], low_q[8:0]};
+
+    assign new_tap[31:16] = low_i[9] ? tap_one_i : tap_zero_i;
+    assign new_tap[15:0]  = low_q[9] ? tap_one_q : tap_zero_q;
 
 endmodule
