@@ -192,6 +192,13 @@ sic_chain-early: sic_chain-place
 melfi_sic-early: melfi_sic-synth
 	signoff run signoff/melfi_sic.toml --early $(call results,melfi_sic)/1_2_yosys.v
 
+# SLVT share of the placed partition against the specification's 25%, and
+# the same database against a 1% limit, which the check must reject.
+.PHONY: slvt-share
+slvt-share: sic_chain-place
+	ODB=$(call results,sic_chain)/3_place.odb LIMIT=25 $(openroad) scripts/slvt_share.tcl
+	! ODB=$(call results,sic_chain)/3_place.odb LIMIT=1 $(openroad) scripts/slvt_share.tcl
+
 include tb/bench.mk
 
 include flow/ci.mk

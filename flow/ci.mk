@@ -38,15 +38,17 @@ ci-check-cases:
 	$(call ci_step,check-cases,$(MAKE) --no-print-directory check-cases)
 
 ci-sic_chain-flow:
-	$(call ci_step,sic_chain-flow,$(MAKE) --no-print-directory sic_chain-place check-floorplan sic_chain-early)
+	$(call ci_step,sic_chain-flow,$(MAKE) --no-print-directory sic_chain-place check-floorplan sic_chain-early slvt-share)
 
 ci-melfi_sic-early: ci-check-cases
 	$(call ci_step,melfi_sic-early,$(MAKE) --no-print-directory melfi_sic-early)
 
+CI_RESULTS = $(addprefix $(CI_DIR)/,$(addsuffix .result,$(CI_STEPS)))
+
 ci-tally: $(addprefix ci-,$(CI_STEPS))
-	@cat $(addprefix $(CI_DIR)/,$(addsuffix .result,$(CI_STEPS)))
-	@passed=$$(grep -c '^pass' $(addprefix $(CI_DIR)/,$(addsuffix .result,$(CI_STEPS))) | awk -F: '{s += $$2} END {print s}'); \
-	failed=$$(grep -c '^fail' $(addprefix $(CI_DIR)/,$(addsuffix .result,$(CI_STEPS))) | awk -F: '{s += $$2} END {print s}'); \
+	@cat $(CI_RESULTS)
+	@passed=$$(cat $(CI_RESULTS) | grep -c '^pass' || true); \
+	failed=$$(cat $(CI_RESULTS) | grep -c '^fail' || true); \
 	echo "$$passed passed, $$failed failed"; \
 	[ "$$failed" -eq 0 ]
 
