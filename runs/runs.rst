@@ -16,9 +16,41 @@ each run that decided something stands beside this table.
 Runs
 ====
 
-The table is filled as runs complete.
+Runs 01 to 04, 10 and 11 ran on the work tree of the commit named, before
+the flow scripts were committed, and the scripts changed after them. WNS and TNS of the
+sic_chain rows are at SS in ``func`` with ideal clocks up to placement, and
+with the tree from run 03 on. The melfi_sic rows use estimated views of the
+placed partition, so they leave out every path inside a partition. Area is
+cells, taps and memories of the level's own netlist.
 
-===  ==========  ===========  =========  =====  =========  ======  ========  =====  =========  ==========================
-No.  Level       Commit       Stage      WNS    TNS        Hold    Overflow  DRC    Area um2   Record
-===  ==========  ===========  =========  =====  =========  ======  ========  =====  =========  ==========================
-===  ==========  ===========  =========  =====  =========  ======  ========  =====  =========  ==========================
+===  =========  ============  ================  =======  ========  =============  ========  =============  =========  ======================
+No.  Level      Commit        Stage             WNS      TNS       Hold           Overflow  DRC            Area um2   Record
+===  =========  ============  ================  =======  ========  =============  ========  =============  =========  ======================
+01   sic_chain  e3e620b,      placement, trial  -120.2   -54,097   -2.5 SS, -7.6  0         pin access     7,623      01_turned_memories
+                flow          global route                         FF                       failed
+                uncommitted
+02   sic_chain  e3e620b,      placement         -111.7   -69,374   not read       0         not run        7,710      02_unturned_memories
+                flow
+                uncommitted
+03   sic_chain  e3e620b,      clock tree        -130.8   -130,940  +10.0          not run   not run        8,012      03_clock_tree
+                flow
+                uncommitted
+03   sic_chain  e3e620b,      global route      -129.0   -198,033  +10.0          0         not run        8,048      03_clock_tree
+                flow
+                uncommitted
+04   sic_chain  e3e620b,      detailed route    not      not read  not read       0         0 router       8,048      04_detailed_route
+                flow                            read                                        markers
+                uncommitted
+05   sic_chain  b43060c       placement (CI     -85.4    -2,009    not read       not run   not run        7,438      05_ci_placement
+                              dry run)
+06   sic_chain  1943c90       placement         -44.5    -1,551    not read       not run   not run        7,488      06_registered_busy
+10   melfi_sic  e3e620b,      placement, three  n/a      n/a       n/a            n/a       not run        n/a        10_top_first_placement
+                flow          failed attempts
+                uncommitted
+11   melfi_sic  e3e620b,      placement         +187.4   0         not read       not run   not run        752        11_top_placed
+                flow
+                uncommitted
+11   melfi_sic  e3e620b,      global route,     -276.2   -203,393  +14.5 SS,      0         not run        752        11_top_placed
+                flow          flow constraints                     +1.4 FF
+                uncommitted
+===  =========  ============  ================  =======  ========  =============  ========  =============  =========  ======================
