@@ -11,21 +11,20 @@ Melfi-SIC Integration Notes
 =================
 
 Melfi-SIC is delivered as one hard macro, ``melfi_sic``, which contains four
-copies of the hardened partition ``sic_chain``. The views below are built by
-``make views`` from a clean checkout. None of them is committed.
+copies of the hardened partition ``sic_chain``. The hand-off views of the
+top level (GDS, LEF, Liberty for SS, TT and FF, netlist, parasitics and the
+SDC of each mode) are built from the routed databases, which the flow does
+not make yet. The partition's own views for the top are built today by
+``make melfi_sic-views`` from the placed partition, as estimates.
 
 =============================  ==================================================
 View                           Built as
 =============================  ==================================================
-GDS                            ``build/views/melfi_sic/melfi_sic.gds``
-LEF abstract                   ``build/views/melfi_sic/melfi_sic.lef``
-Liberty, SS, TT and FF         ``build/views/melfi_sic/melfi_sic_CORNER.lib``
-Netlist                        ``build/views/melfi_sic/melfi_sic.v``
-Parasitics                     ``build/views/melfi_sic/melfi_sic_CORNER.spef``
+Partition LEF abstract         ``build/views/sic_chain/sic_chain.lef``
+Partition Liberty, per corner  ``build/views/sic_chain/sic_chain_CORNER.lib``
 Constraints by mode            ``constraints/melfi_sic/MODE.sdc``
 =============================  ==================================================
 
-The partition's views are built the same way under ``build/views/sic_chain``.
 Each Liberty view is written in a session with one corner loaded, because a
 session with several corners gives the fast view the slow clock-to-output.
 
