@@ -188,21 +188,36 @@ module sic_residual #(
     // Cut to 8 bits
     // ------------------------------------------------------------------------
 
-    // Shifting one extra bit left first leaves the rounding bit at bit 0, so
-    // the half-up rounding needs only an increment.
-    wire signed [16:0] widened_i = {residual[31:16], 1'b0};
-    wire signed [16:0] widened_q = {residual[15:0], 1'b0};
-    wire signed [16:0] shifted_i = widened_i >>> cut;
-    wire signed [16:0] shifted_q = widened_q >>> cut;
-    wire        [16:0] rounded_i = {shifted_i[16], shifted_i[16:1]} + {16'd0, shifted_i[0]};
-    wire        [16:0] rounded_q = {shifted_q[16], shifted_q[16:1]} + {16'd0, shifted_q[0]};
-    wire               high_i    = (rounded_i[16:7] != {10{rounded_i[7]}});
-    wire               high_q    = (rounded_q[16:7] != {10{rounded_q[7]}});
+    // CUT changes only while the chain is disabled, so a local copy a cycle
+    // late is seen by no update and keeps the register file's fan-out off
+    // the cut path. One copy each for I and Q halves the load again.
+    (* keep *) reg [3:0] cut_i;
+    (* keep *) reg [3:0] cut_q;
+
+    always @(posedge clk) begin
+        cut_i <= cut;
+        cut_q <= cut;
+    end
+
+    // Shifting one extra bit left first leaves the rounding bit at bit 0.
+    wire signed [16:0] widened_i  = {residual[31:16], 1'b0};
+    wire signed [16:0] widened_q  = {residual[15:0], 1'b0};
+    wire signed [16:0] shifted_i  = widened_i >>> cut_i;
+    wire signed [16:0] shifted_q  = widened_q >>> cut_q;
+    wire        [16:0] truncated_i = {shifted_i[16], shifted_i[16:1]};
+    wire        [16:0] truncated_q = {shifted_q[16], shifted_q[16:1]};
+
+    // Saturation is decided on the truncated value, so the half-up rounding
+    // is an 8-bit increment. Only 127 rounded up leaves the 8-bit range.
+    wire high_i = (truncated_i[16:7] != {10{truncated_i[7]}}) | ((truncated_i[7:0] == 8'h7f) & shifted_i[0]);
+    wire high_q = (truncated_q[16:7] != {10{truncated_q[7]}}) | ((truncated_q[7:0] == 8'h7f) & shifted_q[0]);
+    wire [7:0] rounded_i = truncated_i[7:0] + {7'd0, shifted_i[0]};
+    wire [7:0] rounded_q = truncated_q[7:0] + {7'd0, shifted_q[0]};
 
     wire [15:0] cut_error;
 
-    assign cut_error[15:8] = high_i ? {rounded_i[16], {7{~rounded_i[16]}}} : rounded_i[7:0];
-    assign cut_error[7:0]  = high_q ? {rounded_q[16], {7{~rounded_q[16]}}} : rounded_q[7:0];
+    assign cut_error[15:8] = high_i ? {truncated_i[16], {7{~truncated_i[16]}}} : rounded_i;
+    assign cut_error[7:0]  = high_q ? {truncated_q[16], {7{~truncated_q[16]}}} : rounded_q;
 
     // Each update lane gets its own copy of e8, so that no register drives
     // the byte multipliers of more than one lane. The attribute stops
