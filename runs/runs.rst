@@ -53,4 +53,6 @@ No.  Level      Commit        Stage             WNS      TNS       Hold         
 11   melfi_sic  e3e620b,      global route,     -276.2   -203,393  +14.5 SS,      0         not run        752        11_top_placed
                 flow          flow constraints                     +1.4 FF
                 uncommitted
+07   sic_chain  b83e12a       placement         -13.7    -39       not read       not run   not run        7,438      07_cut_stage
+12   melfi_sic  cba1c8b       placement         +179.2   0         not read       not run   not run        752        12_top_on_run06_views
 ===  =========  ============  ================  =======  ========  =============  ========  =============  =========  ======================
