@@ -100,7 +100,7 @@ Area placed, cells + taps + memories     7,623                7,710
 Core (um)                                99.9 x 95.04         123.984 x 124.2
 Utilization after placement              80.3%                50.1%
 Memory orientation                       R90, R90             MY, R0
-Memory pins without access               first one, stopped  0 of 278
+Memory pins without access               first, then stopped  0 of 278
 Global-route overflow                    0                    0
 Setup WNS / TNS, placed, func (ps)       -120.2 / -54,097     -111.7 / -69,374
 Setup WNS, placed, scan (ps)             4,757.9              4,790.2
