@@ -47,6 +47,9 @@ CI_RESULTS = $(addprefix $(CI_DIR)/,$(addsuffix .result,$(CI_STEPS)))
 
 ci-tally: $(addprefix ci-,$(CI_STEPS))
 	@cat $(CI_RESULTS)
+	@for step in $$(grep -l '^fail' $(CI_RESULTS) | xargs -r -n1 basename | sed 's/\.result$$//'); do \
+	  echo "---- last lines of $(CI_DIR)/$$step.log"; tail -n 30 $(CI_DIR)/$$step.log; \
+	done
 	@passed=$$(cat $(CI_RESULTS) | grep -c '^pass' || true); \
 	failed=$$(cat $(CI_RESULTS) | grep -c '^fail' || true); \
 	echo "$$passed passed, $$failed failed"; \
