@@ -397,6 +397,17 @@ for {set c 0} {$c < 4} {incr c} {
     read_taps $c
     read $c 0
 }
+
+# Chain 2 then adapts from its extreme taps with the largest updates, so that
+# its own tap sums saturate with and without a carry out of the lower half.
+write 2 0 0 1
+write 2 2 0 1
+write 2 3 0 1
+write 2 0 3 1
+play $big 0 24 {} {0}
+gap 48
+read_taps 2
+read 2 0
 write 4 0 0 1
 read 4 1
 end_section
