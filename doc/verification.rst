@@ -24,7 +24,7 @@ this bench.
 2. Bench Runs
 =============
 
-Each run is named by its plusargs. All twelve run in about 13 s together.
+Each run is named by its plusargs. All twelve run in about 15 s together.
 
 ============================  ========================================================================  ==========
 Run                           What it checks                                                            Review
@@ -54,7 +54,7 @@ Run                           What it checks                                    
 ============================  ========================================================================  ==========
 
 The bench prints the figures below, read from ``signoff run --only
-lock,design,bench,mutants`` at commit 95a3d23.
+lock,design,bench,mutants`` at commit d764109.
 
 ================================  =========  =========
 Figure                            Measured   Limit
@@ -68,25 +68,21 @@ Figure                            Measured   Limit
 ==========
 
 ``signoff`` draws the mutants and runs the bench on each. The scores at
-commit 95a3d23 are below.
+commit d764109 are below.
 
 ============  ===============  ==================
 Level         All modules      Control logic
 ============  ===============  ==================
-melfi_sic     29 of 30         19 of 20
+melfi_sic     29 of 30         20 of 20
 sic_chain     28 of 30         19 of 20
 ============  ===============  ==================
 
-Five mutants survive. They are listed as weaknesses of the bench.
+Four mutants survive. They are listed as weaknesses of the bench.
 
 ======  ==============================================  ==================================================
 Level   Mutant                                          Reason it survives
 ======  ==============================================  ==================================================
-top     ``sic_sweep_ctrl.v:203`` update_valid stuck at  A TAP_DATA write waits for updates in flight, but
-        0 in the update-busy term                       at the specified clocks the next ring access comes
-                                                        about 98 cycles after a disable, while the last
-                                                        update ends within 29. No access reaches the wait
-top     ``sic_residual.v:217`` residual_valid stuck at  The cut residual then reloads in every cycle, but
+top     ``sic_residual.v:232`` residual_valid stuck at  The cut residual then reloads in every cycle, but
         1 on the cut residual copy of lane 0            its source changes only when the next residual is
                                                         registered, after the last update product has read
                                                         the old value, so no output changes with strobes

@@ -21,9 +21,9 @@ figure.
 | Target (specification) | Measured | Run and commit, state |
 |---|---|---|
 | Sample clock 1.2288 GHz, setup at SS | sic_chain -13.7 ps placed; melfi_sic +179.2 ps placed | Runs 07 (b83e12a) and 12 (cba1c8b), placement with ideal clocks; open, no tree or route on this RTL |
-| Throughput, one sample in 10 cycles | 10.00 cycles | Bench, 95a3d23; met |
-| Latency at most 24 cycles, equal on all chains | 23 cycles, all chains | Bench, 95a3d23; met |
-| BIST under 4,000 cycles, pass or fail per memory | 3,596 cycles; one stuck bit per memory and a two-bit short detected | Bench and make bist-fault, 95a3d23; met in simulation |
+| Throughput, one sample in 10 cycles | 10.00 cycles | Bench, d764109; met |
+| Latency at most 24 cycles, equal on all chains | 23 cycles, all chains | Bench, d764109; met |
+| BIST under 4,000 cycles, pass or fail per memory | 3,596 cycles; one stuck bit per memory and a two-bit short detected | Bench and make bist-fault, d764109; met in simulation |
 | Partition utilization 54% | 48.3% placed | Run 07; placed only, the outline is fixed at RTL freeze |
 | Channel between partitions at most 12 um | 10.8 um | Run 11; placed only |
 | 16 scan chains of at most 1,600 flops | 1,182 to 1,317 at the top, 1,103 to 1,104 in the partition | Runs 07 and 12; stitched, no shift simulation yet |
