@@ -27,7 +27,7 @@ The findings of the first review are listed below.
 ====  ========  ==============================================  ==============================================  ==========================================
 ID    Severity  Failing case                                    Fix                                             Test or run
 ====  ========  ==============================================  ==============================================  ==========================================
-R1    high      With taps swept newest first, the update of     Each lane sweeps its oldest tap first and the   ``test=delays``: taps of every chain read
+R1    high      With taps swept newest first, the update of     Each lane sweeps its oldest tap first and the   ``test=taps``: taps of every chain read
                 tap 9 needs x(n-d-9) after it has left the      update follows the same order, so the highest   back over the ring after a symbol and
                 window, so half the taps adapt on their         window entry used is K (Specification,          compared bit-exactly with the model at
                 neighbour's regressor                           section 3.1)                                    d = 0, 1 and 255
@@ -39,10 +39,10 @@ R3    high      The bank is needed 2 to 7 cycles before the     ``in_beam`` anno
                 first sweep of a symbol, and the latency count  ahead and the chain stages it. Latency          at every symbol start (FIGURE
                 missed the partition output register: 25 to     recounted register by register (Specification,  latency_cycles) and the first residual of
                 29 cycles against 24                            section 3.3)                                    every symbol against the model
-R4    medium    Symbol starts on two consecutive samples lose   The proper-announcement rule and its outcome    ``test=rules``: a short symbol and a late
+R4    medium    Symbol starts on two consecutive samples lose   The proper-announcement rule and its outcome    ``test=beams``: a short symbol and a late
                 the staged bank's adaptation                    (Interface Specification, section 7.3)          announcement, checking taps, STATUS.late
                                                                                                                 and SEQ_STATUS
-R5    medium    A ring read during ``rst_n`` returns stale      Every frame is answered within the node's       ``test=reset_sample``, ``test=bist``: ring
+R5    medium    A ring read during ``rst_n`` returns stale      Every frame is answered within the node's       ``test=rst``, ``test=bist``: ring
                 data, and a late acknowledge completes the      latency. An access that cannot complete is      accesses during reset, the clear and BIST,
                 next frame                                      busy, and a late acknowledge completes nothing  checking status and data
 R6    medium    In ``test_mode`` a chain stitched by location   Ring-domain flops form one segment with a       Scan-mode hold at SS and FF on the routed
@@ -52,7 +52,7 @@ R7    medium    A truncating update shift biases every tap by   The update round
                 half an LSB a sample                            section 2.3)                                    residual power against the model
 R8    medium    A core sized from the synthesized netlist       The outline is fixed at RTL freeze from the     First full pass records the routed
                 routes at 58 to 64%                             first routed partition at 54%                   utilization in runs/ (not run yet)
-R9    low       A held register-bus valid repeats the access    One-cycle request and response pulses, one      ``test=registers``: back-to-back frames
+R9    low       A held register-bus valid repeats the access    One-cycle request and response pulses, one      ``test=ring``: back-to-back frames
                                                                 access outstanding                              without gaps
 R10   low       The kit's memory model ORs each write into      Own simulations use a corrected model           Four-state reset simulation on the
                 the old word, so a four-state simulation never                                                  corrected model, which fails on the kit's
@@ -79,7 +79,7 @@ S2    medium    Beams A, B, A with ``in_beam`` changed at the   The bank is the 
 S3    medium    BIST passes a memory with two shorted data      A checkerboard pass (55h, AAh) runs before      ``make bist-fault``: a short between data
                 bits                                            March C-, 3,584 operations in all               bits 6 and 7, and one stuck bit in each
                                                                                                                 memory in turn
-S4    medium    A ring write answered busy takes effect after   The sample side adopts the request toggle on    ``test=handshake``: ``rst_n`` in each cycle
+S4    medium    A ring write answered busy takes effect after   The sample side adopts the request toggle on    ``test=reset_xfer``: ``rst_n`` in each cycle
                 a sample-domain reset                           leaving reset and answers busy until it serves  of a ring-to-sample transfer
                                                                 a request
 S5    medium    The update from the second-last residual is     Samples are delayed two cycles behind the       ``test=beams`` and ``test=workload``: taps
