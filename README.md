@@ -30,7 +30,7 @@ figure.
 | SLVT at most 25% of cells | 13.7% of the partition's cells | Run 07; placed only |
 | Static IR drop 3% (2% top, 1% partition) | not measured | open |
 | SRAM paths keep 40 ps on flat timing | not measured | open, needs flat timing |
-| Hold at SS and FF | +10.0 ps after the tree, earlier RTL | Run 03; open |
+| Hold at SS and FF | +10.0 ps after the tree, flow constraints; setup +0.5 ps there | Run 08; open, not routed or signed off |
 | Sign-off, both levels | not run whole | open, see signoff/pending |
 
 LANES is 2. The partition synthesizes to 48,082 cells (7,115 um2 with its two
