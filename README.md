@@ -20,7 +20,7 @@ figure.
 
 | Target (specification) | Measured | Run and commit, state |
 |---|---|---|
-| Sample clock 1.2288 GHz, setup at SS | sic_chain -13.7 ps placed; melfi_sic +179.2 ps placed | Runs 07 (b83e12a) and 12 (cba1c8b), placement with ideal clocks; open, no tree or route on this RTL |
+| Sample clock 1.2288 GHz, setup at SS | sic_chain -13.7 ps placed, +0.5 ps after its tree; melfi_sic +179.2 ps placed | Runs 07 (b83e12a), 08 and 12 (cba1c8b), flow constraints and ideal or estimated clocks; open, not routed or signed off |
 | Throughput, one sample in 10 cycles | 10.00 cycles | Bench, d764109; met |
 | Latency at most 24 cycles, equal on all chains | 23 cycles, all chains | Bench, d764109; met |
 | BIST under 4,000 cycles, pass or fail per memory | 3,596 cycles; one stuck bit per memory and a two-bit short detected | Bench and make bist-fault, d764109; met in simulation |
