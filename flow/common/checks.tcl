@@ -30,19 +30,42 @@ proc check_constraints {sdc} {
   puts "Constraints of $sdc: every query matches"
 }
 
-# Stop on any endpoint or register that the constraints leave untimed.
-# Inputs in allowed may lack an input delay, since a set_max_delay bounds
-# them.
+# Stop on any endpoint or register that the constraints leave untimed. The
+# ports in allowed are bounded by set_max_delay alone, so they may lack an
+# input delay, and so may the synchronizer stages that they feed.
+# check_timing finds both clocks at the ring flops, through the clock mux
+# arc that the case analysis on test_mode disables, so a register counts as
+# clocked twice only when its pin's own clock list holds two clocks.
 proc check_timing_coverage {allowed} {
+  set block    [ord::get_db_block]
   set failures {}
+  set excused  0
   foreach error [sta::check_timing_cmd 1 1 1 1 1 1 1] {
     set title   [lindex $error 0]
-    set objects [lrange $error 1 end]
-    if {[string match "*no input delay*" $title]} {
-      set objects [lmap object $objects {
-        if {[lsearch -exact $allowed $object] >= 0} continue
-        set object
-      }]
+    set objects {}
+    foreach object [lrange $error 1 end] {
+      set escaped [string map {[ \\[ ] \\]} $object]
+      if {[string match "*input*delay*" $title] && $object in $allowed} {
+        incr excused
+        continue
+      }
+      if {[string match "*multiple clocks*" $title] &&
+          [llength [get_property [get_pins $escaped] clocks]] == 1} {
+        incr excused
+        continue
+      }
+      if {[llength $allowed] && [string match "*unconstrained endpoints*" $title] &&
+          [regexp {^(.*)/D$} $object -> name]} {
+        set inst [$block findInst $name]
+        if {$inst ne "NULL"} {
+          lassign [net_source [net_of $inst D]] source port
+          if {$source eq "port" && $port in $allowed} {
+            incr excused
+            continue
+          }
+        }
+      }
+      lappend objects $object
     }
     if {[llength $objects]} {
       lappend failures "$title [lrange $objects 0 9]"
@@ -51,7 +74,7 @@ proc check_timing_coverage {allowed} {
   if {[llength $failures]} {
     error "timing coverage:\n[join $failures \n]"
   }
-  puts "Timing coverage: every endpoint constrained"
+  puts "Timing coverage: every endpoint constrained, $excused warnings settled as above"
 }
 
 # ----------------------------------------------------------------------------

@@ -145,36 +145,23 @@ proc scan_order {insts count band} {
   return $chains
 }
 
-# Keep every synchronizer's first stage directly ahead of its second
-# stage, so that no chain ends on a first stage or takes its output
-# elsewhere. A first stage samples a port in asynchronous or a flop of
-# another clock root.
-proc keep_synchronizers {chains asynchronous} {
-  set roots {}
-  foreach chain $chains {
-    foreach inst $chain {
-      dict set roots $inst [clock_root $inst]
-    }
-  }
+# Keep every synchronizer's first stage directly ahead of its second stage,
+# so that no chain ends on a first stage or takes its output elsewhere. The
+# stages are found by the names that the synchronizer wrappers give them,
+# since a synchronous reset puts a gate between them.
+proc keep_synchronizers {chains} {
+  set block [ord::get_db_block]
   set pairs {}
   foreach chain $chains {
     foreach inst $chain {
-      lassign [net_source [net_of $inst D]] source pin
-      if {$source eq "port"} {
-        if {$pin ni $asynchronous} continue
-      } elseif {$source eq "" || ![dict exists $roots $source] ||
-                [dict get $roots $source] eq [dict get $roots $inst]} {
-        continue
+      set name [$inst getName]
+      if {![string match *first_stage* $name]} continue
+      set second [$block findInst [string map {first_stage second_stage} $name]]
+      if {$second eq "NULL" || ![is_scan_flop $second]} {
+        error "synchronizer $name has no second stage"
       }
-      set second {}
-      foreach iterm [[net_of $inst QN] getITerms] {
-        set load [$iterm getInst]
-        if {[[$iterm getMTerm] getName] eq "D" && [is_scan_flop $load]} {
-          set second $load
-        }
-      }
-      if {$second eq ""} {
-        error "synchronizer [$inst getName] has no second stage"
+      if {[clock_root $inst] ne [clock_root $second]} {
+        error "synchronizer $name has its stages on different clock trees"
       }
       lappend pairs $inst $second
     }
@@ -238,14 +225,14 @@ proc port_net {port} {
 
 # Stitch the scan flops of a partition into count chains from
 # scan_in[i] to scan_out[i].
-proc scan_stitch {count scan_in scan_out asynchronous band} {
+proc scan_stitch {count scan_in scan_out band} {
   set flops  [lmap inst [[ord::get_db_block] getInsts] {
     if {![is_scan_flop $inst]} continue
     set inst
   }]
   set dbu    [[ord::get_db_block] getDefUnits]
   set chains [scan_order $flops $count [expr {round($band * $dbu)}]]
-  set chains [keep_synchronizers $chains $asynchronous]
+  set chains [keep_synchronizers $chains]
   set index 0
   foreach chain $chains {
     set last [stitch $chain [port_net "$scan_in\[$index\]"]]

@@ -5,7 +5,7 @@
 source $::env(LEVEL_DIR)/setup.tcl
 
 check_constraints $::sdc_file
-check_top_timing_coverage $::asynchronous_inputs
+check_timing_coverage $::asynchronous_inputs
 
 # Spine band between the rows, plain channel between the columns, and the
 # keep-out that cuts the rows around each partition (um)

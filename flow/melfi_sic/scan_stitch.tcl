@@ -115,7 +115,7 @@ foreach side {south north} {
 # Synchronizer stages stay in order. Both stages of a synchronizer share a
 # clock tree, so the ring segment keeps only ring-tree flops.
 set ring_segment [serpentine $ring_flops $band 1]
-set ordered [keep_synchronizer_order [concat [list $ring_segment] [dict values $segments]]]
+set ordered [keep_synchronizers [concat [list $ring_segment] [dict values $segments]]]
 set ring_segment [lindex $ordered 0]
 set index 1
 foreach chain [dict keys $segments] {
@@ -167,4 +167,4 @@ foreach inst [$block getInsts] {
 }
 
 estimate_parasitics -placement
-check_top_timing_coverage $::asynchronous_inputs
+check_timing_coverage $::asynchronous_inputs
