@@ -6,7 +6,7 @@ design  = "designs/melfi_sic.json"
 patience = 4
 
 [files]
-synth = "build/melfi_sic/results/asap7/melfi_sic/base/1_synth.v"
+synth = "build/melfi_sic/results/asap7/melfi_sic/base/1_2_yosys.v"
 odb   = "build/melfi_sic/results/asap7/melfi_sic/base/6_final.odb"
 gds   = "build/melfi_sic/results/asap7/melfi_sic/base/6_final.gds"
 

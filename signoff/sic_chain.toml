@@ -5,7 +5,7 @@ include = "signoff/sic_chain.limits.toml"
 design  = "designs/sic_chain.json"
 
 [files]
-synth = "build/sic_chain/results/asap7/sic_chain/base/1_synth.v"
+synth = "build/sic_chain/results/asap7/sic_chain/base/1_2_yosys.v"
 odb   = "build/sic_chain/results/asap7/sic_chain/base/6_final.odb"
 gds   = "build/sic_chain/results/asap7/sic_chain/base/6_final.gds"
 
