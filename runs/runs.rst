@@ -54,7 +54,7 @@ No.  Level      Commit        Stage             WNS      TNS       Hold         
                 flow          flow constraints                     +1.4 FF
                 uncommitted
 07   sic_chain  b83e12a       placement         -13.7    -39       not read       not run   not run        7,438      07_cut_stage
-12   melfi_sic  cba1c8b       placement         +179.2   0         not read       not run   not run        752        12_top_on_run06_views
+12   melfi_sic  cba1c8b       placement         +179.2   0         not read       not run   not run        not read   12_top_on_run06_views
 08   sic_chain  48c8ce0       clock tree        +0.5     0         +10.0          not run   not run        7,618      08_clock_tree_final_rtl
-13   melfi_sic  47d74dc       placement         +174.0   0         not read       not run   not run        752        13_top_shared_procs
+13   melfi_sic  47d74dc       placement         +174.0   0         not read       not run   not run        not read   13_top_shared_procs
 ===  =========  ============  ================  =======  ========  =============  ========  =============  =========  ======================
