@@ -24,7 +24,9 @@ this bench.
 2. Bench Runs
 =============
 
-Each run is named by its plusargs. All twelve run in about 15 s together.
+Each run is named by its plusargs. All twelve run in about 15 s together. The
+sign-off command takes at most twelve runs, so a new check joins one of
+them.
 
 ============================  ========================================================================  ==========
 Run                           What it checks                                                            Review
@@ -68,7 +70,7 @@ Figure                            Measured   Limit
 ==========
 
 ``signoff`` draws the mutants and runs the bench on each. The scores at
-commit d764109 are below.
+commit 389cad4 are below.
 
 ============  ===============  ==================
 Level         All modules      Control logic
@@ -97,7 +99,52 @@ chain   ``sic_clock_gate.v:12`` test enable inverted    The request fields only 
                                                         is issued, so an open gate changes no output
 ======  ==============================================  ==================================================
 
-4. Own Tests
+4. Coverage
+===========
+
+``signoff`` measures the line and branch coverage of the RTL over all twelve
+bench runs together, and counts every module once however many instances it
+has. The partition's figures come from its four instances in the same bench.
+The bar is 90% of the lines and 90% of the branches at each level. The
+figures below were read from ``signoff run --only design,bench,coverage`` at
+each level, on the RTL and bench of commit 389cad4 with the exclusions of
+this section.
+
+==============  ====================  ====================
+Level           Lines                 Branches
+==============  ====================  ====================
+``melfi_sic``   927 of 927, 100%      407 of 407, 100%
+``sic_chain``   570 of 570, 100%      254 of 254, 100%
+==============  ====================  ====================
+
+Without the exclusions the same runs reach 927 of 929 lines (99.8%) and 410
+of 413 branches (99.3%) at the top, and 570 of 572 lines (99.7%) and 257 of
+260 branches (98.8%) in the partition.
+
+Three conditions are excluded at both levels, because no input at the
+block's pins reaches one of their arms. Each exclusion removes both arms of
+its condition from the count, and the other arm is reached by the runs.
+
+===================  ===============================  ==============================================
+Module               Condition                        Reason the arm is never reached
+===================  ===============================  ==============================================
+``sic_chain_regs``   ``ready ? status : BUSY``        The register file issues a chain access only
+                     (busy arm)                       while that chain's ``chain_ready`` is high and
+                                                      no BIST runs. A reset clears the request
+                                                      register in the same cycle as it clears ready,
+                                                      and BIST starts only after every chain access
+                                                      has been answered.
+``sic_chain_regs``   ``open_abort ? BUSY : DONE``     An open tap write or bank command would be
+                     (busy arm)                       aborted by a fall of ready. A reset closes the
+                                                      access in the cycle in which it clears ready,
+                                                      and BIST cannot start while an access is open.
+``sic_sram_256x64``  ``check_valid && (rdata !=       The BIST comparator fails only on a memory
+                     expect_pattern)`` (fail arm)     that returns a wrong word. The bench's memory
+                                                      model has no faults, and ``make bist-fault``
+                                                      drives this arm with faulty models.
+===================  ===============================  ==============================================
+
+5. Own Tests
 ============
 
 The tests below sit outside the sign-off bench, because they need a faulty
@@ -114,9 +161,9 @@ Target                  What it checks                                          
 ``make check-cases``    The flow's checks and the floorplan check                        Small bad layouts and constraints
 ======================  ===============================================================  =====================================
 
-5. Not Run Yet
+6. Not Run Yet
 ==============
 
-Coverage, gate-level simulation of the synthesized and final netlists, the
-scan shift simulation through all 16 chains and the equivalence checks have
-not been run. They belong to the first full pass.
+Gate-level simulation of the synthesized and final netlists, the scan shift
+simulation through all 16 chains and the equivalence checks have not been
+run. They belong to the first full pass.
