@@ -34,8 +34,10 @@ openroad = openroad -exit -no_init -threads $(THREADS)
 .PHONY: help
 help:
 	@echo "Flow     sic_chain-synth sic_chain-floorplan sic_chain-place sic_chain-grt sic_chain-timing"
-	@echo "         sic_chain-cts sic_chain-route"
-	@echo "         melfi_sic-synth"
+	@echo "         sic_chain-cts sic_chain-route sic_chain-final"
+	@echo "         melfi_sic-views melfi_sic-synth melfi_sic-place melfi_sic-cts melfi_sic-final"
+	@echo "Hand-off handoff (GDS, LEF, Liberty a corner, netlist, SPEF, SDC a mode of each level)"
+	@echo "Sign-off signoff (rebuilds both levels, runs signoff on each and the own checks)"
 	@echo "Checks   check-floorplan check-cases sic_chain-early melfi_sic-early"
 	@echo "CI       ci"
 	@echo "Clean    sic_chain-clean melfi_sic-clean"
@@ -46,7 +48,7 @@ help:
 # Each ORFS stage stops the run on a constraint that matches nothing, an
 # unconstrained endpoint, an illegal macro or an unconnected supply.
 .PHONY: sic_chain-synth sic_chain-floorplan sic_chain-place sic_chain-grt sic_chain-timing
-.PHONY: sic_chain-cts sic_chain-route sic_chain-clean
+.PHONY: sic_chain-cts sic_chain-route sic_chain-final sic_chain-clean
 
 sic_chain-synth:
 	$(call orfs,sic_chain) synth
@@ -76,12 +78,19 @@ sic_chain-timing: sic_chain-place
 	cat build/sic_chain/reports/asap7/sic_chain/base/mode_timing.rpt
 
 # The tree, with the memories' clock pins hung on it, and the repair after
-# it, then global and detailed routing.
+# it, then global and detailed routing, the final database, its parasitics
+# and the GDS.
 sic_chain-cts: sic_chain-place
 	$(call orfs,sic_chain) cts
 
 sic_chain-route: sic_chain-cts
 	$(call orfs,sic_chain) route
+
+sic_chain-final: sic_chain-route
+	$(call orfs,sic_chain) finish
+
+$(call results,sic_chain)/6_final.odb:
+	$(call orfs,sic_chain) finish
 
 sic_chain-clean:
 	rm -rf build/sic_chain
@@ -90,35 +99,33 @@ sic_chain-clean:
 # melfi_sic top level
 # ----------------------------------------------------------------------------
 .PHONY: melfi_sic-views melfi_sic-synth melfi_sic-place melfi_sic-timing melfi_sic-place-early
-.PHONY: melfi_sic-scan melfi_sic-grt melfi_sic-image melfi_sic-clean
+.PHONY: melfi_sic-scan melfi_sic-grt melfi_sic-image melfi_sic-clean melfi_sic-cts melfi_sic-final
 
 top_results = $(call results,melfi_sic)
 top_reports = build/melfi_sic/reports/asap7/melfi_sic/base
 
-# Partition views
+# Views of a routed level
 # An abstract and one timing model a corner, each written in a session of
-# its own from a copy of the placed partition, which the partition's own
-# runs then leave alone.
-VIEWS_DIR       = build/views/sic_chain
-PARTITION_ODB  ?= $(call results,sic_chain)/3_place.odb
+# its own from the level's final database and parasitics.
 VIEW_CORNERS    = SS TT FF
-partition_copy  = $(VIEWS_DIR)/sic_chain.odb
-partition_views = $(VIEWS_DIR)/sic_chain.lef $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/sic_chain_$(corner).lib)
+views_of        = build/views/$(1)/$(1).lef $(foreach corner,$(VIEW_CORNERS),build/views/$(1)/$(1)_$(corner).lib)
+write_views     = for corner in $(VIEW_CORNERS); do \
+	  $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	    DESIGN_CONFIG=flow/$(1)/config.mk WORK_HOME=build/views/$(1)/work \
+	    NUM_CORES=$(THREADS) DONT_USE_CELLS="$(DONT_USE)" DESIGN_RTL="$(RTL_FILES)" \
+	    VIEW_LEVEL=$(1) VIEW_CORNER=$$corner VIEWS_DIR=build/views/$(1) \
+	    VIEW_ODB=$(call results,$(1))/6_final.odb VIEW_SPEF=$(call results,$(1))/6_final.spef \
+	    VIEW_SDC=constraints/$(1)/flow.sdc VIEW_LIBS_$$corner="$(2)" \
+	    RUN_SCRIPT=flow/common/views.tcl RUN_LOG_NAME_STEM=views_$$corner run > /dev/null; \
+	done
+
+partition_views = $(call views_of,sic_chain)
 
 melfi_sic-views: $(partition_views)
 
-$(partition_copy): $(PARTITION_ODB)
-	mkdir -p $(VIEWS_DIR)
-	cp $< $@
-
-$(partition_views) &: $(partition_copy) flow/melfi_sic/partition_views.tcl $(wildcard constraints/sic_chain/*.sdc)
-	for corner in $(VIEW_CORNERS); do \
-	  $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-	    DESIGN_CONFIG=flow/sic_chain/config.mk WORK_HOME=$(VIEWS_DIR)/work \
-	    NUM_CORES=$(THREADS) DONT_USE_CELLS="$(DONT_USE)" DESIGN_RTL="$(RTL_FILES)" \
-	    VIEW_CORNER=$$corner VIEWS_DIR=$(VIEWS_DIR) PARTITION_ODB=$(partition_copy) \
-	    RUN_SCRIPT=flow/melfi_sic/partition_views.tcl RUN_LOG_NAME_STEM=views_$$corner run > /dev/null; \
-	done
+$(partition_views) &: $(call results,sic_chain)/6_final.odb flow/common/views.tcl $(wildcard constraints/sic_chain/*.sdc)
+	mkdir -p build/views/sic_chain
+	$(call write_views,sic_chain,)
 	ls -l $(partition_views)
 
 melfi_sic-synth:
@@ -132,6 +139,17 @@ melfi_sic-place: $(partition_views)
 	fi
 	$(call orfs,melfi_sic) place
 
+# The top's trees, balanced to the partitions' insertion delay, the repair
+# after them, routing, the final database and the GDS.
+melfi_sic-cts: melfi_sic-place
+	$(call orfs,melfi_sic) cts
+
+melfi_sic-final: melfi_sic-cts
+	$(call orfs,melfi_sic) finish
+
+$(top_results)/6_final.odb: $(partition_views)
+	$(call orfs,melfi_sic) finish
+
 # Setup slack of the placed top at SS in each sign-off mode, on the
 # partition views. Paths inside the partitions are not in these figures.
 melfi_sic-timing: melfi_sic-place
@@ -143,7 +161,7 @@ melfi_sic-timing: melfi_sic-place
 
 # Each top chain through its partition chain, at most 1,600 flops.
 melfi_sic-scan: melfi_sic-place
-	FLOW_LIBRARY=flow/common PARTITION_ODB=$(partition_copy) TOP_ODB=$(top_results)/3_place.odb \
+	FLOW_LIBRARY=flow/common PARTITION_ODB=$(call results,sic_chain)/6_final.odb TOP_ODB=$(top_results)/3_place.odb \
 	  REPORT=$(top_reports)/scan_lengths.rpt $(openroad) flow/melfi_sic/scan_lengths.tcl
 
 melfi_sic-place-early: melfi_sic-place
@@ -161,6 +179,57 @@ melfi_sic-image: melfi_sic-place
 
 melfi_sic-clean:
 	rm -rf build/melfi_sic
+
+# ----------------------------------------------------------------------------
+# Routed checks
+# ----------------------------------------------------------------------------
+# The floorplan and scan targets and the SLVT share on the routed partition,
+# whose utilization sets the outline at freeze.
+.PHONY: sic_chain-routed-checks melfi_sic-routed-checks
+
+sic_chain-routed-checks: $(call results,sic_chain)/6_final.odb
+	LEVEL=sic_chain ODB=$< CONFIG=flow/sic_chain/config.mk $(openroad) scripts/check_floorplan.tcl
+	ODB=$< LIMIT=25 $(openroad) scripts/slvt_share.tcl
+
+# The scan shift through every chain on both routed netlists
+melfi_sic-routed-checks: $(top_results)/6_final.odb
+	$(MAKE) --no-print-directory scan-shift
+
+# ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+# GDS, abstract, Liberty a corner, netlist, parasitics and one SDC a mode of
+# each level, in build/handoff/LEVEL.
+.PHONY: handoff handoff-sic_chain handoff-melfi_sic
+MODES = func scan bist
+
+handoff: handoff-sic_chain handoff-melfi_sic
+
+define handoff_level
+	mkdir -p build/handoff/$(1)
+	cp $(call results,$(1))/6_final.gds build/handoff/$(1)/$(1).gds
+	cp $(call results,$(1))/6_final.v build/handoff/$(1)/$(1).v
+	cp $(call results,$(1))/6_final.spef build/handoff/$(1)/$(1).spef
+	cp build/views/$(1)/$(1).lef $(foreach corner,$(VIEW_CORNERS),build/views/$(1)/$(1)_$(corner).lib) build/handoff/$(1)/
+	for mode in $(MODES); do \
+	  $(call orfs,$(1)) MODE=$$mode HANDOFF_SDC=build/handoff/$(1)/$(1)_$$mode.sdc \
+	    RUN_SCRIPT=flow/common/mode_sdc.tcl RUN_LOG_NAME_STEM=handoff_sdc_$$mode run > /dev/null; \
+	done
+	ls -l build/handoff/$(1)
+endef
+
+handoff-sic_chain: $(partition_views)
+	$(call handoff_level,sic_chain)
+
+top_views = $(call views_of,melfi_sic)
+
+$(top_views) &: $(top_results)/6_final.odb $(partition_views) flow/common/views.tcl $(wildcard constraints/melfi_sic/*.sdc)
+	mkdir -p build/views/melfi_sic
+	$(call write_views,melfi_sic,build/views/sic_chain/sic_chain_$$corner.lib)
+	ls -l $(top_views)
+
+handoff-melfi_sic: $(top_views)
+	$(call handoff_level,melfi_sic)
 
 # ----------------------------------------------------------------------------
 # Checks
@@ -200,5 +269,7 @@ slvt-share: sic_chain-place
 	! ODB=$(call results,sic_chain)/3_place.odb LIMIT=1 $(openroad) scripts/slvt_share.tcl
 
 include tb/bench.mk
+include tests/scan_shift.mk
 
 include flow/ci.mk
+include flow/signoff.mk

@@ -193,16 +193,58 @@ verdict memories [expr {![llength $wrong]}] "$memories memories [lrange $wrong 0
 # Scan chains
 # ----------------------------------------------------------------------------
 # Follow each chain from scan_in[i] through SI and QN (and a lockup latch's
-# D and Q) to scan_out[i].
+# D and Q) to scan_out[i]. Repair and hold buffers on the way are passed
+# through, searched breadth first, so that a buffer that also drives
+# functional loads cannot lead the trace off the chain.
+proc scan_element {iterm} {
+  set pin [[$iterm getMTerm] getName]
+  set master [[[$iterm getInst] getMaster] getName]
+  return [expr {($pin eq "SI" && [string match SDFH* $master]) || ($pin eq "D" && [string match DLL* $master])}]
+}
+
 proc next_in_chain {net} {
-  foreach iterm [$net getITerms] {
-    set pin [[$iterm getMTerm] getName]
-    set master [[[$iterm getInst] getMaster] getName]
-    if {($pin eq "SI" && [string match SDFH* $master]) || ($pin eq "D" && [string match DLL* $master])} {
-      return $iterm
+  set nets [list $net]
+  for {set depth 0} {$depth < 8 && [llength $nets]} {incr depth} {
+    set further {}
+    foreach net $nets {
+      foreach iterm [$net getITerms] {
+        if {[scan_element $iterm]} {
+          return [list $iterm $net]
+        }
+      }
+      foreach iterm [$net getITerms] {
+        set master [[[$iterm getInst] getMaster] getName]
+        if {[$iterm isInputSignal] && [regexp {^(BUF|HB)} $master]} {
+          lappend further [[$iterm getInst] findITerm Y]
+        }
+      }
     }
+    set nets [lmap iterm $further {$iterm getNet}]
   }
   return ""
+}
+
+proc reaches_port {net port} {
+  if {$port eq "NULL"} {
+    return 0
+  }
+  set nets [list $net]
+  for {set depth 0} {$depth < 8 && [llength $nets]} {incr depth} {
+    set further {}
+    foreach net $nets {
+      if {[$port getNet] eq $net} {
+        return 1
+      }
+      foreach iterm [$net getITerms] {
+        set master [[[$iterm getInst] getMaster] getName]
+        if {[$iterm isInputSignal] && [regexp {^(BUF|HB)} $master]} {
+          lappend further [[[$iterm getInst] findITerm Y] getNet]
+        }
+      }
+    }
+    set nets $further
+  }
+  return 0
 }
 
 set chains [dict get $target scan_chains]
@@ -221,13 +263,13 @@ for {set index 0} {[$block findBTerm "scan_in\[$index\]"] ne "NULL"} {incr index
   set length 0
   set end ""
   while {$net ne "NULL"} {
-    set out [$block findBTerm "scan_out\[$index\]"]
-    if {$out ne "NULL" && [$out getNet] eq $net} {
+    if {[reaches_port $net [$block findBTerm "scan_out\[$index\]"]]} {
       set end $index
       break
     }
-    set iterm [next_in_chain $net]
-    if {$iterm eq "" || $length > 100000} break
+    set found [next_in_chain $net]
+    if {$found eq "" || $length > 100000} break
+    set iterm [lindex $found 0]
     set inst [$iterm getInst]
     if {[string match SDFH* [[$inst getMaster] getName]]} {
       incr length

@@ -1,10 +1,10 @@
 # ----------------------------------------------------------------------------
-# partition_views.tcl  Abstract and timing views of the placed partition
+# views.tcl  Abstract and timing views of a routed level
 # ----------------------------------------------------------------------------
 
+set level   $::env(VIEW_LEVEL)
 set corner  $::env(VIEW_CORNER)
 set views   $::env(VIEWS_DIR)
-set partition sic_chain
 
 # Libraries of one corner
 # Each corner runs in a session of its own. With several corners loaded,
@@ -15,36 +15,39 @@ set corner_libs [dict get {
   TT TC_NLDM_LIB_FILES
   FF BC_NLDM_LIB_FILES
 } $corner]
-foreach lib [concat $::env($corner_libs) $::env(SRAM_LIB)] {
+foreach lib [concat $::env($corner_libs) $::env(SRAM_LIB) $::env(VIEW_LIBS_$corner)] {
   read_liberty $lib
 }
-read_db $::env(PARTITION_ODB)
+read_db $::env(VIEW_ODB)
 
-# Partition constraints
-# The views are written from the partition's flow constraints with the test
+# Constraints
+# The views are written from the level's flow constraints with the test
 # pins free, so that the scan and clock-gate arcs are in the model. The
-# partition's set_driving_cell lines are skipped, because write_timing_model
-# counts an input's driver into every arc (25 ps on the clock port), and the
-# top times its own drivers.
-rename set_driving_cell partition_set_driving_cell
+# set_driving_cell lines are skipped, because write_timing_model counts an
+# input's driver into every arc (25 ps on the clock port), and the level
+# above times its own drivers.
+rename set_driving_cell level_set_driving_cell
 proc set_driving_cell {args} {}
-read_sdc constraints/$partition/flow.sdc
+set ::clock_tree_built 1
+read_sdc $::env(VIEW_SDC)
 rename set_driving_cell {}
-rename partition_set_driving_cell set_driving_cell
+rename level_set_driving_cell set_driving_cell
+set_propagated_clock [all_clocks]
 
-source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
+# Routed parasitics
+read_spef $::env(VIEW_SPEF)
+report_parasitic_annotation
 
 # Timing model
 set_clock_latency -source 0 [all_clocks]
-write_timing_model -library_name ${partition}_$corner -cell_name $partition \
-  $views/${partition}_$corner.lib
-puts "View: $views/${partition}_$corner.lib"
+write_timing_model -library_name ${level}_$corner -cell_name $level \
+  $views/${level}_$corner.lib
+puts "View: $views/${level}_$corner.lib"
 
 # Abstract
-# Every layer that the partition uses is blocked over its whole outline, so
-# the top crosses it only on M7 and above.
+# Every layer that the level uses is blocked over its whole outline, so the
+# level above crosses it only on higher layers.
 if {$corner eq "SS"} {
-  write_abstract_lef -bloat_occupied_layers $views/$partition.lef
-  puts "View: $views/$partition.lef"
+  write_abstract_lef -bloat_occupied_layers $views/$level.lef
+  puts "View: $views/$level.lef"
 }

@@ -71,3 +71,14 @@ export POST_GLOBAL_PLACE_TCL = $(LEVEL_DIR)/scan_stitch.tcl
 # in the channel or over a partition, more than the legalizer's default
 # 100 rows from the spine band. The legalizer may move cells that far.
 export DETAIL_PLACEMENT_ARGS = -max_displacement {500 600}
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+# The repair follows the tree in the same hook, once the port budgets can
+# count from the tree's mean arrival.
+export PRE_CTS_TCL         = $(LEVEL_DIR)/clock.tcl
+export POST_CTS_TCL        = $(LEVEL_DIR)/clock_repair.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export CTS_BUF_LIST        = BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
+export HOLD_SLACK_MARGIN   = 10
