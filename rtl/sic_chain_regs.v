@@ -74,7 +74,20 @@ module sic_chain_regs #(
     wire        start      = request_valid & ~tap_open & ~command_open;
     wire        read       = ~request_write;
     wire        tap_range  = (tap_index < TAP_COUNT[4:0]);
-    wire [31:0] tap_value  = taps[32*tap_index +: 32];
+
+    // The selected tap is registered, because the select from TAP_INDEX
+    // and the response logic behind it miss the sample clock in one cycle.
+    // A TAP_DATA read returns the tap as it stood one cycle before the
+    // request reached the partition, which is still a cycle of the access.
+    reg  [31:0] tap_value;
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            tap_value <= 32'd0;
+        end else begin
+            tap_value <= taps[32*tap_index +: 32];
+        end
+    end
 
     reg  [1:0]  status;
     reg  [31:0] rdata;
