@@ -44,3 +44,11 @@ export MACRO_ROWS_HALO_Y   = 2
 export GPL_TIMING_DRIVEN   = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export SKIP_REPORT_METRICS = 0
+
+# ----------------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------------
+# Sign-off holds every pin to the library's 320 ps transition, and repair
+# after routing left a few pins 2 to 16 ps over it without a margin.
+export SLEW_MARGIN         = 10
+export CAP_MARGIN          = 10

@@ -197,13 +197,27 @@ proc stitch {chain head} {
   return $net
 }
 
-# Drive an output port from a chain's last net. A tie cell left without
-# a load is removed.
+# Drive an output port from a chain's last net through a buffer of its
+# own, because the last flop also drives functional loads and the port
+# must not load them. The buffer goes by the port and is legalized with
+# the rest. A tie cell left without a load is removed.
 proc drive_port {port net} {
-  set bterm [[ord::get_db_block] findBTerm $port]
-  set old   [$bterm getNet]
-  $bterm connect $net
-  if {$old ne "NULL" && $old ne $net && ![llength [$old getBTerms]]} {
+  set block  [ord::get_db_block]
+  set bterm  [$block findBTerm $port]
+  set old    [$bterm getNet]
+  set name   [string map {[ _ ] {}} $port]_buffer
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_L] $name]
+  set output [odb::dbNet_create $block ${name}_net]
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $output
+  $bterm connect $output
+  set box  [$bterm getBBox]
+  set core [$block getCoreArea]
+  set x [expr {min(max([$box xMin], [$core xMin]), [$core xMax] - [[$buffer getMaster] getWidth])}]
+  set y [expr {min(max([$box yMin], [$core yMin]), [$core yMax] - [[$buffer getMaster] getHeight])}]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  if {$old ne "NULL" && ![llength [$old getBTerms]]} {
     set loads [lmap iterm [$old getITerms] {
       if {[$iterm isOutputSignal]} continue
       set iterm
