@@ -99,7 +99,7 @@ sic_chain-clean:
 # melfi_sic top level
 # ----------------------------------------------------------------------------
 .PHONY: melfi_sic-views melfi_sic-synth melfi_sic-place melfi_sic-timing melfi_sic-place-early
-.PHONY: melfi_sic-scan melfi_sic-grt melfi_sic-image melfi_sic-clean melfi_sic-cts melfi_sic-final
+.PHONY: melfi_sic-scan melfi_sic-grt melfi_sic-clean melfi_sic-cts melfi_sic-final
 
 top_results = $(call results,melfi_sic)
 top_reports = build/melfi_sic/reports/asap7/melfi_sic/base
@@ -172,10 +172,15 @@ melfi_sic-grt: melfi_sic-place
 	$(call orfs,melfi_sic) RUN_SCRIPT=flow/common/global_route.tcl RUN_LOG_NAME_STEM=global_route run
 	cat $(top_reports)/global_route_check.rpt
 
-melfi_sic-image: melfi_sic-place
-	QT_QPA_PLATFORM=offscreen ODB=$(top_results)/3_place.odb IMAGE=$(top_reports)/placed_full.png \
-	  $(openroad) flow/melfi_sic/image.tcl
-	convert $(top_reports)/placed_full.png -resize 900x build/melfi_sic/placed.png
+# Pictures of both routed levels for the documents
+.PHONY: images
+images: $(call results,sic_chain)/6_final.odb $(top_results)/6_final.odb
+	mkdir -p build/images
+	for level in sic_chain melfi_sic; do \
+	  QT_QPA_PLATFORM=offscreen ODB=$(call results,$$level)/6_final.odb IMAGE=build/images/$${level}_full.png \
+	    $(openroad) flow/common/image.tcl; \
+	  convert build/images/$${level}_full.png -resize 900x build/images/$$level.png; \
+	done
 
 melfi_sic-clean:
 	rm -rf build/melfi_sic
@@ -191,9 +196,13 @@ sic_chain-routed-checks: $(call results,sic_chain)/6_final.odb
 	LEVEL=sic_chain ODB=$< CONFIG=flow/sic_chain/config.mk $(openroad) scripts/check_floorplan.tcl
 	ODB=$< LIMIT=25 $(openroad) scripts/slvt_share.tcl
 
-# The scan shift through every chain on both routed netlists
+# The scan shift through every chain on both routed netlists, flat timing
+# with the memory paths on the parasitics of both signoff runs, and the
+# channels between the partitions
 melfi_sic-routed-checks: $(top_results)/6_final.odb
 	$(MAKE) --no-print-directory scan-shift
+	$(MAKE) --no-print-directory flat-timing
+	$(MAKE) --no-print-directory channel-widths
 
 # ----------------------------------------------------------------------------
 # Hand-off views
@@ -270,6 +279,7 @@ slvt-share: sic_chain-place
 
 include tb/bench.mk
 include tests/scan_shift.mk
+include scripts/flat_timing.mk
 
 include flow/ci.mk
 include flow/signoff.mk

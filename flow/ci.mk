@@ -3,7 +3,7 @@
 # ----------------------------------------------------------------------------
 
 CI_DIR   := build/ci
-FUNCTION := lock,design,bench,mutants
+FUNCTION := lock,design,bench,mutants,coverage
 CI_STEPS := function-melfi_sic function-sic_chain bist-fault reset-x check-cases \
             sic_chain-flow melfi_sic-early
 

@@ -31,3 +31,8 @@ set_output_delay {*}$sample_clock -min 0   [get_ports {scan_out[*]}]
 set_multicycle_path -setup 12 -from [get_ports scan_en]
 # Hold check returned to the launch edge of the twelve-cycle setup above.
 set_multicycle_path -hold 11 -from [get_ports scan_en]
+
+# The ring-domain flops shift on clk through the clock mux, and scan_en is
+# held low whenever ring_clk runs them, so paths from the scan pins to
+# ring_clk are not real. Shift is timed in the scan mode.
+set_false_path -from [get_ports {scan_en scan_in[*]}] -to [get_clocks ring_clk]

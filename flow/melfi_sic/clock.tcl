@@ -8,9 +8,9 @@ source $::env(LEVEL_DIR)/setup.tcl
 # run on M5 at about 19.
 set_wire_rc -clock -layer M5
 
-# Partition clock pins
-# Each partition's timing view carries its own tree's insertion delay on
-# its clk pin, and the tree builder balances the spine registers to it.
-if {![llength [get_lib_pins -quiet */$::partition_master/clk]]} {
-  error "no timing view of $::partition_master is loaded"
-}
+# The partitions' clock pins come off the net, so that the tree builder
+# balances the spine registers among themselves. Its own balancing against
+# the views' insertion delay put the partition pins 470 ps down a macro
+# tree, 330 ps behind the spine registers. clock_repair.tcl feeds the pins
+# from a trunk of their own and delays the register tree to match.
+set ::detached_partitions [detach_clock_pins $::partition_master clk]

@@ -1,9 +1,110 @@
 # ----------------------------------------------------------------------------
-# clock_repair.tcl  Timing repair after the top's clock trees
+# clock_repair.tcl  Partition clock trunk and repair after the tree
 # ----------------------------------------------------------------------------
 
 source $::env(LEVEL_DIR)/setup.tcl
 
+set block    [ord::get_db_block]
+set clk_net  [[$block findBTerm clk] getNet]
+set trunk_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
+set delay_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
+
+# A placed clock buffer on net input, driving a new net of the given name.
+proc clock_buffer {master name input x y} {
+  set block [ord::get_db_block]
+  set inst [odb::dbInst_create $block $master $name]
+  set output [odb::dbNet_create $block ${name}_net]
+  $output setSigType CLOCK
+  [$inst findITerm A] connect $input
+  [$inst findITerm Y] connect $output
+  $inst setLocation [dbu $x] [dbu $y]
+  $inst setPlacementStatus PLACED
+  return $output
+}
+
+# ----------------------------------------------------------------------------
+# Partition trunk
+# ----------------------------------------------------------------------------
+# clk enters at the west end of the spine, where a root buffer drives the
+# trunk to the middle of the spine. The trunk splits into two equal
+# branches, one to each pair, and each branch buffer sits midway between
+# its pair's north and south clock pins.
+set clk_pin   [[$block findBTerm clk] getBBox]
+set spine_y   [um [expr {([$clk_pin yMin] + [$clk_pin yMax]) / 2}]]
+set die_x     [um [[$block getDieArea] xMax]]
+set pair_x    [dict create]
+foreach {name side row orientation} $::partitions {
+  lassign [[[$block findInst $name] findITerm clk] getAvgXY] found x y
+  dict lappend pair_x $side [um $x]
+}
+puts "Clock: partition pins at x [dict get $pair_x west] (west) and [dict get $pair_x east] (east)"
+
+set head_x  [expr {[um [[$block getCoreArea] xMin]] + 2.0}]
+set root    [clock_buffer $trunk_master clk_root $clk_net $head_x $spine_y]
+set trunk   [clock_buffer $trunk_master clk_trunk $root [expr {$die_x / 2}] $spine_y]
+foreach side {west east} {
+  set xs [dict get $pair_x $side]
+  set branch_x [expr {([lindex $xs 0] + [lindex $xs 1]) / 2}]
+  set branch($side) [clock_buffer $trunk_master clk_branch_$side $trunk $branch_x $spine_y]
+}
+foreach {name side row orientation} $::partitions {
+  [[$block findInst $name] findITerm clk] connect $branch($side)
+}
+
+# ----------------------------------------------------------------------------
+# Spine register delay
+# ----------------------------------------------------------------------------
+# The spine registers are balanced to the partitions' registers, which sit
+# the view's insertion delay behind their clock pins. Buffers go in one at
+# a time at the head of the register tree until the registers' mean arrival
+# at SS reaches the partition pins' mean arrival plus that delay.
+source /opt/signoff/sdc.tcl
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+set insertion ""
+foreach lib $::env(SLOW_LIB_FILES) {
+  if {[file tail $lib] ne "$::partition_master\_SS.lib"} continue
+  set text [read [set channel [open $lib]]][close $channel]
+  regexp {max_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"\)} $text -> insertion
+}
+if {$insertion eq ""} {
+  error "no max_clock_tree_path in the slow view of $::partition_master"
+}
+
+proc pin_arrival {name} {
+  return [get_property [get_pins $name] arrival_max_rise]
+}
+set pin_mean 0.0
+foreach {name side row orientation} $::partitions {
+  set pin_mean [expr {$pin_mean + [pin_arrival $name/clk] / 4.0}]
+}
+set target [expr {$pin_mean + $insertion}]
+
+set head_loads [lmap iterm [$clk_net getITerms] {
+  if {[[$iterm getInst] getName] eq "clk_root"} continue
+  set iterm
+}]
+set delays 0
+set tree_input $clk_net
+while {[set mean [mean_clock_arrival clk slow]] < $target - 10.0} {
+  if {$delays == 20} {
+    error "the register tree reaches [format %.1f $mean] ps after 20 delay buffers, short of [format %.1f $target] ps"
+  }
+  set tree_input [clock_buffer $delay_master clk_delay_$delays $tree_input $head_x $spine_y]
+  foreach iterm $head_loads {
+    $iterm disconnect
+    $iterm connect $tree_input
+  }
+  incr delays
+  estimate_parasitics -placement
+}
+puts [format "Clock: partition pins at %.1f ps, registers inside them at %.1f ps, spine registers at %.1f ps after %d delay buffers" \
+  $pin_mean $target $mean $delays]
+
+# ----------------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------------
 # The port budgets count from the tree's mean arrival, which exists only
 # now. The flow has dropped SDC_FILE by this step.
 set ::clock_tree_built 1
@@ -11,7 +112,10 @@ source $::sdc_file
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-repair_timing_helper
+# The sample ports' hold, counted from the spine registers' mean arrival,
+# takes a few buffers on each of about 600 inputs, more than the stock
+# limit of a fifth of the top's instances.
+repair_timing_helper -max_buffer_percent 60
 detailed_placement
 check_placement -verbose
 

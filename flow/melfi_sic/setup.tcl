@@ -4,7 +4,7 @@
 # Sourced by every hook of this level. ORFS sources hooks inside a
 # procedure, so the settings are global.
 
-foreach file {checks scan} {
+foreach file {checks scan clock} {
   source $::env(FLOW_LIBRARY)/$file.tcl
 }
 source $::env(LEVEL_DIR)/procs.tcl

@@ -1,0 +1,174 @@
+# ----------------------------------------------------------------------------
+# flat_timing_summary.tcl  Judges the flat timing sessions of melfi_sic
+# ----------------------------------------------------------------------------
+# An unparsed line or an unfinished session fails the check, like a missed
+# path.
+
+set output_dir    $::env(OUTPUT_DIR)
+set sessions      $::env(SESSIONS)
+set memory_margin $::env(MEMORY_MARGIN_PS)
+set report_file   [expr {[info exists ::env(REPORT)] ? $::env(REPORT) : "$output_dir/summary.rpt"}]
+set partitions    {u_chain0 u_chain1 u_chain2 u_chain3}
+set failures      {}
+
+proc fail {message} {
+  lappend ::failures $message
+}
+
+proc number {value} {
+  string is double -strict $value
+}
+
+# ----------------------------------------------------------------------------
+# Session files
+# ----------------------------------------------------------------------------
+set rows    {}
+set inputs  {}
+set memory_slack {}
+foreach session $sessions {
+  lassign [split $session _] mode corner
+  set file $output_dir/$session.txt
+  if {![file readable $file]} {
+    fail "$session: no result file $file"
+    continue
+  }
+  set channel [open $file]
+  set lines [split [string trim [read $channel]] \n]
+  close $channel
+
+  set figures {}
+  set spef_read {}
+  set ended 0
+  foreach line $lines {
+    if {[regexp {^session (\S+) (\S+)$} $line -> file_mode file_corner]} {
+      if {$file_mode ne $mode || $file_corner ne $corner} {
+        fail "$session: file holds session $file_mode $file_corner"
+      }
+    } elseif {[regexp {^error (.*)$} $line -> message]} {
+      fail "$session: $message"
+    } elseif {[regexp {^netlist (top|partition) (\S+)$} $line -> level path]} {
+      dict set inputs "$level netlist" $path
+    } elseif {[regexp {^spef (\S+) warnings (\d+) file (\S+)$} $line -> level warnings path]} {
+      dict set spef_read $level $warnings
+      dict set inputs "$level parasitics $corner" $path
+      if {$warnings} {
+        fail "$session: $warnings warnings reading $path for $level"
+      }
+    } elseif {[regexp {^(\w+) (\S+)$} $line -> key value]} {
+      dict set figures $key $value
+    } elseif {[regexp {^memory (\S+) (into|out) (\S+)$} $line -> memory direction slack]} {
+      dict set memory_slack $memory ${mode}_$direction $slack
+    } elseif {$line eq "end"} {
+      set ended 1
+    } else {
+      fail "$session: unparsed line '$line'"
+    }
+  }
+  if {!$ended} {
+    fail "$session: the sta session did not finish, see $output_dir/$session.log"
+    continue
+  }
+
+  # Parasitics read in full
+  foreach level [list top {*}$partitions] {
+    if {![dict exists $spef_read $level]} {
+      fail "$session: no parasitics read for $level"
+    }
+  }
+  foreach key {unannotated_drivers partially_unannotated_drivers sdc_warnings} {
+    if {![dict exists $figures $key] || ![string is integer -strict [dict get $figures $key]]} {
+      fail "$session: no $key figure"
+    } elseif {[dict get $figures $key] != 0} {
+      fail "$session: $key [dict get $figures $key]"
+    }
+  }
+
+  # Slack
+  set sides [expr {$corner eq "SS" ? {setup hold} : {hold}}]
+  set row [list $mode $corner]
+  foreach side {setup hold} {
+    if {$side ni $sides} {
+      lappend row - - -
+      continue
+    }
+    foreach key [list ${side}_wns_ps ${side}_tns_ps ${side}_failing] {
+      set value [expr {[dict exists $figures $key] ? [dict get $figures $key] : "missing"}]
+      lappend row $value
+      if {![number $value]} {
+        fail "$session: $key is $value"
+      }
+    }
+    set worst [dict get $figures ${side}_wns_ps]
+    set failing [dict get $figures ${side}_failing]
+    if {[number $worst] && $worst < 0} {
+      fail "$session: $side slack $worst ps on $failing endpoints"
+    }
+  }
+  set unconstrained [expr {[dict exists $figures unconstrained] ? [dict get $figures unconstrained] : "missing"}]
+  if {![string is integer -strict $unconstrained]} {
+    fail "$session: unconstrained endpoint count is $unconstrained"
+  }
+  lappend row $unconstrained
+
+  if {$corner eq "SS" && $mode in {func bist}} {
+    if {![dict exists $figures memories] || [dict get $figures memories] != 8} {
+      fail "$session: [expr {[dict exists $figures memories] ? [dict get $figures memories] : "no"}] memories found, not 8"
+    }
+  }
+  lappend rows $row
+}
+
+# Memory paths
+set memory_rows {}
+foreach memory [lsort [dict keys $memory_slack]] {
+  set row [list $memory]
+  foreach column {func_into func_out bist_into bist_out} {
+    set slack [expr {[dict exists $memory_slack $memory $column] ? [dict get $memory_slack $memory $column] : "missing"}]
+    lappend row $slack
+    if {![number $slack]} {
+      fail "$memory: $column path is $slack"
+    } elseif {$slack < $memory_margin} {
+      fail "$memory: $column slack $slack ps, under $memory_margin ps"
+    }
+  }
+  lappend memory_rows $row
+}
+
+# ----------------------------------------------------------------------------
+# Report
+# ----------------------------------------------------------------------------
+set report [open $report_file w]
+puts $report "Flat timing of melfi_sic with u_chain0 to u_chain3 linked in"
+puts $report ""
+if {[info exists ::env(NOTE)] && $::env(NOTE) ne ""} {
+  puts $report $::env(NOTE)
+  puts $report ""
+}
+puts $report "Inputs"
+dict for {name path} $inputs {
+  puts $report [format "  %-24s %s" $name $path]
+}
+puts $report ""
+puts $report "Slack by mode and corner (ps), OCV 5% and 10% on the memories"
+puts $report [format "  %-5s %-6s %12s %14s %8s %12s %14s %8s %14s" \
+  mode corner setup_wns setup_tns failing hold_wns hold_tns failing unconstrained]
+foreach row $rows {
+  puts $report [format "  %-5s %-6s %12s %14s %8s %12s %14s %8s %14s" {*}$row]
+}
+puts $report ""
+puts $report "Worst setup slack of memory paths at SS (ps), margin $memory_margin"
+puts $report [format "  %-28s %10s %10s %10s %10s" memory func_into func_out bist_into bist_out]
+foreach row $memory_rows {
+  puts $report [format "  %-28s %10s %10s %10s %10s" {*}$row]
+}
+puts $report ""
+foreach message $failures {
+  puts $report "FAIL $message"
+}
+puts $report [expr {[llength $failures] ? "FLAT TIMING FAIL" : "FLAT TIMING PASS"}]
+close $report
+
+set channel [open $report_file]
+puts -nonewline [read $channel]
+close $channel
+exit [expr {[llength $failures] ? 1 : 0}]
