@@ -36,7 +36,13 @@ Taps per pair            K = 5 * ``LANES`` = 10
 Loop delay               0 to 255 samples
 Beam states              16
 Latency                  23 cycles, ``in_strobe`` to ``out_strobe``
+Partition outline        122.58 x 122.04 um (section 8.1)
+Die                      258.228 x 266.49 um (section 8.1)
 =======================  ===================================================
+
+The RTL is frozen at commit b52c85e. A later change to it needs a reason
+from a report, a review finding or a failing test, and is recorded with that
+reason in the run records.
 
 2. Function
 ===========
@@ -350,6 +356,34 @@ partition's ports face the spine.
 
 The 3% static drop limit is shared as 2% for the top and 1% for each
 partition, with each memory taken as 2 mW.
+
+8.1 Outline and die
+-------------------
+
+The partition outline is fixed at RTL freeze from the first routed
+partition (run 14). Its cells after scan, the tree and repair, with taps,
+hold buffers and both memories, cover 7,776 um2, and at 54% utilization
+they need a core of 14,400 um2. The core height is set first, because the
+memories sit flush with the top edge and their M4 pins must fall on M4
+tracks. That holds for heights that differ by whole steps of 2.16 um (8 rows
+of 0.27 um, or 15 M4 tracks of 0.144 um), and the step nearest a square core
+gives 119.88 um. The width is then rounded up to a whole number of 0.054 um
+sites. A margin of 1.08 um (4 rows) surrounds the core.
+
+==========================  ===================  ===================
+Item                        Size (um)            Area (um2)
+==========================  ===================  ===================
+Partition core              120.42 x 119.88      14,436 (53.9% used)
+Partition outline           122.58 x 122.04      14,960
+Top die                     258.228 x 266.49     68,815
+==========================  ===================  ===================
+
+The die holds two outlines side by side with the 10.8 um channel between
+them, within the 12 um limit, and two outlines stacked on the 20.25 um spine
+band. A core margin of 1.08 um surrounds them, and 0.108 um of width (two
+sites) lets each copy shift by up to one M5 pitch, so that its pins fall on
+the top's tracks. The width is 2 x 1.08 + 2 x 122.58 + 10.8 + 0.108 =
+258.228 um and the height 2 x 1.08 + 2 x 122.04 + 20.25 = 266.49 um.
 
 9. Budgets and Margins
 ======================

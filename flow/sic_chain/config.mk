@@ -18,11 +18,12 @@ export SDC_FILE            = $(FLOW_SDC)
 # ----------------------------------------------------------------------------
 # Floorplan
 # ----------------------------------------------------------------------------
-# The core holds the placed area at 54% with room for the tree and repair.
-# Its height is a whole number of rows that also puts the memories' M4 pins,
-# flush with the top edge, on M4 tracks.
-export DIE_AREA            = 0 0 126.144 126.36
-export CORE_AREA           = 1.08 1.08 125.064 125.28
+# The frozen outline holds the first routed partition's area at 54%
+# (Melfi-SIC Specification, section 8.1). Its height is a whole number of
+# rows that also puts the memories' M4 pins, flush with the top edge, on M4
+# tracks, and its width a whole number of sites.
+export DIE_AREA            = 0 0 122.58 122.04
+export CORE_AREA           = 1.08 1.08 121.5 120.96
 export FOOTPRINT_TCL       = $(LEVEL_DIR)/floorplan.tcl
 export POST_FLOORPLAN_TCL  = $(FLOW_LIBRARY)/scan_replace.tcl
 export PDN_TCL             = $(LEVEL_DIR)/pdn.tcl
