@@ -29,6 +29,8 @@ orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_RTL="$(RTL_FILES)"
 
 results  = build/$(1)/results/asap7/$(1)/base
+# The partition's final database is that of its ECO variant.
+final    = build/$(1)/results/asap7/$(1)/$(if $(filter sic_chain,$(1)),eco,base)
 openroad = openroad -exit -no_init -threads $(THREADS)
 
 .PHONY: help
@@ -88,9 +90,24 @@ sic_chain-route: sic_chain-cts
 
 sic_chain-final: sic_chain-route
 	$(call orfs,sic_chain) finish
+	$(MAKE) --no-print-directory sic_chain-eco
 
 $(call results,sic_chain)/6_final.odb:
 	$(call orfs,sic_chain) finish
+
+# Threshold swaps on the routed database for the last setup misses, as the
+# flow variant eco, whose final database, parasitics and GDS serve the
+# views, the top and sign-off.
+eco_results = build/sic_chain/results/asap7/sic_chain/eco
+
+.PHONY: sic_chain-eco
+sic_chain-eco: $(eco_results)/6_final.odb
+
+$(eco_results)/6_final.odb: $(call results,sic_chain)/6_final.odb flow/sic_chain/eco.tcl
+	mkdir -p $(eco_results)
+	$(call orfs,sic_chain) FLOW_VARIANT=eco ECO_SOURCE=$(call results,sic_chain) \
+	  RUN_SCRIPT=flow/sic_chain/eco.tcl RUN_LOG_NAME_STEM=eco run
+	$(call orfs,sic_chain) FLOW_VARIANT=eco do-6_report do-gds
 
 sic_chain-clean:
 	rm -rf build/sic_chain
@@ -114,7 +131,7 @@ write_views     = for corner in $(VIEW_CORNERS); do \
 	    DESIGN_CONFIG=flow/$(1)/config.mk WORK_HOME=build/views/$(1)/work \
 	    NUM_CORES=$(THREADS) DONT_USE_CELLS="$(DONT_USE)" DESIGN_RTL="$(RTL_FILES)" \
 	    VIEW_LEVEL=$(1) VIEW_CORNER=$$corner VIEWS_DIR=build/views/$(1) \
-	    VIEW_ODB=$(call results,$(1))/6_final.odb VIEW_SPEF=$(call results,$(1))/6_final.spef \
+	    VIEW_ODB=$(call final,$(1))/6_final.odb VIEW_SPEF=$(call final,$(1))/6_final.spef \
 	    VIEW_SDC=constraints/$(1)/flow.sdc VIEW_LIBS_$$corner="$(2)" \
 	    RUN_SCRIPT=flow/common/views.tcl RUN_LOG_NAME_STEM=views_$$corner run > /dev/null; \
 	done
@@ -123,7 +140,7 @@ partition_views = $(call views_of,sic_chain)
 
 melfi_sic-views: $(partition_views)
 
-$(partition_views) &: $(call results,sic_chain)/6_final.odb flow/common/views.tcl $(wildcard constraints/sic_chain/*.sdc)
+$(partition_views) &: $(call final,sic_chain)/6_final.odb flow/common/views.tcl $(wildcard constraints/sic_chain/*.sdc)
 	mkdir -p build/views/sic_chain
 	$(call write_views,sic_chain,)
 	ls -l $(partition_views)
@@ -161,7 +178,7 @@ melfi_sic-timing: melfi_sic-place
 
 # Each top chain through its partition chain, at most 1,600 flops.
 melfi_sic-scan: melfi_sic-place
-	FLOW_LIBRARY=flow/common PARTITION_ODB=$(call results,sic_chain)/6_final.odb TOP_ODB=$(top_results)/3_place.odb \
+	FLOW_LIBRARY=flow/common PARTITION_ODB=$(call final,sic_chain)/6_final.odb TOP_ODB=$(top_results)/3_place.odb \
 	  REPORT=$(top_reports)/scan_lengths.rpt $(openroad) flow/melfi_sic/scan_lengths.tcl
 
 melfi_sic-place-early: melfi_sic-place
@@ -174,10 +191,10 @@ melfi_sic-grt: melfi_sic-place
 
 # Pictures of both routed levels for the documents
 .PHONY: images
-images: $(call results,sic_chain)/6_final.odb $(top_results)/6_final.odb
+images: $(call final,sic_chain)/6_final.odb $(top_results)/6_final.odb
 	mkdir -p build/images
 	for level in sic_chain melfi_sic; do \
-	  QT_QPA_PLATFORM=offscreen ODB=$(call results,$$level)/6_final.odb IMAGE=build/images/$${level}_full.png \
+	  QT_QPA_PLATFORM=offscreen ODB=build/$$level/results/asap7/$$level/$$([ $$level = sic_chain ] && echo eco || echo base)/6_final.odb IMAGE=build/images/$${level}_full.png \
 	    $(openroad) flow/common/image.tcl; \
 	  convert build/images/$${level}_full.png -resize 900x build/images/$$level.png; \
 	done
@@ -192,7 +209,7 @@ melfi_sic-clean:
 # whose utilization sets the outline at freeze.
 .PHONY: sic_chain-routed-checks melfi_sic-routed-checks
 
-sic_chain-routed-checks: $(call results,sic_chain)/6_final.odb
+sic_chain-routed-checks: $(call final,sic_chain)/6_final.odb
 	LEVEL=sic_chain ODB=$< CONFIG=flow/sic_chain/config.mk $(openroad) scripts/check_floorplan.tcl
 	ODB=$< LIMIT=25 $(openroad) scripts/slvt_share.tcl
 
@@ -216,12 +233,12 @@ handoff: handoff-sic_chain handoff-melfi_sic
 
 define handoff_level
 	mkdir -p build/handoff/$(1)
-	cp $(call results,$(1))/6_final.gds build/handoff/$(1)/$(1).gds
-	cp $(call results,$(1))/6_final.v build/handoff/$(1)/$(1).v
-	cp $(call results,$(1))/6_final.spef build/handoff/$(1)/$(1).spef
+	cp $(call final,$(1))/6_final.gds build/handoff/$(1)/$(1).gds
+	cp $(call final,$(1))/6_final.v build/handoff/$(1)/$(1).v
+	cp $(call final,$(1))/6_final.spef build/handoff/$(1)/$(1).spef
 	cp build/views/$(1)/$(1).lef $(foreach corner,$(VIEW_CORNERS),build/views/$(1)/$(1)_$(corner).lib) build/handoff/$(1)/
 	for mode in $(MODES); do \
-	  $(call orfs,$(1)) MODE=$$mode HANDOFF_SDC=build/handoff/$(1)/$(1)_$$mode.sdc \
+	  $(call orfs,$(1)) MODE=$$mode FINAL_DIR=$(call final,$(1)) HANDOFF_SDC=build/handoff/$(1)/$(1)_$$mode.sdc \
 	    RUN_SCRIPT=flow/common/mode_sdc.tcl RUN_LOG_NAME_STEM=handoff_sdc_$$mode run > /dev/null; \
 	done
 	ls -l build/handoff/$(1)

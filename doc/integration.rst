@@ -11,22 +11,27 @@ Melfi-SIC Integration Notes
 =================
 
 Melfi-SIC is delivered as one hard macro, ``melfi_sic``, which contains four
-copies of the hardened partition ``sic_chain``. The hand-off views of the
-top level (GDS, LEF, Liberty for SS, TT and FF, netlist, parasitics and the
-SDC of each mode) are built from the routed databases, which the flow does
-not make yet. The partition's own views for the top are built today by
-``make melfi_sic-views`` from the placed partition, as estimates.
+copies of the hardened partition ``sic_chain``. ``make handoff`` collects the
+views of both levels from their routed databases into
+``build/handoff/LEVEL``.
 
 =============================  ==================================================
-View                           Built as
+View                           File
 =============================  ==================================================
-Partition LEF abstract         ``build/views/sic_chain/sic_chain.lef``
-Partition Liberty, per corner  ``build/views/sic_chain/sic_chain_CORNER.lib``
-Constraints by mode            ``constraints/melfi_sic/MODE.sdc``
+Layout                         ``LEVEL.gds``
+Abstract                       ``LEVEL.lef``
+Liberty, per corner            ``LEVEL_SS.lib``, ``LEVEL_TT.lib``, ``LEVEL_FF.lib``
+Netlist                        ``LEVEL.v``
+Parasitics                     ``LEVEL.spef``
+Constraints, per mode          ``LEVEL_func.sdc``, ``LEVEL_scan.sdc``, ``LEVEL_bist.sdc``
 =============================  ==================================================
 
 Each Liberty view is written in a session with one corner loaded, because a
 session with several corners gives the fast view the slow clock-to-output.
+The views are written from the level's flow constraints without their
+driving cells, because the timing model would otherwise count the driver of
+the clock port into every arc. The memories have a typical view only, so
+every figure on a path through a memory is an estimate.
 
 2. Clocks
 =========

@@ -53,7 +53,7 @@ flat-timing:
 # run cannot change it. Both corners read the same parasitics.
 PLACED_DIR               = $(FLAT_DIR)/placed
 PLACED_TOP_ODB          ?= build/melfi_sic/results/asap7/melfi_sic/base/3_place.odb
-PLACED_PARTITION_RESULTS ?= build/sic_chain/results/asap7/sic_chain/base
+PLACED_PARTITION_RESULTS ?= build/sic_chain/results/asap7/sic_chain/eco
 PLACED_LIBERTY           = $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_[LRS]*VT_SS_nldm_2*.lib*) \
 	$(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib build/views/sic_chain/sic_chain_SS.lib
 

@@ -54,7 +54,7 @@ sources.VSS = [["M9", 7.08, 44.58], ["M9", 57.08, 44.58], ["M9", 107.08, 44.58],
 [[macro]]
 name = "sic_chain"
 lef  = "build/views/sic_chain/sic_chain.lef"
-gds  = "build/sic_chain/results/asap7/sic_chain/base/6_final.gds"
+gds  = "build/sic_chain/results/asap7/sic_chain/eco/6_final.gds"
 lib  = { slow = "build/views/sic_chain/sic_chain_SS.lib", typical = "build/views/sic_chain/sic_chain_TT.lib", fast = "build/views/sic_chain/sic_chain_FF.lib" }
 
 # ----------------------------------------------------------------------------

@@ -6,8 +6,8 @@ design  = "designs/sic_chain.json"
 
 [files]
 synth = "build/sic_chain/results/asap7/sic_chain/base/1_2_yosys.v"
-odb   = "build/sic_chain/results/asap7/sic_chain/base/6_final.odb"
-gds   = "build/sic_chain/results/asap7/sic_chain/base/6_final.gds"
+odb   = "build/sic_chain/results/asap7/sic_chain/eco/6_final.odb"
+gds   = "build/sic_chain/results/asap7/sic_chain/eco/6_final.gds"
 
 # ----------------------------------------------------------------------------
 # Modes

@@ -9,8 +9,8 @@ source $::env(SCRIPTS_DIR)/util.tcl
 foreach lib $::env(SLOW_LIB_FILES) {
   read_liberty $lib
 }
-read_db $::env(RESULTS_DIR)/6_final.odb
-read_spef $::env(RESULTS_DIR)/6_final.spef
+read_db $::env(FINAL_DIR)/6_final.odb
+read_spef $::env(FINAL_DIR)/6_final.spef
 
 set ::clock_tree_built 1
 read_sdc constraints/$::env(DESIGN_NAME)/$::env(MODE).sdc

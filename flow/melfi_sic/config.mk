@@ -30,7 +30,7 @@ export ADDITIONAL_LEFS    += $(PARTITION_VIEWS)/sic_chain.lef
 export SLOW_LIB_FILES      = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS) $(PARTITION_VIEWS)/sic_chain_SS.lib
 export FAST_LIB_FILES      = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS) $(PARTITION_VIEWS)/sic_chain_FF.lib
 export LAYER_PARASITICS_FILE = $(LEVEL_DIR)/layer_rc.tcl
-export ADDITIONAL_GDS      = $(PROJECT_ROOT)/build/sic_chain/results/asap7/sic_chain/base/6_final.gds
+export ADDITIONAL_GDS      = $(PROJECT_ROOT)/build/sic_chain/results/asap7/sic_chain/eco/6_final.gds
 
 # ----------------------------------------------------------------------------
 # Floorplan
