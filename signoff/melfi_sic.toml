@@ -30,7 +30,7 @@ sdc  = ["constraints/melfi_sic/bist.sdc"]
 # ----------------------------------------------------------------------------
 [[inserted]]
 hold   = { scan_en = 0 }
-ports  = ["scan_in*", "scan_out*"]
+ports  = ["scan_in*", "scan_out*", "u_chain*/scan_in*"]
 stage  = "layout"
 reason = "the flow inserts the top's own scan segments between scan_in and the partitions' chains"
 
@@ -38,6 +38,44 @@ reason = "the flow inserts the top's own scan segments between scan_in and the p
 what   = "latch"
 names  = ["scan_lockup_ring"]
 reason = "lockup latch where the ring-domain scan segment joins flops on the clk tree"
+
+# ----------------------------------------------------------------------------
+# Crossings
+# ----------------------------------------------------------------------------
+# The ring node and the register file meet through a toggle handshake
+# (Melfi-SIC Specification, section 6.2).
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_reg_file.answer_toggle", "u_ring_node.request_toggle"]
+reason = "request and answer toggles, each into a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_ring_node.request_write", "u_ring_node.request_wdata", "u_ring_node.request_target", "u_ring_node.request_reserved", "u_ring_node.request_address"]
+reason = "request fields held by the ring node until the sample side has seen the synchronized request toggle"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_reg_file.answer_rdata", "u_reg_file.answer_error", "u_reg_file.answer_done"]
+reason = "answer fields held by the register file until the ring side has seen the synchronized answer toggle"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n"]
+to     = ["u_reset_sync.first_stage"]
+reason = "sample-domain reset, asserted and released asynchronously, through its two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from   = ["ring_rst_n"]
+to     = ["u_ring_reset_sync.first_stage"]
+reason = "ring-domain reset, asserted and released asynchronously, through its two-flop synchronizer"
+
+[[crossing]]
+scheme = "static"
+from   = ["scan_lockup_ring"]
+to     = ["u_chain0.scan_in"]
+reason = "scan path only: the lockup latch feeds the scan input of partition chain 3, which is ignored while scan_en is low, and in shift both sides run on clk"
 
 # ----------------------------------------------------------------------------
 # Power
