@@ -23,9 +23,3 @@ set_input_delay  {*}$sample_clock -max 330 [get_ports {scan_in[*]}]
 set_input_delay  {*}$sample_clock -min 0   [get_ports {scan_in[*]}]
 set_output_delay {*}$sample_clock -max 410 [get_ports {scan_out[*]}]
 set_output_delay {*}$sample_clock -min 0   [get_ports {scan_out[*]}]
-
-# With scan_en low the ring-domain flops ignore their scan inputs, and in
-# shift they run on clk through the clock mux, which the scan mode times.
-# The first of them heads a chain from scan_in, so that crossing into
-# ring_clk is not real here.
-set_false_path -from [get_ports {scan_in[*]}] -to [get_clocks ring_clk]
