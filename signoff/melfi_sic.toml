@@ -30,7 +30,7 @@ sdc  = ["constraints/melfi_sic/bist.sdc"]
 # ----------------------------------------------------------------------------
 [[inserted]]
 hold   = { scan_en = 0 }
-ports  = ["scan_in*", "scan_out*", "u_chain*/scan_in*"]
+ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "the flow inserts the top's own scan segments between scan_in and the partitions' chains"
 
