@@ -161,9 +161,14 @@ Target                  What it checks                                          
 ``make check-cases``    The flow's checks and the floorplan check                        Small bad layouts and constraints
 ======================  ===============================================================  =====================================
 
-6. Not Run Yet
-==============
+6. Routed Netlists
+==================
 
-Gate-level simulation of the synthesized and final netlists, the scan shift
-simulation through all 16 chains and the equivalence checks have not been
-run. They belong to the first full pass.
+``make scan-shift`` shifted a pattern through all 16 chains of both routed
+netlists (run 17): lengths 1,191 to 1,327 flops, every output as traced, and
+``make scan-shift-bad`` rejected a copy with three faults on exactly the
+chains that carry them. Sign-off's gate-level simulation of the final
+netlists and its equivalence checks passed on the partition (run 16). At
+the top, equivalence fails on the 16 partition scan inputs that layout
+stitching rewires, as the pending list states. The scan shift simulation
+gives its cells no delay but flop outputs, so it does not cover hold.

@@ -57,4 +57,10 @@ No.  Level      Commit        Stage             WNS      TNS       Hold         
 12   melfi_sic  cba1c8b       placement         +179.2   0         not read       not run   not run        not read   12_top_on_run06_views
 08   sic_chain  48c8ce0       clock tree        +0.5     0         +10.0          not run   not run        7,618      08_clock_tree_final_rtl
 13   melfi_sic  47d74dc       placement         +174.0   0         not read       not run   not run        not read   13_top_shared_procs
+14   sic_chain  f059e62       route, sign-off   -22.1    -64.9     +3.7 FF        0         0              7,776      14_partition_first_route
+15   melfi_sic  b649480       route (trial on   -163.7   -163.7    +10.0 flow     0         0 router       not read   15_top_first_route
+                              run 14 views)
+16   sic_chain  b914c85       route, ECO,       +6.4     0         +0.9 FF        0         0              7,708      16_partition_frozen_outline
+                              sign-off PASS
+17   melfi_sic  b914c85       route, sign-off   -82.8    -82.8     -1.9 FF scan   0         0              939        17_top_first_signoff
 ===  =========  ============  ================  =======  ========  =============  ========  =============  =========  ======================

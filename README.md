@@ -8,38 +8,52 @@ for 16 beam states. The block is built in ASAP7 at 1.2288 GHz as four copies
 of the hardened partition `sic_chain` and the top level `melfi_sic`, with
 memory BIST and scan.
 
-![Placed top level](doc/images/melfi_sic_placed.png)
+![Routed top level](doc/images/melfi_sic_routed.png)
 
 ## Status
 
-The design is not signed off. The trial netlist runs through placement at
-both levels, and the table gives the targets against what has been
-measured. Each figure names the run in `runs/runs.rst` or the commit whose
-bench printed it. Every open item stands in `signoff/pending` with its
-figure.
+The design is not signed off. Both levels are routed to GDS in the first
+full pass. The partition `sic_chain` gives SIGNOFF PASS (run 16). The top
+`melfi_sic` gives SIGNOFF OPEN, with the misses in `signoff/pending`, and flat timing misses
+hold at the scan inputs and the memory-path margin. The RTL is frozen at
+commit b52c85e. The table gives the targets against what was measured, with
+the run in `runs/runs.rst` or the commit whose bench printed each figure.
+Memory paths rest on the memory's typical-only timing view and are
+estimates.
 
 | Target (specification) | Measured | Run and commit, state |
 |---|---|---|
-| Sample clock 1.2288 GHz, setup at SS | sic_chain -13.7 ps placed, +0.5 ps after its tree; melfi_sic +179.2 ps placed | Runs 07 (b83e12a), 08 (48c8ce0) and 12 (cba1c8b), flow constraints and ideal or estimated clocks; open, not routed or signed off |
-| Throughput, one sample in 10 cycles | 10.00 cycles | Bench, d764109; met |
-| Latency at most 24 cycles, equal on all chains | 23 cycles, all chains | Bench, d764109; met |
-| BIST under 4,000 cycles, pass or fail per memory | 3,596 cycles; one stuck bit per memory and a two-bit short detected | Bench and make bist-fault, d764109; met in simulation |
-| Partition utilization 54% | 48.3% placed | Run 07 (b83e12a); placed only, the outline is fixed at RTL freeze |
-| Channel between partitions at most 12 um | 10.8 um | Run 12 (cba1c8b); placed only |
-| 16 scan chains of at most 1,600 flops | 1,182 to 1,317 at the top, 1,103 to 1,104 in the partition | Runs 07 (b83e12a) and 12 (cba1c8b); stitched, no shift simulation yet |
-| SLVT at most 25% of cells | 13.7% of the partition's cells | Run 07 (b83e12a); placed only |
-| Static IR drop 3% (2% top, 1% partition) | not measured | open |
-| SRAM paths keep 40 ps on flat timing | not measured | open, needs flat timing |
-| Hold at SS and FF | +10.0 ps after the tree, flow constraints; setup +0.5 ps there | Run 08 (48c8ce0); open, not routed or signed off |
-| Sign-off, both levels | not run whole | open, see signoff/pending |
+| Sample clock 1.2288 GHz, setup at SS | partition +6.4 ps; top -82.8 ps (scan_in into the ring domain), +131.7 ps on the flow's extraction; flat +6.4 ps | Runs 16 (b914c85) and 17 (b914c85); partition met, top open |
+| Hold at SS and FF, every mode | partition +0.9 ps at FF; top -1.9 ps at FF in scan; flat -60.1 ps SS, -43.8 ps FF on scan input paths | Runs 16 and 17; open at the top and flat |
+| SRAM paths keep 40 ps on flat timing | 6.4 ps into the tap memories, 19.2 ps into the history memories, 60.4 ps out | Run 17 inputs; open |
+| BIST closes at the sample clock on flat timing | bist setup +6.4 ps, hold as func | Run 17 inputs; open with hold |
+| Throughput, one sample in 10 cycles | 10.00 cycles | Bench, b52c85e; met |
+| Latency at most 24 cycles, equal on all chains | 23 cycles, all chains | Bench, b52c85e; met |
+| BIST under 4,000 cycles, pass or fail per memory | 3,596 cycles; one stuck bit per memory and a two-bit short detected | Bench and make bist-fault, b52c85e; met in simulation |
+| Partition utilization 54% | 53.7% routed | Run 16; met |
+| Channel between partitions at most 12 um | 10.812 um | Run 17; met |
+| 16 scan chains of at most 1,600 flops | 1,191 to 1,327, all 16 shift on the routed netlists | Run 17, make scan-shift; met |
+| SLVT at most 25% of cells | 11.8% of the partition's cells | Run 16; met |
+| Static IR drop 3% (2% top, 1% partition) | partition 0.44%; top not measured by sign-off | Runs 16 and 17; partition met, top open (tool) |
+| Coverage 90% of lines and branches | 100% and 100% at both levels | Runs 16 and 17; met |
+| Sign-off, both levels | sic_chain SIGNOFF PASS; melfi_sic SIGNOFF OPEN (equiv, rtl, power, ir, slack, electrical) | Runs 16 and 17 |
 
-LANES is 2. The partition synthesizes to 48,082 cells (7,115 um2 with its two
-memories, run 07, b83e12a) and the top's own logic to 3,762 cells (run 12, cba1c8b), against the plan's 27,000
-and 12,000. The top holds little beyond its pipeline registers, ring node,
-register file, BIST controller and sequencer, and it was not padded. The
-memories keep their drawn orientation, with their pins facing the
-partition's logic, because the router cannot reach their pins when they are
-turned to face the spine (run 01, on the work tree of e3e620b).
+LANES is 2. The partition has 48,904 cells placed (7,708 um2 with its two
+memories) in an outline of 122.58 x 122.04 um, and the top's own logic
+3,758 cells in a die of 258.228 x 266.49 um (Melfi-SIC Specification,
+section 8.1). The plan counted 27,000 and 12,000 cells. The top holds
+little beyond its pipeline registers, ring node, register file, BIST
+controller and sequencer, and it was not padded. The memories keep their
+drawn orientation, with their pins facing the partition's logic, because
+the router cannot reach their pins when they are turned to face the spine
+(run 01).
+
+`make signoff` and `make handoff` were not run from a clean checkout yet.
+Their steps were run one by one for runs 16 and 17. The top's power and IR
+checks stop on the locked memory power entry, which names a memory that sits
+inside the hardened partition (pending rows starting with 'tool:'). The
+flow's own grid analysis of the top read 0.81% on VDD with default activity
+and feeds on every M9 strap, which is no sign-off figure.
 
 ## Documents
 
@@ -71,4 +85,9 @@ The test command is `bash .ci/run`, which installs what is missing and runs
 | `make reset-x` | Four-state reset check in Icarus, which must fail on the kit's memory model |
 | `make cases` | Regenerates the test vectors from the reference model |
 | `make sic_chain-place` | Partition from RTL through detailed placement |
-| `make melfi_sic-place` | Top level through placement, on the partition's views |
+| `make sic_chain-final` | Partition to GDS, with its threshold-swap ECO |
+| `make melfi_sic-final` | Top level to GDS, on the routed partition's views |
+| `make handoff` | GDS, LEF, Liberty per corner, netlist, SPEF and SDC per mode of both levels |
+| `make signoff` | Rebuilds both levels, runs `signoff` on each and the project's own checks |
+| `make scan-shift` | Shift through all 16 chains on both routed netlists |
+| `make flat-timing` | Flat timing of both levels with the memory-path slack |
