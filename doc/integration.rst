@@ -13,7 +13,7 @@ Melfi-SIC Integration Notes
 Melfi-SIC is delivered as one hard macro, ``melfi_sic``, which contains four
 copies of the hardened partition ``sic_chain``. ``make handoff`` collects the
 views of both levels from their routed databases into
-``build/handoff/LEVEL``.
+``build/handoff/LEVEL``. The target has not been run yet.
 
 =============================  ==================================================
 View                           File

@@ -168,7 +168,7 @@ Target                  What it checks                                          
 netlists (run 17): lengths 1,191 to 1,327 flops, every output as traced, and
 ``make scan-shift-bad`` rejected a copy with three faults on exactly the
 chains that carry them. Sign-off's gate-level simulation of the final
-netlists and its equivalence checks passed on the partition (run 16). At
-the top, equivalence fails on the 16 partition scan inputs that layout
+netlists passed at both levels (runs 16 and 17), and its equivalence
+checks passed on the partition (run 16). At the top, equivalence fails on the 16 partition scan inputs that layout
 stitching rewires, as the pending list states. The scan shift simulation
 gives its cells no delay but flop outputs, so it does not cover hold.

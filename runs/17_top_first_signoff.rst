@@ -52,12 +52,17 @@ The scan shift simulation passed on both routed netlists, 16 chains of
 1,191 to 1,327 flops (``make scan-shift``). The channels between the pairs
 are 10.812 um wide (``make channel-widths``). Flat timing
 (``make flat-timing`` on copies of both levels' sign-off netlists and
-parasitics) read setup +6.4 ps at SS, but hold -60.1 ps at SS and -43.8 ps
-at FF on paths from the scan inputs, and 6.4 ps into the tap memories
-against the 40 ps that the specification asks. Its reading of the top's
-parasitics left 879 drivers unannotated, because the top's netlist keeps
-the spine modules' hierarchy while the SPEF names them flat, so the check
-failed on that too.
+parasitics) read setup -7.3 ps at SS in func and bist on the scan_in[3]
+path of the top's slack miss and +6.4 ps on every other path, hold -60.1 ps
+at SS and -43.8 ps at FF on paths from the scan inputs, and 6.4 ps into the
+tap memories against the 40 ps that the specification asks. Its reading of
+the top's parasitics left 879 drivers unannotated, because the top's
+netlist keeps the spine modules' hierarchy while the SPEF names them flat,
+so the check failed on that too. A first flat run read +6.4 ps of setup,
+because the mode files briefly carried a false path from scan_in into
+ring_clk while it ran. That false path was dropped, and the figures above
+are from a second run on the committed constraints (commit 3cd1ec4 and
+later).
 
 4. Next
 =======
