@@ -23,10 +23,10 @@ estimates.
 
 | Target (specification) | Measured | Run and commit, state |
 |---|---|---|
-| Sample clock 1.2288 GHz, setup at SS | partition +6.4 ps; top -82.8 ps (scan_in into the ring domain), +131.7 ps on the flow's extraction; flat -7.3 ps (the same scan_in path), +6.4 ps on every other path | Partition run 16, top run 17 and flat timing on run 17's sign-off outputs, all b914c85; partition met, top open |
-| Hold at SS and FF, every mode | partition +0.9 ps at FF; top -1.9 ps at FF in scan; flat -60.1 ps SS, -43.8 ps FF on scan input paths | Partition run 16, top run 17, flat timing on run 17's outputs, all b914c85; open at the top and flat |
-| SRAM paths keep 40 ps on flat timing | 6.4 ps into the tap memories, 19.2 ps into the history memories, 60.4 ps out | Flat timing on run 17's outputs, b914c85; open |
-| BIST closes at the sample clock on flat timing | bist setup -7.3 ps on the scan_in path, +6.4 ps on the rest, hold as func | Flat timing on run 17's outputs, b914c85; open with hold |
+| Sample clock 1.2288 GHz, setup at SS | partition +6.4 ps; top -82.8 ps (scan_in into the ring domain), +131.7 ps on the flow's extraction; flat -7.3 ps (the same scan_in path), +6.4 ps on every other path | Partition run 16 and top run 17, b914c85; flat timing on run 17's sign-off outputs with the constraints of 3cd1ec4; partition met, top open |
+| Hold at SS and FF, every mode | partition +0.9 ps at FF; top -1.9 ps at FF in scan; flat -60.1 ps SS, -43.8 ps FF on scan input paths | Partition run 16 and top run 17, b914c85; flat timing on run 17's outputs with the constraints of 3cd1ec4; open at the top and flat |
+| SRAM paths keep 40 ps on flat timing | 6.4 ps into the tap memories, 19.2 ps into the history memories, 60.4 ps out | Flat timing on run 17's outputs (b914c85) with the constraints of 3cd1ec4; open |
+| BIST closes at the sample clock on flat timing | bist setup -7.3 ps on the scan_in path, +6.4 ps on the rest, hold as func | Flat timing on run 17's outputs (b914c85) with the constraints of 3cd1ec4; open |
 | Throughput, one sample in 10 cycles | 10.00 cycles | Bench in sign-off runs 16 and 17, b914c85; met |
 | Latency at most 24 cycles, equal on all chains | 23 cycles, all chains | Bench in sign-off runs 16 and 17, b914c85; met |
 | BIST under 4,000 cycles, pass or fail per memory | 3,596 cycles; one stuck bit per memory and a two-bit short detected | Bench in sign-off runs 16 and 17, b914c85, and make bist-fault in CI, 3cd1ec4; met in simulation |
