@@ -74,8 +74,8 @@ ir_drop_pct = 2.0                    # the top's share of 3%; each partition has
 top_layer = "M7"
 top_supply_layer = "M9"
 
-[power]
-macro_mw = { fakeram_256x64 = 2.0 }
+# No [power] table here: each sic_chain copy counts with the power of its own
+# sign-off run, which already takes 2 mW for each of its two memories.
 
 # Throughput, latency and BIST length, from the top testbench's FIGURE lines
 [[goal]]
@@ -89,3 +89,11 @@ max = 24
 [[goal]]
 figure = "bench_max_bist_cycles"     # ring command accepted to BIST done, all eight memories
 max = 3999
+
+# Outline fixed at RTL freeze: two partition outlines of 122.58 x 122.04 um
+# side by side across the 10.8 um channel and stacked on the 20.25 um spine,
+# in a 1.08 um core margin, with 0.108 um of width to put the copies' pins
+# on the top's tracks: 258.228 x 266.49 um. It never grows.
+[[goal]]
+figure = "die_area_um2"
+max = 68816

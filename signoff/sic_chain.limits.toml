@@ -40,3 +40,10 @@ top_supply_layer = "M6"
 
 [power]
 macro_mw = { fakeram_256x64 = 2.0 }
+
+# Outline fixed at RTL freeze: the first routed partition's cells at 54%
+# utilization in a 120.42 x 119.88 um core with a 1.08 um margin,
+# 122.58 x 122.04 um. It never grows.
+[[goal]]
+figure = "die_area_um2"
+max = 14960
