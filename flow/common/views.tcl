@@ -51,3 +51,44 @@ if {$corner eq "SS"} {
   write_abstract_lef -bloat_occupied_layers $views/$level.lef
   puts "View: $views/$level.lef"
 }
+
+# Supply pins in pieces
+# The level above draws a block's supply current at the centre of each of
+# its supply pin shapes in its static IR analysis. The partition's supply
+# pins are M6 straps across its whole width, fed from its M5 straps every
+# 5.4 um, so each is written as pieces of that pitch, and the current
+# enters along the strap as it does in the partition's own grid. The metal
+# is unchanged.
+if {$corner eq "SS" && [info exists ::env(SUPPLY_PIECE_UM)]} {
+  set piece $::env(SUPPLY_PIECE_UM)
+  set file  [open $views/$level.lef]
+  set lines [split [read $file] "\n"]
+  close $file
+  set written {}
+  set supply  0
+  set pieces  0
+  foreach line $lines {
+    if {[regexp {^\s*(PIN|OBS)\M} $line]} {
+      set supply 0
+    }
+    if {[regexp {^\s*USE\s+(POWER|GROUND)\s*;} $line]} {
+      set supply 1
+    }
+    if {$supply && [regexp {^(\s*)RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*;\s*$} $line -> indent left bottom right top]
+        && $right - $left > $top - $bottom && $right - $left > $piece} {
+      for {set x $left} {$x < $right - 0.0005} {set x [expr {$x + $piece}]} {
+        lappend written [format "%sRECT  %.3f %s %.3f %s ;" $indent $x $bottom [expr {min($x + $piece, $right)}] $top]
+        incr pieces
+      }
+      continue
+    }
+    lappend written $line
+  }
+  if {$pieces == 0} {
+    error "no supply strap found in $views/$level.lef"
+  }
+  set file [open $views/$level.lef w]
+  puts -nonewline $file [join $written "\n"]
+  close $file
+  puts "View: supply straps of $views/$level.lef in $pieces pieces"
+}

@@ -27,6 +27,8 @@ export CORE_AREA           = 1.08 1.08 121.5 120.96
 export FOOTPRINT_TCL       = $(LEVEL_DIR)/floorplan.tcl
 export POST_FLOORPLAN_TCL  = $(FLOW_LIBRARY)/scan_replace.tcl
 export PDN_TCL             = $(LEVEL_DIR)/pdn.tcl
+# M5 strap pitch, the length of each supply pin piece in the abstract
+export SUPPLY_PIECE_UM     = 5.4
 export POST_PDN_TCL        = $(FLOW_LIBRARY)/power_check.tcl
 
 # ----------------------------------------------------------------------------
