@@ -29,8 +29,8 @@ orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_RTL="$(RTL_FILES)"
 
 results  = build/$(1)/results/asap7/$(1)/base
-# The partition's final database is that of its ECO variant.
-final    = build/$(1)/results/asap7/$(1)/$(if $(filter sic_chain,$(1)),eco,base)
+# Each level's final database is that of its ECO variant.
+final    = build/$(1)/results/asap7/$(1)/eco
 openroad = openroad -exit -no_init -threads $(THREADS)
 
 .PHONY: help
@@ -43,6 +43,47 @@ help:
 	@echo "Checks   check-floorplan check-cases sic_chain-early melfi_sic-early"
 	@echo "CI       ci"
 	@echo "Clean    sic_chain-clean melfi_sic-clean"
+
+# ----------------------------------------------------------------------------
+# Sign-off view of a routed level
+# ----------------------------------------------------------------------------
+# Run-time copies of the kit's sequential libraries, whose clock gates'
+# CLK to GCLK arcs lose their 'when' condition. With it, OpenSTA passes no
+# clock edge through a gate whose enable or test enable is held high.
+ECO_LIB_DIR = build/eco_libs
+ECO_LIBS    = $(ECO_LIB_DIR)/libraries.done
+
+$(ECO_LIBS):
+	mkdir -p $(ECO_LIB_DIR)
+	for lib in $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_*VT_*_nldm_*.lib*; do \
+	  zcat -f $$lib | awk 'previous ~ /timing_type : combinational_(rise|fall);/ && /when : "\(ENA\) \+ \(!ENA \* SE\)";/ \
+	    { print "        "; previous = $$0; next } { print; previous = $$0 }' \
+	    > $(ECO_LIB_DIR)/$$(basename $$lib .gz); \
+	done
+	touch $@
+
+# eco_timing LEVEL,RESULTS,REPORTS times each mode at SS and at FF in an
+# openroad session of its own, on the routed parasitics and the mode's
+# sign-off constraints, and fails on a negative slack or a slew over its
+# limit. The flow's own constraints are timed the same way for comparison.
+# The six sessions run side by side on two threads each.
+MODES = func scan bist
+
+define eco_timing
+	rm -f $(3)/eco_timing.rpt $(3)/flow_timing.rpt
+	for mode in $(MODES) flow; do \
+	  for corner in SS FF; do \
+	    report=$(abspath $(3))/$$([ $$mode = flow ] && echo flow || echo eco)_timing.rpt; \
+	    $(call orfs,$(1)) NUM_CORES=2 FLOW_VARIANT=eco ECO_MODE=$$mode ECO_CORNER=$$corner \
+	      ECO_ODB=$(2)/6_final.odb ECO_SPEF=$(2)/6_final.spef ECO_TIMING_REPORT=$$report \
+	      RUN_SCRIPT=flow/common/eco_timing.tcl RUN_LOG_NAME_STEM=eco_timing_$${mode}_$$corner run > /dev/null & \
+	  done; \
+	done; \
+	wait
+	cat $(3)/flow_timing.rpt $(3)/eco_timing.rpt
+	awk 'NF != 10 || $$4 < 0 || $$6 < 0 || $$8 > $$10 { print "ECO timing fails: " $$0; bad = 1 } \
+	  END { exit bad || NR != 6 }' $(3)/eco_timing.rpt
+endef
 
 # ----------------------------------------------------------------------------
 # sic_chain partition
@@ -103,11 +144,13 @@ eco_results = build/sic_chain/results/asap7/sic_chain/eco
 .PHONY: sic_chain-eco
 sic_chain-eco: $(eco_results)/6_final.odb
 
-$(eco_results)/6_final.odb: $(call results,sic_chain)/6_final.odb flow/sic_chain/eco.tcl
+$(eco_results)/6_final.odb: $(call results,sic_chain)/6_final.odb flow/sic_chain/eco.tcl \
+                             flow/common/signoff_view.tcl flow/common/eco_timing.tcl $(ECO_LIBS)
 	mkdir -p $(eco_results)
 	$(call orfs,sic_chain) FLOW_VARIANT=eco ECO_SOURCE=$(call results,sic_chain) \
 	  RUN_SCRIPT=flow/sic_chain/eco.tcl RUN_LOG_NAME_STEM=eco run
 	$(call orfs,sic_chain) FLOW_VARIANT=eco do-6_report do-gds
+	$(call eco_timing,sic_chain,$(eco_results),build/sic_chain/reports/asap7/sic_chain/eco)
 
 sic_chain-clean:
 	rm -rf build/sic_chain
@@ -163,9 +206,37 @@ melfi_sic-cts: melfi_sic-place
 
 melfi_sic-final: melfi_sic-cts
 	$(call orfs,melfi_sic) finish
+	$(MAKE) --no-print-directory melfi_sic-eco
 
 $(top_results)/6_final.odb: $(partition_views)
 	$(call orfs,melfi_sic) finish
+
+# Hold and slew repair on the routed top, a session for each mode with
+# the mode's sign-off constraints, then one route of the changed nets, as
+# the flow variant eco, whose final database, parasitics and GDS serve the
+# views, the checks and sign-off.
+top_eco = $(call final,melfi_sic)
+
+.PHONY: melfi_sic-eco
+melfi_sic-eco: $(top_eco)/6_final.odb
+
+$(top_eco)/6_final.odb: $(top_results)/6_final.odb flow/melfi_sic/eco.tcl flow/common/signoff_view.tcl \
+                        flow/common/eco_timing.tcl $(ECO_LIBS) $(wildcard constraints/melfi_sic/*.sdc)
+	rm -rf $(top_eco)
+	mkdir -p $(top_eco)/steps
+	input=$(top_results)/6_final.odb; \
+	for mode in $(MODES); do \
+	  $(call orfs,melfi_sic) FLOW_VARIANT=eco ECO_STEP=repair ECO_MODE=$$mode \
+	    ECO_INPUT=$$input ECO_SPEF=$(top_results)/6_final.spef ECO_OUTPUT=$(top_eco)/steps/$$mode.odb \
+	    RUN_SCRIPT=flow/melfi_sic/eco.tcl RUN_LOG_NAME_STEM=eco_$$mode run > /dev/null; \
+	  input=$(top_eco)/steps/$$mode.odb; \
+	done; \
+	$(call orfs,melfi_sic) FLOW_VARIANT=eco ECO_STEP=route ECO_INPUT=$$input ECO_OUTPUT=$(top_eco)/6_1_fill.odb \
+	  RUN_SCRIPT=flow/melfi_sic/eco.tcl RUN_LOG_NAME_STEM=eco_route run > /dev/null
+	cp $(top_results)/6_final.sdc $(top_eco)/6_1_fill.sdc
+	grep -h "^ECO " build/melfi_sic/logs/asap7/melfi_sic/eco/eco_*.log
+	$(call orfs,melfi_sic) FLOW_VARIANT=eco do-6_report do-gds
+	$(call eco_timing,melfi_sic,$(top_eco),build/melfi_sic/reports/asap7/melfi_sic/eco)
 
 # Setup slack of the placed top at SS in each sign-off mode, on the
 # partition views. Paths inside the partitions are not in these figures.
@@ -186,7 +257,7 @@ melfi_sic-grt: melfi_sic-place
 
 # Pictures of both routed levels for the documents
 .PHONY: images
-images: $(call final,sic_chain)/6_final.odb $(top_results)/6_final.odb
+images: $(call final,sic_chain)/6_final.odb $(top_eco)/6_final.odb
 	mkdir -p build/images
 	$(foreach level,sic_chain melfi_sic,\
 	  QT_QPA_PLATFORM=offscreen ODB=$(call final,$(level))/6_final.odb IMAGE=build/images/$(level)_full.png \
@@ -210,7 +281,7 @@ sic_chain-routed-checks: $(call final,sic_chain)/6_final.odb
 # The scan shift through every chain on both routed netlists, flat timing
 # with the memory paths on the parasitics of both signoff runs, the
 # channels between the partitions and the top's static IR drop
-melfi_sic-routed-checks: $(top_results)/6_final.odb
+melfi_sic-routed-checks: $(top_eco)/6_final.odb
 	$(MAKE) --no-print-directory scan-shift
 	$(MAKE) --no-print-directory flat-timing
 	$(MAKE) --no-print-directory channel-widths
@@ -222,7 +293,6 @@ melfi_sic-routed-checks: $(top_results)/6_final.odb
 # GDS, abstract, Liberty a corner, netlist, parasitics and one SDC a mode
 # and corner of each level, in build/handoff/LEVEL.
 .PHONY: handoff handoff-sic_chain handoff-melfi_sic
-MODES = func scan bist
 
 handoff: handoff-sic_chain handoff-melfi_sic
 
@@ -247,7 +317,7 @@ handoff-sic_chain: $(partition_views)
 
 top_views = $(call views_of,melfi_sic)
 
-$(top_views) &: $(top_results)/6_final.odb $(partition_views) flow/common/views.tcl $(wildcard constraints/melfi_sic/*.sdc)
+$(top_views) &: $(top_eco)/6_final.odb $(partition_views) flow/common/views.tcl $(wildcard constraints/melfi_sic/*.sdc)
 	mkdir -p build/views/melfi_sic
 	$(call write_views,melfi_sic,build/views/sic_chain/sic_chain_$$corner.lib)
 	ls -l $(top_views)

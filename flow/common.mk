@@ -36,6 +36,10 @@ export CORNERS             = slow fast
 export SLOW_LIB_FILES      = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES      = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
+# Run-time copies of the kit's sequential libraries for the ECO's timing,
+# made by the Makefile
+export ECO_LIB_DIR         = $(PROJECT_ROOT)/build/eco_libs
+
 # ----------------------------------------------------------------------------
 # Placement
 # ----------------------------------------------------------------------------

@@ -11,7 +11,7 @@ FLAT_PARTITION_VIEWS      ?= build/views/sic_chain
 FLAT_SESSIONS              = func_SS scan_SS bist_SS func_FF scan_FF bist_FF
 MEMORY_MARGIN_PS           = 40
 
-CHANNEL_ODB               ?= build/melfi_sic/results/asap7/melfi_sic/base/6_final.odb
+CHANNEL_ODB               ?= build/melfi_sic/results/asap7/melfi_sic/eco/6_final.odb
 CHANNEL_LIMIT_UM           = 12
 
 .PHONY: flat-timing flat-timing-bad channel-widths channel-widths-bad

@@ -3,8 +3,8 @@
 # ----------------------------------------------------------------------------
 
 IR_DIR        ?= build/ir_work
-IR_ODB        ?= build/melfi_sic/results/asap7/melfi_sic/base/6_final.odb
-IR_SPEF       ?= build/melfi_sic/results/asap7/melfi_sic/base/6_final.spef
+IR_ODB        ?= build/melfi_sic/results/asap7/melfi_sic/eco/6_final.odb
+IR_SPEF       ?= build/melfi_sic/results/asap7/melfi_sic/eco/6_final.spef
 IR_CONFIG      = signoff/melfi_sic.toml
 IR_THREADS     = 4
 

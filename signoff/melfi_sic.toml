@@ -7,8 +7,8 @@ patience = 4
 
 [files]
 synth = "build/melfi_sic/results/asap7/melfi_sic/base/1_2_yosys.v"
-odb   = "build/melfi_sic/results/asap7/melfi_sic/base/6_final.odb"
-gds   = "build/melfi_sic/results/asap7/melfi_sic/base/6_final.gds"
+odb   = "build/melfi_sic/results/asap7/melfi_sic/eco/6_final.odb"
+gds   = "build/melfi_sic/results/asap7/melfi_sic/eco/6_final.gds"
 
 # ----------------------------------------------------------------------------
 # Modes

@@ -3,7 +3,7 @@
 # ----------------------------------------------------------------------------
 
 SCAN_SHIFT_DIR    := build/scan_shift
-TOP_NETLIST       ?= build/melfi_sic/results/asap7/melfi_sic/base/6_final.v
+TOP_NETLIST       ?= build/melfi_sic/results/asap7/melfi_sic/eco/6_final.v
 PARTITION_NETLIST ?= build/sic_chain/results/asap7/sic_chain/eco/6_final.v
 SCAN_CELL_MODELS  := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 

@@ -21,12 +21,7 @@ source constraints/melfi_sic/ring.sdc
 set_input_delay  {*}$sample_clock -max [expr {$clk_period / 2.0}] [get_ports scan_en]
 set_input_delay  {*}$sample_clock -min 0   [get_ports scan_en]
 set_input_delay  {*}$sample_clock -max 330 [get_ports {scan_in[*]}]
-
-# Sign-off counts the scan inputs from a reference register whose early
-# arrival lies up to 35 ps ahead of the late arrival at the first flop of a
-# chain, which the hold repair here did not see. The repair gets 25 ps more
-# hold margin on these ports.
-set_input_delay  {*}$sample_clock -min -25 [get_ports {scan_in[*]}]
+set_input_delay  {*}$sample_clock -min 0   [get_ports {scan_in[*]}]
 set_output_delay {*}$sample_clock -max 410 [get_ports {scan_out[*]}]
 set_output_delay {*}$sample_clock -min 0   [get_ports {scan_out[*]}]
 

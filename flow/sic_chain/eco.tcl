@@ -6,23 +6,27 @@
 # The flavors share footprint and pins, so the routing stays as it is and
 # only the GDS is written anew. The resizer's own swap move crashes on a
 # routed database read without its global route, so the swaps are made
-# here.
+# here. They are judged on the routed parasitics and the functional mode's
+# sign-off constraints, and every mode is timed afterwards one corner at a
+# time, as sign-off times it.
 
 source $::env(SCRIPTS_DIR)/util.tcl
+source $::env(FLOW_LIBRARY)/signoff_view.tcl
 define_corners slow fast
-foreach lib $::env(SLOW_LIB_FILES) {
+foreach lib [corner_libraries SS] {
   read_liberty -corner slow $lib
 }
-foreach lib $::env(FAST_LIB_FILES) {
+foreach lib [corner_libraries FF] {
   read_liberty -corner fast $lib
 }
 set source_dir $::env(ECO_SOURCE)
 read_db $source_dir/6_final.odb
-read_sdc $source_dir/6_final.sdc
 read_spef $source_dir/6_final.spef
-set_propagated_clock [all_clocks]
+read_mode_constraints sic_chain func
 
-set margin      5.0
+# The swaps go on until the worst path keeps 15 ps, so that sign-off's
+# setup slack is not left at a few ps.
+set margin      15.0
 set hold_floor  2.0
 set swap_limit  400
 set faster      {_ASAP7_75t_R _ASAP7_75t_L _ASAP7_75t_L _ASAP7_75t_SL}
@@ -91,4 +95,4 @@ if {$hold_after < $hold_limit} {
 }
 
 orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
-orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
+file copy -force $source_dir/6_final.sdc $::env(RESULTS_DIR)/6_1_fill.sdc
