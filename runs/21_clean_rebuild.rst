@@ -40,11 +40,15 @@ The tally::
    7 passed, 1 open, 0 failed
 
 The partition's verdict was ``SIGNOFF PASS sic_chain: 26 passed``. The
-top's was ``SIGNOFF OPEN melfi_sic: 26 passed; open: power, ir``. Both open
-items are the rows starting with 'tool:', because the locked memory power
-entry names a memory that is not a macro of the top's layout. The target
-ends with an error, because the design is not signed off while an item is
-open.
+top's was ``SIGNOFF OPEN melfi_sic: 26 passed; open: power, ir``. Both
+checks stopped on the memory power entry of the top's limits at the time,
+which named a memory that is not a macro of the top's layout. That entry
+misstated the design, since each partition copy already counts at its own
+sign-off power with 2 mW for each memory, and the limits were later
+corrected. The two items stood as rows starting with 'tool:',
+which was the wrong reason: the command was right to stop on a limit it
+could not apply. The target ends with an error, because the design is not
+signed off while an item is open.
 
 The rebuild gave the same figures as runs 19 and 20: the partition's ECO
 swapped the same 39 cells, and the top's stitching, hold buffers and slack
