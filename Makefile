@@ -209,12 +209,14 @@ sic_chain-routed-checks: $(call final,sic_chain)/6_final.odb
 
 # The scan shift through every chain on both routed netlists, flat timing
 # with the memory paths on the parasitics of both signoff runs, the
-# channels between the partitions and the top's static IR drop
+# channels between the partitions, the top's static IR drop and the SLVT
+# share of the whole block
 melfi_sic-routed-checks: $(top_results)/6_final.odb
 	$(MAKE) --no-print-directory scan-shift
 	$(MAKE) --no-print-directory flat-timing
 	$(MAKE) --no-print-directory channel-widths
 	$(MAKE) --no-print-directory ir-drop-top
+	$(MAKE) --no-print-directory block-slvt-share
 
 # ----------------------------------------------------------------------------
 # Hand-off views
@@ -291,6 +293,22 @@ melfi_sic-early: melfi_sic-synth
 slvt-share: sic_chain-place
 	ODB=$(call results,sic_chain)/3_place.odb LIMIT=25 $(openroad) scripts/slvt_share.tcl
 	! ODB=$(call results,sic_chain)/3_place.odb LIMIT=1 $(openroad) scripts/slvt_share.tcl
+
+# SLVT share of the whole block, the top's own cells and each partition copy
+# counted from the routed partition, against the specification's 25%. The
+# bad input holds the same databases to 10%, which they must fail.
+.PHONY: block-slvt-share block-slvt-share-bad
+block_slvt = ODB=$(top_results)/6_final.odb PARTITION_ODB=$(call final,sic_chain)/6_final.odb \
+	LIMIT=$(1) $(openroad) scripts/slvt_share.tcl
+
+block-slvt-share:
+	$(call block_slvt,25)
+
+block-slvt-share-bad:
+	mkdir -p build/flow_work/cases
+	! $(call block_slvt,10) | tee build/flow_work/cases/block_slvt_bad.log
+	grep -q "^SLVT FAIL .* (limit 10%)" build/flow_work/cases/block_slvt_bad.log
+	@echo "block-slvt-share-bad: the 10% limit rejected"
 
 include tb/bench.mk
 include tests/scan_shift.mk
