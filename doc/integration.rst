@@ -7,51 +7,142 @@
 Melfi-SIC Integration Notes
 ==================================
 
-1. Block Hand-off
-=================
+1. Block
+========
 
 Melfi-SIC is delivered as one hard macro, ``melfi_sic``, which contains four
-copies of the hardened partition ``sic_chain``. ``make handoff`` collects the
-views of both levels from their routed databases into
-``build/handoff/LEVEL``. It last ran as part of ``make signoff`` from a
-clean checkout (run 21).
+copies of the hardened partition ``sic_chain`` (``u_chain0`` to
+``u_chain3``) and the spine between them. The ASIC places four such blocks,
+one for each sensing subarray, and links them on the register ring.
 
-=============================  ==================================================
-View                           File
-=============================  ==================================================
-Layout                         ``LEVEL.gds``
-Abstract                       ``LEVEL.lef``
-Liberty, per corner            ``LEVEL_SS.lib``, ``LEVEL_TT.lib``, ``LEVEL_FF.lib``
-Netlist                        ``LEVEL.v``
-Parasitics                     ``LEVEL.spef``
-Constraints, per mode, corner  ``LEVEL_MODE_SS.sdc``, ``LEVEL_MODE_FF.sdc`` (``func``, ``scan``, ``bist``)
-=============================  ==================================================
+Every figure below names the run that made it. Run 21 is ``make signoff``
+from a clean checkout of commit 030f015. The cell counts and the SLVT share
+were read with ``make block-slvt-share`` at commit 80612e5 on the routed
+databases of run 21.
+
+=================  ==========================================================  ===========================
+Item               Value                                                       Source
+=================  ==========================================================  ===========================
+Die                258.228 x 266.49 um                                         Run 21
+Partition outline  122.58 x 122.04 um, four copies                             Run 21
+Memories           8 ``fakeram_256x64``, two in each partition                 Run 21
+Signal layers      M1 to M7 (M1 to M6 inside the partitions)                   Run 21
+Power layers       M8 and M9                                                   Run 21
+Placed cells       202,791: 4 x 48,930 in the partitions, 7,071 of the top     ``make block-slvt-share``
+SLVT share         11.8% of the block (11.9% partition, 9.2% top), limit 25%   ``make block-slvt-share``
+=================  ==========================================================  ===========================
+
+The placed cells are the standard cells, tie cells included, as sign-off
+counts them. Fillers, decaps, taps and the memories are not counted.
+
+2. Hand-off Views
+=================
+
+``make handoff`` collects the views of both levels from their routed
+databases into ``build/handoff/LEVEL``, where LEVEL is ``melfi_sic`` or
+``sic_chain``. It last ran as part of run 21. The files are listed below.
+
+================================  ============================================  ==========
+View                              File                                          Level
+================================  ============================================  ==========
+Layout                            ``LEVEL.gds``                                 both
+Abstract                          ``LEVEL.lef``                                 both
+Liberty, per corner               ``LEVEL_SS.lib``, ``LEVEL_TT.lib``,           both
+                                  ``LEVEL_FF.lib``
+Netlist                           ``LEVEL.v``                                   both
+Parasitics                        ``LEVEL.spef``                                both
+SDC per mode and corner           ``LEVEL_MODE_CORNER.sdc``                     both
+Budget SDC per mode               ``sic_chain_MODE_budget.sdc``                 sic_chain
+Budget table                      ``sic_chain_budgets.rst``                     sic_chain
+Flat timing reports               ``flat/``                                     melfi_sic
+================================  ============================================  ==========
+
+The modes are ``func``, ``scan`` and ``bist``. The flat timing reports
+time the block with the partitions' netlists and parasitics in place of
+their views. The corners are those of the libraries of the kit, given
+below. Setup is signed off at SS, hold at SS and FF, and power and IR drop
+at TT.
+
+======  ========  ============
+Corner  Supply    Temperature
+======  ========  ============
+SS      0.63 V    100 C
+TT      0.70 V    25 C
+FF      0.77 V    0 C
+======  ========  ============
 
 Each Liberty view is written in a session with one corner loaded, because a
 session with several corners gives the fast view the slow clock-to-output.
 The views are written from the level's flow constraints without their
 driving cells, because the timing model would otherwise count the driver of
-the clock port into every arc. The memories have a typical view only, so
-every figure on a path through a memory is an estimate.
+the clock port into every arc.
 
 The constraints are written from the routed database as the timer holds
-them, one file for each mode at the slow and at the fast corner. Each port
-budget counts from a register near the mean clock arrival, and that
-register differs between the corners, so the file of the corner being
-timed must be read.
+them. Each port budget counts from a register near the mean clock arrival,
+and that register differs between the corners, so the file of the corner
+being timed must be read.
 
-2. Clocks
+3. Pins
+=======
+
+The ports are grouped by edge as below. The sample and ring ports are
+described in the Melfi-SIC Interface Specification, section 1. The pin
+layers are those of the abstract of run 21.
+
+=====  =====  ============  =============================================================================
+Edge   Pins   Layers        Ports and budget
+=====  =====  ============  =============================================================================
+West   200    M4, M6        ``clk``, ``rst_n``, ``in_rx[127:0]``, ``in_tx[63:0]``, ``in_strobe``,
+                            ``in_symbol``, ``in_beam[3:0]``. Input delay 330 ps on ``clk``
+East   130    M4, M6        ``out_residual[127:0]``, ``out_strobe``, ``out_symbol``. Output delay
+                            410 ps on ``clk``
+North  20     M5            ``ring_clk``, ``ring_rst_n``, ``ring_in_data[7:0]``, ``ring_in_frame``,
+                            ``ring_out_data[7:0]``, ``ring_out_frame``. 4.5 ns in and out on ``ring_clk``
+South  34     M5            ``test_mode``, ``scan_en``, ``scan_in[15:0]``, ``scan_out[15:0]``. 3 ns in and
+                            out in shift, 330 ps in and 410 ps out on ``clk`` otherwise
+=====  =====  ============  =============================================================================
+
+Sign-off takes every input as driven by a ``BUFx4_ASAP7_75t_R`` and every
+output as loaded with 4 fF. The clock, reset and test pins sit near the
+middle of their edges, at the positions below (run 21, die origin at the
+lower left).
+
+===============  =====  ====================  =====
+Pin              Edge   Centre (um)           Layer
+===============  =====  ====================  =====
+``clk``          West   0.128, 130.448        M6
+``rst_n``        West   0.096, 130.380        M4
+``ring_clk``     North  125.868, 266.394      M5
+``ring_rst_n``   North  126.204, 266.394      M5
+``test_mode``    South  125.772, 0.096        M5
+``scan_en``      South  125.964, 0.096        M5
+===============  =====  ====================  =====
+
+4. Clocks
 =========
 
-``clk`` enters at the west end of the spine and ``ring_clk`` from the north.
-The two clocks are asynchronous. The port budgets of the Interface
-Specification count from the mean clock arrival at the port registers. The
-chip's clock tree must therefore balance the block's ``clk`` pin to the
-insertion delay that the Liberty view states, so that the converter interface
-and the sensing FFT see the block's port registers at the same time as their
-own.
+``clk`` enters at the west end of the spine and ``ring_clk`` from the north
+through the channel between the partitions. The two clocks are
+asynchronous. The port budgets count from the mean clock arrival at the
+port registers. The clock tree of the chip must therefore treat each clock
+pin as a sink with the insertion delay below, so that the converter
+interface and the sensing FFT see the port registers of the block at the
+same time as their own. The figures are those of run 21 in ``func``
+(``bist`` is the same, and ``scan`` is up to 2 ps earlier).
 
-3. Resets
+==============  ==========  ==========  ==========
+Clock           SS (ps)     TT (ps)     FF (ps)
+==============  ==========  ==========  ==========
+``clk``         454.7       344.2       282.4
+``ring_clk``    207.4       156.6       129.9
+==============  ==========  ==========  ==========
+
+The worst clock skew is 71.4 ps, and the 341 port registers of ``clk`` lie
+within 17.0 ps of their mean arrival at SS (run 21). The Liberty views
+carry the tree paths of the clock pins as ``min_clock_tree_path`` and
+``max_clock_tree_path`` arcs.
+
+5. Resets
 =========
 
 Both resets may be asserted and released at any time, in any order, and are
@@ -59,20 +150,215 @@ synchronized inside. Their minimum lengths are 8 ``clk`` cycles for
 ``rst_n`` and 4 ``ring_clk`` cycles for ``ring_rst_n``. After ``rst_n`` rises
 the block needs 272 ``clk`` cycles before it accepts samples.
 
-4. Register Ring
+6. Power
+========
+
+6.1 Supply pins and bump sites
+------------------------------
+
+The supply pins are the M9 straps of the top, 1.6 um wide, which run the full
+height of the die from y = 1.071 um to 265.419 um. They are listed below
+(run 21).
+
+======  =======  =====================================================
+Rail    Straps   Left edge x (um)
+======  =======  =====================================================
+VDD     5        31.28, 81.28, 131.28, 181.28, 231.28
+VSS     6        6.28, 56.28, 106.28, 156.28, 206.28, 256.28
+======  =======  =====================================================
+
+Bumps must be placed at the sites below, where an M9 strap crosses an M8
+strap of the same rail, so that each bump sits on the M8 to M9 vias. The IR-drop checks of the top feed the grid at these 55 sites.
+
+======  =====  ========================  ========================  =====
+Rail    Layer  Columns x (um)            Rows y (um)               Sites
+======  =====  ========================  ========================  =====
+VDD     M9     32.08 to 232.08, 50 um    19.58 to 219.58, 50 um    25
+VSS     M9     7.08 to 257.08, 50 um     32.08 to 232.08, 50 um    30
+======  =====  ========================  ========================  =====
+
+6.2 Power by level
+------------------
+
+The power below is measured by sign-off at TT on the activity of the
+testbench's sustained workload. Sign-off adds the specification's 2 mW to
+the figure of the view of each memory (3.4 mW each, an estimate, because the
+view is typical only), so the two memories of a partition count 10.9 mW.
+
+======================  ===========  ======================================================
+Level                   Power (mW)   Source
+======================  ===========  ======================================================
+``sic_chain``, each     28.1         Partition sign-off, run 21
+``sic_chain``, four     112.4        Four times the above
+``melfi_sic``, own      from run N   Top sign-off (power open in run 21)
+Block                   from run N   Top sign-off
+======================  ===========  ======================================================
+
+6.3 IR drop
+-----------
+
+The specification's 3% of static drop is shared between the levels, because
+their drops add.
+
+==============  ======  ==========================  ===============================================
+Level           Share   Measured                    Source
+==============  ======  ==========================  ===============================================
+``melfi_sic``   2%      1.46% VDD, 0.95% VSS        ``make ir-drop-top`` at 80612e5, run 21's database
+``sic_chain``   1%      0.40%                       Partition sign-off, run 21
+Block           3%      at most 1.86%               Sum of the worst top rail and the partition
+==============  ======  ==========================  ===============================================
+
+The figure of the top comes from the project's own check, fed at the 55
+bump sites with each partition drawing the power of its sign-off run,
+because the IR check of the top's sign-off was open in run 21.
+
+7. Register Ring
 ================
 
-The block is one node of a daisy chain of the ASIC's four blocks. Each node
-forwards every byte after 12 ``ring_clk`` cycles and decrements the hop
-count, so the host addresses block j with hop count j and sees each frame
-back 48 cycles after it sent it on a ring of four. No node needs an identity
-strap.
+The block is one node of a daisy chain of the four blocks of the ASIC.
+Each node forwards every byte after 12 ``ring_clk`` cycles and decrements
+the hop count, so the host addresses block j with hop count j and sees each
+frame back 48 cycles after it sent it on a ring of four. No node needs an
+identity strap. The frame and the register map are given in the Melfi-SIC
+Interface Specification, sections 4 and 5.
 
-5. Test
+8. Test
 =======
 
+8.1 Scan
+--------
+
 In scan test, ``test_mode`` and ``scan_en`` are high and ``clk`` runs at
-100 MHz. The 16 chains start at ``scan_in`` and end at ``scan_out`` on the
-south edge. The chain outputs invert, because the kit's scan flop has only
-an inverted output. Memory BIST is started over the ring and runs at the
-sample clock, so it needs no test pins.
+100 MHz. Chain i runs from ``scan_in[i]`` to ``scan_out[i]`` through a
+segment of flops of the top and then chain i mod 4 of partition i div 4.
+The ring-domain flops form the top segment of chain 8, with a lockup latch
+where they join the partition chain. The lengths and the polarity at
+``scan_out`` are listed below, from ``make scan-shift`` on the routed
+netlists of run 21, in which every chain shifted. The polarity differs
+between chains because the kit's scan flop has only an inverted output.
+
+=====  ===============  ==========  ==========  ========  =========
+Chain  Partition chain  Top flops   Partition   Length    Output
+=====  ===============  ==========  ==========  ========  =========
+0      u_chain0 0       80          1,111       1,191     inverted
+1      u_chain0 1       81          1,112       1,193     inverted
+2      u_chain0 2       81          1,112       1,193     inverted
+3      u_chain0 3       80          1,112       1,192     true
+4      u_chain1 0       81          1,111       1,192     true
+5      u_chain1 1       81          1,112       1,193     inverted
+6      u_chain1 2       81          1,112       1,193     inverted
+7      u_chain1 3       81          1,112       1,193     inverted
+8      u_chain2 0       216         1,111       1,327     inverted
+9      u_chain2 1       81          1,112       1,193     inverted
+10     u_chain2 2       80          1,112       1,192     true
+11     u_chain2 3       81          1,112       1,193     inverted
+12     u_chain3 0       80          1,111       1,191     inverted
+13     u_chain3 1       80          1,112       1,192     true
+14     u_chain3 2       81          1,112       1,193     inverted
+15     u_chain3 3       81          1,112       1,193     inverted
+=====  ===============  ==========  ==========  ========  =========
+
+The specification allows 1,600 flops in a chain. The lockup latch of chain
+8 adds no shift cycle.
+
+8.2 Memory BIST
+---------------
+
+Memory BIST runs at the sample clock over the register ring, so it needs no
+test pins. One write of 1 to BIST_CTRL tests all eight memories at once and
+leaves them cleared. It must be issued while every chain is disabled, and
+is answered busy otherwise. The frame and registers are below (target 4,
+the global register set).
+
+===================  =====================================================================
+Frame byte           Start command
+===================  =====================================================================
+0 hop                j, the place of the block on the ring
+1 command            84h (write, target 4)
+2 address            00h (BIST_CTRL)
+3 to 6 data          00000001h
+7 status             00h, returned as 01h when accepted and 02h when busy
+===================  =====================================================================
+
+The result is read from the registers below.
+
+=======  ============  ======================================================================
+Address  Register      Content
+=======  ============  ======================================================================
+01h      BIST_STATUS   Bit 0 running, bit 1 done, bit 8 + 2c history memory of chain c failed,
+                       bit 9 + 2c tap memory of chain c failed
+02h      BIST_CYCLES   ``clk`` cycles from the accepted start to done
+=======  ============  ======================================================================
+
+A run takes 3,596 cycles (testbench in run 21), against the specification's
+limit of 4,000. With the fault-free memories of the testbench every fail bit
+stays clear, and ``make bist-fault`` sets exactly the bit of a memory with a
+stuck bit and of one with a short between two data bits (run 21). These are
+results in simulation.
+
+9. Partition Budgets
+====================
+
+Each ``sic_chain`` copy was signed off against the budgets below, and the
+top's own paths to the partition pins are held to the other half of the
+period. Every partition port is registered next to its pin, and the spine
+registers the other end, so each boundary path is one flop to one flop.
+``make handoff`` writes the budgets as a constraint file for each mode
+(``sic_chain_MODE_budget.sdc``) and as the table ``sic_chain_budgets.rst``.
+The budgets of the sign-off configuration of the partition are given below.
+Each is the delay outside the partition at the pin, counted from the
+partition's clock, and the same figure holds for inputs and outputs.
+
+=================  =======================================================  ==========  ==========  ==========
+Port group         Ports                                                    func        scan        bist
+=================  =======================================================  ==========  ==========  ==========
+Samples in         ``in_tx``, ``in_rx``, ``in_strobe``, ``in_symbol``,      406.9 ps    5 ns        406.9 ps
+                   ``in_beam``
+Samples out        ``out_residual``, ``out_strobe``, ``out_symbol``         406.9 ps    5 ns        406.9 ps
+Register bus in    ``reg_valid``, ``reg_write``, ``reg_addr``,              406.9 ps    5 ns        406.9 ps
+                   ``reg_wdata``
+Register bus out   ``reg_ready``, ``reg_rdata``, ``reg_status``,            406.9 ps    5 ns        406.9 ps
+                   ``chain_ready``, ``chain_enabled``
+BIST in            ``bist_mode``, ``bist_read``, ``bist_write``,            406.9 ps    5 ns        406.9 ps
+                   ``bist_addr``, ``bist_pattern``, ``bist_clear``
+BIST out           ``bist_fail``                                            406.9 ps    5 ns        406.9 ps
+Test               ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``    406.9 ps    5 ns        406.9 ps
+Reset              ``rst_n``                                                406.9 ps    5 ns        406.9 ps
+=================  =======================================================  ==========  ==========  ==========
+
+Every input is driven by a ``BUFx4_ASAP7_75t_R`` and every output is loaded
+with 4 fF. Other figures of the partition are below (run 21).
+
+==========================================  ======================================================
+Item                                        Value
+==========================================  ======================================================
+Mean clock arrival at the port registers    238.8 / 175.6 / 140.4 ps at SS / TT / FF
+Port register skew                          12.3 ps at SS
+Power                                       28.1 mW (memories 10.9 mW, estimate)
+IR drop                                     0.40% against its 1% share
+Outline                                     122.58 x 122.04 um, ports on the edge facing the spine
+==========================================  ======================================================
+
+10. Known Limits
+================
+
+The design is not signed off. In run 21 the partition gave SIGNOFF PASS and
+the top SIGNOFF OPEN, with power and IR drop open because the check
+stopped on the memory power entry, whose memory sits inside the partition
+and not in the layout of the top. The open items and their figures stand
+in ``signoff/pending``. The IR drop of the top rests on the project's own
+check (section 6.3), and the power of the top has no sign-off figure yet.
+
+The memories have a typical timing and power view only. Every figure on a
+path through a memory, and the memory share of the power, is an estimate.
+On flat timing of run 21 the memory paths keep 45.6 ps into the tap
+memories, 66.1 ps into the history memories and 55.0 ps out, against the
+specification's 40 ps.
+
+Flat timing of run 21 left 514 endpoints unconstrained in ``func`` and
+``bist`` and 5 in ``scan``, mostly scan inputs of partition flops and the
+first stages of the reset synchronizers. They were recorded and not judged.
+
+The scan shift simulation gives its cells no delay, so shift hold rests on
+the sign-off timing of the ``scan`` mode. BIST and its fault detection were
+checked in simulation only.
