@@ -8,7 +8,7 @@ SIGNOFF_DIR := build/release
 # partition's routed views. Each signoff run holds its figures to those
 # recorded in runs/signoff.csv, so a rebuild must repeat the recorded run.
 SIGNOFF_STEPS := sic_chain-final sic_chain-signoff sic_chain-checks melfi_sic-final melfi_sic-signoff \
-                 melfi_sic-checks own-simulations handoff
+                 handoff melfi_sic-checks own-simulations
 
 .PHONY: signoff signoff-tally $(addprefix signoff-,$(SIGNOFF_STEPS))
 
@@ -29,17 +29,18 @@ signoff-melfi_sic-final: signoff-sic_chain-signoff signoff-sic_chain-checks
 signoff-melfi_sic-signoff: signoff-melfi_sic-final
 	$(call step,$(SIGNOFF_DIR),melfi_sic-signoff,signoff run signoff/melfi_sic.toml -j $(THREADS))
 
+# The hand-off views and constraints of both levels, which flat timing reads
+signoff-handoff: signoff-melfi_sic-signoff
+	$(call step,$(SIGNOFF_DIR),handoff,$(MAKE) --no-print-directory handoff)
+
 # Scan shift, flat timing with the SRAM paths, the channel widths and the
-# top's IR drop, on the routed levels and the parasitics of their signoff
-# runs
-signoff-melfi_sic-checks: signoff-melfi_sic-signoff
+# block's SLVT share, on the routed levels and the parasitics of their
+# signoff runs
+signoff-melfi_sic-checks: signoff-handoff
 	$(call step,$(SIGNOFF_DIR),melfi_sic-checks,$(MAKE) --no-print-directory melfi_sic-routed-checks)
 
 signoff-own-simulations: signoff-melfi_sic-checks
 	$(call step,$(SIGNOFF_DIR),own-simulations,$(MAKE) --no-print-directory bist-fault reset-x)
-
-signoff-handoff: signoff-own-simulations
-	$(call step,$(SIGNOFF_DIR),handoff,$(MAKE) --no-print-directory handoff)
 
 SIGNOFF_RESULTS = $(addprefix $(SIGNOFF_DIR)/,$(addsuffix .result,$(SIGNOFF_STEPS)))
 
@@ -49,3 +50,25 @@ signoff-tally: $(addprefix signoff-,$(SIGNOFF_STEPS))
 signoff:
 	rm -rf $(SIGNOFF_DIR)
 	$(MAKE) --no-print-directory signoff-tally
+
+# ----------------------------------------------------------------------------
+# Release bars
+# ----------------------------------------------------------------------------
+# Each level is judged again with the release bars, on what make signoff
+# built, in a folder of its own. Nothing may be open. The two runs share
+# the cores.
+RELEASE_DIR     := build/release_bars
+RELEASE_LEVELS  := sic_chain melfi_sic
+RELEASE_RESULTS  = $(addprefix $(RELEASE_DIR)/,$(addsuffix .result,$(RELEASE_LEVELS)))
+
+.PHONY: release release-tally $(addprefix release-,$(RELEASE_LEVELS))
+
+$(addprefix release-,$(RELEASE_LEVELS)): release-%:
+	$(call step,$(RELEASE_DIR),$*,signoff run signoff/$*.toml --release -j $(shell echo $$(( $(THREADS) / 2 ))) --out $(RELEASE_DIR)/$*)
+
+release-tally: $(addprefix release-,$(RELEASE_LEVELS))
+	$(call tally,$(RELEASE_RESULTS))
+
+release:
+	rm -rf $(RELEASE_DIR)
+	$(MAKE) --no-print-directory -j 2 release-tally
