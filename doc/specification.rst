@@ -360,7 +360,22 @@ drawn orientation. Their pins face the partition's own logic, and only the
 partition's ports face the spine.
 
 The 3% static drop limit is shared as 2% for the top and 1% for each
-partition, with each memory taken as 2 mW.
+partition, with each memory taken as 2 mW in the partition's own power. The
+top counts each partition copy at the power of the partition's sign-off run.
+
+The partition's grid has M1 rails and M5 and M6 straps at a 5.4 um pitch,
+with its M6 straps as its supply pins. The top adds M7 straps that cross
+the partitions and drop onto their M6 straps, and an M8 and M9 mesh fed at
+bump sites on M9. Each rail's bumps sit on a 50 um grid where its own M9
+and M8 straps cross, 25 for ``VDD`` and 30 for ``VSS``.
+
+The top's static analysis draws a partition's current at the centre of
+each of the partition's supply pin shapes. The partition's abstract
+therefore gives each M6 strap as pieces of one M5 pitch, so that the
+current enters along the strap, as it does through the partition's M5 to
+M6 vias. With whole straps as pins the current of each partition entered
+at the middle of its straps, and the top's drop read 3.1% on ``VDD`` and
+2.6% on ``VSS`` against 2% (run 23, on run 21's top).
 
 8.1 Outline and die
 -------------------
@@ -415,6 +430,16 @@ Scan shift, top scan pins                              3 ns in and out
 
 Timing closes at the slow corner with LVT logic and SLVT only where needed,
 at most 25% of the cells. Hold closes at the slow and fast corners.
+
+Both levels end with an ECO on the routed database, timed as sign-off
+times it: the extracted parasitics, each mode's sign-off constraints, and
+one corner a session. The partition's ECO swaps cells on the worst paths to
+a faster threshold flavor until setup keeps 15 ps. The top's ECO repairs
+hold to 5 ps and slew to 10% under the 320 ps limit in each mode, and then
+routes the changed nets once. Port budgets count from the registers that
+the routed tree puts nearest the mean clock arrival, so the top's flow
+gives its scan inputs no hold margin of their own and the ECO repairs them
+against the same registers as sign-off.
 
 The partition's own timing of a memory input path equals its flat timing,
 because both ends sit on the partition's tree. The partition's flow
