@@ -24,6 +24,12 @@ read_db $source_dir/6_final.odb
 read_spef $source_dir/6_final.spef
 read_mode_constraints sic_chain func
 
+# Memory inputs
+# As in the flow's constraints, the swaps see 40 ps more setup uncertainty
+# at the memories' clock pins, so that the memory paths keep the
+# specification's 40 ps on flat timing.
+set_clock_uncertainty -setup 65 [get_pins {u_history.u_ram/clk u_taps.u_ram/clk}]
+
 # The swaps go on until the worst path keeps 15 ps, so that sign-off's
 # setup slack is not left at a few ps.
 set margin      15.0
