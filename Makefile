@@ -209,10 +209,12 @@ sic_chain-routed-checks: $(call final,sic_chain)/6_final.odb
 
 # The scan shift through every chain on both routed netlists, flat timing
 # with the memory paths on the parasitics of both signoff runs, the
-# channels between the partitions and the top's static IR drop
+# partition budgets on it, the channels between the partitions and the
+# top's static IR drop
 melfi_sic-routed-checks: $(top_results)/6_final.odb
 	$(MAKE) --no-print-directory scan-shift
 	$(MAKE) --no-print-directory flat-timing
+	$(MAKE) --no-print-directory flat-budgets
 	$(MAKE) --no-print-directory channel-widths
 	$(MAKE) --no-print-directory ir-drop-top
 
@@ -220,9 +222,11 @@ melfi_sic-routed-checks: $(top_results)/6_final.odb
 # Hand-off views
 # ----------------------------------------------------------------------------
 # GDS, abstract, Liberty a corner, netlist, parasitics and one SDC a mode
-# and corner of each level, in build/handoff/LEVEL.
+# and corner of each level, in build/handoff/LEVEL. The partition's folder
+# also holds its budgets, and the top's the flat timing reports.
 .PHONY: handoff handoff-sic_chain handoff-melfi_sic
-MODES = func scan bist
+MODES           = func scan bist
+HANDOFF_CORNERS = SS TT FF
 
 handoff: handoff-sic_chain handoff-melfi_sic
 
@@ -232,17 +236,43 @@ define handoff_level
 	cp $(call final,$(1))/6_final.v build/handoff/$(1)/$(1).v
 	cp $(call final,$(1))/6_final.spef build/handoff/$(1)/$(1).spef
 	cp build/views/$(1)/$(1).lef $(foreach corner,$(VIEW_CORNERS),build/views/$(1)/$(1)_$(corner).lib) build/handoff/$(1)/
+	ls -l build/handoff/$(1)
+endef
+
+# Constraints
+# One SDC a mode and corner, each written in a session of its own on the
+# level's final database and parasitics, with the views of the level below
+# as the second argument. Flat timing reads the top's files.
+handoff_sdc        = $(foreach mode,$(MODES),$(foreach corner,$(HANDOFF_CORNERS),build/handoff/$(1)/$(1)_$(mode)_$(corner).sdc))
+handoff_sdc_inputs = $(call final,$(1))/6_final.odb flow/common/mode_sdc.tcl $(wildcard constraints/$(1)/*.sdc)
+
+define write_handoff_sdc
+	mkdir -p build/handoff/$(1)
 	for mode in $(MODES); do \
-	  for corner in SS FF; do \
-	    $(call orfs,$(1)) MODE=$$mode CORNER=$$corner FINAL_DIR=$(call final,$(1)) \
+	  for corner in $(HANDOFF_CORNERS); do \
+	    $(call orfs,$(1)) MODE=$$mode CORNER=$$corner FINAL_DIR=$(call final,$(1)) SDC_LIBS_$$corner="$(2)" \
 	      HANDOFF_SDC=build/handoff/$(1)/$(1)_$${mode}_$$corner.sdc \
 	      RUN_SCRIPT=flow/common/mode_sdc.tcl RUN_LOG_NAME_STEM=handoff_sdc_$${mode}_$$corner run > /dev/null; \
 	  done; \
 	done
-	ls -l build/handoff/$(1)
 endef
 
-handoff-sic_chain: $(partition_views)
+.PHONY: handoff-sdc
+handoff-sdc: $(call handoff_sdc,sic_chain) $(call handoff_sdc,melfi_sic)
+
+$(call handoff_sdc,sic_chain) &: $(call handoff_sdc_inputs,sic_chain)
+	$(call write_handoff_sdc,sic_chain,)
+
+$(call handoff_sdc,melfi_sic) &: $(call handoff_sdc_inputs,melfi_sic) $(partition_views)
+	$(call write_handoff_sdc,melfi_sic,build/views/sic_chain/sic_chain_$$corner.lib)
+
+# The partition's budgets, written by make partition-budgets, read the
+# clock arrival at the partition pins on flat timing, so make flat-timing
+# runs first.
+BUDGET_DIR   = build/handoff/sic_chain
+budget_files = $(foreach mode,$(MODES),$(BUDGET_DIR)/sic_chain_$(mode)_budget.sdc) $(BUDGET_DIR)/sic_chain_budgets.rst
+
+handoff-sic_chain: $(partition_views) $(call handoff_sdc,sic_chain) $(budget_files)
 	$(call handoff_level,sic_chain)
 
 top_views = $(call views_of,melfi_sic)
@@ -252,7 +282,7 @@ $(top_views) &: $(top_results)/6_final.odb $(partition_views) flow/common/views.
 	$(call write_views,melfi_sic,build/views/sic_chain/sic_chain_$$corner.lib)
 	ls -l $(top_views)
 
-handoff-melfi_sic: $(top_views)
+handoff-melfi_sic: $(top_views) $(call handoff_sdc,melfi_sic)
 	$(call handoff_level,melfi_sic)
 
 # ----------------------------------------------------------------------------

@@ -29,9 +29,9 @@ signoff-melfi_sic-final: signoff-sic_chain-signoff signoff-sic_chain-checks
 signoff-melfi_sic-signoff: signoff-melfi_sic-final
 	$(call step,$(SIGNOFF_DIR),melfi_sic-signoff,signoff run signoff/melfi_sic.toml -j $(THREADS))
 
-# Scan shift, flat timing with the SRAM paths, the channel widths and the
-# top's IR drop, on the routed levels and the parasitics of their signoff
-# runs
+# Scan shift, flat timing with the SRAM paths, the partition budgets, the
+# channel widths and the top's IR drop, on the routed levels and the
+# parasitics of their signoff runs
 signoff-melfi_sic-checks: signoff-melfi_sic-signoff
 	$(call step,$(SIGNOFF_DIR),melfi_sic-checks,$(MAKE) --no-print-directory melfi_sic-routed-checks)
 

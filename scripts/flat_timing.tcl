@@ -1,9 +1,9 @@
 # ----------------------------------------------------------------------------
 # flat_timing.tcl  Flat timing of melfi_sic across both levels
 # ----------------------------------------------------------------------------
-# One sta session for each mode and corner, after an openroad session on the
-# top alone (LEVEL top) that writes the top's constraints. The figures go to
-# a result file that flat_timing_summary.tcl judges.
+# One sta session for each mode and corner, on the top's hand-off
+# constraints of that mode and corner. The figures go to a result file that
+# flat_timing_summary.tcl and flat_budgets.tcl judge.
 
 proc setting {name default} {
   if {[info exists ::env($name)] && $::env($name) ne ""} {
@@ -14,16 +14,9 @@ proc setting {name default} {
 
 set mode       [setting MODE func]
 set corner     [setting CORNER SS]
-set level      [setting LEVEL flat]
 set output_dir [setting OUTPUT_DIR build/flat_timing]
-set top_sdc    $output_dir/${mode}_${corner}_top.sdc
 file mkdir $output_dir
-if {$level eq "top"} {
-  file delete $top_sdc
-  set results [open $output_dir/${mode}_${corner}_top.txt w]
-} else {
-  set results [open $output_dir/${mode}_$corner.txt w]
-}
+set results [open $output_dir/${mode}_$corner.txt w]
 set paths $output_dir/${mode}_$corner.paths
 
 proc record {args} {
@@ -47,8 +40,7 @@ set top_netlist       [setting TOP_NETLIST       build/signoff/melfi_sic/layout/
 set partition_netlist [setting PARTITION_NETLIST build/signoff/sic_chain/layout/final.v]
 set top_spef          [setting TOP_SPEF          build/signoff/melfi_sic/parasitics/$corner.spef]
 set partition_spef    [setting PARTITION_SPEF    build/signoff/sic_chain/parasitics/$corner.spef]
-set partition_liberty [setting PARTITION_LIBERTY build/views/sic_chain/sic_chain_$corner.lib]
-set partition_lef     [setting PARTITION_LEF     build/views/sic_chain/sic_chain.lef]
+set top_sdc           [setting TOP_SDC           build/handoff/melfi_sic/melfi_sic_${mode}_$corner.sdc]
 set partitions        {u_chain0 u_chain1 u_chain2 u_chain3}
 
 # Each copy may have a file of its own, as PARTITION_SPEF_u_chain2 for example.
@@ -57,17 +49,14 @@ foreach partition $partitions {
   dict set partition_spefs $partition [setting PARTITION_SPEF_$partition $partition_spef]
 }
 
-foreach file [list $top_netlist $partition_netlist $top_spef {*}[dict values $partition_spefs] \
-                  $partition_liberty $partition_lef] {
+foreach file [list $top_netlist $partition_netlist $top_spef {*}[dict values $partition_spefs] $top_sdc] {
   if {![file readable $file]} {
     give_up "missing input $file"
   }
 }
-if {$level ne "top" && ![file readable $top_sdc]} {
-  give_up "no constraints from the top alone, see $output_dir/${mode}_${corner}_top.log"
-}
 record netlist top $top_netlist
 record netlist partition $partition_netlist
+record constraints $top_sdc
 
 # Libraries of one corner
 set library_dir [setting LIBRARY_DIR $::env(FLOW_HOME)/platforms/asap7/lib/NLDM]
@@ -82,50 +71,6 @@ foreach threshold {LVT RVT SLVT} {
   }
 }
 lappend libraries $library_dir/fakeram_256x64.lib
-
-# ----------------------------------------------------------------------------
-# Top alone
-# ----------------------------------------------------------------------------
-# The top's port delays count from the register that at_mean_arrival picks
-# near the mean clock arrival. With the partitions linked in, their
-# registers would move that mean. The references are therefore taken from
-# the top alone in openroad, where the partitions are macros that the mean
-# leaves out, at this mode and corner, as in the top's sign-off. write_sdc
-# hands those constraints to the flat session as OpenSTA holds them, like
-# the hand-off's SDC.
-if {$level eq "top"} {
-  set lef_dir $::env(FLOW_HOME)/platforms/asap7/lef
-  read_lef $lef_dir/asap7_tech_1x_201209.lef
-  foreach threshold {R L SL} {
-    read_lef $lef_dir/asap7sc7p5t_28_${threshold}_1x_220121a.lef
-  }
-  read_lef $lef_dir/fakeram_256x64.lef
-  read_lef $partition_lef
-
-  suppress_msg 1212
-  foreach library [list {*}$libraries $partition_liberty] {
-    read_liberty $library
-  }
-  read_verilog $top_netlist
-  link_design melfi_sic
-
-  set ::clock_tree_built 1
-  sta::redirect_string_begin
-  set failed [catch {
-    read_spef $top_spef
-    read_sdc constraints/melfi_sic/$mode.sdc
-  } message]
-  set text [sta::redirect_string_end]
-  puts $text
-  if {$failed || [regexp -line {^\[(WARNING|ERROR) .*$} $text message]} {
-    give_up "the top alone in mode $mode: $message"
-  }
-  write_sdc -no_timestamp $top_sdc
-  record end
-  close $results
-  puts "Constraints in $top_sdc"
-  exit 0
-}
 
 # Clock gate view
 # The kit's ICG cells give their clock a falling-only arc under the
@@ -292,29 +237,176 @@ proc record_side {side min_max} {
   record ${side}_failing [sta::endpoint_violation_count $min_max]
 }
 
-if {$corner eq "SS"} {
-  record_side setup max
-}
+record_side setup max
 record_side hold min
 
-sta::redirect_string_begin
-check_setup -unconstrained_endpoints
-set text [sta::redirect_string_end]
-if {[string trim $text] eq ""} {
-  record unconstrained 0
-} elseif {[regexp {There (?:are|is) (\d+) unconstrained endpoints?} $text -> count]} {
-  record unconstrained $count
-} else {
-  give_up "check_setup said: $text"
+# Worst path of each side
+sta::redirect_file_begin $output_dir/${mode}_${corner}_worst.paths
+foreach min_max {max min} {
+  set worst [find_timing_paths -path_delay $min_max -group_path_count 1 -sort_by_slack]
+  if {[llength $worst]} {
+    set endpoint [get_property [lindex $worst 0] endpoint]
+    report_checks -path_delay $min_max -to $endpoint -format full_clock_expanded -digits 1
+  }
 }
+sta::redirect_file_end
 
 sta::redirect_file_begin $paths
-if {$corner eq "SS"} {
-  report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -digits 1
-}
+report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -digits 1
 report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -digits 1
-check_setup -verbose -unconstrained_endpoints
 sta::redirect_file_end
+
+# ----------------------------------------------------------------------------
+# Unconstrained endpoints
+# ----------------------------------------------------------------------------
+# Each one is recorded with the startpoints of its fan-in, by which the
+# summary sorts it into a class.
+sta::redirect_string_begin
+check_setup -verbose -unconstrained_endpoints
+set text [sta::redirect_string_end]
+set count 0
+if {[string trim $text] ne ""
+    && ![regexp {There (?:are|is) (\d+) unconstrained endpoints?} $text -> count]} {
+  give_up "check_setup said: $text"
+}
+set listed 0
+foreach line [split $text \n] {
+  if {![regexp {^  (\S+)$} $line -> name]} {
+    continue
+  }
+  incr listed
+  set pin [get_pins -quiet $name]
+  if {![llength $pin]} {
+    set pin [get_ports -quiet $name]
+  }
+  if {![llength $pin]} {
+    give_up "unconstrained endpoint $name is neither pin nor port"
+  }
+  set starts [get_fanin -to $pin -startpoints_only -flat]
+  record unconstrained_endpoint $name from [join [lsort [lmap start $starts {get_full_name $start}]] " "]
+}
+if {$listed != $count} {
+  give_up "check_setup listed $listed of $count unconstrained endpoints"
+}
+record unconstrained $count
+
+# ----------------------------------------------------------------------------
+# Partition boundary
+# ----------------------------------------------------------------------------
+# Clock arrival at each copy's clk pin, taken at the cells that the pin
+# feeds inside the copy.
+foreach partition $partitions {
+  set loads [get_pins -of_objects [get_nets $partition/clk]]
+  if {![llength $loads]} {
+    give_up "nothing on $partition/clk"
+  }
+  set early [tcl::mathfunc::min {*}[lmap load $loads {get_property $load arrival_min_rise}]]
+  set late  [tcl::mathfunc::max {*}[lmap load $loads {get_property $load arrival_max_rise}]]
+  record clock_pin $partition [format %.1f $early] [format %.1f $late]
+}
+
+# Boundary paths
+# The worst setup path to every endpoint that a path through a copy's pins
+# reaches. The crossing is taken at the copy's port cell: the input of its
+# first cell on a path into the copy, the output of its last cell on a path
+# out, so the wire between the copy's port cell and the spine counts to the
+# top. Each record gives the launch edge, the launch clock arrival, the
+# arrival at the crossing, the capture period, the slack and whether the far end is a
+# register or a port of the top, or the path crosses between clocks.
+set boundary_pins {}
+foreach partition $partitions {
+  lappend boundary_pins {*}[get_pins -filter "direction != internal" $partition/*]
+}
+
+# The copy's pin is found on the top's net beside the crossing. Every
+# figure is taken from the paths before any arrival is asked for, because a
+# pin's arrival query can free the paths found.
+proc copy_pin {pin copy} {
+  foreach other [get_pins -quiet -of_objects [$pin net]] {
+    if {[$other is_hierarchical] && [string match $copy/* [get_full_name $other]]} {
+      return [get_full_name $other]
+    }
+  }
+  return none
+}
+
+proc boundary_crossings {min_max} {
+  set crossings {}
+  foreach path [find_timing_paths -through $::boundary_pins -path_delay $min_max \
+                  -group_path_count 1000000 -endpoint_path_count 1] {
+    set start   [get_property $path startpoint]
+    set end     [get_property $path endpoint]
+    set outward [regexp {^u_chain[0-3]/} [get_full_name $start]]
+    set copy    ""
+    set arrival ""
+    set outside ""
+    set points  [get_property $path points]
+    set launched [get_property [lindex $points 0] arrival]
+    foreach point $points {
+      set pin [get_property $point pin]
+      if {[regexp {^(u_chain[0-3])/} [get_full_name $pin] -> owner]} {
+        if {!$outward} {
+          set copy $owner
+          set arrival [get_property $point arrival]
+          break
+        }
+        set copy $owner
+        set arrival [get_property $point arrival]
+      } elseif {$outward && $copy ne ""} {
+        set outside $pin
+        break
+      } else {
+        set outside $pin
+      }
+    }
+    if {$copy eq "" || $outside eq ""} {
+      continue
+    }
+    set clock   [get_property $path endpoint_clock]
+    set launcher [get_property $path startpoint_clock]
+    set far_pin [expr {$outward ? $end : $start}]
+    if {[$path is_path_delay] || $clock in {"" NULL} || $launcher in {"" NULL}
+        || [get_full_name $clock] ne [get_full_name $launcher]} {
+      set far crossing
+    } elseif {[$far_pin is_top_level_port]} {
+      set far port
+    } else {
+      set far register
+    }
+    lappend crossings [list [expr {$outward ? "out" : "in"}] $copy [copy_pin $outside $copy] $arrival \
+      [expr {$clock in {"" NULL} ? "none" : [get_property $clock period]}] \
+      [get_property $path slack] $far [get_full_name $start] [get_full_name $end] $launched \
+      [expr {$launcher in {"" NULL} ? 0.0 : [get_property $launcher period]}]]
+  }
+  return $crossings
+}
+
+# The launch clock arrives at the clock pin on the latest edge that comes
+# before the launch, which is the falling one, half a period late, for the
+# lockup latch.
+foreach crossing [boundary_crossings max] {
+  lassign $crossing direction copy port arrival period slack far start end launched launch_period
+  set clock_pin [get_pins -quiet [file dirname $start]/CLK]
+  set clock_at  0.0
+  set edge_time 0.0
+  if {[llength $clock_pin]} {
+    foreach edge {rise fall} {
+      set edge_at [get_property $clock_pin arrival_max_$edge]
+      if {$edge_at <= $launched && $edge_at > $clock_at} {
+        set clock_at $edge_at
+        set edge_time [expr {$edge eq "rise" ? 0.0 : $launch_period / 2.0}]
+      }
+    }
+  }
+  record boundary $direction $copy $port [format %.1f $edge_time] [format %.1f $clock_at] [format %.1f $arrival] \
+    [expr {$period eq "none" ? $period : [format %.1f $period]}] [format %.1f $slack] $far $start $end
+}
+
+# Hold slack of the same paths, for the comparison with the top's sign-off
+foreach crossing [boundary_crossings min] {
+  lassign $crossing direction copy port arrival period slack far start end
+  record boundary_hold $direction $copy $port [format %.1f $slack] $far $start $end
+}
 
 # ----------------------------------------------------------------------------
 # Memory paths

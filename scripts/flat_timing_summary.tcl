@@ -8,11 +8,56 @@ set output_dir    $::env(OUTPUT_DIR)
 set sessions      $::env(SESSIONS)
 set memory_margin $::env(MEMORY_MARGIN_PS)
 set report_file   [expr {[info exists ::env(REPORT)] ? $::env(REPORT) : "$output_dir/summary.rpt"}]
+set class_file    [expr {[info exists ::env(CLASSES)] ? $::env(CLASSES) : "scripts/flat_unconstrained.tcl"}]
 set partitions    {u_chain0 u_chain1 u_chain2 u_chain3}
 set failures      {}
 
 proc fail {message} {
   lappend ::failures $message
+}
+
+# ----------------------------------------------------------------------------
+# Classes of unconstrained endpoints
+# ----------------------------------------------------------------------------
+set classes {}
+proc unconstrained_class {name body} {
+  set class [dict create modes {} endpoint {} startpoint {}]
+  foreach {key value} $body {
+    if {![dict exists $class $key]} {
+      error "class $name: unknown key $key"
+    }
+    dict set class $key $value
+  }
+  dict for {key value} $class {
+    if {$value eq ""} {
+      error "class $name: no $key"
+    }
+  }
+  dict set ::classes $name $class
+}
+if {[catch {source $class_file} message]} {
+  fail "classes of unconstrained endpoints: $message"
+}
+
+# The class of one endpoint in one mode, or none
+proc endpoint_class {mode endpoint starts} {
+  dict for {name class} $::classes {
+    if {$mode ni [dict get $class modes] || ![regexp -- [dict get $class endpoint] $endpoint]
+        || ![llength $starts]} {
+      continue
+    }
+    set matched 1
+    foreach start $starts {
+      if {![regexp -- [dict get $class startpoint] $start]} {
+        set matched 0
+        break
+      }
+    }
+    if {$matched} {
+      return $name
+    }
+  }
+  return none
 }
 
 proc number {value} {
@@ -26,6 +71,8 @@ set rows         {}
 set inputs       {}
 set references   {}
 set memory_slack {}
+set clock_pins   {}
+set class_counts {}
 foreach session $sessions {
   lassign [split $session _] mode corner
   set file $output_dir/$session.txt
@@ -40,6 +87,8 @@ foreach session $sessions {
   set figures {}
   set spef_read {}
   set ended 0
+  set endpoints 0
+  set unclassified {}
   foreach line $lines {
     if {[regexp {^session (\S+) (\S+)$} $line -> file_mode file_corner]} {
       if {$file_mode ne $mode || $file_corner ne $corner} {
@@ -57,6 +106,22 @@ foreach session $sessions {
       }
     } elseif {[regexp {^reference (\S+) (\S+)$} $line -> clock pin]} {
       lappend references [list $session $clock $pin]
+    } elseif {[regexp {^constraints (\S+)$} $line -> path]} {
+      dict set inputs "top constraints $mode $corner" $path
+    } elseif {[regexp {^clock_pin (\S+) (\S+) (\S+)$} $line -> partition early late]} {
+      dict set clock_pins $partition $session [list $early $late]
+    } elseif {[regexp {^boundary } $line]} {
+      dict incr figures boundary_paths
+    } elseif {[regexp {^boundary_hold } $line]} {
+      dict incr figures boundary_hold_paths
+    } elseif {[regexp {^unconstrained_endpoint (\S+) from ?(.*)$} $line -> endpoint starts]} {
+      incr endpoints
+      set class [endpoint_class $mode $endpoint $starts]
+      set before [expr {[dict exists $class_counts $class $session] ? [dict get $class_counts $class $session] : 0}]
+      dict set class_counts $class $session [incr before]
+      if {$class eq "none"} {
+        lappend unclassified "$endpoint from [expr {$starts eq "" ? "nothing" : $starts}]"
+      }
     } elseif {[regexp {^(\w+) (\S+)$} $line -> key value]} {
       dict set figures $key $value
     } elseif {[regexp {^memory (\S+) (into|out) (\S+)$} $line -> memory direction slack]} {
@@ -91,13 +156,8 @@ foreach session $sessions {
   }
 
   # Slack
-  set sides [expr {$corner eq "SS" ? {setup hold} : {hold}}]
   set row [list $mode $corner]
   foreach side {setup hold} {
-    if {$side ni $sides} {
-      lappend row - - -
-      continue
-    }
     foreach key [list ${side}_wns_ps ${side}_tns_ps ${side}_failing] {
       set value [expr {[dict exists $figures $key] ? [dict get $figures $key] : "missing"}]
       lappend row $value
@@ -114,8 +174,23 @@ foreach session $sessions {
   set unconstrained [expr {[dict exists $figures unconstrained] ? [dict get $figures unconstrained] : "missing"}]
   if {![string is integer -strict $unconstrained]} {
     fail "$session: unconstrained endpoint count is $unconstrained"
+  } elseif {$unconstrained != $endpoints} {
+    fail "$session: $unconstrained unconstrained endpoints, $endpoints listed"
+  }
+  if {[llength $unclassified]} {
+    fail "$session: [llength $unclassified] unconstrained endpoints in no class, as [lindex $unclassified 0]"
   }
   lappend row $unconstrained
+  foreach partition $partitions {
+    if {![dict exists $clock_pins $partition $session]} {
+      fail "$session: no clock arrival at $partition/clk"
+    }
+  }
+  foreach key {boundary_paths boundary_hold_paths} {
+    if {![dict exists $figures $key]} {
+      fail "$session: no $key"
+    }
+  }
 
   if {$corner eq "SS" && $mode in {func bist}} {
     if {![dict exists $figures memories] || [dict get $figures memories] != 8} {
@@ -163,6 +238,24 @@ puts $report [format "  %-5s %-6s %12s %14s %8s %12s %14s %8s %14s" \
   mode corner setup_wns setup_tns failing hold_wns hold_tns failing unconstrained]
 foreach row $rows {
   puts $report [format "  %-5s %-6s %12s %14s %8s %12s %14s %8s %14s" {*}$row]
+}
+puts $report ""
+puts $report "Unconstrained endpoints by class"
+puts $report [format "  %-16s %s" class [join [lmap session $sessions {format %8s $session}] " "]]
+foreach class [lsort [dict keys $class_counts]] {
+  set counts [lmap session $sessions {
+    format %8s [expr {[dict exists $class_counts $class $session] ? [dict get $class_counts $class $session] : 0}]
+  }]
+  puts $report [format "  %-16s %s" $class [join $counts " "]]
+}
+puts $report ""
+puts $report "Clock arrival at the partitions' clk pins, early and late (ps)"
+puts $report [format "  %-8s %s" session [join [lmap partition $partitions {format %15s $partition}] " "]]
+foreach session $sessions {
+  set cells [lmap partition $partitions {
+    format %15s [expr {[dict exists $clock_pins $partition $session] ? [join [dict get $clock_pins $partition $session] " "] : "missing"}]
+  }]
+  puts $report [format "  %-8s %s" $session [join $cells " "]]
 }
 puts $report ""
 puts $report "Worst setup slack of memory paths at SS (ps), margin $memory_margin"

@@ -7,10 +7,18 @@
 
 source $::env(SCRIPTS_DIR)/util.tcl
 
+# Libraries of one corner
 # The port references depend on the corner, so each mode gets one file at
-# the slow and one at the fast corner, each from a session of its own.
-set corner_libs [dict get {SS SLOW_LIB_FILES FF FAST_LIB_FILES} $::env(CORNER)]
-foreach lib $::env($corner_libs) {
+# each corner, each from a session of its own. The flow keeps no typical
+# library list, so every corner takes the kit's list of that corner, the
+# memory and any views of the level below (SDC_LIBS_CORNER).
+set corner_libs [dict get {
+  SS WC_NLDM_LIB_FILES
+  TT TC_NLDM_LIB_FILES
+  FF BC_NLDM_LIB_FILES
+} $::env(CORNER)]
+set view_libs [expr {[info exists ::env(SDC_LIBS_$::env(CORNER))] ? $::env(SDC_LIBS_$::env(CORNER)) : ""}]
+foreach lib [concat $::env($corner_libs) $::env(SRAM_LIB) $view_libs] {
   read_liberty $lib
 }
 read_db $::env(FINAL_DIR)/6_final.odb
