@@ -421,3 +421,73 @@ because both ends sit on the partition's tree. The partition's flow
 therefore repairs these paths with 65 ps of setup uncertainty at the
 memories' clock pins, the 25 ps of every path plus the 40 ps margin, and
 sign-off times them with the plain 25 ps.
+
+9.1 Flat Timing
+---------------
+
+Flat timing links the four copies' netlists into the top's netlist, reads
+the sign-off parasitics of both levels and times every mode (``func``,
+``scan``, ``bist``) at SS, TT and FF with propagated clocks, 5% OCV and
+10% on the memories. Setup and hold must be met in every mode and at every
+corner, and every memory path keeps the 40 ps margin of the table above at
+SS in ``func`` and ``bist``. Every driver with a load must be annotated.
+
+The top's constraints are read as handed off, one file a mode and corner
+that the hand-off writes from the top's own mode file on its final
+database and parasitics, with the partitions as Liberty views. The port
+budgets therefore count from the same register as in the top's sign-off,
+which the partitions' own registers would otherwise move. Sign-off
+re-extracts the parasitics with the same extraction rules. The following
+were compared for the routed databases of run 21:
+
+=============================================  ==============================================
+Files                                          Result
+=============================================  ==============================================
+Top's flow parasitics and sign-off parasitics  Equal apart from the date and divider lines
+Partition's flow and sign-off parasitics       Equal apart from the date line
+Top's hand-off SDC, each mode at SS and FF     Equal, byte for byte, to the files that flat
+                                               timing wrote before on the top alone from the
+                                               sign-off netlist and parasitics
+=============================================  ==============================================
+
+9.2 Unconstrained Endpoints
+---------------------------
+
+Flat timing lists every endpoint that the timer leaves unconstrained with
+the startpoints of its fan-in, and fails on any that falls in no class
+below. An endpoint falls in a class when its pin matches the class's pin
+rule and every startpoint matches the class's startpoint rule. The counts
+are those of run 22, equal at SS, TT and FF.
+
+================  =================================  ======  ======  ======  ==============================================
+Class             Rule                               func    scan    bist    Reason
+================  =================================  ======  ======  ======  ==============================================
+Memory bypass     Scan input of a partition flop,    512     0       512     The bypass registers' clock gate opens on
+                  fed only by memory bypass                                  ``test_mode`` alone, so outside ``scan`` they
+                  registers                                                  launch nothing. Shift through them is timed
+                                                                             in ``scan``, where none is unconstrained.
+Reset port        Data pin fed only by ``rst_n`` or  2       5       2       Both resets are asynchronous and bounded by a
+                  ``ring_rst_n``                                             maximum delay of one sample period with no
+                                                                             hold check (table above), and the timer counts
+                                                                             an endpoint that only an unclocked port reaches
+                                                                             as unconstrained. In ``scan`` the
+                                                                             synchronizers pass the pins straight on, so
+                                                                             the spine's two pair reset registers and the
+                                                                             ring node's first armed flag join the two
+                                                                             synchronizers' first stages.
+================  =================================  ======  ======  ======  ==============================================
+
+9.3 Partition Budgets
+---------------------
+
+Every boundary path runs from a spine register to a partition register or
+back. Flat timing splits each one at the partition's port cell, the first
+cell inside the partition on a path in and the last on a path out, so the
+wire between the port cell and the spine belongs to the top. The part on
+the launch side runs from the launch clock at its register to the
+crossing, and the other part is the rest of the time from the launch edge
+to the capture that the path takes: the period less the slack, and less
+half a period for the lockup latch, which launches on the falling edge. The top's part is held to the partition's
+input or output budget and the partition's part to the rest of the period,
+at SS and FF in every mode, for each copy. Paths to or from a port of the
+top and paths between clocks have budgets of their own and are not split.
