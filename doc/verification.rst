@@ -180,28 +180,31 @@ hold.
 
 The checks below measure what the sign-off command does not. Each was seen
 to reject a bad input. The table gives the results on the routed databases
-and sign-off parasitics of runs 19 and 20. Memory paths rest on the memory's
-typical-only view and are estimates.
+and sign-off parasitics of runs 19 and 20, and for flat timing and budgets
+those of run 22 on the databases of run 21. Memory paths rest on the
+memory's typical-only view and are estimates.
 
 =========================  ================================================  ===================================
-Target                     Result (runs 19 and 20)                           Bad input it rejects
+Target                     Result                                            Bad input it rejects
 =========================  ================================================  ===================================
-``make flat-timing``       Setup +7.3 ps at SS, hold +1.3 ps (scan, SS) and  A copy's parasitics missing, one
-                           +2.6 ps at FF. Memory paths 45.6 ps into the tap  with every 20th net left out, an
-                           memories, 66.1 ps into the history memories and   empty partition abstract, and a
-                           55.0 ps out, against 40 ps. Every driver          memory margin that no path meets
-                           annotated
+``make flat-timing``       Every mode at SS, TT and FF: setup +7.3 ps at     A copy's parasitics missing, one
+                           SS, hold +1.3 ps (scan, SS) and +2.6 ps at FF.    with every 20th net left out, the
+                           Memory paths 45.6 ps into the tap memories, 66.1  top's hand-off SDC missing, a
+                           ps into the history memories and 55.0 ps out,     memory margin that no path meets,
+                           against 40 ps. Every driver annotated, every      and the class list without its
+                           unconstrained endpoint in a class (run 22)        memory bypass class
+``make flat-budgets``      Every copy's boundary paths within the top's and  The budgets scaled to 60%
+                           the partition's budgets at SS and FF (run 22)
 ``make ir-drop-top``       1.46% on VDD and 0.95% on VSS against the top's   One bump site a rail with four
                            2%, fed at the 55 bump sites, each partition at   times the partition power
                            the 28.1 mW of its own sign-off report
 ``make channel-widths``    10.812 um between the pairs, against 12 um        A partition moved 2 um east
 =========================  ================================================  ===================================
 
-Flat timing takes the top's port references from a session on the top
-alone, where the partitions are macros, so that every port budget counts
-from the same register as in the top's sign-off. It leaves 514 endpoints
-unconstrained in ``func`` and ``bist`` and 5 in ``scan``, mostly scan
-inputs of partition flops and the reset synchronizers' first stages, and
-records them without judging them. The IR check counts the partition's
-power as entering along its supply straps, and reads the layer resistances
-of the flow, not of the sign-off command.
+Flat timing reads the top's hand-off constraints of each mode and corner,
+so that every port budget counts from the same register as in the top's
+sign-off (Melfi-SIC Specification, section 9.1). It leaves 514 endpoints
+unconstrained in ``func`` and ``bist`` and 5 in ``scan``, each in a class
+with its reason (section 9.2 of the same document). The IR check counts
+the partition's power as entering along its supply straps, and reads the
+layer resistances of the flow, not of the sign-off command.

@@ -70,4 +70,7 @@ No.  Level      Commit        Stage             WNS      TNS       Hold         
 20   melfi_sic  e83bb6e       route, sign-off   +109.7   0         +1.3 SS scan   0         0              962        20_top_memory_margin
 21   both       030f015       make signoff,     +5.5 /   0         +5.8 FF /      0         0              7,709 /    21_clean_rebuild
                               clean checkout    +109.7             +1.3 SS scan                            962
+22   both       6c79273       flat timing and   +7.3     0         +1.3 SS scan   not run   not run        7,709 /    22_flat_against_liberty
+                              budgets on run                                                               962
+                              21 databases
 ===  =========  ============  ================  =======  ========  =============  ========  =============  =========  ======================

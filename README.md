@@ -90,8 +90,9 @@ The test command is `bash .ci/run`, which installs what is missing and runs
 | `make sic_chain-place` | Partition from RTL through detailed placement |
 | `make sic_chain-final` | Partition to GDS, with its threshold-swap ECO |
 | `make melfi_sic-final` | Top level to GDS, on the routed partition's views |
-| `make handoff` | GDS, LEF, Liberty per corner, netlist, SPEF and SDC per mode and corner of both levels |
+| `make handoff` | GDS, LEF, Liberty per corner, netlist, SPEF and SDC per mode and corner of both levels, the partition's budgets and the flat timing reports |
 | `make signoff` | Rebuilds both levels, runs `signoff` on each and the project's own checks |
 | `make scan-shift` | Shift through all 16 chains on both routed netlists |
-| `make flat-timing` | Flat timing of both levels with the memory-path slack |
+| `make flat-timing` | Flat timing of both levels in every mode at SS, TT and FF, with the memory-path slack, on the top's hand-off SDC |
+| `make flat-budgets` | Each partition copy's boundary paths against the partition's budgets |
 | `make ir-drop-top` | Static IR drop of the top, fed at the bump sites, with each partition at its measured power |
