@@ -98,8 +98,13 @@ was written with an ideal transition at its inputs. The same slow
 transition delays the hold path, so flat hold on the scan inputs is up to
 25.0 ps better than the view's.
 
-Outputs differ by less, 8.2 ps at SS on average. That difference was not
-traced.
+Outputs differ by less, 8.2 ps at SS on average. On
+``u_chain3/reg_rdata[8]`` the spine's first cell sees the data 9.0 ps
+earlier through the view than on flat timing (555.8 against 564.8 ps,
+with the clock at the partition pin at 181.0 ps in both) and with a
+sharper transition (44 against 49 ps), which gives the 10.4 ps of that
+pin. Where inside the partition the view's clock-to-output arc falls
+short was not traced.
 
 4. What Follows
 ===============
@@ -116,8 +121,8 @@ of the near pair) and the partition's part at most 353.6 ps
 5. Not Checked
 ==============
 
-The output difference and the input difference at fast transitions were
-not traced path by path. The view's tables were not read to see how its
+The output difference beyond the one pin above and the input difference
+at fast transitions were not traced path by path. The view's tables were not read to see how its
 setup time follows the input transition. The comparison takes each pin's
 worst path only, and the top's sign-off was not rerun: its per-endpoint
 list of run 21 was read as it stands. Memory paths rest on the memory's
