@@ -101,8 +101,8 @@ transition delays the hold path, so flat hold on the scan inputs is up to
 Outputs differ by less, 8.2 ps at SS on average. On
 ``u_chain3/reg_rdata[8]`` the spine's first cell sees the data 9.0 ps
 earlier through the view than on flat timing (555.8 against 564.8 ps,
-with the clock at the partition pin at 181.0 ps in both) and with a
-sharper transition (44 against 49 ps), which gives the 10.4 ps of that
+while the clock branch buffer ahead of the partition switches at 178.8
+and 177.5 ps) and with a sharper transition (44 against 49 ps), which gives the 10.4 ps of that
 pin. Where inside the partition the view's clock-to-output arc falls
 short was not traced.
 
