@@ -8,7 +8,7 @@ SIGNOFF_DIR := build/release
 # partition's routed views. Each signoff run holds its figures to those
 # recorded in runs/signoff.csv, so a rebuild must repeat the recorded run.
 SIGNOFF_STEPS := sic_chain-final sic_chain-signoff sic_chain-checks melfi_sic-final melfi_sic-signoff \
-                 handoff melfi_sic-checks own-simulations
+                 melfi_sic-checks handoff own-simulations
 
 .PHONY: signoff signoff-tally $(addprefix signoff-,$(SIGNOFF_STEPS))
 
@@ -29,17 +29,19 @@ signoff-melfi_sic-final: signoff-sic_chain-signoff signoff-sic_chain-checks
 signoff-melfi_sic-signoff: signoff-melfi_sic-final
 	$(call step,$(SIGNOFF_DIR),melfi_sic-signoff,signoff run signoff/melfi_sic.toml -j $(THREADS))
 
-# The hand-off views and constraints of both levels, which flat timing reads
-signoff-handoff: signoff-melfi_sic-signoff
-	$(call step,$(SIGNOFF_DIR),handoff,$(MAKE) --no-print-directory handoff)
-
-# Scan shift, flat timing with the SRAM paths, the channel widths and the
-# block's SLVT share, on the routed levels and the parasitics of their
-# signoff runs
-signoff-melfi_sic-checks: signoff-handoff
+# Scan shift, flat timing with the SRAM paths, the partition budgets, the
+# channel widths and the block's SLVT share, on the routed levels and the
+# parasitics of their signoff runs. Flat timing writes the hand-off
+# constraints that it reads.
+signoff-melfi_sic-checks: signoff-melfi_sic-signoff
 	$(call step,$(SIGNOFF_DIR),melfi_sic-checks,$(MAKE) --no-print-directory melfi_sic-routed-checks)
 
-signoff-own-simulations: signoff-melfi_sic-checks
+# The hand-off views of both levels and the partition's budgets, which
+# take the clock arrival at the partition pins from flat timing
+signoff-handoff: signoff-melfi_sic-checks
+	$(call step,$(SIGNOFF_DIR),handoff,$(MAKE) --no-print-directory handoff)
+
+signoff-own-simulations: signoff-handoff
 	$(call step,$(SIGNOFF_DIR),own-simulations,$(MAKE) --no-print-directory bist-fault reset-x)
 
 SIGNOFF_RESULTS = $(addprefix $(SIGNOFF_DIR)/,$(addsuffix .result,$(SIGNOFF_STEPS)))

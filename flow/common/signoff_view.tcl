@@ -7,19 +7,20 @@
 # condition on the CLK to GCLK arcs, so with ENA or SE held high OpenSTA
 # passes no clock edge and leaves the gated registers untimed. The copies
 # drop that condition from the arcs only, as sign-off does.
+proc signoff_library {lib} {
+  if {![string match *_SEQ_* [file tail $lib]]} {
+    return $lib
+  }
+  set copy $::env(ECO_LIB_DIR)/[file tail [string map {.gz ""} $lib]]
+  if {![file exists $copy]} {
+    error "no run-time copy $copy of the kit's sequential library"
+  }
+  return $copy
+}
+
 proc corner_libraries {corner} {
   set variable [dict get {SS SLOW_LIB_FILES FF FAST_LIB_FILES} $corner]
-  set libraries {}
-  foreach lib $::env($variable) {
-    if {[string match *_SEQ_* [file tail $lib]]} {
-      set lib $::env(ECO_LIB_DIR)/[file tail [string trimright [string map {.gz ""} $lib]]]
-      if {![file exists $lib]} {
-        error "no run-time copy $lib of the kit's sequential library"
-      }
-    }
-    lappend libraries $lib
-  }
-  return $libraries
+  return [lmap lib $::env($variable) {signoff_library $lib}]
 }
 
 # One mode's sign-off constraints, read on the routed database, so that the
