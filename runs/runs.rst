@@ -73,4 +73,7 @@ No.  Level      Commit        Stage             WNS      TNS       Hold         
 22   both       6c79273       flat timing and   +7.3     0         +1.3 SS scan   not run   not run        7,709 /    22_flat_against_liberty
                               budgets on run                                                               962
                               21 databases
+23   both       0d55c66       ECOs on sign-off  +15.2 /  0         +5.8 FF /      0         0              7,709 /    23_signoff_view_eco
+                              view, sign-off    +102.9             +5.0 FF                                 963
+                              PASS both
 ===  =========  ============  ================  =======  ========  =============  ========  =============  =========  ======================

@@ -4,18 +4,19 @@ melfi_sic,bench_cycles_per_sample,10
 melfi_sic,bench_latency_cycles,23
 melfi_sic,bench_workload_end_ns,9136.3
 melfi_sic,bench_workload_start_ns,3916.2
-melfi_sic,cell_area_um2,961.741
+melfi_sic,cell_area_um2,963.344
 melfi_sic,core_area_um2,67686.5
 melfi_sic,die_area_um2,68815.2
 melfi_sic,excepted_endpoints,924
 melfi_sic,exceptions,14
-melfi_sic,hold_slack_ns,0.001331
+melfi_sic,hold_slack_ns,0.005038
 melfi_sic,max_delays_ns,0.8138
 melfi_sic,period_ns,0.8138
-melfi_sic,setup_slack_ns,0.109679
+melfi_sic,power_mw,116.144
+melfi_sic,setup_slack_ns,0.102943
 melfi_sic,synth_cells,3758
 melfi_sic,timed_endpoints,10984
-melfi_sic,wire_length_um,93600.8
+melfi_sic,wire_length_um,93640.1
 sic_chain,bench_bist_cycles,3596
 sic_chain,bench_cycles_per_sample,10
 sic_chain,bench_latency_cycles,23
@@ -28,8 +29,8 @@ sic_chain,excepted_endpoints,0
 sic_chain,exceptions,7
 sic_chain,hold_slack_ns,0.00583
 sic_chain,period_ns,0.8138
-sic_chain,power_mw,28.097
-sic_chain,setup_slack_ns,0.005509
+sic_chain,power_mw,28.0973
+sic_chain,setup_slack_ns,0.015218
 sic_chain,synth_cells,47982
 sic_chain,timed_endpoints,26831
 sic_chain,wire_length_um,216477
