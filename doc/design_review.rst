@@ -47,7 +47,7 @@ R5    medium    A ring read during ``rst_n`` returns stale      Every frame is a
                 next frame                                      busy, and a late acknowledge completes nothing  checking status and data
 R6    medium    In ``test_mode`` a chain stitched by location   Ring-domain flops form one segment with a       Scan-mode hold at SS and FF on the routed
                 hops from a ring flop to a ``clk`` flop and     lockup latch. Hold repair runs in scan mode     design, and the scan shift simulation
-                misses hold at FF                               with the test enable free                       through all 16 chains (runs 20, 21)
+                misses hold at FF                               with the test enable free                       through all 16 chains (runs 20, 21, 24)
 R7    medium    A truncating update shift biases every tap by   The update rounds to nearest (Specification,    ``test=converge``: zero-mean noise, taps and
                 half an LSB a sample                            section 2.3)                                    residual power against the model
 R8    medium    A core sized from the synthesized netlist       The outline is fixed at RTL freeze from the     First full pass records the routed
@@ -70,7 +70,7 @@ ID    Severity  Failing case                                    Fix or reason   
 ====  ========  ==============================================  ==============================================  ==========================================
 S1    medium    The east output budget of 378.8 ps seems to     Port budgets count from the mean clock          Sign-off timing of the output ports and
                 have to carry the clock insertion delay         arrival at the port registers, and the chip's   its port-register skew check, after the
-                                                                tree balances the block's insertion. The skew   clock tree (runs 20, 21)
+                                                                tree balances the block's insertion. The skew   clock tree (runs 20, 21, 24)
                                                                 of the port registers is held within 5% of the
                                                                 period instead
 S2    medium    Beams A, B, A with ``in_beam`` changed at the   The bank is the value at the last strobe        ``test=beams``: ``in_beam`` changes exactly

@@ -15,20 +15,19 @@ copies of the hardened partition ``sic_chain`` (``u_chain0`` to
 ``u_chain3``) and the spine between them. The ASIC places four such blocks,
 one for each sensing subarray, and links them on the register ring.
 
-Every figure below names the run that made it. Run 21 is ``make signoff``
-from a clean checkout of commit 030f015. The cell counts and the SLVT share
-were read with ``make block-slvt-share`` at commit 80612e5 on the routed
-databases of run 21.
+Every figure below comes from run 24, ``make signoff`` from a clean
+checkout of commit 20997ef, unless it names another run. The cell counts
+and the SLVT share are those of ``make block-slvt-share`` in that run.
 
 =================  ==========================================================  ===========================
 Item               Value                                                       Source
 =================  ==========================================================  ===========================
-Die                258.228 x 266.49 um                                         Run 21
-Partition outline  122.58 x 122.04 um, four copies                             Run 21
-Memories           8 ``fakeram_256x64``, two in each partition                 Run 21
-Signal layers      M1 to M7 (M1 to M6 inside the partitions)                   Run 21
-Power layers       M8 and M9                                                   Run 21
-Placed cells       202,791: 4 x 48,930 in the partitions, 7,071 of the top     ``make block-slvt-share``
+Die                258.228 x 266.49 um                                         Run 24
+Partition outline  122.58 x 122.04 um, four copies                             Run 24
+Memories           8 ``fakeram_256x64``, two in each partition                 Run 24
+Signal layers      M1 to M7 (M1 to M6 inside the partitions)                   Run 24
+Power layers       M8 and M9                                                   Run 24
+Placed cells       202,813: 4 x 48,930 in the partitions, 7,093 of the top     ``make block-slvt-share``
 SLVT share         11.8% of the block (11.9% partition, 9.2% top), limit 25%   ``make block-slvt-share``
 =================  ==========================================================  ===========================
 
@@ -40,7 +39,7 @@ counts them. Fillers, decaps, taps and the memories are not counted.
 
 ``make handoff`` collects the views of both levels from their routed
 databases into ``build/handoff/LEVEL``, where LEVEL is ``melfi_sic`` or
-``sic_chain``. It last ran as part of run 21. The files are listed below.
+``sic_chain``. It last ran as part of run 24. The files are listed below.
 
 ================================  ============================================  ==========
 View                              File                                          Level
@@ -51,7 +50,7 @@ Liberty, per corner               ``LEVEL_SS.lib``, ``LEVEL_TT.lib``,           
                                   ``LEVEL_FF.lib``
 Netlist                           ``LEVEL.v``                                   both
 Parasitics                        ``LEVEL.spef``                                both
-SDC per mode and corner           ``LEVEL_MODE_CORNER.sdc``                     both
+SDC per mode and corner           ``LEVEL_MODE_CORNER.sdc`` (SS, TT, FF)        both
 Budget SDC per mode               ``sic_chain_MODE_budget.sdc``                 sic_chain
 Budget table                      ``sic_chain_budgets.rst``                     sic_chain
 Flat timing reports               ``flat/``                                     melfi_sic
@@ -80,14 +79,15 @@ the clock port into every arc.
 The constraints are written from the routed database as the timer holds
 them. Each port budget counts from a register near the mean clock arrival,
 and that register differs between the corners, so the file of the corner
-being timed must be read.
+being timed must be read. Flat timing of the block reads these files, so
+the constraints that were timed are the ones delivered.
 
 3. Pins
 =======
 
 The ports are grouped by edge as below. The sample and ring ports are
 described in the Melfi-SIC Interface Specification, section 1. The pin
-layers are those of the abstract of run 21.
+layers are those of the abstract of run 24.
 
 =====  =====  ============  =============================================================================
 Edge   Pins   Layers        Ports and budget
@@ -105,7 +105,7 @@ South  34     M5            ``test_mode``, ``scan_en``, ``scan_in[15:0]``, ``sca
 Sign-off takes every input as driven by a ``BUFx4_ASAP7_75t_R`` and every
 output as loaded with 4 fF. The clock, reset and test pins sit near the
 middle of their edges, at the positions below (run 21, die origin at the
-lower left).
+lower left). Run 24 keeps the same pin placement.
 
 ===============  =====  ====================  =====
 Pin              Edge   Centre (um)           Layer
@@ -127,18 +127,19 @@ asynchronous. The port budgets count from the mean clock arrival at the
 port registers. The clock tree of the chip must therefore treat each clock
 pin as a sink with the insertion delay below, so that the converter
 interface and the sensing FFT see the port registers of the block at the
-same time as their own. The figures are those of run 21 in ``func``
-(``bist`` is the same, and ``scan`` is up to 2 ps earlier).
+same time as their own. The figures are the mean arrivals at the port
+registers in run 24 in ``func`` (``bist`` is the same, and ``scan`` is up to
+2 ps earlier).
 
 ==============  ==========  ==========  ==========
 Clock           SS (ps)     TT (ps)     FF (ps)
 ==============  ==========  ==========  ==========
-``clk``         454.7       344.2       282.4
-``ring_clk``    207.4       156.6       129.9
+``clk``         454.2       344.0       282.4
+``ring_clk``    207.1       156.3       129.5
 ==============  ==========  ==========  ==========
 
-The worst clock skew is 71.4 ps, and the 341 port registers of ``clk`` lie
-within 17.0 ps of their mean arrival at SS (run 21). The Liberty views
+The worst clock skew is 72.2 ps, and the 341 port registers of ``clk`` lie
+within 16.8 ps of their mean arrival at SS (run 24). The Liberty views
 carry the tree paths of the clock pins as ``min_clock_tree_path`` and
 ``max_clock_tree_path`` arcs.
 
@@ -158,7 +159,7 @@ the block needs 272 ``clk`` cycles before it accepts samples.
 
 The supply pins are the M9 straps of the top, 1.6 um wide, which run the full
 height of the die from y = 1.071 um to 265.419 um. They are listed below
-(run 21).
+(run 21, unchanged in run 24).
 
 ======  =======  =====================================================
 Rail    Straps   Left edge x (um)
@@ -168,7 +169,8 @@ VSS     6        6.28, 56.28, 106.28, 156.28, 206.28, 256.28
 ======  =======  =====================================================
 
 Bumps must be placed at the sites below, where an M9 strap crosses an M8
-strap of the same rail, so that each bump sits on the M8 to M9 vias. The IR-drop checks of the top feed the grid at these 55 sites.
+strap of the same rail, so that each bump sits on the M8 to M9 vias. The
+top's sign-off feeds the grid at these 55 sites.
 
 ======  =====  ========================  ========================  =====
 Rail    Layer  Columns x (um)            Rows y (um)               Sites
@@ -188,10 +190,10 @@ view is typical only), so the two memories of a partition count 10.9 mW.
 ======================  ===========  ======================================================
 Level                   Power (mW)   Source
 ======================  ===========  ======================================================
-``sic_chain``, each     28.1         Partition sign-off, run 21
+``sic_chain``, each     28.1         Partition sign-off, run 24
 ``sic_chain``, four     112.4        Four times the above
-``melfi_sic``, own      from run N   Top sign-off (power open in run 21)
-Block                   from run N   Top sign-off
+``melfi_sic``, own      3.8          Top sign-off, run 24
+Block                   116.1        Top sign-off, run 24
 ======================  ===========  ======================================================
 
 6.3 IR drop
@@ -203,14 +205,16 @@ their drops add.
 ==============  ======  ==========================  ===============================================
 Level           Share   Measured                    Source
 ==============  ======  ==========================  ===============================================
-``melfi_sic``   2%      1.46% VDD, 0.95% VSS        ``make ir-drop-top`` at 80612e5, run 21's database
-``sic_chain``   1%      0.40%                       Partition sign-off, run 21
+``melfi_sic``   2%      1.46% VDD, 0.93% VSS        Top sign-off, run 24
+``sic_chain``   1%      0.40%                       Partition sign-off, run 24
 Block           3%      at most 1.86%               Sum of the worst top rail and the partition
 ==============  ======  ==========================  ===============================================
 
-The figure of the top comes from the project's own check, fed at the 55
-bump sites with each partition drawing the power of its sign-off run,
-because the IR check of the top's sign-off was open in run 21.
+The top's sign-off feeds the grid at the 55 bump sites, with each partition
+drawing the power of its own sign-off run. The partition's abstract gives
+each M6 supply strap as pieces of one M5 pitch, so that an analysis of the
+top draws each partition's current along its straps. A tool that reads the
+abstract the same way sees the same drop.
 
 7. Register Ring
 ================
@@ -234,7 +238,7 @@ segment of flops of the top and then chain i mod 4 of partition i div 4.
 The ring-domain flops form the top segment of chain 8, with a lockup latch
 where they join the partition chain. The lengths and the polarity at
 ``scan_out`` are listed below, from ``make scan-shift`` on the routed
-netlists of run 21, in which every chain shifted. The polarity differs
+netlists of run 24, in which every chain shifted. The polarity differs
 between chains because the kit's scan flop has only an inverted output.
 
 =====  ===============  ==========  ==========  ========  =========
@@ -290,44 +294,82 @@ Address  Register      Content
 02h      BIST_CYCLES   ``clk`` cycles from the accepted start to done
 =======  ============  ======================================================================
 
-A run takes 3,596 cycles (testbench in run 21), against the specification's
+A run takes 3,596 cycles (testbench in run 24), against the specification's
 limit of 4,000. With the fault-free memories of the testbench every fail bit
 stays clear, and ``make bist-fault`` sets exactly the bit of a memory with a
-stuck bit and of one with a short between two data bits (run 21). These are
+stuck bit and of one with a short between two data bits (run 24). These are
 results in simulation.
 
 9. Partition Budgets
 ====================
 
 Each ``sic_chain`` copy was signed off against the budgets below, and the
-top's own paths to the partition pins are held to the other half of the
-period. Every partition port is registered next to its pin, and the spine
-registers the other end, so each boundary path is one flop to one flop.
-``make handoff`` writes the budgets as a constraint file for each mode
-(``sic_chain_MODE_budget.sdc``) and as the table ``sic_chain_budgets.rst``.
-The budgets of the sign-off configuration of the partition are given below.
-Each is the delay outside the partition at the pin, counted from the
-partition's clock, and the same figure holds for inputs and outputs.
+top's own part of each boundary path is held to the same figure. Every
+partition port is registered next to its pin, and the spine registers the
+other end, so each boundary path is one flop to one flop. ``make handoff``
+writes the budgets as a constraint file for each mode
+(``sic_chain_MODE_budget.sdc``) and as the table ``sic_chain_budgets.rst``,
+from the partition's hand-off constraints, abstract and sign-off report and
+from flat timing. The budgets count from the mean clock arrival at the
+partition's registers. Each input is driven by a ``BUFx4_ASAP7_75t_R`` and
+each output drives 4 fF. The port groups are listed below.
 
-=================  =======================================================  ==========  ==========  ==========
-Port group         Ports                                                    func        scan        bist
-=================  =======================================================  ==========  ==========  ==========
-Samples in         ``in_tx``, ``in_rx``, ``in_strobe``, ``in_symbol``,      406.9 ps    5 ns        406.9 ps
-                   ``in_beam``
-Samples out        ``out_residual``, ``out_strobe``, ``out_symbol``         406.9 ps    5 ns        406.9 ps
-Register bus in    ``reg_valid``, ``reg_write``, ``reg_addr``,              406.9 ps    5 ns        406.9 ps
-                   ``reg_wdata``
-Register bus out   ``reg_ready``, ``reg_rdata``, ``reg_status``,            406.9 ps    5 ns        406.9 ps
-                   ``chain_ready``, ``chain_enabled``
-BIST in            ``bist_mode``, ``bist_read``, ``bist_write``,            406.9 ps    5 ns        406.9 ps
-                   ``bist_addr``, ``bist_pattern``, ``bist_clear``
-BIST out           ``bist_fail``                                            406.9 ps    5 ns        406.9 ps
-Test               ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``    406.9 ps    5 ns        406.9 ps
-Reset              ``rst_n``                                                406.9 ps    5 ns        406.9 ps
-=================  =======================================================  ==========  ==========  ==========
+==============  ==================================================================
+Group           Ports
+==============  ==================================================================
+Clock           ``clk``
+Reset           ``rst_n``
+Samples         ``in_beam``, ``in_rx``, ``in_strobe``, ``in_symbol``, ``in_tx``,
+                ``out_residual``, ``out_strobe``, ``out_symbol``
+Register bus    ``chain_enabled``, ``chain_ready``, ``reg_addr``, ``reg_rdata``,
+                ``reg_ready``, ``reg_status``, ``reg_valid``, ``reg_wdata``,
+                ``reg_write``
+BIST            ``bist_addr``, ``bist_clear``, ``bist_fail``, ``bist_mode``,
+                ``bist_pattern``, ``bist_read``, ``bist_write``
+Test            ``scan_en``, ``scan_in``, ``scan_out``, ``test_mode``
+==============  ==================================================================
 
-Every input is driven by a ``BUFx4_ASAP7_75t_R`` and every output is loaded
-with 4 fF. Other figures of the partition are below (run 21).
+The budgets of each group are the same in every group and are given below
+for each mode, in ps. The reset has an input budget only.
+
+======  =========  =========  =========  =========
+Mode    In max     In min     Out max    Out min
+======  =========  =========  =========  =========
+func    406.9      0          406.9      0
+scan    5,000      0          5,000      0
+bist    406.9      0          406.9      0
+======  =========  =========  =========  =========
+
+The clock reaches the ``clk`` pin of the copies ``u_chain0`` to
+``u_chain3`` within the times below (ps, earliest and latest of the four
+copies, the same in every mode), as flat timing of run 24 sees them.
+
+========  ================
+Corner    Arrival
+========  ================
+SS        155.6 to 179.9
+TT        120.7 to 139.9
+FF        100.2 to 116.8
+========  ================
+
+``make flat-budgets`` measures, on flat timing of run 24, the top's part of
+each boundary path (spine register to partition pin, or partition pin to
+spine register) and the partition's part, for every copy and mode at SS and
+FF. Every part is within its budget. The worst use in ``func`` at SS is
+given below, in ps against 406.9, for the near pair (``u_chain0`` and
+``u_chain1``) and the far pair (``u_chain2`` and ``u_chain3``).
+
+============  ===============  ===============  ===============  ===============
+Group         Top, near        Top, far         Partition, near  Partition, far
+============  ===============  ===============  ===============  ===============
+Reset         116.5            101.2            304.6            309.9
+Samples       237.8            253.0            353.7            350.3
+Register bus  247.5            241.7            318.4            316.1
+BIST          249.7            194.1            335.6            327.1
+Test          150.6            103.7            324.2            322.8
+============  ===============  ===============  ===============  ===============
+
+Other figures of the partition are below (partition sign-off, run 24).
 
 ==========================================  ======================================================
 Item                                        Value
@@ -336,28 +378,33 @@ Mean clock arrival at the port registers    238.8 / 175.6 / 140.4 ps at SS / TT 
 Port register skew                          12.3 ps at SS
 Power                                       28.1 mW (memories 10.9 mW, estimate)
 IR drop                                     0.40% against its 1% share
-Outline                                     122.58 x 122.04 um, ports on the edge facing the spine
+Outline                                     122.58 x 122.04 um, all 243 signal pins on the edge
+                                            facing the spine
 ==========================================  ======================================================
 
 10. Known Limits
 ================
 
-The design is not signed off. In run 21 the partition gave SIGNOFF PASS and
-the top SIGNOFF OPEN, with power and IR drop open because the check
-stopped on the memory power entry, whose memory sits inside the partition
-and not in the layout of the top. The open items and their figures stand
-in ``signoff/pending``. The IR drop of the top rests on the project's own
-check (section 6.3), and the power of the top has no sign-off figure yet.
+Both levels are signed off (run 24), and ``signoff/pending`` holds no item.
 
 The memories have a typical timing and power view only. Every figure on a
 path through a memory, and the memory share of the power, is an estimate.
-On flat timing of run 21 the memory paths keep 45.6 ps into the tap
+On flat timing of run 24 the memory paths keep 56.4 ps into the tap
 memories, 66.1 ps into the history memories and 55.0 ps out, against the
 specification's 40 ps.
 
-Flat timing of run 21 left 514 endpoints unconstrained in ``func`` and
-``bist`` and 5 in ``scan``, mostly scan inputs of partition flops and the
-first stages of the reset synchronizers. They were recorded and not judged.
+Flat timing leaves 514 endpoints unconstrained in ``func`` and ``bist`` and
+5 in ``scan``, at every corner. Each falls in a class with its reason
+(Melfi-SIC Specification, section 9.2): the scan inputs of the memory
+bypass registers, which launch nothing outside ``test_mode``, and data pins
+fed only by a reset port, which is bounded by its maximum delay and has no
+hold check. Flat timing fails on any endpoint outside these classes.
+
+The top's sign-off times the partitions through their Liberty views and
+sees up to 71 ps more setup slack at the partition inputs than flat timing
+does (run 22), mostly because the view carries the partition's inner path
+as a setup time without its derate. Flat timing is the figure to use at the
+partition pins.
 
 The scan shift simulation gives its cells no delay, so shift hold rests on
 the sign-off timing of the ``scan`` mode. BIST and its fault detection were

@@ -70,7 +70,7 @@ Figure                            Measured   Limit
 ==========
 
 ``signoff`` draws the mutants and runs the bench on each. The scores at
-commit 389cad4 are below, and sign-off runs 19 and 20 drew the same scores
+commit 389cad4 are below, and sign-off runs 19, 20, 21, 23 and 24 drew the same scores
 and survivors.
 
 ============  ===============  ==================
@@ -166,10 +166,10 @@ Target                  What it checks                                          
 ==================
 
 ``make scan-shift`` shifted a pattern through all 16 chains of both routed
-netlists (run 20): lengths 1,191 to 1,327 flops, every output as traced, and
+netlists (run 24): lengths 1,191 to 1,327 flops, every output as traced, and
 ``make scan-shift-bad`` rejected a copy with three faults on exactly the
 chains that carry them. Sign-off's gate-level simulation and equivalence
-checks passed on the final netlists of both levels (runs 19 and 20). At the
+checks passed on the final netlists of both levels (run 24). At the
 top, equivalence holds the partitions' ``scan_in`` pins at 0 beside
 ``scan_en``, because layout stitching rewires them. The scan shift
 simulation gives its cells no delay but flop outputs, so it does not cover
@@ -179,32 +179,32 @@ hold.
 ========================
 
 The checks below measure what the sign-off command does not. Each was seen
-to reject a bad input. The table gives the results on the routed databases
-and sign-off parasitics of runs 19 and 20, and for flat timing and budgets
-those of run 22 on the databases of run 21. Memory paths rest on the
-memory's typical-only view and are estimates.
+to reject a bad input. The results are those of run 24, on the routed
+databases and sign-off parasitics of its ``make signoff``. Memory paths
+rest on the memory's typical-only view and are estimates.
 
 =========================  ================================================  ===================================
-Target                     Result                                            Bad input it rejects
+Target                     Result (run 24)                                   Bad input it rejects
 =========================  ================================================  ===================================
-``make flat-timing``       Every mode at SS, TT and FF: setup +7.3 ps at     A copy's parasitics missing, one
-                           SS, hold +1.3 ps (scan, SS) and +2.6 ps at FF.    with every 20th net left out, the
-                           Memory paths 45.6 ps into the tap memories, 66.1  top's hand-off SDC missing, a
+``make flat-timing``       Every mode at SS, TT and FF: setup +15.6 ps at    A copy's parasitics missing, one
+                           SS, hold +5.6 ps (scan, SS) and +5.0 ps at FF.    with every 20th net left out, the
+                           Memory paths 56.4 ps into the tap memories, 66.1  top's hand-off SDC missing, a
                            ps into the history memories and 55.0 ps out,     memory margin that no path meets,
                            against 40 ps. Every driver annotated, every      and the class list without its
-                           unconstrained endpoint in a class (run 22)        memory bypass class
+                           unconstrained endpoint in a class                 memory bypass class
 ``make flat-budgets``      Every copy's boundary paths within the top's and  The budgets scaled to 60%
-                           the partition's budgets at SS and FF (run 22)
-``make ir-drop-top``       1.46% on VDD and 0.95% on VSS against the top's   One bump site a rail with four
-                           2%, fed at the 55 bump sites, each partition at   times the partition power
-                           the 28.1 mW of its own sign-off report
+                           the partition's budgets at SS and FF
 ``make channel-widths``    10.812 um between the pairs, against 12 um        A partition moved 2 um east
+``make block-slvt-share``  11.8% of the block's 202,813 cells, against 25%   The same databases held to 10%
 =========================  ================================================  ===================================
 
 Flat timing reads the top's hand-off constraints of each mode and corner,
 so that every port budget counts from the same register as in the top's
 sign-off (Melfi-SIC Specification, section 9.1). It leaves 514 endpoints
 unconstrained in ``func`` and ``bist`` and 5 in ``scan``, each in a class
-with its reason (section 9.2 of the same document). The IR check counts
-the partition's power as entering along its supply straps, and reads the
-layer resistances of the flow, not of the sign-off command.
+with its reason (section 9.2 of the same document).
+
+The top's static IR drop was measured by the project's own check,
+``make ir-drop-top``, until sign-off could measure it. The check was
+retired in run 23, when its last figures (1.46% on ``VDD``, 0.96% on
+``VSS``) stood beside sign-off's (1.46% and 0.93%).

@@ -3,9 +3,9 @@
    15_top_first_route.rst  First top tree and route on run 14's views
    ----------------------------------------------------------------------------
 
-===============================================
+==================================================
 Run 15: First Top Tree and Route on Run 14's Views
-===============================================
+==================================================
 
 1. Run
 ======

@@ -3,9 +3,9 @@
    17_top_first_signoff.rst  Top on the frozen partition, first sign-off
    ----------------------------------------------------------------------------
 
-===============================================
+===================================================
 Run 17: Top on the Frozen Partition, First Sign-off
-===============================================
+===================================================
 
 1. Run
 ======

@@ -3,9 +3,9 @@
    23_signoff_view_eco.rst  ECOs on sign-off's view, top power and IR drop
    ----------------------------------------------------------------------------
 
-=====================================================
+======================================================
 Run 23: ECOs on Sign-off's View, Top Power and IR Drop
-=====================================================
+======================================================
 
 1. Run
 ======
@@ -74,16 +74,15 @@ flow's constraints (test pins free, the memories' extra 40 ps, and at the
 top a 25 ps hold margin on ``scan_in``) with both corners in one session.
 Its figures are given against sign-off's below, in ps.
 
-===========  =====================  =======================  ========================
-Level        Flow's final report    Sign-off, run 21         Difference
-===========  =====================  =======================  ========================
-sic_chain    setup +5.5, hold +5.8  setup +5.5 (func, SS),   none
-             slew 303.6             hold +5.8 (FF), slew
-                                    303.6
-melfi_sic    setup +116.9, hold     setup +109.7 (func, SS), setup 7.2, hold 17.9
-             -16.6, slew 318.4      hold +1.3 (scan, SS),
-                                    slew 318.4
-===========  =====================  =======================  ========================
+===========  ========================  ==========================  ======================
+Level        Flow's final report       Sign-off, run 21            Difference
+===========  ========================  ==========================  ======================
+sic_chain    setup +5.5, hold +5.8,    setup +5.5 (func, SS),      none
+             slew 303.6                hold +5.8 (FF), slew 303.6
+melfi_sic    setup +116.9, hold        setup +109.7 (func, SS),    setup 7.2, hold 17.9
+             -16.6, slew 318.4         hold +1.3 (scan, SS),
+                                       slew 318.4
+===========  ========================  ==========================  ======================
 
 The partition's figures agreed, because its parasitics are the same
 extraction and its worst paths are functional paths. At the top the two
