@@ -76,4 +76,7 @@ No.  Level      Commit        Stage             WNS      TNS       Hold         
 23   both       0d55c66       ECOs on sign-off  +15.2 /  0         +5.8 FF /      0         0              7,709 /    23_signoff_view_eco
                               view, sign-off    +102.9             +5.0 FF                                 963
                               PASS both
+24   both       20997ef       make signoff,     +15.2 /  0         +5.8 FF /      0         0              7,709 /    24_release
+                              clean checkout,   +102.9             +5.0 FF                                 963
+                              release PASS
 ===  =========  ============  ================  =======  ========  =============  ========  =============  =========  ======================
