@@ -11,16 +11,7 @@ set sessions    $::env(SESSIONS)
 set report_file $::env(REPORT)
 set failures    {}
 
-proc read_text {file} {
-  if {![file readable $file]} {
-    puts "Error: missing input $file"
-    exit 1
-  }
-  set channel [open $file]
-  set text [read $channel]
-  close $channel
-  return $text
-}
+source [file join [file dirname [info script]] text_file.tcl]
 
 # Keeps the least slack of a pin
 proc keep {variable key slack} {

@@ -19,12 +19,7 @@ proc fail {message} {
   lappend ::failures $message
 }
 
-proc read_text {file} {
-  set channel [open $file]
-  set text [read $channel]
-  close $channel
-  return $text
-}
+source [file join [file dirname [info script]] text_file.tcl]
 
 # ----------------------------------------------------------------------------
 # Budgets

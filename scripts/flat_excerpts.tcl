@@ -8,16 +8,7 @@ set flat_dir $::env(FLAT_DIR)
 set sessions $::env(SESSIONS)
 set output   $::env(OUTPUT)
 
-proc read_text {file} {
-  if {![file readable $file]} {
-    puts "Error: missing input $file"
-    exit 1
-  }
-  set channel [open $file]
-  set text [read $channel]
-  close $channel
-  return $text
-}
+source [file join [file dirname [info script]] text_file.tcl]
 
 # Paths of one report, each as its lines. The report of the worst path to
 # an endpoint holds one path for each path group that reaches it.

@@ -99,7 +99,8 @@ flat-timing-bad:
 partition-budgets: $(budget_files)
 
 $(budget_files) &: $(call handoff_sdc,sic_chain) $(partition_views) $(FLAT_DIR)/summary.rpt \
-	  build/signoff/sic_chain/report.json signoff/sic_chain.limits.toml scripts/partition_budgets.tcl
+	  build/signoff/sic_chain/report.json signoff/sic_chain.limits.toml scripts/partition_budgets.tcl \
+	  scripts/text_file.tcl
 	HANDOFF_DIR=$(BUDGET_DIR) FLAT_DIR=$(FLAT_DIR) ABSTRACT=build/views/sic_chain/sic_chain.lef \
 	  SIGNOFF_REPORT=build/signoff/sic_chain/report.json LIMITS=signoff/sic_chain.limits.toml \
 	  tclsh scripts/partition_budgets.tcl

@@ -19,15 +19,7 @@ proc give_up {message} {
   exit 1
 }
 
-proc read_text {file} {
-  if {![file readable $file]} {
-    give_up "missing input $file"
-  }
-  set channel [open $file]
-  set text [read $channel]
-  close $channel
-  return $text
-}
+source [file join [file dirname [info script]] text_file.tcl]
 
 # Port groups
 # Every port falls in exactly one group, by name.
