@@ -18,7 +18,12 @@ the hand-off and the own simulations. ``make release THREADS=8`` then ran
 ``signoff --release`` on both levels, side by side with 4 threads each, as
 ``make signoff`` had built them, in 36 minutes (2,170 s). It started once the top's
 sign-off had finished, while the own checks and the hand-off still ran.
-The commits after 20997ef change only documents and run records.
+Of the commits after 20997ef, 884a1a3 gives the flat timing scripts one
+shared file reader. On run 23's build, whose databases equal run 24's, the
+budget SDC, budget table, budget report, Liberty comparison and excerpts
+that those scripts write came out byte for byte the same, and
+``flat-budgets-bad`` was still rejected. That commit was not rebuilt from a
+clean checkout. The other commits change only documents and run records.
 
 2. Result
 =========

@@ -8,7 +8,7 @@ for 16 beam states. The block is built in ASAP7 at 1.2288 GHz as four copies
 of the hardened partition `sic_chain` and the top level `melfi_sic`, with
 memory BIST and scan.
 
-![Routed top level, run 24](doc/images/melfi_sic_routed.png)
+![Routed top level, run 24 at 20997ef](doc/images/melfi_sic_routed.png)
 
 ## Status
 
@@ -16,32 +16,37 @@ Release 1.0. Both levels are signed off. `make signoff` ran from a clean
 checkout of commit 20997ef with 8 threads (run 24) and gave SIGNOFF PASS at
 `sic_chain` and at `melfi_sic`, and every own check and the hand-off
 passed. `make release` then judged both levels again with the release bars,
-under which nothing may be open: SIGNOFF PASS at both levels. The commits after 20997ef
-change only documents and run records. `signoff/pending` holds no item.
+under which nothing may be open: SIGNOFF PASS at both levels. Of the
+commits after 20997ef, 884a1a3 gives the flat timing scripts one shared file
+reader, and on run 23's build, whose databases equal run 24's, every budget,
+comparison and excerpt file that those scripts write came out byte for byte
+the same. It
+was not rebuilt from a clean checkout. The other commits change only
+documents and run records. `signoff/pending` holds no item.
 The RTL is frozen at commit b52c85e.
 
-The table gives the specification's targets against what run 24 measured.
+The table gives the specification's targets against what run 24 (at 20997ef) measured.
 Memory paths rest on the memory's typical-only timing view and are
 estimates.
 
 | Target (specification) | Measured | Run, state |
 |---|---|---|
-| Sample clock 1.2288 GHz, setup at SS | partition +15.2 ps; top +102.9 ps; flat +15.6 ps | Run 24; met |
-| Hold at SS and FF, every mode | partition +5.8 ps at FF; top +5.0 ps at FF; flat +5.0 ps at FF, +5.6 ps (scan, SS) | Run 24; met |
-| SRAM paths keep 40 ps on flat timing | 56.4 ps into the tap memories, 66.1 ps into the history memories, 55.0 ps out | Flat timing in run 24; met (estimate) |
-| BIST closes at the sample clock on flat timing | bist setup +15.6 ps, hold +5.0 ps | Flat timing in run 24; met |
-| Throughput, one sample in 10 cycles | 10.00 cycles | Bench in the sign-off of run 24; met |
-| Latency at most 24 cycles, equal on all chains | 23 cycles, all chains | Bench in the sign-off of run 24; met |
-| BIST under 4,000 cycles, pass or fail per memory | 3,596 cycles; one stuck bit per memory and a two-bit short detected | Bench in the sign-off and make bist-fault in run 24; met in simulation |
-| Partition utilization 54% | 53.7% routed | Run 24; met |
-| Channel between partitions at most 12 um | 10.812 um | Run 24; met |
-| 16 scan chains of at most 1,600 flops | 1,191 to 1,327, all 16 shift on the routed netlists | make scan-shift in run 24; met |
-| SLVT at most 25% of cells | 11.8% of the block's 202,813 cells (partition 11.9%, top 9.2%) | Run 24; met |
-| Static IR drop 3% (2% top, 1% partition) | top 1.46% VDD, 0.93% VSS; partition 0.40% | Sign-off in run 24; met |
-| Outline fixed at RTL freeze | partition 14,960 um2, die 68,815 um2 | Sign-off goals in run 24; met |
-| Coverage 90% of lines and branches | 100% and 100% at both levels | Run 24; met |
-| Mutants 26 of 30 and 14 of 20 | top 29 of 30 and 20 of 20; partition 28 of 30 and 19 of 20 | Run 24; met |
-| Sign-off, both levels | SIGNOFF PASS at both | Run 24 (make signoff at 20997ef) |
+| Sample clock 1.2288 GHz, setup at SS | partition +15.2 ps; top +102.9 ps; flat +15.6 ps | Run 24 at 20997ef; met |
+| Hold at SS and FF, every mode | partition +5.8 ps at FF; top +5.0 ps at FF; flat +5.0 ps at FF, +5.6 ps (scan, SS) | Run 24 at 20997ef; met |
+| SRAM paths keep 40 ps on flat timing | 56.4 ps into the tap memories, 66.1 ps into the history memories, 55.0 ps out | Flat timing in run 24 at 20997ef; met (estimate) |
+| BIST closes at the sample clock on flat timing | bist setup +15.6 ps, hold +5.0 ps | Flat timing in run 24 at 20997ef; met |
+| Throughput, one sample in 10 cycles | 10.00 cycles | Bench in the sign-off of run 24 at 20997ef; met |
+| Latency at most 24 cycles, equal on all chains | 23 cycles, all chains | Bench in the sign-off of run 24 at 20997ef; met |
+| BIST under 4,000 cycles, pass or fail per memory | 3,596 cycles; one stuck bit per memory and a two-bit short detected | Bench in the sign-off and make bist-fault in run 24 at 20997ef; met in simulation |
+| Partition utilization 54% | 53.7% routed | Run 24 at 20997ef; met |
+| Channel between partitions at most 12 um | 10.812 um | Run 24 at 20997ef; met |
+| 16 scan chains of at most 1,600 flops | 1,191 to 1,327, all 16 shift on the routed netlists | make scan-shift in run 24 at 20997ef; met |
+| SLVT at most 25% of cells | 11.8% of the block's 202,813 cells (partition 11.9%, top 9.2%) | Run 24 at 20997ef; met |
+| Static IR drop 3% (2% top, 1% partition) | top 1.46% VDD, 0.93% VSS; partition 0.40% | Sign-off in run 24 at 20997ef; met |
+| Outline fixed at RTL freeze | partition 14,960 um2, die 68,815 um2 | Sign-off goals in run 24 at 20997ef; met |
+| Coverage 90% of lines and branches | 100% and 100% at both levels | Run 24 at 20997ef; met |
+| Mutants 26 of 30 and 14 of 20 | top 29 of 30 and 20 of 20; partition 28 of 30 and 19 of 20 | Run 24 at 20997ef; met |
+| Sign-off, both levels | SIGNOFF PASS at both | Run 24, make signoff at 20997ef |
 
 LANES is 2. The partition has 48,930 placed cells (7,709 um2 with its two
 memories) in an outline of 122.58 x 122.04 um, and the top's own logic
@@ -60,15 +65,15 @@ results hold. Each condition stands below with the run that shows it.
 
 | Condition | Result | Run |
 |---|---|---|
-| Both levels signed off | SIGNOFF PASS at `sic_chain` and at `melfi_sic`, with and without the release bars | Run 24 |
-| Every functional memory path keeps 40 ps of setup slack on flat timing with the test logic in place | 55.0 ps at least, in `func` and `bist` at SS (estimate, typical-only memory view) | Flat timing in run 24 |
-| One ring command runs BIST on all eight memories in under 4,000 cycles, with pass or fail per memory | 3,596 cycles, a fail bit per memory; on the RTL and on the routed netlist of each level (sign-off's gate-level runs of `test=bist`), and a stuck bit or short found in each memory by `make bist-fault` | Run 24 |
+| Both levels signed off | SIGNOFF PASS at `sic_chain` and at `melfi_sic`, with and without the release bars | Run 24 at 20997ef |
+| Every functional memory path keeps 40 ps of setup slack on flat timing with the test logic in place | 55.0 ps at least, in `func` and `bist` at SS (estimate, typical-only memory view) | Flat timing in run 24 at 20997ef |
+| One ring command runs BIST on all eight memories in under 4,000 cycles, with pass or fail per memory | 3,596 cycles, a fail bit per memory; on the RTL and on the routed netlist of each level (sign-off's gate-level runs of `test=bist`), and a stuck bit or short found in each memory by `make bist-fault` | Run 24 at 20997ef |
 
 ## Rebuild
 
 `make signoff THREADS=8` rebuilds both levels from the RTL to GDS with
 their ECOs, runs `signoff` on each level, the project's own checks and the
-hand-off, in 2 hours 17 minutes on this machine (run 24). `make release
+hand-off, in 2 hours 17 minutes on this machine (run 24 at 20997ef). `make release
 THREADS=8` then runs `signoff --release` on both levels, side by side, in 36 minutes.
 The hand-off lands in `build/handoff/LEVEL`.
 
