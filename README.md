@@ -20,9 +20,8 @@ under which nothing may be open: SIGNOFF PASS at both levels. Of the
 commits after 20997ef, 884a1a3 gives the flat timing scripts one shared file
 reader, and on run 23's build, whose databases equal run 24's, every budget,
 comparison and excerpt file that those scripts write came out byte for byte
-the same. It
-was not rebuilt from a clean checkout. The other commits change only
-documents and run records. `signoff/pending` holds no item.
+the same. It was not rebuilt from a clean checkout. The other commits
+change only documents and run records. `signoff/pending` holds no item.
 The RTL is frozen at commit b52c85e.
 
 The table gives the specification's targets against what run 24 (at 20997ef) measured.
