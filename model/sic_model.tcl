@@ -9,6 +9,9 @@ namespace eval sic {
     variable seq
     variable bist_done 0
 
+    # Release 1.0 reads STATUS bits 9 and 10 as 0
+    variable release 1.1
+
     # Ring status codes
     variable DONE  1
     variable BUSY  2
@@ -85,7 +88,7 @@ proc sic::chain_clear {c} {
 proc sic::chain_reset {c} {
     variable chain
     chain_clear $c
-    foreach field {enable adapt delay step cut tap_index bank_addr bank_lo bank_hi late} {
+    foreach field {enable adapt delay step cut tap_index bank_addr bank_lo bank_hi late overflow clipped} {
         set chain($c,$field) 0
     }
 }
@@ -177,8 +180,16 @@ proc sic::chain_strobe {c rx tx0 tx1 symbol beam follows} {
                 set acc_im [expr {$acc_im - ($w_re * $x_im + $w_im * $x_re)}]
             }
         }
-        set e_re [sat [expr {($acc_re + (1 << 14)) >> 15}] 16]
-        set e_im [sat [expr {($acc_im + (1 << 14)) >> 15}] 16]
+        set wide_re [expr {($acc_re + (1 << 14)) >> 15}]
+        set wide_im [expr {($acc_im + (1 << 14)) >> 15}]
+        set e_re [sat $wide_re 16]
+        set e_im [sat $wide_im 16]
+        if {$e_re != $wide_re || $e_im != $wide_im} {
+            set chain($c,overflow) 1
+        }
+        if {[cut_clips $c $e_re $e_im]} {
+            set chain($c,clipped) 1
+        }
     } else {
         set e_re $rx_re
         set e_im $rx_im
@@ -200,13 +211,25 @@ proc sic::chain_strobe {c rx tx0 tx1 symbol beam follows} {
     list $e_re $e_im
 }
 
+# e8 before saturation
+proc sic::cut_wide {c e} {
+    variable chain
+    set cut $chain($c,cut)
+    expr {($e + [half $cut]) >> $cut}
+}
+
+proc sic::cut_clips {c e_re e_im} {
+    set wide_re [cut_wide $c $e_re]
+    set wide_im [cut_wide $c $e_im]
+    expr {[sat $wide_re 8] != $wide_re || [sat $wide_im 8] != $wide_im}
+}
+
 proc sic::lms_update {c n e_re e_im} {
     variable chain
     variable taps
-    set cut  $chain($c,cut)
     set step $chain($c,step)
-    set e8_re [sat [expr {($e_re + [half $cut]) >> $cut}] 8]
-    set e8_im [sat [expr {($e_im + [half $cut]) >> $cut}] 8]
+    set e8_re [sat [cut_wide $c $e_re] 8]
+    set e8_im [sat [cut_wide $c $e_im] 8]
     set update {}
     for {set p 0} {$p < 2} {incr p} {
         for {set k 0} {$k < $taps} {incr k} {
@@ -302,6 +325,8 @@ proc sic::chain_write {c address value} {
         }
         4 {
             if {$value & 0x100} {set chain($c,late) 0}
+            if {$value & 0x200} {set chain($c,overflow) 0}
+            if {$value & 0x400} {set chain($c,clipped) 0}
         }
         5 {
             set chain($c,tap_index) [expr {$value & 0x1f}]
@@ -342,6 +367,7 @@ proc sic::chain_write {c address value} {
 proc sic::chain_read {c address} {
     variable chain
     variable taps
+    variable release
     variable DONE
     variable ERROR
     set full 0xffffffff
@@ -353,6 +379,9 @@ proc sic::chain_read {c address} {
         4  {
             set valid [expr {$chain($c,bank) >= 0}]
             set status [expr {1 | ($chain($c,enable) << 1) | ($valid << 2) | ($chain($c,late) << 8)}]
+            if {$release ne "1.0"} {
+                set status [expr {$status | ($chain($c,overflow) << 9) | ($chain($c,clipped) << 10)}]
+            }
             if {$valid} {
                 return [list $DONE [expr {$status | ($chain($c,bank) << 4)}] $full]
             }

@@ -13,7 +13,8 @@ VERILATOR    := verilator --binary --timing -Wno-fatal -j 4
 .PHONY: cases bench bist-fault
 
 cases:
-	tclsh model/gen_cases.tcl 2 tests/cases
+	tclsh model/gen_cases.tcl 2 tests/cases 1.0
+	tclsh model/gen_cases.tcl 2 tests/cases/release_1_1 1.1
 
 # The kit's cell models take their inputs through nets that only SDF drives,
 # so the few kit cells in the RTL are simulated from renamed copies with those
