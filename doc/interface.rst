@@ -225,7 +225,8 @@ Address  Name          Access  Content
 02h      STEP          RW      Bits 4:0 update shift. Reset 0
 03h      CUT           RW      Bits 3:0 residual cut shift. Reset 0
 04h      STATUS        R/W1C   Bit 0 ready, bit 1 enabled, bit 2 bank valid, bits 7:4 current bank,
-                               bit 8 late (sticky, write 1 to clear)
+                               bit 8 late, bit 9 overflow, bit 10 clipped (bits 8 to 10 sticky,
+                               write 1 to clear)
 05h      TAP_INDEX     RW      Bits 4:0 tap index i = 5 * LANES * p + k. Reset 0
 06h      TAP_DATA      RW      Active tap at TAP_INDEX: bits 31:16 I, bits 15:0 Q
 07h      BANK_ADDR     RW      Bits 7:0 tap memory word address. Reset 0
@@ -237,6 +238,20 @@ Address  Name          Access  Content
 
 Unused bits read as 0 and are ignored on write. A TAP_DATA access with
 TAP_INDEX of 5 * LANES * 2 or more answers error.
+
+STATUS.overflow is set by a sample whose residual e(n) is changed in I or Q
+by sat16, and STATUS.clipped by a sample whose cut e8(n) is changed in I or
+Q by sat8 (Melfi-SIC Specification, sections 2.2 and 2.3). Both are
+evaluated for every sample that the chain processes while CTRL.enable is 1,
+whether CTRL.adapt is set or not, so that CUT can be checked before
+adaptation starts. A sample counts when CTRL.enable is 1 as its residual and
+its cut are formed. The comparison for clipped is made after the rounding,
+so a residual that rounds to exactly -128 (e(n) = -257 at CUT = 1, for
+example) does not set clipped. The residual leaves on ``out_residual``
+already saturated, and the flags tell software that saturation happened,
+which the saturated value alone does not show.
+
+Bits 9 and 10 came with release 1.1 and read as 0 in release 1.0.
 
 5.2 Global registers
 --------------------
@@ -276,6 +291,11 @@ Reset              Minimum length      What it clears
                    cycles              and the ring side of the crossing
 =================  ==================  ==================================================================
 
+``rst_n`` clears STATUS.overflow and STATUS.clipped. No sample is processed
+during the memory clear that follows, and a STATUS write is then answered
+busy with no effect, so both flags read 0 when the clear ends.
+``ring_rst_n`` leaves them as they are.
+
 Each reset is asserted asynchronously at the pin and acts inside through a
 synchronizer of its own domain. Its effect starts within 4 cycles of the
 falling edge and ends within 4 cycles of the rising edge. In ``test_mode``
@@ -303,6 +323,10 @@ Frame whose byte 0 comes within 3 ``ring_clk`` cycles  Not executed and not forw
 after ``ring_rst_n`` rises
 Samples while ``ring_rst_n`` is low                    Processed normally
 Ring frames while ``rst_n`` is low                     Forwarded normally, executed accesses answer busy
+``rst_n`` with STATUS.overflow or clipped set          Both cleared, and both read 0 when the memory clear
+                                                       ends
+STATUS write during the memory clear                   Busy, no effect on late, overflow and clipped
+``ring_rst_n`` with STATUS.overflow or clipped set     Both kept
 =====================================================  ====================================================
 
 7.2 Register and resource conflicts
@@ -325,6 +349,10 @@ BIST start while BIST runs or a memory clear runs      Busy, no effect
 Chain register access while BIST runs                  Busy, no effect
 CTRL.enable write while BIST runs                      Busy (chain registers are busy during BIST)
 Second frame to this node before the first completed   Busy, no effect
+STATUS.overflow or clipped set in the cycle of a       Done. The flag stays set
+STATUS write that clears it
+Samples in the chain's pipeline when CTRL.enable       Whether they set overflow or clipped is not
+changes                                                specified
 =====================================================  ====================================================
 
 7.3 Beam and symbol rules
@@ -361,6 +389,10 @@ residual equals its received sample. It keeps its active taps, and no bank
 is current any more, so the first symbol after the next enable writes
 nothing back. A write-back in progress completes.
 
+The samples of a disabled chain set neither STATUS.overflow nor
+STATUS.clipped, even where the cut would saturate them. Both flags keep
+their values through a disable and an enable.
+
 7.5 BIST
 --------
 
@@ -369,3 +401,15 @@ once. While it runs the chains are not ready, accept no samples and answer
 busy. It ends with both memories of every chain cleared, and each chain then
 behaves as after its clear at reset: history, window and taps are zero and
 no bank is current. The configuration registers keep their values.
+
+The sticky flags of STATUS behave as below around BIST. BIST starts only
+while every chain is disabled.
+
+=====================================================  ====================================================
+Case                                                   Outcome
+=====================================================  ====================================================
+Late, overflow or clipped set when BIST starts         Held through BIST, and read with the value it had
+                                                       at the start once BIST is done
+Samples while BIST runs                                Not accepted, so no flag is set
+STATUS write while BIST runs                           Busy, no flag is cleared
+=====================================================  ====================================================
