@@ -83,7 +83,9 @@ The residual is rounded half up and saturated to 16 bits:
     e(n) = sat16((A + 2^14) >> 15)
 
 where >> is an arithmetic shift. While the chain is disabled the taps are not
-applied and e(n) = r(n). The residual leaves on ``out_residual``.
+applied and e(n) = r(n). The residual leaves on ``out_residual``. From
+release 1.1 a residual that sat16 changes sets the chain's STATUS.overflow
+(Melfi-SIC Interface Specification, section 5.1).
 
 2.3 Cut and update
 ------------------
@@ -92,6 +94,10 @@ The residual is cut to 8-bit I and Q with the shift s_c = CUT (0 to 15),
 rounded half up and saturated:
 
     e8(n) = sat8((e(n) + h(s_c)) >> s_c),  h(s) = 2^(s-1) for s > 0, else 0.
+
+A cut that sat8 changes sets STATUS.clipped in the same way. The cut is
+formed for every sample of an enabled chain, so the flag also reports while
+CTRL.adapt is clear.
 
 The update of tap k of pair p from sample n is
 
@@ -516,3 +522,26 @@ half a period for the lockup latch, which launches on the falling edge. The top'
 input or output budget and the partition's part to the rest of the period,
 at SS and FF in every mode, for each copy. Paths to or from a port of the
 top and paths between clocks have budgets of their own and are not split.
+
+10. Release 1.1
+===============
+
+Release 1.1 adds the sticky saturation flags overflow and clipped to STATUS
+of every chain (Melfi-SIC Interface Specification, section 5.1). They came
+as a functional ECO on the routed databases of release 1.0. The RTL in
+``rtl/`` stays as release 1.0, so that release 1.0's databases still
+rebuild from it. The change to the RTL is the patch ``eco/rtl.patch``,
+which ``make eco-sources`` applies to a copy of ``rtl/`` and ``tb/`` in
+``build/eco/src``.
+
+The patch takes both flags from selects that the datapath already has. The
+overflow set comes from the sat16 selects in the cycle in which the residual
+is formed, and the clipped set from the sat8 selects one cycle later, when
+the cut is formed. The register file of the chain gates each with
+CTRL.enable. These cycles are internal and not part of the interface.
+
+10.1 Scan and ECO Figures
+-------------------------
+
+This section gives the scan decision for the two new flops of each chain
+and the figures of the ECO on both levels.
