@@ -77,7 +77,8 @@ proc noise_sample {rms} {
 
 proc open_case {name description} {
     global directory lanes release
-    set ::out [open [file join $directory $name] w]
+    set ::path [file join $directory $name]
+    set ::out [open $::path.partial w]
     set ::case $name
     set rule [string repeat - 76]
     puts $::out "# $rule"
@@ -92,9 +93,17 @@ proc open_case {name description} {
     array unset ::flag_sets
 }
 
+# A case that the model contradicts leaves the committed file as it was
+proc stop {message} {
+    close $::out
+    file delete $::path.partial
+    error $message
+}
+
 # Prints where the model set each flag, as section/strobe
 proc close_case {} {
     close $::out
+    file rename -force $::path.partial $::path
     for {set c 0} {$c < 4} {incr c} {
         set line [format "%-18s chain %d" $::case $c]
         foreach flag {overflow clipped} {
@@ -167,7 +176,7 @@ proc gap {cycles} {
 proc write {target address value {expect {}}} {
     set status [sic::block_write $target $address $value]
     if {$expect ne {} && $status != $expect} {
-        error "model answers $status to a write of $target/$address, the case expects $expect"
+        stop "model answers $status to a write of $target/$address, the case expects $expect"
     }
     puts $::out [format "W %d %02x %s %d" $target $address [hex32 $value] $status]
     set ::follows 0
@@ -197,7 +206,7 @@ proc status_check {c overflow clipped} {
     set held [list $sic::chain($c,overflow) $sic::chain($c,clipped)]
     puts [format "%-18s %-12s chain %d  overflow %d  clipped %d" $::case $::section_name $c {*}$held]
     if {$held ne [list $overflow $clipped]} {
-        error "$::case $::section_name: chain $c holds overflow and clipped as $held, the case intends $overflow $clipped"
+        stop "$::case $::section_name: chain $c holds overflow and clipped as $held, the case intends $overflow $clipped"
     }
     read $c 4
 }
@@ -664,7 +673,7 @@ for {set c 0} {$c < 4} {incr c} {
     set early [power_check $c 10 110]
     set late  [power_check $c [expr {$count - 100}] $count]
     if {$c != 2 && $late * 20 > $early} {
-        error "chain $c does not converge in the model: $early to $late"
+        stop "chain $c does not converge in the model: $early to $late"
     }
 }
 for {set c 0} {$c < 4} {incr c} {
