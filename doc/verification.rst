@@ -208,3 +208,65 @@ The top's static IR drop was measured by the project's own check,
 ``make ir-drop-top``, until sign-off could measure it. The check was
 retired in run 23, when its last figures (1.46% on ``VDD``, 0.96% on
 ``VSS``) stood beside sign-off's (1.46% and 0.93%).
+
+8. Release 1.1 Vectors
+======================
+
+The vectors of release 1.1 are in ``tests/cases/release_1_1``, with the
+same names and line format as those of release 1.0 and a header line that
+names the release. The generator writes them in its release 1.1 mode
+(``tclsh model/gen_cases.tcl 2 tests/cases/release_1_1 1.1``), in which
+every STATUS read carries overflow and clipped. In release 1.0 mode the
+model reads both bits as 0, and the generator writes ``tests/cases/*.vec``
+byte for byte as committed. ``make cases`` writes both sets.
+
+The case ``flags.vec`` exists in release 1.1 only. Before each of its STATUS
+reads the generator compares the model's flags with the values that the
+case intends and stops with an error where they differ, leaving the
+committed file as it was. A stimulus that misses a saturation, or
+saturates where it must not, is therefore never written. The generator was
+seen to stop on two edits made for the purpose and then undone: one strobe
+of the ``overflow`` section changed to stay in range, and the disabled
+chain of the ``clipped`` section enabled.
+
+The sections of ``flags.vec`` are below. They are played in order, each
+from the state that the one before leaves.
+
+===============  ========================================================  ==========================================
+Section          Stimulus                                                  Flags in the model
+===============  ========================================================  ==========================================
+``clipped``      Taps zero, kept so by STEP 31, so e(n) = r(n). CUT 2 on   Clear after the first eight strobes.
+                 chains 0 (adapting) and 1 (CTRL.adapt clear), chain 2     clipped set on chains 0 and 1 only. A
+                 disabled at CUT 0, chain 3 at CUT 15. Eight strobes of    write of 400h clears it, one of 200h
+                 at most 500, then eight of 1,000 to 2,000                 leaves it
+``overflow``     Tap 0 at -1.0 and loop delay 0, so e(n) = r(n) +          Clear at both ends. overflow set on
+                 x_0(n). CUT 9 on chains 0 and 3, CUT 0 on chain 1         chains 0 and 1 (on chain 0 once by I
+                 (CTRL.adapt clear), chain 2 disabled. Chain 3 receives    and once by Q) and never on chain 3.
+                 zeros. Residuals at exactly 32767 and -32768, one past    clipped on chain 1 only. A write of
+                 each end, then 12 full-scale strobes                      FFFFF9FFh leaves both flags, and writes
+                                                                           of 200h and 400h clear only their own
+``bist``         Every chain disabled, BIST started by a ring write, a     As before BIST (overflow on chains 0 and
+                 STATUS write of 600h to chain 1 while it runs, expected   1, clipped on chain 1)
+                 busy
+``clip_limits``  Taps zero after BIST. CUT 1, 3 and 0 on chains 0 to 2,    Clear at cuts of -128 and 127, clipped
+                 chain 3 disabled at CUT 1. Residuals whose cut is         set at -129 and at 128 on chains 0 to 2
+                 exactly -128 and 127, then -129, then 128
+``clip_half``    Residuals that round half up to exactly -128 (-257 at     Clear
+                 CUT 1, -1028 and -1025 at CUT 3, -128 at CUT 0)
+``quiet``        240 strobes of leakage traffic on every chain, adapting   Clear. The largest cut is 114 of 127
+                 at CUT 5, four symbols on banks 1 and 2
+===============  ========================================================  ==========================================
+
+In the other cases of release 1.1 the model sets clipped on every chain of
+``workload.vec``, ``beams.vec`` and ``fresh.vec``, and their STATUS reads
+carry it. In ``fresh.vec`` it is set before BIST and read after it, and the
+``fresh`` section sets it again after the clear. ``taps.vec`` and
+``converge.vec`` saturate too, overflow included in the ``extremes`` section
+of ``taps.vec``, but read no STATUS. ``reset_values.vec`` and
+``registers.vec`` read both flags as 0.
+
+The vectors hold no reset while a flag is set, no flag set in the cycle of
+a clearing write and no CTRL.enable change with samples in flight, because
+these depend on the bench's own timing. The busy STATUS write of the
+``bist`` section relies on the ring answering it within the 3,596 cycles
+that BIST takes.
