@@ -224,7 +224,9 @@ Each node forwards every byte after 12 ``ring_clk`` cycles and decrements
 the hop count, so the host addresses block j with hop count j and sees each
 frame back 48 cycles after it sent it on a ring of four. No node needs an
 identity strap. The frame and the register map are given in the Melfi-SIC
-Interface Specification, sections 4 and 5.
+Interface Specification, sections 4 and 5. From release 1.1 the STATUS
+register of each chain also reports, in two sticky flags, that its residual
+or its cut has saturated (section 5.1 of the same document).
 
 8. Test
 =======
