@@ -416,3 +416,4 @@ include scripts/flat_timing.mk
 include flow/steps.mk
 include flow/ci.mk
 include flow/signoff.mk
+include eco/eco.mk
