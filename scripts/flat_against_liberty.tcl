@@ -44,7 +44,7 @@ foreach session $sessions {
       if {$side eq "setup"} {
         lassign $line -> direction copy pin edge_time clock_at arrival period slack far start end
       } else {
-        lassign $line -> direction copy pin slack far start end
+        lassign $line -> direction copy pin arrival slack far start end
       }
       if {$far eq "register"} {
         keep flat_slack [list $direction $pin] $slack

@@ -305,6 +305,34 @@ foreach partition $partitions {
   record clock_pin $partition [format %.1f $early] [format %.1f $late]
 }
 
+# Mean early and late clock arrival at each copy's flops, from which the
+# partition's budgets count. Memories and flops whose clock is stopped in
+# the mode are left out.
+set register_clocks [all_registers -edge_triggered -clock_pins]
+foreach partition $partitions {
+  set count 0
+  set early 0.0
+  set late  0.0
+  foreach pin $register_clocks {
+    if {![string match $partition/* [get_full_name $pin]]
+        || [get_property [$pin instance] ref_name] eq "fakeram_256x64"} {
+      continue
+    }
+    set first [get_property $pin arrival_min_rise]
+    set last  [get_property $pin arrival_max_rise]
+    if {abs($first) > 1e6 || abs($last) > 1e6} {
+      continue
+    }
+    incr count
+    set early [expr {$early + $first}]
+    set late  [expr {$late + $last}]
+  }
+  if {!$count} {
+    give_up "no clocked flops in $partition"
+  }
+  record register_clock $partition $count [format %.1f [expr {$early / $count}]] [format %.1f [expr {$late / $count}]]
+}
+
 # Boundary paths
 # The worst setup path to every endpoint that a path through a copy's pins
 # reaches. The crossing is taken at the copy's port cell: the input of its
@@ -402,10 +430,11 @@ foreach crossing [boundary_crossings max] {
     [expr {$period eq "none" ? $period : [format %.1f $period]}] [format %.1f $slack] $far $start $end
 }
 
-# Hold slack of the same paths, for the comparison with the top's sign-off
+# Hold
+# The earliest arrival at the crossing and the hold slack of the same paths
 foreach crossing [boundary_crossings min] {
   lassign $crossing direction copy port arrival period slack far start end
-  record boundary_hold $direction $copy $port [format %.1f $slack] $far $start $end
+  record boundary_hold $direction $copy $port [format %.1f $arrival] [format %.1f $slack] $far $start $end
 }
 
 # ----------------------------------------------------------------------------

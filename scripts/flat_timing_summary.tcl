@@ -72,6 +72,7 @@ set inputs       {}
 set references   {}
 set memory_slack {}
 set clock_pins   {}
+set flop_clocks  {}
 set class_counts {}
 foreach session $sessions {
   lassign [split $session _] mode corner
@@ -110,6 +111,8 @@ foreach session $sessions {
       dict set inputs "top constraints $mode $corner" $path
     } elseif {[regexp {^clock_pin (\S+) (\S+) (\S+)$} $line -> partition early late]} {
       dict set clock_pins $partition $session [list $early $late]
+    } elseif {[regexp {^register_clock (\S+) (\d+) (\S+) (\S+)$} $line -> partition count early late]} {
+      dict set flop_clocks $partition $session [list $early $late]
     } elseif {[regexp {^boundary } $line]} {
       dict incr figures boundary_paths
     } elseif {[regexp {^boundary_hold } $line]} {
@@ -185,6 +188,11 @@ foreach session $sessions {
     if {![dict exists $clock_pins $partition $session]} {
       fail "$session: no clock arrival at $partition/clk"
     }
+    if {![dict exists $flop_clocks $partition $session]
+        || ![number [lindex [dict get $flop_clocks $partition $session] 0]]
+        || ![number [lindex [dict get $flop_clocks $partition $session] 1]]} {
+      fail "$session: no mean clock arrival at the flops of $partition"
+    }
   }
   foreach key {boundary_paths boundary_hold_paths} {
     if {![dict exists $figures $key]} {
@@ -254,6 +262,15 @@ puts $report [format "  %-8s %s" session [join [lmap partition $partitions {form
 foreach session $sessions {
   set cells [lmap partition $partitions {
     format %15s [expr {[dict exists $clock_pins $partition $session] ? [join [dict get $clock_pins $partition $session] " "] : "missing"}]
+  }]
+  puts $report [format "  %-8s %s" $session [join $cells " "]]
+}
+puts $report ""
+puts $report "Mean clock arrival at the partitions' flops, early and late (ps)"
+puts $report [format "  %-8s %s" session [join [lmap partition $partitions {format %15s $partition}] " "]]
+foreach session $sessions {
+  set cells [lmap partition $partitions {
+    format %15s [expr {[dict exists $flop_clocks $partition $session] ? [join [dict get $flop_clocks $partition $session] " "] : "missing"}]
   }]
   puts $report [format "  %-8s %s" $session [join $cells " "]]
 }
