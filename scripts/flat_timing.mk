@@ -15,7 +15,7 @@ MEMORY_MARGIN_PS           = 40
 CHANNEL_ODB               ?= build/melfi_sic/results/asap7/melfi_sic/eco/6_final.odb
 CHANNEL_LIMIT_UM           = 12
 
-.PHONY: flat-timing flat-timing-bad flat-budgets flat-budgets-bad flat-excerpts flat-against-liberty
+.PHONY: flat-timing flat-timing-bad flat-budgets flat-budgets-bad flat-budgets-hold-bad flat-excerpts flat-against-liberty
 .PHONY: partition-budgets channel-widths channel-widths-bad
 
 # ----------------------------------------------------------------------------
@@ -109,7 +109,8 @@ flat_budget_check = FLAT_DIR=$(FLAT_DIR) BUDGET_DIR=$(1) SESSIONS="$(BUDGET_SESS
 	tclsh scripts/flat_budgets.tcl
 
 # Each copy's boundary paths at SS and FF, split at the partition's port
-# cells, against the budgets. The report joins the flat reports.
+# cells, against the setup and hold budgets. The report joins the flat
+# reports.
 flat-budgets: $(budget_files)
 	status=0; \
 	$(call flat_budget_check,$(BUDGET_DIR),$(FLAT_DIR)/budgets.rpt) || status=$$?; \
@@ -128,6 +129,22 @@ flat-budgets-bad: $(budget_files)
 	! $(call flat_budget_check,$(BAD_DIR)/budgets,$(BAD_DIR)/budgets.rpt) > /dev/null
 	grep -q "^FAIL func_SS: top's part .* over 244.14 ps" $(BAD_DIR)/budgets.rpt
 	@echo "flat-budgets-bad: the scaled budgets rejected"
+
+# Hold budgets that ask the top to hold every input 300 ps past the
+# partition's clock and the partition every output 308 ps, which no
+# boundary path keeps. Every failure must be one of these.
+flat-budgets-hold-bad: $(budget_files)
+	rm -rf $(BAD_DIR)/hold_budgets
+	mkdir -p $(BAD_DIR)/hold_budgets
+	for mode in $(MODES); do \
+	  awk '/^set_input_delay .* -min / { $$4 = 300 } /^set_output_delay .* -min / { $$4 = -300 } { print }' \
+	    $(BUDGET_DIR)/sic_chain_$${mode}_budget.sdc > $(BAD_DIR)/hold_budgets/sic_chain_$${mode}_budget.sdc; \
+	done
+	! $(call flat_budget_check,$(BAD_DIR)/hold_budgets,$(BAD_DIR)/hold_budgets.rpt) > /dev/null
+	grep -q "^FAIL func_SS: top's part .* ps under 300.0 ps on u_chain" $(BAD_DIR)/hold_budgets.rpt
+	grep -q "^FAIL func_FF: partition's part .* ps under 308.0 ps on u_chain" $(BAD_DIR)/hold_budgets.rpt
+	! grep "^FAIL" $(BAD_DIR)/hold_budgets.rpt | grep -v " ps under 30[08].0 ps on u_chain"
+	@echo "flat-budgets-hold-bad: the hold budgets rejected"
 
 # The boundary slack of each partition pin on flat timing against the top's
 # sign-off, which sees the partitions through their Liberty views.
