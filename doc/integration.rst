@@ -329,15 +329,19 @@ BIST            ``bist_addr``, ``bist_clear``, ``bist_fail``, ``bist_mode``,
 Test            ``scan_en``, ``scan_in``, ``scan_out``, ``test_mode``
 ==============  ==================================================================
 
-The budgets of each group are the same in every group and are given below
-for each mode, in ps. The reset has an input budget only.
+The budgets are the same in every group and are given below for each
+mode, in ps. The top's part of a boundary path may take at most the setup
+budget and the partition's part the rest of the period. The top's part
+must be at least the hold budget and the partition's part at least its
+negative (Melfi-SIC Specification, section 9.3). The reset has an input
+budget only.
 
 ======  =========  =========  =========  =========
-Mode    In max     In min     Out max    Out min
+Mode    In setup   In hold    Out setup  Out hold
 ======  =========  =========  =========  =========
-func    406.9      0          406.9      0
-scan    5,000      0          5,000      0
-bist    406.9      0          406.9      0
+func    406.9      0          406.9      -8
+scan    5,000      0          5,000      -8
+bist    406.9      0          406.9      -8
 ======  =========  =========  =========  =========
 
 The clock reaches the ``clk`` pin of the copies ``u_chain0`` to
@@ -355,8 +359,8 @@ FF        100.2 to 116.8
 ``make flat-budgets`` measures, on flat timing of run 24, the top's part of
 each boundary path (spine register to partition pin, or partition pin to
 spine register) and the partition's part, for every copy and mode at SS and
-FF. Every part is within its budget. The worst use in ``func`` at SS is
-given below, in ps against 406.9, for the near pair (``u_chain0`` and
+FF. Every part is within its setup budget. The worst use in ``func`` at SS
+is given below, in ps against 406.9, for the near pair (``u_chain0`` and
 ``u_chain1``) and the far pair (``u_chain2`` and ``u_chain3``).
 
 ============  ===============  ===============  ===============  ===============
@@ -368,6 +372,73 @@ Register bus  247.5            241.7            318.4            316.1
 BIST          249.7            194.1            335.6            327.1
 Test          150.6            103.7            324.2            322.8
 ============  ===============  ===============  ===============  ===============
+
+``make flat-budgets`` also holds each copy's boundary hold paths to the
+hold budgets at SS and FF in every mode. It was run on the release 1.0
+databases (run 23, byte-identical to run 24), where the hold parts count
+from the mean clock arrival at each copy's flops, early for the inputs and
+late for the outputs. These means lie within the times below (ps, the
+earliest early and the latest late mean of the four copies).
+
+========  ================
+Corner    Flops
+========  ================
+SS        360.6 to 417.4
+FF        223.1 to 258.1
+========  ================
+
+The least top's part and partition's part of each copy and port group at
+SS are given below in ps, as top / partition, with the budget in the same
+form. Each figure is the least of the three modes, which agree within
+0.5 ps. The test outputs end at the top's ``scan_out`` ports and are not
+split.
+
+==============  ======  ========  ==============  ==============  ==============  ==============
+Group           Side    Budget    u_chain0        u_chain1        u_chain2        u_chain3
+==============  ======  ========  ==============  ==============  ==============  ==============
+Reset           in      0 / 0     154.9 / 62.8    156.0 / 63.0    147.0 / 61.2    148.1 / 61.4
+Samples         in      0 / 0     141.2 / 37.4    142.3 / 37.6    156.2 / 43.0    139.7 / 37.8
+Register bus    in      0 / 0     141.8 / 35.9    138.2 / 36.2    144.6 / 36.0    147.9 / 36.2
+BIST            in      0 / 0     178.9 / 68.4    179.8 / 68.5    190.8 / 67.5    191.9 / 67.7
+Test            in      0 / 0     117.8 / 27.1    132.4 / 42.1    128.7 / 25.8    148.6 / 35.1
+Samples         out     -8 / 8    35.5 / 43.0     36.9 / 43.3     25.9 / 42.8     24.9 / 43.6
+Register bus    out     -8 / 8    39.9 / 38.5     39.3 / 40.0     6.7 / 39.6      2.6 / 40.0
+BIST            out     -8 / 8    56.6 / 52.9     66.0 / 53.2     23.6 / 58.5     27.4 / 56.1
+==============  ======  ========  ==============  ==============  ==============  ==============
+
+The same figures at FF are below.
+
+==============  ======  ========  ==============  ==============  =============  ==============
+Group           Side    Budget    u_chain0        u_chain1        u_chain2       u_chain3
+==============  ======  ========  ==============  ==============  =============  ==============
+Reset           in      0 / 0     88.3 / 15.0     89.2 / 15.3     82.6 / 14.2    83.5 / 14.4
+Samples         in      0 / 0     82.3 / 4.2      83.2 / 4.4      84.2 / 6.8     75.9 / 5.9
+Register bus    in      0 / 0     77.5 / 3.3      74.9 / 3.5      77.7 / 3.2     81.6 / 3.3
+BIST            in      0 / 0     102.1 / 14.7    102.9 / 14.9    99.7 / 13.6    101.0 / 13.8
+Test            in      0 / 0     63.2 / 2.2      78.0 / 9.4      70.7 / 1.3     81.8 / 6.0
+Samples         out     -8 / 8    3.0 / 18.9      5.0 / 19.1      -2.7 / 18.6    -4.8 / 19.1
+Register bus    out     -8 / 8    -3.5 / 17.1     -5.6 / 17.9     -8.0 / 17.5    -12.4 / 17.8
+BIST            out     -8 / 8    8.6 / 25.4      8.9 / 25.6      1.4 / 27.7     3.1 / 26.8
+==============  ======  ========  ==============  ==============  =============  ==============
+
+Every partition's part is within its budget. The top's part misses its
+budget on three register bus outputs of ``u_chain3`` at FF, in every mode,
+so ``make flat-budgets`` fails on these databases. The paths and their
+flat hold slack are below (ps, ``func`` at FF).
+
+========================  ============  ============  ======================================
+Output of ``u_chain3``    Top's part    Hold slack    Capture register in ``u_column_far``
+========================  ============  ============  ======================================
+``reg_rdata[1]``          -12.4         27.8          ``reg_rdata_south[1]``
+``reg_rdata[2]``          -11.4         28.6          ``reg_rdata_south[2]``
+``reg_status[1]``         -8.8          31.5          ``reg_status_south[1]``
+========================  ============  ============  ======================================
+
+The clock reaches these capture registers 38 to 57 ps after the copy's mean
+late arrival. The top's own timing sees the partition through its Liberty
+view, which carries the partition's real output delay, so the top's hold
+repair stopped once that delay sufficed. ``reg_status[1]`` of ``u_chain2``
+meets its budget with no margin.
 
 Other figures of the partition are below (partition sign-off, run 24).
 
@@ -385,7 +456,54 @@ Outline                                     122.58 x 122.04 um, all 243 signal p
 10. Known Limits
 ================
 
-Both levels are signed off (run 24), and ``signoff/pending`` holds no item.
+Both levels are signed off (run 24). ``signoff/pending`` holds one item of
+the project's own checks, the hold budgets below, which were first judged
+after the release. The items that stay open are listed below with their
+reasons.
+
+The partition budgets were judged for setup only until the hold budgets of
+section 9 were added. ``make flat-budgets`` now holds every copy's boundary
+paths at SS and FF in every mode to both, and fails on a missed budget and
+on a missing session, clock arrival, port group or figure. On the release
+1.0 databases (run 23, byte-identical to run 24) the top's part of three
+outputs of ``u_chain3`` misses its hold budget at FF by up to 4.4 ps, with
+at least 27.8 ps of flat hold slack. Release 1.0 is frozen, so the repair
+is left to a later ECO of the top, which needs about 5 ps more delay on
+these three nets. The following stay unchecked for hold:
+
+- paths to or from a port of the top, and paths between clocks, which are
+  counted but not split, as for setup;
+- every path but the worst one to each endpoint, because flat timing splits
+  one path per endpoint, which is nearly one per partition pin;
+- the TT corner.
+
+The split counts from mean clock arrivals, so it keeps on the partition's
+side the early-to-late spread of the clock path that the copy's flops
+share, which the partition's own sign-off removes. The partition's parts
+therefore read thinner than its own hold slack (at FF 1.3 ps on
+``scan_in[1]`` of ``u_chain2`` against 9.8 ps in its sign-off). The top's
+output parts gain the same amount, so with the spread removed its misses
+would be larger.
+
+The partition's abstract gives each M6 supply strap as pieces of one M5
+pitch (section 6.3), so that the top's IR analysis draws each partition's
+current along its straps. The pieces are made by rewriting the text of the
+LEF after the abstract is written (``flow/common/views.tcl``), cut every
+5.4 um from each strap's end rather than at its vias, and the metal is
+unchanged. The rewrite depends on the form of the abstract writer's RECT
+lines and stops when it finds no strap. It is frozen with release 1.0.
+
+The map from corner to libraries is kept twice: the hand-off constraints'
+script (``flow/common/mode_sdc.tcl``) maps SS, TT and FF to the kit's
+lists, and ``corner_libraries`` in ``flow/common/signoff_view.tcl`` maps SS
+and FF to the flow's slow and fast lists. Merging them needs a typical list
+in the flow configuration, which is frozen with release 1.0.
+
+The memories' clock pins carry 65 ps of setup uncertainty, the 25 ps of
+every path plus the specification's 40 ps margin, in two places: the
+partition's flow constraints and its ECO script (``flow/sic_chain/eco.tcl``).
+Both are frozen with release 1.0, so the figure must be changed in both
+together.
 
 The memories have a typical timing and power view only. Every figure on a
 path through a memory, and the memory share of the power, is an estimate.

@@ -516,3 +516,19 @@ half a period for the lockup latch, which launches on the falling edge. The top'
 input or output budget and the partition's part to the rest of the period,
 at SS and FF in every mode, for each copy. Paths to or from a port of the
 top and paths between clocks have budgets of their own and are not split.
+
+Hold is split at the same crossing, with both parts counted from the mean
+clock arrival at the copy's flops, early for an input and late for an
+output, because a hold check launches early and captures late. The part
+after the crossing is the hold slack less the part before, so it carries
+the 8 ps hold uncertainty. The budgets follow from the partition's minimum
+port delays of 0 ps: its sign-off met hold on each input for data that
+changes at its clock, and kept each output 8 ps past its clock, which the
+top's part may use. They are the same for every port group and mode (ps).
+
+=======  ===================  =========================
+Side     Top's part at least  Partition's part at least
+=======  ===================  =========================
+Input    0                    0
+Output   -8                   8
+=======  ===================  =========================

@@ -21,8 +21,12 @@ commits after 20997ef, 884a1a3 gives the flat timing scripts one shared file
 reader, and on run 23's build, whose databases equal run 24's, every budget,
 comparison and excerpt file that those scripts write came out byte for byte
 the same. It was not rebuilt from a clean checkout. The other commits
-change only documents and run records. `signoff/pending` holds no item.
-The RTL is frozen at commit b52c85e.
+change only documents and run records. Later, `make flat-budgets` gained
+hold budgets. On the release 1.0 databases (run 23, byte-identical to run
+24) the top's part of three `u_chain3` outputs misses its hold budget at FF
+by up to 4.4 ps, with at least 27.8 ps of hold slack, and this is the one
+item in `signoff/pending` (Melfi-SIC Integration Notes, section 10). The RTL is
+frozen at commit b52c85e.
 
 The table gives the specification's targets against what run 24 (at 20997ef) measured.
 Memory paths rest on the memory's typical-only timing view and are
@@ -114,5 +118,5 @@ The test command is `bash .ci/run`, which installs what is missing and runs
 | `make release` | Runs `signoff --release` on both levels as `make signoff` built them |
 | `make scan-shift` | Shift through all 16 chains on both routed netlists |
 | `make flat-timing` | Flat timing of both levels in every mode at SS, TT and FF, with the memory-path slack, on the top's hand-off SDC |
-| `make flat-budgets` | Each partition copy's boundary paths against the partition's budgets |
+| `make flat-budgets` | Each partition copy's boundary paths against the partition's setup and hold budgets |
 | `make block-slvt-share` | SLVT share of the whole block against 25% |
