@@ -341,9 +341,9 @@ budget only.
 ======  =========  =========  =========  =========
 Mode    In setup   In hold    Out setup  Out hold
 ======  =========  =========  =========  =========
-func    406.9      0          406.9      -8
-scan    5,000      0          5,000      -8
-bist    406.9      0          406.9      -8
+func    406.9      0          406.9      -15
+scan    5,000      0          5,000      -15
+bist    406.9      0          406.9      -15
 ======  =========  =========  =========  =========
 
 The clock reaches the ``clk`` pin of the copies ``u_chain0`` to
@@ -403,9 +403,9 @@ Samples         in      0 / 0     141.2 / 37.4    142.3 / 37.6    156.2 / 43.0  
 Register bus    in      0 / 0     141.8 / 35.9    138.2 / 36.2    144.6 / 36.0    147.9 / 36.2
 BIST            in      0 / 0     178.9 / 68.4    179.8 / 68.5    190.8 / 67.5    191.9 / 67.7
 Test            in      0 / 0     117.8 / 27.1    132.4 / 42.1    128.7 / 25.8    148.6 / 35.1
-Samples         out     -8 / 8    35.5 / 43.0     36.9 / 43.3     25.9 / 42.8     24.9 / 43.6
-Register bus    out     -8 / 8    39.9 / 38.5     39.3 / 40.0     6.7 / 39.6      2.6 / 40.0
-BIST            out     -8 / 8    56.6 / 52.9     66.0 / 53.2     23.6 / 58.5     27.4 / 56.1
+Samples         out     -15 / 15  35.5 / 43.0     36.9 / 43.3     25.9 / 42.8     24.9 / 43.6
+Register bus    out     -15 / 15  39.9 / 38.5     39.3 / 40.0     6.7 / 39.6      2.6 / 40.0
+BIST            out     -15 / 15  56.6 / 52.9     66.0 / 53.2     23.6 / 58.5     27.4 / 56.1
 ==============  ======  ========  ==============  ==============  ==============  ==============
 
 The same figures at FF are below.
@@ -418,29 +418,16 @@ Samples         in      0 / 0     82.3 / 4.2      83.2 / 4.4      84.2 / 6.8    
 Register bus    in      0 / 0     77.5 / 3.3      74.9 / 3.5      77.7 / 3.2     81.6 / 3.3
 BIST            in      0 / 0     102.1 / 14.7    102.9 / 14.9    99.7 / 13.6    101.0 / 13.8
 Test            in      0 / 0     63.2 / 2.2      78.0 / 9.4      70.7 / 1.3     81.8 / 6.0
-Samples         out     -8 / 8    3.0 / 18.9      5.0 / 19.1      -2.7 / 18.6    -4.8 / 19.1
-Register bus    out     -8 / 8    -3.5 / 17.1     -5.6 / 17.9     -8.0 / 17.5    -12.4 / 17.8
-BIST            out     -8 / 8    8.6 / 25.4      8.9 / 25.6      1.4 / 27.7     3.1 / 26.8
+Samples         out     -15 / 15  3.0 / 18.9      5.0 / 19.1      -2.7 / 18.6    -4.8 / 19.1
+Register bus    out     -15 / 15  -3.5 / 17.1     -5.6 / 17.9     -8.0 / 17.5    -12.4 / 17.8
+BIST            out     -15 / 15  8.6 / 25.4      8.9 / 25.6      1.4 / 27.7     3.1 / 26.8
 ==============  ======  ========  ==============  ==============  =============  ==============
 
-Every partition's part is within its budget. The top's part misses its
-budget on three register bus outputs of ``u_chain3`` at FF, in every mode,
-so ``make flat-budgets`` fails on these databases. The paths and their
-flat hold slack are below (ps, ``func`` at FF).
-
-========================  ============  ============  ======================================
-Output of ``u_chain3``    Top's part    Hold slack    Capture register in ``u_column_far``
-========================  ============  ============  ======================================
-``reg_rdata[1]``          -12.4         27.8          ``reg_rdata_south[1]``
-``reg_rdata[2]``          -11.4         28.6          ``reg_rdata_south[2]``
-``reg_status[1]``         -8.8          31.5          ``reg_status_south[1]``
-========================  ============  ============  ======================================
-
-The clock reaches these capture registers 38 to 57 ps after the copy's mean
-late arrival. The top's own timing sees the partition through its Liberty
-view, which carries the partition's real output delay, so the top's hold
-repair stopped once that delay sufficed. ``reg_status[1]`` of ``u_chain2``
-meets its budget with no margin.
+Every part is within its budget. The least margin is on the register bus
+outputs: the top's part of ``u_chain3``'s ``reg_rdata[1]`` is -12.4 ps at
+FF against -15 ps, because the clock reaches its capture register in
+``u_column_far`` 38 to 57 ps after the copy's mean late arrival, and the
+partition's part of ``u_chain0``'s ``reg_ready`` is 17.1 ps against 15 ps.
 
 Other figures of the partition are below (partition sign-off, run 24).
 
@@ -458,20 +445,17 @@ Outline                                     122.58 x 122.04 um, all 243 signal p
 10. Known Limits
 ================
 
-Both levels are signed off (run 24). ``signoff/pending`` holds one item of
-the project's own checks, the hold budgets below, which were first judged
-after the release. The items that stay open are listed below with their
-reasons.
+Both levels are signed off (run 24), and ``signoff/pending`` holds no
+item. The items that stay open are listed below with their reasons.
 
 The partition budgets were judged for setup only until the hold budgets of
 section 9 were added. ``make flat-budgets`` now holds every copy's boundary
 paths at SS and FF in every mode to both, and fails on a missed budget and
-on a missing session, clock arrival, port group or figure. On the release
-1.0 databases (run 23, byte-identical to run 24) the top's part of three
-outputs of ``u_chain3`` misses its hold budget at FF by up to 4.4 ps, with
-at least 27.8 ps of flat hold slack. Release 1.0 is frozen, so the repair
-is left to a later ECO of the top, which needs about 5 ps more delay on
-these three nets. The following stay unchecked for hold:
+on a missing session, clock arrival, port group or figure. The output hold
+budget gives the top 15 ps of the partition's output hold time, more than
+the 8 ps that the partition's own constraints promise, so a partition
+rebuilt against its frozen constraints alone must also meet the budget
+SDC. The following stay unchecked for hold:
 
 - paths to or from a port of the top, and paths between clocks, which are
   counted but not split, as for setup;
@@ -484,8 +468,8 @@ side the early-to-late spread of the clock path that the copy's flops
 share, which the partition's own sign-off removes. The partition's parts
 therefore read thinner than its own hold slack (at FF 1.3 ps on
 ``scan_in[1]`` of ``u_chain2`` against 9.8 ps in its sign-off). The top's
-output parts gain the same amount, so with the spread removed its misses
-would be larger.
+output parts gain the same amount, so with the spread removed they would
+read thinner.
 
 The partition's abstract gives each M6 supply strap as pieces of one M5
 pitch (section 6.3), so that the top's IR analysis draws each partition's

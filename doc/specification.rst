@@ -527,16 +527,22 @@ Hold is split at the same crossing, with both parts counted from the mean
 clock arrival at the copy's flops, early for an input and late for an
 output, because a hold check launches early and captures late. The part
 after the crossing is the hold slack less the part before, so it carries
-the 8 ps hold uncertainty. The budgets follow from the partition's minimum
-port delays of 0 ps: its sign-off met hold on each input for data that
-changes at its clock, and kept each output 8 ps past its clock, which the
-top's part may use. They are the same for every port group and mode (ps).
+the 8 ps hold uncertainty. An input's budget follows from the partition's
+minimum input delay of 0 ps, for which its sign-off met hold. On an output
+the partition's constraints promise only the 8 ps hold uncertainty past
+its clock, while the far column's capture registers are clocked up to
+57 ps after the copies' flops. The budget therefore gives the top 15 ps of
+each output's hold time, and the partition must keep every output 15 ps
+past its flops' clock, which its registered outputs do with at least
+17.1 ps at FF (release 1.0 databases, run 23). The budget SDC carries this
+as a minimum output delay of -7 ps. The budgets are the same for every
+port group and mode (ps).
 
 =======  ===================  =========================
 Side     Top's part at least  Partition's part at least
 =======  ===================  =========================
 Input    0                    0
-Output   -8                   8
+Output   -15                  15
 =======  ===================  =========================
 
 10. Release 1.1

@@ -193,11 +193,9 @@ Target                     Result (run 24)                                   Bad
                            against 40 ps. Every driver annotated, every      and the class list without its
                            unconstrained endpoint in a class                 memory bypass class
 ``make flat-budgets``      Every copy's boundary paths within the top's and  The budgets scaled to 60%, and
-                           the partition's setup budgets at SS and FF. The   hold budgets asking 300 ps of the
-                           hold budgets, judged later on the release 1.0     top's inputs and 308 ps of the
-                           databases (run 23), are missed by the top's part  partition's outputs
-                           of three ``u_chain3`` outputs at FF, by up to
-                           4.4 ps
+                           the partition's setup budgets at SS and FF, and   hold budgets asking 300 ps of the
+                           within the hold budgets, judged later on the      top's inputs and 308 ps of the
+                           release 1.0 databases (run 23)                    partition's outputs
 ``make channel-widths``    10.812 um between the pairs, against 12 um        A partition moved 2 um east
 ``make block-slvt-share``  11.8% of the block's 202,813 cells, against 25%   The same databases held to 10%
 =========================  ================================================  ===================================

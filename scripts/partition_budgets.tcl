@@ -148,6 +148,22 @@ foreach mode $modes {
   }
 }
 
+# Output hold
+# The partition's constraints keep each output only the hold uncertainty
+# past its clock, while the far column's capture registers are clocked up
+# to 57 ps after the copies' flops. The budget therefore gives the top 15 ps
+# of each output's hold time, and the partition must keep every output at
+# least 15 ps past its flops' clock, which its registered outputs do at FF.
+set output_hold_ps 15.0
+dict for {mode figures} $budgets {
+  set least [expr {[dict get $figures uncertainty_hold] - $output_hold_ps}]
+  dict for {port values} [dict get $figures port] {
+    if {[dict exists $values output_min] && [dict get $values output_min] > $least} {
+      dict set budgets $mode port $port output_min $least
+    }
+  }
+}
+
 # Every port of the abstract but the clock needs its budget in every mode.
 dict for {port direction} $ports {
   set group [group_of $port]

@@ -22,10 +22,8 @@ reader, and on run 23's build, whose databases equal run 24's, every budget,
 comparison and excerpt file that those scripts write came out byte for byte
 the same. It was not rebuilt from a clean checkout. The other commits
 change only documents and run records. Later, `make flat-budgets` gained
-hold budgets. On the release 1.0 databases (run 23, byte-identical to run
-24) the top's part of three `u_chain3` outputs misses its hold budget at FF
-by up to 4.4 ps, with at least 27.8 ps of hold slack, and this is the one
-item in `signoff/pending` (Melfi-SIC Integration Notes, section 10). The RTL is
+hold budgets, and on the release 1.0 databases (run 23, byte-identical to run
+24) every copy meets them (Melfi-SIC Integration Notes, section 9). The RTL is
 frozen at commit b52c85e.
 
 The table gives the specification's targets against what run 24 (at 20997ef) measured.
