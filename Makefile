@@ -62,11 +62,12 @@ $(ECO_LIBS):
 	done
 	touch $@
 
-# eco_timing LEVEL,RESULTS,REPORTS times each mode at SS and at FF in an
-# openroad session of its own, on the routed parasitics and the mode's
-# sign-off constraints, and fails on a negative slack or a slew over its
-# limit. The flow's own constraints are timed the same way for comparison.
-# The six sessions run side by side on two threads each.
+# eco_timing LEVEL,RESULTS,REPORTS[,FLOW,VARIANT] times each mode at SS and
+# at FF in an openroad session of its own, on the routed parasitics and the
+# mode's sign-off constraints, and fails on a negative slack or a slew over
+# its limit. The flow's own constraints are timed the same way for
+# comparison. The six sessions run side by side on two threads each. FLOW
+# and VARIANT name another work folder's flow call and flow variant.
 MODES = func scan bist
 
 define eco_timing
@@ -74,7 +75,7 @@ define eco_timing
 	for mode in $(MODES) flow; do \
 	  for corner in SS FF; do \
 	    report=$(abspath $(3))/$$([ $$mode = flow ] && echo flow || echo eco)_timing.rpt; \
-	    $(call orfs,$(1)) NUM_CORES=2 FLOW_VARIANT=eco ECO_MODE=$$mode ECO_CORNER=$$corner \
+	    $(if $(4),$(4),$(call orfs,$(1))) NUM_CORES=2 FLOW_VARIANT=$(if $(5),$(5),eco) ECO_MODE=$$mode ECO_CORNER=$$corner \
 	      ECO_ODB=$(2)/6_final.odb ECO_SPEF=$(2)/6_final.spef ECO_TIMING_REPORT=$$report \
 	      RUN_SCRIPT=flow/common/eco_timing.tcl RUN_LOG_NAME_STEM=eco_timing_$${mode}_$$corner run > /dev/null & \
 	  done; \
@@ -397,7 +398,8 @@ slvt-share: sic_chain-place
 # counted from the routed partition, against the specification's 25%. The
 # bad input holds the same databases to 10%, which they must fail.
 .PHONY: block-slvt-share block-slvt-share-bad
-block_slvt = ODB=$(top_eco)/6_final.odb PARTITION_ODB=$(call final,sic_chain)/6_final.odb \
+SLVT_PARTITION_ODB ?= $(call final,sic_chain)/6_final.odb
+block_slvt = ODB=$(top_eco)/6_final.odb PARTITION_ODB=$(SLVT_PARTITION_ODB) \
 	LIMIT=$(1) $(openroad) scripts/slvt_share.tcl
 
 block-slvt-share:

@@ -556,14 +556,45 @@ rebuild from it. The change to the RTL is the patch ``eco/rtl.patch``,
 which ``make eco-sources`` applies to a copy of ``rtl/`` and ``tb/`` in
 ``build/eco/src``.
 
-The patch takes both flags from selects that the datapath already has. The
-overflow set comes from the sat16 selects in the cycle in which the residual
-is formed, and the clipped set from the sat8 selects one cycle later, when
-the cut is formed. The register file of the chain gates each with
-CTRL.enable. These cycles are internal and not part of the interface.
+The overflow set is taken in the cycle in which the residual is formed,
+from the same test that selects sat16, and the clipped set one cycle later,
+when the cut is formed. The clipped set compares the rounded cut with the
+8-bit range. The select of sat8 cannot serve, because it also saturates
+-129 rounded up, which lands on -128 and is not clipped. The chain's
+register slave gates each set with CTRL.enable. These cycles are internal
+and not part of the interface.
 
-10.1 Scan and ECO Figures
--------------------------
+10.1 Partition ECO
+------------------
 
-This section gives the scan decision for the two new flops of each chain
-and the figures of the ECO on both levels.
+The ECO runs on release 1.0's routed and signed-off partition database
+(``eco/sic_chain_eco.tcl``). Its edit step adds the two flag flops and the
+logic of ``eco/sic_flags_eco.v``, which Yosys maps to the kit's LVT cells.
+That logic reads only start registers: the accumulator's top eight bits for
+overflow, the residual and the cut register for clipping, and the request
+registers of the chain's register slave for the STATUS access. The start
+netlist has no net that carries the clipped decision, so the decision is
+made again beside the cut path rather than from its inner nets, and each
+start register that the logic reads more than once gets one tap buffer.
+The cut path therefore carries one extra load on each register output it
+starts from, and none inside. The read data register's bits 9 and 10 take
+the flags through an OR ahead of their D pins.
+
+The new cells are placed in free sites at the mean of the start pins they
+connect. Fill cells around those points are taken out, every start cell is
+locked during legalization, and fill goes back into the gaps. Repair then
+sizes and buffers only the new cells and nets, since every start cell and
+net is marked dont_touch, to 40 ps of setup slack at SS on the estimated
+wires. The route step routes the new nets and the start nets that gained a
+pin. Pins, pin order, outline and the place of every start cell are kept,
+as the ECO's sign-off configuration checks.
+
+10.2 Scan
+---------
+
+Both flag flops are scan flops. They join the partition's scan chain just
+ahead of the late flag, whose scan input they take over, so the chain grows
+by two flops and keeps its polarity, since each flop inverts. The flags'
+set and clear logic is then observable and controllable by scan like the
+rest of the partition, and the chains stay far below 1,600 flops. Their
+clock is the late flag's clock leaf and their scan enable the late flag's.

@@ -8,6 +8,9 @@ FLAT_TOP_NETLIST          ?= build/signoff/melfi_sic/layout/final.v
 FLAT_PARTITION_NETLIST    ?= build/signoff/sic_chain/layout/final.v
 FLAT_TOP_PARASITICS       ?= build/signoff/melfi_sic/parasitics
 FLAT_PARTITION_PARASITICS ?= build/signoff/sic_chain/parasitics
+FLAT_TOP_SDC_DIR          ?= build/handoff/melfi_sic
+BUDGET_ABSTRACT           ?= build/views/sic_chain/sic_chain.lef
+BUDGET_SIGNOFF_REPORT     ?= build/signoff/sic_chain/report.json
 FLAT_SESSIONS              = $(foreach corner,SS TT FF,$(foreach mode,$(MODES),$(mode)_$(corner)))
 BUDGET_SESSIONS            = $(filter-out %_TT,$(FLAT_SESSIONS))
 MEMORY_MARGIN_PS           = 40
@@ -33,7 +36,7 @@ flat_env = FLOW_HOME=$(FLOW_HOME) OUTPUT_DIR=$(1) MODE=$(call flat_mode,$(2)) CO
 	TOP_NETLIST=$(FLAT_TOP_NETLIST) PARTITION_NETLIST=$(FLAT_PARTITION_NETLIST) \
 	TOP_SPEF=$(FLAT_TOP_PARASITICS)/$(call flat_corner,$(2)).spef \
 	PARTITION_SPEF=$(FLAT_PARTITION_PARASITICS)/$(call flat_corner,$(2)).spef \
-	TOP_SDC=build/handoff/melfi_sic/melfi_sic_$(2).sdc $(3)
+	TOP_SDC=$(FLAT_TOP_SDC_DIR)/melfi_sic_$(2).sdc $(3)
 
 flat_sta = $(flat_env) sta -threads 1 -no_init -no_splash -exit scripts/flat_timing.tcl > $(1)/$(2).log 2>&1 || true
 
@@ -99,10 +102,10 @@ flat-timing-bad:
 partition-budgets: $(budget_files)
 
 $(budget_files) &: $(call handoff_sdc,sic_chain) $(partition_views) $(FLAT_DIR)/summary.rpt \
-	  build/signoff/sic_chain/report.json signoff/sic_chain.limits.toml scripts/partition_budgets.tcl \
+	  $(BUDGET_SIGNOFF_REPORT) signoff/sic_chain.limits.toml scripts/partition_budgets.tcl \
 	  scripts/text_file.tcl
-	HANDOFF_DIR=$(BUDGET_DIR) FLAT_DIR=$(FLAT_DIR) ABSTRACT=build/views/sic_chain/sic_chain.lef \
-	  SIGNOFF_REPORT=build/signoff/sic_chain/report.json LIMITS=signoff/sic_chain.limits.toml \
+	HANDOFF_DIR=$(BUDGET_DIR) FLAT_DIR=$(FLAT_DIR) ABSTRACT=$(BUDGET_ABSTRACT) \
+	  SIGNOFF_REPORT=$(BUDGET_SIGNOFF_REPORT) LIMITS=signoff/sic_chain.limits.toml \
 	  tclsh scripts/partition_budgets.tcl
 
 flat_budget_check = FLAT_DIR=$(FLAT_DIR) BUDGET_DIR=$(1) SESSIONS="$(BUDGET_SESSIONS)" REPORT=$(2) \
