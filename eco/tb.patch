@@ -64,7 +64,7 @@
    // ----------------------------------------------------------------------------
    // Hook inside the vectors
    // ----------------------------------------------------------------------------
-@@ -704,6 +730,252 @@
+@@ -704,6 +730,254 @@
    endfunction
  
    // ----------------------------------------------------------------------------
@@ -250,10 +250,12 @@
 +  // the ring edge that samples byte 6 of the write to the clk edge that
 +  // samples the strobe. A set at or after the clear is kept and an earlier
 +  // one is cleared, so each flag must show exactly one step over that
-+  // time, with each try before it cleared and each after it kept. The sweep
-+  // cannot show where the step lies, so it does not tell a set in the very
-+  // cycle of the clear that is kept from one that is lost: a clear that wins
-+  // over such a set only moves the step by one cycle.
++  // time, with each try before it cleared and each after it kept. This
++  // catches a clear that never acts, a set that is always lost and a set
++  // lost after the clear while an earlier one was kept. The sweep cannot
++  // show where the step lies, so it does not tell a set in the very cycle
++  // of the clear that is kept from one that is lost: a clear that wins over
++  // such a set only moves the step by one cycle.
 +  localparam int SWEEP_FIRST = 60;
 +  localparam int SWEEP_TRIES = 40;
 +
@@ -317,7 +319,7 @@
    // Runs
    // ----------------------------------------------------------------------------
  
-@@ -711,7 +983,7 @@
+@@ -711,7 +985,7 @@
    task automatic run_workload();
      bring_up();
      idle_noise = 1'b0;
@@ -326,7 +328,7 @@
      measure = 1'b1;
      play_section("workload", 0);
      measure = 1'b0;
-@@ -724,12 +996,15 @@
+@@ -724,12 +998,15 @@
      $display("FIGURE workload_end_ns %0.1f", measure_end_ns);
    endtask
  
@@ -344,7 +346,7 @@
    endtask
  
    // Residuals right after a DELAY change, then a TAP_DATA write right after
-@@ -742,7 +1017,7 @@
+@@ -742,7 +1019,7 @@
      logic [63:0] answer;
  
      bring_up();
@@ -353,7 +355,7 @@
      play_section("delay_change", 0);
  
      for (int c = 0; c < 4; c++) begin
-@@ -780,7 +1055,7 @@
+@@ -780,7 +1057,7 @@
    // Held beam, beam changes, symbol starts and the announcement rule
    task automatic run_beams();
      bring_up();
@@ -362,7 +364,7 @@
      play_section("held_beam", 0);
      play_section("announcement", 0);
      play_section("banks", 0);
-@@ -789,7 +1064,7 @@
+@@ -789,7 +1066,7 @@
    // Convergence from zero-mean noise
    task automatic run_converge();
      bring_up();
@@ -371,7 +373,7 @@
      play_section("converge", 0);
    endtask
  
-@@ -815,7 +1090,7 @@
+@@ -815,7 +1092,7 @@
      host.idle_noise = 1'b1;
  
      // register map, unused bits, unmapped addresses and conflicts
@@ -380,7 +382,7 @@
      play_section("registers", 0);
  
      // reserved command bits
-@@ -891,6 +1166,8 @@
+@@ -891,6 +1168,8 @@
  
      host.idle(40);
  
@@ -389,7 +391,7 @@
      // Scan test mode with scan_en low: the ring runs on clk with the same
      // forwarding, and both resets act without their synchronizers
      host.check_enable = 1'b0;
-@@ -948,9 +1225,12 @@
+@@ -948,9 +1227,12 @@
      int          busy;
      bit          done;
      bit          seen_running;
@@ -403,7 +405,7 @@
      play_section("fill", 0);
  
      // refused while a chain runs
-@@ -959,6 +1239,25 @@
+@@ -959,6 +1241,25 @@
      for (int c = 0; c < 4; c++)
        expect_write(c, CTRL, 0, DONE, "CTRL disable");
  
@@ -429,7 +431,7 @@
      // start
      host.lock_ring();
      frame = host.frame_bytes(8'h00, 8'h84, BIST_CTRL, 32'h1);
-@@ -983,6 +1282,7 @@
+@@ -983,6 +1284,7 @@
      expect_write(3, BANK_CMD, 1, BUSY, "BANK_CMD while BIST runs (Interface 7.2)");
      expect_write(GLOBAL, BIST_CTRL, 1, BUSY, "BIST start while BIST runs (Interface 7.2)");
      expect_read(GLOBAL, SEQ_STATUS, 0, 0, DONE, "global register read while BIST runs");
@@ -437,7 +439,7 @@
  
      // Poll for done. The memory clear that follows the test answers busy.
      done  = 0;
-@@ -1037,6 +1337,11 @@
+@@ -1037,6 +1339,11 @@
        end while ((status !== DONE || !rdata[0]) && polls < 60);
        if (status !== DONE || !rdata[0]) fail($sformatf("chain %0d not ready after BIST (Interface 7.5)", c));
      end
@@ -449,7 +451,7 @@
      accept_from = cyc;
      maybe_from  = cyc;
      play_section("fresh", 0);
-@@ -1071,6 +1376,25 @@
+@@ -1071,6 +1378,25 @@
      while (host.cycle < host.frame_start[tag] + position + 1) @(posedge ring_clk);
    endtask
  
@@ -475,7 +477,7 @@
    // rst_n alone in mid-traffic, with ring accesses in every phase
    localparam int LONG_RESET = 2000;
  
-@@ -1090,8 +1414,8 @@
+@@ -1090,8 +1416,8 @@
      int          first;
  
      bring_up();
@@ -486,7 +488,7 @@
      fork
        play_section("fill", 0);
      join_none
-@@ -1191,6 +1515,20 @@
+@@ -1191,6 +1517,20 @@
        // the first strobe at 272 cycles is accepted
        play_section("fresh", rise + READY_CYCLES);
      join
@@ -507,7 +509,7 @@
    endtask
  
    // ring_rst_n alone in mid-traffic. Frames whose first byte is sampled at
-@@ -1201,10 +1539,12 @@
+@@ -1201,10 +1541,12 @@
      logic [15:0] tag;
      logic [31:0] rdata;
      logic [7:0]  status;
@@ -521,7 +523,7 @@
      fork
        play_section("fill", 0);
      join_none
-@@ -1257,6 +1597,22 @@
+@@ -1257,6 +1599,22 @@
      expect_read(1, DELAY, 6, '1, DONE, "sample-domain register kept through ring_rst_n (Interface 6)");
      expect_read(2, CTRL, 3, '1, DONE, "sample-domain register kept through ring_rst_n (Interface 6)");
      wait (!in_block);
@@ -534,7 +536,7 @@
 +      if (status !== DONE) fail($sformatf("STATUS read of chain %0d answered %s", c, status_name(status)));
 +      if ((kept[c] & FLAGS) != 0) any_set = 1;
 +    end
-+    if (!any_set) fail("no flag set by the traffic, so keeping one through ring_rst_n is not shown");
++    if (!any_set) fail("no flag set after the traffic and its ring resets, so none is seen through ring_rst_n");
 +    host.lock_ring();
 +    host.reset(RING_RESET);
 +    host.idle(RING_RESET + 1);
@@ -544,7 +546,7 @@
    endtask
  
    // ----------------------------------------------------------------------------
-@@ -1339,8 +1695,8 @@
+@@ -1339,8 +1697,8 @@
  
    task automatic run_reset_min();
      bring_up();
