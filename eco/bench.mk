@@ -30,7 +30,7 @@ $(ECO_BENCH_DIR)/melfi_sic_tb: $(ECO_SRC)/patched $(ECO_BENCH_DIR)/kit_cells.v t
 eco-bench: $(ECO_BENCH_DIR)/melfi_sic_tb
 	@rm -f $(ECO_BENCH_DIR)/*.log; \
 	failed=0; \
-	runs=$$(jq -r '.bench.plusargs[]' $(ECO_BENCH_DESIGN) | tr ' ' ','); \
+	runs=$$(python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["bench"]["plusargs"]))' $(ECO_BENCH_DESIGN) | tr ' ' ','); \
 	[ -n "$$runs" ] || { echo "no runs in $(ECO_BENCH_DESIGN)"; exit 1; }; \
 	for run in $$runs; do \
 	  log=$(ECO_BENCH_DIR)/$$(echo $$run | tr -d '+').log; \

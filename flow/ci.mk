@@ -4,8 +4,8 @@
 
 CI_DIR   := build/ci
 FUNCTION := lock,design,bench,mutants,coverage
-CI_STEPS := function-melfi_sic function-sic_chain bist-fault reset-x check-cases \
-            sic_chain-flow melfi_sic-early
+CI_STEPS := function-melfi_sic function-sic_chain eco-sources function-melfi_sic_eco function-sic_chain_eco \
+            bist-fault reset-x check-cases sic_chain-flow melfi_sic-early
 
 .PHONY: ci ci-tally $(addprefix ci-,$(CI_STEPS))
 
@@ -16,6 +16,16 @@ ci-function-melfi_sic:
 # to keep the cores free for the flow.
 ci-function-sic_chain: ci-function-melfi_sic
 	$(call step,$(CI_DIR),function-sic_chain,signoff run signoff/sic_chain.toml --only $(FUNCTION))
+
+# Release 1.1: the same checks on the patched sources
+ci-eco-sources:
+	$(call step,$(CI_DIR),eco-sources,$(MAKE) --no-print-directory eco-sources)
+
+ci-function-melfi_sic_eco: ci-eco-sources
+	$(call step,$(CI_DIR),function-melfi_sic_eco,signoff run signoff/melfi_sic_eco.toml --only $(FUNCTION))
+
+ci-function-sic_chain_eco: ci-function-melfi_sic_eco
+	$(call step,$(CI_DIR),function-sic_chain_eco,signoff run signoff/sic_chain_eco.toml --only $(FUNCTION))
 
 ci-bist-fault:
 	$(call step,$(CI_DIR),bist-fault,$(MAKE) --no-print-directory bist-fault)
@@ -39,4 +49,4 @@ ci-tally: $(addprefix ci-,$(CI_STEPS))
 
 ci:
 	rm -rf $(CI_DIR)
-	$(MAKE) --no-print-directory -j 4 ci-tally
+	$(MAKE) --no-print-directory -j 5 ci-tally
