@@ -272,3 +272,64 @@ a clearing write and no CTRL.enable change with samples in flight, because
 these depend on the bench's own timing. The busy STATUS write of the
 ``bist`` section relies on the ring answering it within the 3,596 cycles
 that BIST takes.
+
+9. Release 1.1 Bench
+====================
+
+The bench of release 1.1 is ``eco/tb.patch``, which ``make eco-sources``
+applies to a copy of ``tb/``. It reads the vectors of section 8, keeps every
+check of release 1.0 and the same twelve runs, and adds the checks below.
+``make eco-bench`` builds it with Verilator from the patched sources and
+runs them. All twelve runs passed on the patched RTL in 23.1 s.
+
+===============  ===========================================================================
+Run              Added checks
+===============  ===========================================================================
+``ring``         Each flag set alone at both ends of I and Q (overflow at a residual of
+                 32768 and -32769 with CUT 15, clipped at a cut of 128 and -129 with CUT 0,
+                 and rounding cases at CUT 4), the values just inside each end leaving it
+                 clear. Each flag cleared by its own bit with the other kept, and kept
+                 through writes of 0 and of FFFFF9FFh. A disabled chain at CUT 0 does not
+                 clip. The sweep of a saturating strobe across a clearing write
+``taps``         ``flags.vec``, played after an ``rst_n``
+``workload``     STATUS of every chain at the end against the vectors (clipped set,
+                 overflow clear)
+``bist``         A flag set before BIST and one clear, both kept through it, and a STATUS
+                 clear during BIST answered busy
+``rst``          Both flags set before an ``rst_n`` of 8 cycles and read 0 after it, and a
+                 STATUS clear during the memory clear answered busy
+``ring_rst``     STATUS of every chain unchanged across ``ring_rst_n``
+===============  ===========================================================================
+
+The sweep sends one clearing write of both flags and one saturating strobe,
+moved by one ``clk`` cycle a try over 40 tries, and requires for each flag
+exactly one step, every try before it cleared and every try after it kept.
+It catches a clear that never acts, a set that is always lost and a later
+set lost while an earlier one was kept. It cannot tell whether a set in the
+very cycle of the clear survives, because the ports do not show in which
+cycle a ring write takes effect. A scratch copy of the register slave in
+which the clear wins over a set in the same cycle passed every run, so that
+rule rests on the RTL and on equivalence, not on the bench.
+
+Coverage and mutants on the patched design, from the function checks of
+``signoff/sic_chain_eco.toml`` and ``signoff/melfi_sic_eco.toml``, are below.
+
+===============  ==============  ===============  ======================  ==========================
+Configuration    Lines           Branches         Mutants, all modules    Mutants, control logic
+===============  ==============  ===============  ======================  ==========================
+sic_chain_eco    589 of 589      264 of 264       28 of 30                19 of 20
+melfi_sic_eco    946 of 946      417 of 417       29 of 30                20 of 20
+===============  ==============  ===============  ======================  ==========================
+
+Two mutants fell on the new logic, a constant bit of the partition's
+unsaturated cut and the clear condition of clipped stuck at 0, and the
+``ring`` and ``taps`` runs caught them. The survivors are those of release
+1.0 (the memory bypass, the clock gate's test pin, the bank controller's
+last fetch word and the cut copy's ``residual_valid``).
+
+Other limits of the bench are listed here. Overflow cannot occur while a
+chain is disabled, because e(n) = r(n) then, and the samples in flight at
+an enable change are unspecified, so the bench cannot see the CTRL.enable
+gate of overflow. Of a STATUS clear during the memory clear only the busy
+answer can be seen, because both flags are already 0 after ``rst_n``. The
+``ring_rst`` check compares one reading of STATUS before and after.
