@@ -19,6 +19,9 @@ file mkdir [file dirname $output]
 # ----------------------------------------------------------------------------
 # Route step
 # ----------------------------------------------------------------------------
+# Global routing guides every net, and the detailed router keeps the wires
+# that the database already holds, so it routes the new nets and those whose
+# wires the edit step took off, and mends what they disturb.
 if {$::env(ECO_STEP) eq "route"} {
   read_db $input
   source $::env(FASTROUTE_TCL)
