@@ -137,7 +137,7 @@ $(eco_top_views) &: $(ECO_TOP_ODB) $(eco_part_views) flow/common/views.tcl
 
 $(ECO_TOP)/6_final.gds: $(ECO_TOP_ODB) $(ECO_PARTITION)/6_final.odb
 	rm -rf $(ECO_TOP)
-	mkdir -p $(ECO_TOP)
+	mkdir -p $(ECO_TOP) $(ECO_DIR)/melfi_sic/logs/asap7/melfi_sic/flags
 	cp $(top_eco)/6_final.odb $(top_eco)/6_final.def $(ECO_TOP)/
 	$(call eco_orfs,melfi_sic) FLOW_VARIANT=flags PARTITION_VIEWS=$(abspath $(ECO_VIEWS)/sic_chain) \
 	  ADDITIONAL_GDS=$(abspath $(ECO_PARTITION)/6_final.gds) do-gds

@@ -21,9 +21,13 @@ reason = "release 1.1 adds the saturation flags to release 1.0's routed partitio
 # ----------------------------------------------------------------------------
 # ECO targets
 # ----------------------------------------------------------------------------
+# The two flag flops, the 223 cells of the mapped flag logic and at most 55
+# tap and repair buffers. The nets are the new cells' own, the start nets
+# that they tap or that feed the read data register's bits 9 and 10, and
+# those that the router moves around them.
 [[goal]]
 figure = "cells_added"
-max = 40
+max = 280
 
 [[goal]]
 figure = "cells_removed"
@@ -35,4 +39,4 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 60
+max = 480
