@@ -513,3 +513,31 @@ partition pins.
 The scan shift simulation gives its cells no delay, so shift hold rests on
 the sign-off timing of the ``scan`` mode. BIST and its fault detection were
 checked in simulation only.
+
+11. Release 1.1
+===============
+
+Release 1.1 adds the STATUS flags overflow and clipped to every chain
+(Melfi-SIC Interface Specification, section 5.1) as an ECO on release 1.0's
+routed databases (Melfi-SIC Specification, section 10). ``make eco`` builds
+it after release 1.0 and writes its hand-off into ``build/eco/handoff/LEVEL``
+with the same files as section 2. What changes for the chip is listed
+below.
+
+==================================  ================================================================
+View or figure                      Release 1.1 against release 1.0
+==================================  ================================================================
+Partition GDS, netlist, parasitics  New. 269 cells added in free sites, no start cell moved or
+                                    removed, 443 nets rerouted
+Partition abstract                  Unchanged (the same LEF, byte for byte)
+Partition timing views              New, one a corner as before
+Top database, netlist, parasitics   Unchanged
+Top GDS                             Merged again around the new partition GDS
+Top timing views and SDC            Written again on the new partition views
+Scan chains 3, 7, 11 and 15         Two flops longer (1,194 or 1,195), polarity unchanged
+Other scan chains                   Unchanged
+==================================  ================================================================
+
+The two new flops of each copy sit on chain 3 of the partition, just ahead
+of the late flag. ``make scan-shift`` on the release 1.1 netlists shifted
+all 16 chains in 1,455 cycles.

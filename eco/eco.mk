@@ -285,3 +285,9 @@ eco-release:
 .PHONY: eco-sic_chain-timing
 eco-sic_chain-timing:
 	$(call eco_timing,sic_chain,$(ECO_PARTITION),$(ECO_PART_RPT),$(call eco_orfs,sic_chain),flags)
+
+# Flat timing excerpts of release 1.1 for runs/
+.PHONY: eco-flat-excerpts
+eco-flat-excerpts:
+	FLAT_DIR=$(ECO_HANDOFF)/melfi_sic/flat SESSIONS="$(FLAT_SESSIONS)" OUTPUT=runs/flat_timing_excerpts_1_1.txt \
+	  tclsh scripts/flat_excerpts.tcl
