@@ -17,6 +17,24 @@ melfi_sic,setup_slack_ns,0.102943
 melfi_sic,synth_cells,3758
 melfi_sic,timed_endpoints,10984
 melfi_sic,wire_length_um,93640.1
+melfi_sic_eco,bench_bist_cycles,3596
+melfi_sic_eco,bench_cycles_per_sample,10
+melfi_sic_eco,bench_latency_cycles,23
+melfi_sic_eco,bench_workload_end_ns,9136.3
+melfi_sic_eco,bench_workload_start_ns,3916.2
+melfi_sic_eco,cell_area_um2,963.344
+melfi_sic_eco,core_area_um2,67686.5
+melfi_sic_eco,die_area_um2,68815.2
+melfi_sic_eco,excepted_endpoints,924
+melfi_sic_eco,exceptions,14
+melfi_sic_eco,hold_slack_ns,0.005038
+melfi_sic_eco,max_delays_ns,0.8138
+melfi_sic_eco,period_ns,0.8138
+melfi_sic_eco,power_mw,116.2
+melfi_sic_eco,setup_slack_ns,0.103164
+melfi_sic_eco,synth_cells,3758
+melfi_sic_eco,timed_endpoints,10984
+melfi_sic_eco,wire_length_um,93640.1
 sic_chain,bench_bist_cycles,3596
 sic_chain,bench_cycles_per_sample,10
 sic_chain,bench_latency_cycles,23
@@ -34,3 +52,20 @@ sic_chain,setup_slack_ns,0.015218
 sic_chain,synth_cells,47982
 sic_chain,timed_endpoints,26831
 sic_chain,wire_length_um,216477
+sic_chain_eco,bench_bist_cycles,3596
+sic_chain_eco,bench_cycles_per_sample,10
+sic_chain_eco,bench_latency_cycles,23
+sic_chain_eco,bench_workload_end_ns,9136.3
+sic_chain_eco,bench_workload_start_ns,3916.2
+sic_chain_eco,cell_area_um2,6330.83
+sic_chain_eco,core_area_um2,14435.9
+sic_chain_eco,die_area_um2,14959.7
+sic_chain_eco,excepted_endpoints,0
+sic_chain_eco,exceptions,7
+sic_chain_eco,hold_slack_ns,0.005621
+sic_chain_eco,period_ns,0.8138
+sic_chain_eco,power_mw,28.1114
+sic_chain_eco,setup_slack_ns,0.013538
+sic_chain_eco,synth_cells,48092
+sic_chain_eco,timed_endpoints,26843
+sic_chain_eco,wire_length_um,218599
