@@ -15,7 +15,8 @@ Release 1.1 adds STATUS bits 9 (overflow) and 10 (clipped) to every chain
 development build of release 1.0, whose databases are byte-identical to
 those of runs 23, 24 and 25. The edit and route steps of
 ``eco/sic_chain_eco.tcl`` ran twice, the second time with the repair margin
-raised, and sign-off ran on both ECO configurations after the second.
+raised, and sign-off ran on both ECO configurations after the second. The
+scripts of the second attempt are those committed in 198bf5d.
 
 2. First attempt
 ================

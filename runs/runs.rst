@@ -79,4 +79,13 @@ No.  Level      Commit        Stage             WNS      TNS       Hold         
 24   both       20997ef       make signoff,     +15.2 /  0         +5.8 FF /      0         0              7,709 /    24_release
                               clean checkout,   +102.9             +5.0 FF                                 963
                               release PASS
+25   both       23220d3       make signoff,     +15.2 /  0         +5.8 FF /      0         0              7,709 /    25_release_1_0_rebuild
+                              clean checkout    +102.9             +5.0 FF                                 963
+                              of release 1.0
+26   sic_chain  198bf5d,      partition ECO     +13.5    0         +5.6 FF        0         0              7,735      26_flag_eco
+                development   and sign-off of
+                build         both ECO levels
+27   both       3a029de       make eco and      +13.5 /  0         +5.6 FF /      0         0              7,735 /    27_release_1_1
+                              make eco-release  +103.2             +5.0 FF                                 963
+                              on run 25
 ===  =========  ============  ================  =======  ========  =============  ========  =============  =========  ======================
