@@ -445,8 +445,9 @@ Outline                                     122.58 x 122.04 um, all 243 signal p
 10. Known Limits
 ================
 
-Both levels are signed off (run 24), and ``signoff/pending`` holds no
-item. The items that stay open are listed below with their reasons.
+Both levels are signed off, release 1.0 in run 24 and release 1.1 in run
+27, and ``signoff/pending`` holds no item. The items that stay open are
+listed below with their reasons.
 
 The partition budgets were judged for setup only until the hold budgets of
 section 9 were added. ``make flat-budgets`` now holds every copy's boundary
@@ -490,6 +491,17 @@ every path plus the specification's 40 ps margin, in two places: the
 partition's flow constraints and its ECO script (``flow/sic_chain/eco.tcl``).
 Both are frozen with release 1.0, so the figure must be changed in both
 together.
+
+Release 1.1 adds these. The frozen check at the top compares its database
+with release 1.0's DEF, because sign-off takes no start that equals the
+final database byte for byte, and since a DEF has no core box the core is
+excepted from the outline item (the die is still compared). The bench
+cannot show that a flag set in the very cycle of its clearing write
+survives, because the ports do not show in which cycle a ring write takes
+effect, and it cannot see the CTRL.enable gate of overflow. The ECO's tap
+buffer on the request address registers costs the partition's worst start
+path 1.7 ps (+15.2 to +13.5 ps at SS). The ECO's repair moved 52 of the new
+cells to SLVT.
 
 The memories have a typical timing and power view only. Every figure on a
 path through a memory, and the memory share of the power, is an estimate.
@@ -540,4 +552,20 @@ Other scan chains                   Unchanged
 
 The two new flops of each copy sit on chain 3 of the partition, just ahead
 of the late flag. ``make scan-shift`` on the release 1.1 netlists shifted
-all 16 chains in 1,455 cycles.
+all 16 chains in 1,455 cycles (run 27).
+
+The figures of release 1.1 that an integrator reads are below (run 27).
+Memory paths are estimates, as for release 1.0.
+
+==========================================  ======================================================
+Item                                        Value
+==========================================  ======================================================
+Partition setup and hold                    +13.5 ps at SS, +5.6 ps at FF
+Top setup and hold, on the new views        +103.2 ps at SS, +5.0 ps at FF
+Flat timing                                 setup +15.3 ps at SS, hold +5.0 ps at FF
+Memory paths on flat timing                 57.0 ps into the tap memories, 65.8 ps into the
+                                            history memories, 54.4 ps out
+Partition budgets                           met, the top's least output hold part -12.2 ps
+                                            against -15 ps
+Power at TT on the workload                 28.11 mW a partition, 116.2 mW the block
+==========================================  ======================================================
