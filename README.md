@@ -6,13 +6,57 @@ chains of one sensing subarray before the sensing FFT, using one adaptive
 complex FIR per transmit-receive pair with a joint LMS update and tap banks
 for 16 beam states. The block is built in ASAP7 at 1.2288 GHz as four copies
 of the hardened partition `sic_chain` and the top level `melfi_sic`, with
-memory BIST and scan.
+memory BIST and scan. Release 1.1 adds two sticky saturation flags to each
+chain's STATUS register, as an ECO on release 1.0's routed databases.
 
 ![Routed top level, run 24 at 20997ef](doc/images/melfi_sic_routed.png)
 
 ## Status
 
-Release 1.0. Both levels are signed off. `make signoff` ran from a clean
+### Release 1.1
+
+Each chain's STATUS register gains two sticky flags, bit 9 overflow (sat16
+of the residual changed a sample) and bit 10 clipped (sat8 of the cut
+changed a sample), write 1 to clear, so that software can see a beam whose
+leakage is not yet cancelled or a CUT that is too small (Melfi-SIC
+Interface Specification, section 5.1). The change came as a functional ECO
+on release 1.0's signed-off databases. The RTL and bench changes are
+patches in `eco/`, the partition gained 269 cells in free sites with no
+start cell moved or removed, and the top's layout is unchanged (Melfi-SIC
+Specification, section 10). `make eco THREADS=8` ran in the clean clone of
+run 25 at commit 3a029de (run 27) and gave SIGNOFF PASS for `sic_chain_eco`
+and `melfi_sic_eco`, and every own check passed. `make eco-release` then
+gave SIGNOFF PASS for both with the release bars.
+
+The table gives the ECO's figures before (release 1.0, run 24) and after
+(release 1.1, run 27 at 3a029de). Memory paths rest on the memory's
+typical-only timing view and are estimates.
+
+| Figure | Release 1.0 | Release 1.1 |
+|---|---|---|
+| Partition setup, func at SS | +15.2 ps | +13.5 ps |
+| Partition hold at FF | +5.8 ps | +5.6 ps |
+| Top setup, func at SS | +102.9 ps | +103.2 ps |
+| Top hold at FF | +5.0 ps | +5.0 ps |
+| Flat setup at SS, every mode | +15.6 ps | +15.3 ps |
+| Flat hold at FF; scan at SS | +5.0 ps; +5.6 ps | +5.0 ps; +5.6 ps |
+| Memory paths on flat timing, tap in / history in / out (40 ps) | 56.4 / 66.1 / 55.0 ps | 57.0 / 65.8 / 54.4 ps |
+| Partition cells added, removed, resized, moved | - | 269, 0, 0, 0 |
+| Partition nets rerouted | - | 443 |
+| Partition placed cells, utilization | 48,930, 53.7% | 49,199, 53.9% |
+| Scan chains (at most 1,600 flops) | 1,191 to 1,327 | 1,191 to 1,327, chains 3, 7, 11 and 15 two flops longer |
+| SLVT share of the block (25%) | 11.8% | 11.9% |
+| Power at TT on the workload, partition and top | 28.10 and 116.1 mW | 28.11 and 116.2 mW |
+| Coverage, mutants | 100%; partition 28 of 30 and 19 of 20, top 29 of 30 and 20 of 20 | the same |
+| Throughput, latency, BIST | 10, 23 and 3,596 cycles | the same |
+
+The partition's worst setup path is now a start path whose request address
+register feeds one of the ECO's tap buffers. The new logic keeps more than
+36 ps of setup slack at SS, and its scan hops 17 ps of hold at FF.
+
+### Release 1.0, the base
+
+Both levels are signed off. `make signoff` ran from a clean
 checkout of commit 20997ef with 8 threads (run 24) and gave SIGNOFF PASS at
 `sic_chain` and at `melfi_sic`, and every own check and the hand-off
 passed. `make release` then judged both levels again with the release bars,
@@ -24,9 +68,11 @@ the same. It was not rebuilt from a clean checkout. The other commits
 change only documents and run records. Later, `make flat-budgets` gained
 hold budgets, and on the release 1.0 databases (run 23, byte-identical to run
 24) every copy meets them (Melfi-SIC Integration Notes, section 9). The RTL is
-frozen at commit b52c85e.
+frozen at commit b52c85e. Run 25 rebuilt release 1.0 from a clean clone of
+23220d3, its last commit, with SIGNOFF PASS at both levels and databases
+byte-identical to run 24's.
 
-The table gives the specification's targets against what run 24 (at 20997ef) measured.
+The table gives the specification's targets against what release 1.0 measured in run 24 (at 20997ef).
 Memory paths rest on the memory's typical-only timing view and are
 estimates.
 
@@ -62,13 +108,14 @@ for each memory.
 ## Done When
 
 The block is done when both levels sign off and the memory-slack and BIST
-results hold. Each condition stands below with the run that shows it.
+results hold. Each condition stands below for release 1.1 with the run that
+shows it.
 
 | Condition | Result | Run |
 |---|---|---|
-| Both levels signed off | SIGNOFF PASS at `sic_chain` and at `melfi_sic`, with and without the release bars | Run 24 at 20997ef |
-| Every functional memory path keeps 40 ps of setup slack on flat timing with the test logic in place | 55.0 ps at least, in `func` and `bist` at SS (estimate, typical-only memory view) | Flat timing in run 24 at 20997ef |
-| One ring command runs BIST on all eight memories in under 4,000 cycles, with pass or fail per memory | 3,596 cycles, a fail bit per memory; on the RTL and on the routed netlist of each level (sign-off's gate-level runs of `test=bist`), and a stuck bit or short found in each memory by `make bist-fault` | Run 24 at 20997ef |
+| Both levels signed off | SIGNOFF PASS for `sic_chain_eco` and `melfi_sic_eco`, with and without the release bars | Run 27 at 3a029de |
+| Every functional memory path keeps 40 ps of setup slack on flat timing with the test logic in place | 54.4 ps at least, in `func` and `bist` at SS (estimate, typical-only memory view) | Flat timing in run 27 at 3a029de |
+| One ring command runs BIST on all eight memories in under 4,000 cycles, with pass or fail per memory | 3,596 cycles, a fail bit per memory, on the patched RTL and on the routed netlists of both levels (sign-off's gate-level runs of `test=bist`), and a stuck bit or short found in each memory by `make bist-fault` on the patched RTL | Run 27 at 3a029de |
 
 ## Rebuild
 
@@ -77,6 +124,12 @@ their ECOs, runs `signoff` on each level, the project's own checks and the
 hand-off, in 2 hours 17 minutes on this machine (run 24 at 20997ef). `make release
 THREADS=8` then runs `signoff --release` on both levels, side by side, in 36 minutes.
 The hand-off lands in `build/handoff/LEVEL`.
+
+`make eco THREADS=8` then builds release 1.1 on release 1.0's databases,
+which it builds first where they are missing, and runs both ECO sign-off
+configurations, the own checks and the hand-off into
+`build/eco/handoff/LEVEL`. `make eco-release THREADS=8` judges both ECO
+configurations with the release bars (run 27).
 
 ## Documents
 
@@ -118,3 +171,7 @@ The test command is `bash .ci/run`, which installs what is missing and runs
 | `make flat-timing` | Flat timing of both levels in every mode at SS, TT and FF, with the memory-path slack, on the top's hand-off SDC |
 | `make flat-budgets` | Each partition copy's boundary paths against the partition's setup and hold budgets |
 | `make block-slvt-share` | SLVT share of the whole block against 25% |
+| `make eco-sources` | Copies of `rtl/` and `tb/` with the patches of `eco/` applied, in `build/eco/src` |
+| `make eco-bench` | The twelve runs of the release 1.1 bench on the patched RTL |
+| `make eco` | Release 1.1: the partition ECO, both ECO sign-off configurations, the own checks and the hand-off |
+| `make eco-release` | Runs `signoff --release` on both ECO configurations |
