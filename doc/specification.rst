@@ -592,8 +592,8 @@ as the ECO's sign-off configuration checks.
 10.2 Scan
 ---------
 
-Both flag flops are scan flops. They join the partition's scan chain just
-ahead of the late flag, whose scan input they take over, so the chain grows
+Both flag flops are scan flops. They join the partition's scan chain 3
+(top chains 3, 7, 11 and 15) just ahead of the late flag, whose scan input they take over, so the chain grows
 by two flops and keeps its polarity, since each flop inverts. The flags'
 set and clear logic is then observable and controllable by scan like the
 rest of the partition, and the chains stay far below 1,600 flops. Their
