@@ -44,7 +44,7 @@ check held their main figures to run 26's.
 
 ``make eco-release`` took 37 minutes (2,244 s) and gave SIGNOFF PASS for
 both configurations under the release bars, while ``make signoff`` of
-release 1.0 ran beside it (section 4):
+release 1.0 ran beside it (section 3):
 
 ::
 
@@ -88,7 +88,32 @@ The own checks passed on the release 1.1 netlists and parasitics:
    CHANNEL PASS u_chain0 u_chain2 west-east 10.812 um, limit 12 um
    SLVT PASS 11.9% of 203889 cells (limit 25%)
 
-3. Not checked here
+3. Release 1.0 after the change
+===============================
+
+``make signoff THREADS=8`` then ran again in the same clone at 3a029de,
+beside ``make eco-release``, in 50 minutes (2,986 s). It rebuilt no level,
+since the frozen RTL, constraints and flow scripts are as in run 25, and it
+judged release 1.0 with this commit's configurations, own checks and
+hand-off, among them the partition's hold budgets.
+
+::
+
+   pass sic_chain-final 12 s
+   pass sic_chain-signoff 1039 s
+   pass sic_chain-checks 3 s
+   pass melfi_sic-final 20 s
+   pass melfi_sic-signoff 1115 s
+   pass melfi_sic-checks 794 s
+   pass handoff 0 s
+   pass own-simulations 3 s
+   8 passed, 0 open, 0 failed
+   SIGNOFF PASS sic_chain: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS melfi_sic: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   FLAT TIMING PASS
+   BUDGETS PASS
+
+4. Not checked here
 ===================
 
 The memories have a typical-only view, so the memory-path figures are

@@ -70,7 +70,9 @@ hold budgets, and on the release 1.0 databases (run 23, byte-identical to run
 24) every copy meets them (Melfi-SIC Integration Notes, section 9). The RTL is
 frozen at commit b52c85e. Run 25 rebuilt release 1.0 from a clean clone of
 23220d3, its last commit, with SIGNOFF PASS at both levels and databases
-byte-identical to run 24's.
+byte-identical to run 24's. After release 1.1, `make signoff` ran again in
+that clone at 3a029de: it rebuilt no level and gave SIGNOFF PASS at both
+levels, with every own check passing, the hold budgets included (run 27).
 
 The table gives the specification's targets against what release 1.0 measured in run 24 (at 20997ef).
 Memory paths rest on the memory's typical-only timing view and are
