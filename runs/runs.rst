@@ -85,7 +85,8 @@ No.  Level      Commit        Stage             WNS      TNS       Hold         
 26   sic_chain  198bf5d,      partition ECO     +13.5    0         +5.6 FF        0         0              7,735      26_flag_eco
                 development   and sign-off of
                 build         both ECO levels
-27   both       3a029de       make eco and      +13.5 /  0         +5.6 FF /      0         0              7,735 /    27_release_1_1
-                              make eco-release  +103.2             +5.0 FF                                 963
-                              on run 25
+27   both       3a029de       make eco, make    +13.5 /  0         +5.6 FF /      0         0              7,735 /    27_release_1_1
+                              eco-release and   +103.2             +5.0 FF                                 963
+                              make signoff on
+                              run 25's clone
 ===  =========  ============  ================  =======  ========  =============  ========  =============  =========  ======================

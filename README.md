@@ -9,7 +9,7 @@ of the hardened partition `sic_chain` and the top level `melfi_sic`, with
 memory BIST and scan. Release 1.1 adds two sticky saturation flags to each
 chain's STATUS register, as an ECO on release 1.0's routed databases.
 
-![Routed top level, run 24 at 20997ef](doc/images/melfi_sic_routed.png)
+![Routed top level, run 24 at 20997ef, unchanged in release 1.1](doc/images/melfi_sic_routed.png)
 
 ## Status
 
@@ -28,8 +28,8 @@ run 25 at commit 3a029de (run 27) and gave SIGNOFF PASS for `sic_chain_eco`
 and `melfi_sic_eco`, and every own check passed. `make eco-release` then
 gave SIGNOFF PASS for both with the release bars.
 
-The table gives the ECO's figures before (release 1.0, run 24) and after
-(release 1.1, run 27 at 3a029de). Memory paths rest on the memory's
+The table gives the ECO's figures before (release 1.0, run 24 at 20997ef)
+and after (release 1.1, run 27 at 3a029de). Memory paths rest on the memory's
 typical-only timing view and are estimates.
 
 | Figure | Release 1.0 | Release 1.1 |
@@ -52,7 +52,9 @@ typical-only timing view and are estimates.
 
 The partition's worst setup path is now a start path whose request address
 register feeds one of the ECO's tap buffers. The new logic keeps more than
-36 ps of setup slack at SS, and its scan hops 17 ps of hold at FF.
+36 ps of setup slack at SS, and its scan hops 17 ps of hold at FF, as read
+on the database of run 26 (scripts of 198bf5d), which is byte-identical to
+run 27's.
 
 ### Release 1.0, the base
 
@@ -66,8 +68,8 @@ reader, and on run 23's build, whose databases equal run 24's, every budget,
 comparison and excerpt file that those scripts write came out byte for byte
 the same. It was not rebuilt from a clean checkout. The other commits
 change only documents and run records. Later, `make flat-budgets` gained
-hold budgets, and on the release 1.0 databases (run 23, byte-identical to run
-24) every copy meets them (Melfi-SIC Integration Notes, section 9). The RTL is
+hold budgets, and every copy of release 1.0 meets them in `make signoff` at
+3a029de (run 27, section 3; Melfi-SIC Integration Notes, section 9). The RTL is
 frozen at commit b52c85e. Run 25 rebuilt release 1.0 from a clean clone of
 23220d3, its last commit, with SIGNOFF PASS at both levels and databases
 byte-identical to run 24's. After release 1.1, `make signoff` ran again in
@@ -130,8 +132,9 @@ The hand-off lands in `build/handoff/LEVEL`.
 `make eco THREADS=8` then builds release 1.1 on release 1.0's databases,
 which it builds first where they are missing, and runs both ECO sign-off
 configurations, the own checks and the hand-off into
-`build/eco/handoff/LEVEL`. `make eco-release THREADS=8` judges both ECO
-configurations with the release bars (run 27).
+`build/eco/handoff/LEVEL`, in 1 hour 15 minutes (run 27 at 3a029de). `make
+eco-release THREADS=8` then judges both ECO configurations with the release
+bars, side by side, in 37 minutes (run 27 at 3a029de).
 
 ## Documents
 
