@@ -7,6 +7,7 @@ BENCH_RUNS   := test=workload test=taps test=beams test=converge test=ring test=
                 test=rst test=ring_rst test=reset_min,seed=1 test=reset_min,seed=2 \
                 test=reset_xfer test=delay_change
 BENCH_PERIOD := 0.8138
+BENCH_FILES  := tb/ring_host.sv tb/melfi_sic_tb.sv
 KIT_MODELS   := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 VERILATOR    := verilator --binary --timing -Wno-fatal -j 4
 
@@ -29,7 +30,7 @@ $(BENCH_DIR)/kit_cells.v: $(RTL_FILES)
 	sed 's/_ASAP7_75t_R/_ASAP7_75t_L/g; s/delayed_\([A-Z0-9]*\)/\1/g' $@.tmp > $@
 	rm $@.tmp
 
-$(BENCH_DIR)/melfi_sic_tb: $(RTL_FILES) $(BENCH_DIR)/kit_cells.v tests/fakeram_256x64.v tb/ring_host.sv tb/melfi_sic_tb.sv
+$(BENCH_DIR)/melfi_sic_tb: $(RTL_FILES) $(BENCH_DIR)/kit_cells.v tests/fakeram_256x64.v $(BENCH_FILES)
 	$(VERILATOR) --top-module melfi_sic_tb --Mdir $(BENCH_DIR)/top $^
 	cp $(BENCH_DIR)/top/Vmelfi_sic_tb $@
 
