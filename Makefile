@@ -419,3 +419,4 @@ include flow/steps.mk
 include flow/ci.mk
 include flow/signoff.mk
 include eco/eco.mk
+include eco/release_1_2/release.mk

@@ -267,7 +267,20 @@ Address  Name          Access  Content
 02h      BIST_CYCLES   R       Bits 15:0 ``clk`` cycles from the accepted start to done
 03h      SEQ_STATUS    R/W1C   Bit 0 late announcement seen, bit 1 short symbol seen (both sticky,
                                write 1 to clear), bits 31:16 symbol count
+04h      REVISION      R       Bits 31:16 block code 051Ch, bits 15:8 major release number, bits 7:0
+                               minor release number. Reads 051C0102h in release 1.2
 =======  ============  ======  =============================================================================
+
+REVISION came with release 1.2. In releases 1.0 and 1.1 address 04h of
+target 4 is unmapped and answers error. Like every read-only register,
+REVISION answers a write with error and keeps its value. A read is answered
+like a read of any other global register: busy while the memories are
+cleared after ``rst_n``, and done at any other time, BIST included. Neither
+reset changes the value.
+
+Bits 7:0 are built from tie cells in the layout, so that a later release
+can raise the minor number by a change of metal layers only (Melfi-SIC
+Integration Notes, section 12). Bits 31:8 change only with the base layers.
 
 The BIST data backgrounds are all zeros (pattern 00), all ones (01), 55h in
 every byte (10) and AAh in every byte (11). Every wrapper regenerates the
