@@ -399,7 +399,8 @@ slvt-share: sic_chain-place
 # bad input holds the same databases to 10%, which they must fail.
 .PHONY: block-slvt-share block-slvt-share-bad
 SLVT_PARTITION_ODB ?= $(call final,sic_chain)/6_final.odb
-block_slvt = ODB=$(top_eco)/6_final.odb PARTITION_ODB=$(SLVT_PARTITION_ODB) \
+SLVT_TOP_ODB       ?= $(top_eco)/6_final.odb
+block_slvt = ODB=$(SLVT_TOP_ODB) PARTITION_ODB=$(SLVT_PARTITION_ODB) \
 	LIMIT=$(1) $(openroad) scripts/slvt_share.tcl
 
 block-slvt-share:
