@@ -273,10 +273,11 @@ Address  Name          Access  Content
 
 REVISION came with release 1.2. In releases 1.0 and 1.1 address 04h of
 target 4 is unmapped and answers error. Like every read-only register,
-REVISION answers a write with error and keeps its value. A read is answered
-like a read of any other global register: busy while the memories are
-cleared after ``rst_n``, and done at any other time, BIST included. Neither
-reset changes the value.
+REVISION answers a write with error and keeps its value, also during a
+memory clear. A read is answered like a read of any other global register:
+busy while ``rst_n`` is low and until every chain is ready again after a
+memory clear (after ``rst_n`` and at the end of BIST), and done at any other
+time, while BIST runs included. Neither reset changes the value.
 
 Bits 7:0 are built from tie cells in the layout, so that a later release
 can raise the minor number by a change of metal layers only (Melfi-SIC

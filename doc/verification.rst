@@ -333,3 +333,91 @@ an enable change are unspecified, so the bench cannot see the CTRL.enable
 gate of overflow. Of a STATUS clear during the memory clear only the busy
 answer can be seen, because both flags are already 0 after ``rst_n``. The
 ``ring_rst`` check compares one reading of STATUS before and after.
+
+10. Release 1.2 Vectors and Bench
+=================================
+
+The vectors of release 1.2 are in ``tests/cases/release_1_2``, with the
+same names and line format as those of release 1.1 and a header line that
+names the release. The generator writes them in its release 1.2 mode
+(``tclsh model/gen_cases.tcl 2 tests/cases/release_1_2 1.2``). In that mode
+the model answers a read of global address 04h with done and 051C0102h under
+a full mask, and a write to it with error. Everything else, the STATUS flags
+included, is as in release 1.1. ``make cases`` writes all three sets, and
+those of releases 1.0 and 1.1 stay byte for byte as committed.
+
+The model turns every register address into a number before it decodes it.
+Its decoders compare strings, and without this step an address written in
+hex (``0x04``) would answer error in every release. The vectors of releases
+1.0 and 1.1 are the same either way, because every address that they write
+in hex is unmapped.
+
+The REVISION accesses that release 1.2 adds to the vectors are below. All of
+them expect 051C0102h, and every write expects error.
+
+====================  ================  ==========================================================
+File                  Section           REVISION accesses
+====================  ================  ==========================================================
+``registers.vec``     ``registers``     A read with every other register, and a read and a write
+                                        of 1 where release 1.1 expects error for an unmapped
+                                        address. Writes of 0, FFFFFFFFh, FAE3FEFDh and 051C0103h,
+                                        each followed by a read
+``reset_values.vec``  ``reset_values``  A read with every other register after ``rst_n`` and the
+                                        memory clear
+``fresh.vec``         ``after_bist``    A read after BIST
+====================  ================  ==========================================================
+
+The bench of release 1.2 is ``eco/release_1_2/tb.patch``. ``make
+r12-sources`` applies it to a copy of release 1.1's patched bench, after the
+RTL patch of the same release. It reads the vectors above instead of those of
+release 1.1, keeps every check of release 1.1 and the same twelve runs, and
+adds the checks below. The bench compares REVISION with the value that the
+Melfi-SIC Interface Specification gives in section 5.2, not with the model.
+
+===============  ===========================================================================
+Run              Added checks
+===============  ===========================================================================
+``ring``         REVISION after the register map, then a write of its complement answered
+                 error and a read after it. The ``registers.vec`` accesses of the table above
+``bist``         A REVISION read while BIST runs, between two reads of BIST_STATUS that both
+                 show running. The read of ``after_bist``
+``rst``          A REVISION read whose byte 6 arrives during the memory clear after an
+                 ``rst_n`` of 8 cycles, answered busy, then a read after the clear. The read
+                 of ``reset_values`` after the long ``rst_n``
+``ring_rst``     REVISION after the last ``ring_rst_n``
+``reset_min``    REVISION after ``ring_rst_n`` alone at its minimum length. The read of
+                 ``reset_values`` after every ``rst_n`` at its minimum length
+===============  ===========================================================================
+
+The task of release 1.1 that sends a STATUS clear during the memory clear now
+takes any frame, and sends the REVISION read as well. In the ``rst`` run
+byte 6 of that read arrived 96 cycles after ``rst_n`` rose.
+
+All twelve runs passed on the release 1.2 RTL in 22.6 s, measured with
+``make r12-bench``. Each mutant below was then written into a scratch copy of
+the release 1.2 register file, the bench was built again from it, and the
+twelve runs were played. The table gives the runs that failed, and every other
+run passed.
+
+================================================  ==========================================
+Mutant                                            Runs that failed
+================================================  ==========================================
+Minor number 03h                                  ``ring``, ``bist``, ``rst``, ``ring_rst``,
+                                                  both ``reset_min``
+REVISION not read-only, so a write answers done   ``ring``
+REVISION unmapped, as in release 1.1              ``ring``, ``bist``, ``rst``, ``ring_rst``,
+                                                  both ``reset_min``
+REVISION read done during the memory clear        ``rst``
+REVISION read busy while BIST runs                ``bist``
+A REVISION write with bit 0 set starts BIST       ``ring``
+================================================  ==========================================
+
+Other limits of the bench are listed here. No write to REVISION is sent
+during the memory clear or while ``rst_n`` is low, because the Interface
+Specification answers it with error in section 5.2 and with busy in section
+7.1. REVISION is read while BIST_STATUS shows running and after BIST, but not
+in the memory clear that ends BIST, where the release 1.1 bench already
+accepts busy for BIST_STATUS. A write to REVISION that cleared SEQ_STATUS
+would not be seen, because no symbol has set its flags when the vectors
+write REVISION. The checks run on the RTL, in which bits 7:0 are a constant,
+so they do not show the tie cells that hold those bits in the layout.

@@ -9,7 +9,8 @@ namespace eval sic {
     variable seq
     variable bist_done 0
 
-    # Release 1.0 reads STATUS bits 9 and 10 as 0
+    # Release 1.0 reads STATUS bits 9 and 10 as 0, and releases before 1.2
+    # leave global address 04h unmapped
     variable release 1.1
 
     # Ring status codes
@@ -465,6 +466,8 @@ proc sic::block_write {target address value} {
     variable DONE
     variable BUSY
     variable ERROR
+    # Hex addresses are made decimal, because the switches compare strings
+    set address [expr {$address}]
     if {$target < 4} {
         return [chain_write $target $address $value]
     }
@@ -489,11 +492,21 @@ proc sic::block_write {target address value} {
     return $ERROR
 }
 
+# REVISION: block code 051Ch, then the major and minor release number
+proc sic::revision {} {
+    variable release
+    lassign [split $release .] major minor
+    expr {(0x051c << 16) | ($major << 8) | $minor}
+}
+
 # BIST_CYCLES is known only as zero before any BIST
 proc sic::block_read {target address} {
     variable bist_done
+    variable release
     variable DONE
     variable ERROR
+    # Hex addresses are made decimal, because the switches compare strings
+    set address [expr {$address}]
     if {$target < 4} {
         return [chain_read $target $address]
     }
@@ -505,6 +518,9 @@ proc sic::block_read {target address} {
         1 {return [list $DONE [expr {$bist_done << 1}] 0xffffffff]}
         2 {return [list $DONE 0 [expr {$bist_done ? 0xffff0000 : 0xffffffff}]]}
         3 {return [list $DONE [seq_status] 0xffffffff]}
+        4 {
+            if {$release ni {1.0 1.1}} {return [list $DONE [revision] 0xffffffff]}
+        }
     }
     return [list $ERROR 0 0]
 }

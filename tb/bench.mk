@@ -16,6 +16,7 @@ VERILATOR    := verilator --binary --timing -Wno-fatal -j 4
 cases:
 	tclsh model/gen_cases.tcl 2 tests/cases 1.0
 	tclsh model/gen_cases.tcl 2 tests/cases/release_1_1 1.1
+	tclsh model/gen_cases.tcl 2 tests/cases/release_1_2 1.2
 
 # The kit's cell models take their inputs through nets that only SDF drives,
 # so the few kit cells in the RTL are simulated from renamed copies with those
