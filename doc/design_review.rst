@@ -110,3 +110,36 @@ F3    low       The bench found that for K samples after a      The window is th
                 specification applied the new delay at once     (Specification, section 2.1), and the model
                                                                 follows it
 ====  ========  ==============================================  ==============================================  ==========================================
+
+5. Release 1.2 Plan Review
+==========================
+
+The plan of release 1.2 (spare cells and a metal-programmable revision
+register, as an ECO on release 1.1's routed databases) was reviewed once
+against the project as it stood at release 1.1, and fixed before the work
+began. The IDs below are those of that review and are separate from those
+of section 3.
+
+====  ========  ==============================================  ==============================================  ==========================================
+ID    Severity  Failing case                                    Fix or reason                                   Test or run
+====  ========  ==============================================  ==============================================  ==========================================
+S1    high      Release 1.1 applies every ``eco/*.patch``. A    Release 1.2's patches lie in                    ``make eco`` rebuilds release 1.1 after
+                release 1.2 patch there changes release 1.1's   ``eco/release_1_2`` and are applied in a        release 1.2 landed, with byte-identical
+                sources, its equivalence reference and its      stated order to a copy of release 1.1's         databases, and CI runs release 1.1's
+                vectors, so ``make eco`` no longer rebuilds     patched sources (Specification, section 11)     function checks beside release 1.2's
+                release 1.1
+S2    high      Synthesis folds REVISION's constants into the   The ECO builds bits 7:0 by hand, each from its  The revision pairs listed in the
+                read path and shares one tie cell, so a later   own tie cell through an AO21 on the read        Integration Notes, section 12, and the
+                change of a bit that reads 0 needs base-layer   decode, with a tie cell of the other value      top's equivalence and frozen checks of
+                cells                                           beside it                                       release 1.2
+S3    high      The partition reads 53.9% against its 54%       The partition's spares take only the 10.5 um2   ``scripts/spare_report.tcl`` and the
+                ceiling. 1% of its cells in spares takes it to  left under 54%, seven clusters spread over the  floorplan check on the release 1.2
+                about 54.35%                                    standard-cell area, with the largest distance   partition (``make r12-sic_chain-checks``)
+                                                                derived in the specification, section 11.1
+S4    medium    ``[frozen]`` clock_tree counts an added flop    Spares carry the prefix ``spare_``, listed      The frozen check of both release 1.2
+                and logic allows only sizes, buffers and like   under except with the reason, and cells_added   configurations
+                swaps, so both items fail on the spares         still counts them
+S5    medium    The floorplan check counts every scan flop and  The spare flip-flops are non-scan flops         The floorplan check on releases 1.1 and
+                fails unless all are on chains                  (DFFHQNx1), so the check's figures of releases  1.2
+                                                                1.0 and 1.1 stay as they were
+====  ========  ==============================================  ==============================================  ==========================================

@@ -569,3 +569,109 @@ Partition budgets                           met, the top's least output hold par
                                             against -15 ps
 Power at TT on the workload                 28.11 mW a partition, 116.2 mW the block
 ==========================================  ======================================================
+
+12. Release 1.2 and Metal-Only Changes
+======================================
+
+Release 1.2 adds spare cells to both levels and the REVISION register at
+global address 04h (Melfi-SIC Interface Specification, section 5.2) as an
+ECO on release 1.1's routed databases (Melfi-SIC Specification, section
+11). ``make release-1.2`` builds it after releases 1.0 and 1.1 and writes
+its hand-off into ``build/release_1_2/handoff/LEVEL`` with the same files
+as section 2. What changes for the chip is listed below.
+
+==================================  ================================================================
+View or figure                      Release 1.2 against release 1.1
+==================================  ================================================================
+Partition GDS, netlist, parasitics  New. 84 spare cells in free sites, no start cell moved or
+                                    removed
+Partition abstract                  Unchanged (the same LEF, byte for byte)
+Partition timing views              New, one a corner as before
+Top GDS, netlist, parasitics        New. REVISION logic, revision pairs and 120 spare cells in free
+                                    sites of the spine, no start cell moved or removed
+Top abstract and timing views       New
+Scan chains                         Unchanged
+==================================  ================================================================
+
+12.1 Spare Map
+--------------
+
+Each cluster holds the twelve cells of the Melfi-SIC Specification, section
+11.1, named ``spare_CLUSTER_KIND`` (KIND is tie, inv, buf, nand2, nor2,
+and2, or2, xor2, aoi21, oai21, ao22 or dff). ``spare_CLUSTER_tie`` is the
+cluster's TIELOx1, and its net ``spare_CLUSTER_low`` holds every input of
+the cluster. Outputs are open. The centres below are the means of the
+cells' centres, in um from the level's lower left corner, as
+``scripts/spare_report.tcl`` prints them (run 28). In the top the partition
+copies carry the partition's clusters at the places that their orientation
+gives. The partition's clusters are below.
+
+=========  ================
+Partition  Centre (um)
+=========  ================
+top0       40.54, 100.06
+top1       82.03, 99.97
+middle0    14.95, 50.17
+middle1    61.04, 54.83
+middle2    107.33, 50.13
+bottom0    30.03, 11.88
+bottom1    91.93, 12.08
+=========  ================
+
+The top's clusters lie along the middle of the spine band.
+
+=========  ================
+Top        Centre (um)
+=========  ================
+spine0     13.95, 133.47
+spine1     39.51, 133.36
+spine2     65.16, 133.36
+spine3     90.71, 133.45
+spine4     116.31, 133.34
+spine5     141.86, 133.45
+spine6     167.50, 133.51
+spine7     193.20, 133.22
+spine8     218.79, 133.36
+spine9     244.28, 133.36
+=========  ================
+
+A fix uses a spare by taking its input off ``spare_CLUSTER_low`` and
+connecting input and output to the nets of the fix. An input that the fix
+does not use stays on the tie net. A spare flip-flop also needs its clock
+pin moved to a leaf net of the clock tree, and the hold and setup of its
+paths judged again. It stays out of scan.
+
+12.2 Revision Pairs
+-------------------
+
+REVISION bits 7:0 are made in the spine beside the register file's read
+data register, between x = 169.5 and 172.5 um and y = 130.9 and 138.8 um.
+Bit N has three cells: ``revision_bitN_gate`` (AO21x1, A2 on
+``revision_load``, B on the start logic of ``u_reg_file.answer_rdata[N]``,
+Y on that flop's D pin), ``revision_bitN_high`` (TIEHIx1) and
+``revision_bitN_low`` (TIELOx1). Gate input A1 is on the net
+``revision_bitN_value``, which one of the two tie cells drives. In release
+1.2 (minor number 02h) ``revision_bit1_high`` drives bit 1 and
+``revision_bitN_low`` drives the other bits. The unused tie cell has its
+output open.
+
+A metal change sets bit N to 1 by taking ``revision_bitN_value`` off the
+low tie's L pin and onto the high tie's H pin, and to 0 the other way. Only
+the wiring of that net changes. A release that raises the minor number to
+03h, for example, moves bit 0 to its high tie.
+
+12.3 What a Metal-Only Change May Touch
+---------------------------------------
+
+A metal-only change keeps every cell, spares and fill included, at its
+place and changes only routing layers and their vias: M1 to M6 and V1 to V5
+in the partition, M1 to M7 and V1 to V6 at the top. M8 and M9 carry the
+supply grid and stay as they are. The cells' own layers below M1 do not
+change.
+
+The sign-off configuration of such a release proves it with a ``[frozen]``
+table whose start is release 1.2's routed database of the level and whose
+keep list holds ``base_layers`` (the same cells in the same places, fill
+too) with ``pins``, ``pin_order``, ``outline`` and ``clock_tree``. The
+top's ``base_layers`` item sees each partition as one macro, so a change
+inside the partition is proved by the partition's own ``[frozen]`` check.

@@ -598,3 +598,160 @@ by two flops and keeps its polarity, since each flop inverts. The flags'
 set and clear logic is then observable and controllable by scan like the
 rest of the partition, and the chains stay far below 1,600 flops. Their
 clock is the late flag's clock leaf and their scan enable the late flag's.
+
+11. Release 1.2
+===============
+
+Release 1.2 adds spare cells to both levels and the read-only REVISION
+register at global address 04h (Melfi-SIC Interface Specification, section
+5.2). A fix found after the base layers are made can then be built from the
+spares by a change of metal layers only, and such a release raises
+REVISION's minor number by metal as well. Both came as an ECO on release
+1.1's routed and signed-off databases.
+
+The RTL change is the patch ``eco/release_1_2/rtl.patch``, and the bench
+change ``eco/release_1_2/tb.patch``. ``make r12-sources`` copies release
+1.1's patched sources to ``build/release_1_2/src`` and applies the two
+patches in that order. Release 1.1 applies only ``eco/*.patch``, so its
+sources, vectors and databases stay as they are. The partition's function
+is release 1.1's.
+
+11.1 Spare Cells
+----------------
+
+Every spare cluster holds the twelve cells below, all at x1 drive (the
+smallest that the flow allows) and RVT, the threshold voltage of most cells
+at both levels (34,155 of 50,899 placed cells in the partition and 4,116 of
+7,548 at the top, release 1.1).
+
+==========  =========  ==========================================================
+Cell        Area um2   Use
+==========  =========  ==========================================================
+TIELOx1     0.0437     Ties every input of the cluster low
+INVx1       0.0437     Inversion, polarity fix
+BUFx2       0.0729     Buffering of a long or loaded net, hold delay
+NAND2x1     0.0875     Two-input gating
+NOR2x1      0.0875     Two-input gating
+AND2x2      0.0875     Enable gating
+OR2x2       0.0875     Set terms, such as release 1.1's read data ORs
+XOR2x1      0.1750     Compare, parity and inversion under control
+AOI21x1     0.1166     And-or terms and two-way selects with NAND2
+OAI21x1     0.1166     Or-and terms
+AO22x1      0.1312     Two-way select
+DFFHQNx1    0.2916     A missed register stage or a new flag
+==========  =========  ==========================================================
+
+A cluster is 1.341 um2. Every input, the flip-flop's clock and data pins
+included, is on the net of the cluster's own tie cell, and every output is
+open. The flip-flop is a non-scan flop, so it sits on no clock tree and in
+no scan chain, and the floorplan check, which counts scan flops only,
+reports the same chains as in releases 1.0 and 1.1. A metal change that
+uses the flop connects its clock to a leaf of the tree and its data, and
+leaves it out of scan. Spares are named ``spare_CLUSTER_KIND`` and are
+marked dont_touch in the database, so that no repair uses or removes them.
+
+The partition's floorplan check holds its utilization to 54%, and release
+1.1 uses 7,784.9 um2 of the 14,435.9 um2 core (53.93%), so the spares get
+the 10.5 um2 left under the ceiling. The outline does not grow. The table
+below gives, for each way of spending that area, the number of clusters and
+the largest Manhattan distance from a standard cell's centre to the nearest
+cluster with the clusters placed at their best over the standard-cell area,
+which is the core less the two memories and their halos.
+
+==========================================  ========  ===========  ==================
+Cluster                                     Clusters  Area um2     Largest distance
+==========================================  ========  ===========  ==================
+Twelve cells, one flip-flop (chosen)        7         9.39         39.5 um
+Thirteen cells, two flip-flops              6         9.80         44 um
+Eleven cells, no flip-flop                  10        10.50        32.5 um
+Twelve cells, one flip-flop, if area grew   8         10.73        36.5 um
+==========================================  ========  ===========  ==================
+
+A cluster without a flip-flop cannot mend a missed register stage, and a
+second flip-flop costs a whole cluster. Seven clusters of twelve cells were
+chosen. They stand in three rows, at the points below, so that each row of
+the floorplan has its own. The best irregular placement reaches 39.5 um,
+and this regular one reaches 41.6 um at the corners of the band between the
+memories. Legalization moves a cluster's centre by less than 0.5 um, so the
+largest distance allowed in the partition is 42 um.
+
+=========  ===========  ============================================
+Cluster    Point (um)   Place
+=========  ===========  ============================================
+top0       40, 100      Band between the memories, west half
+top1       82, 100      Band between the memories, east half
+middle0    15, 50       Below the history memory
+middle1    61, 55       Middle of the lanes
+middle2    107, 50      Below the tap memory
+bottom0    30, 12       Port band, west half
+bottom1    92, 12       Port band, east half
+=========  ===========  ============================================
+
+At the top the spine band is 20.25 um high and 256 um long, and every
+standard cell of the top lies in it. Ten clusters at a pitch of 25.6 um
+along the middle of the band leave at most 12.8 um along the band and
+10.1 um across it to the nearest cluster, 22.9 um in all, within the 25 um
+allowed. Nine clusters would put one in the middle of the band, where the
+channel between the west and east partitions meets the spine, and ten keep
+clear of it. The spares take 13.4 um2 of the spine.
+
+Spares go into free sites of the routed databases. Fill and decap cells
+are binned by row and by 3.24 um, the bins within two bins and two rows of
+a cluster's point are emptied, the spares are legalized with every start
+cell locked, and fill goes back into the gaps. Only the tie nets and the wires that the router moves around the new
+cells are routed again. ``scripts/spare_report.tcl`` reports each level's
+spares, their area, the utilization and the largest distance, and fails
+when a spare input is not on its cluster's tie cell, an output drives a
+net, a spare lies in a macro's halo or a channel, or the distance exceeds
+42 um in the partition or 25 um at the top.
+
+11.2 Revision Register
+----------------------
+
+REVISION is decoded from start registers of the top's register file:
+``state``, ``access_target``, ``access_addr``, ``access_reserved``,
+``access_write`` and the last bit of ``adopt_count``, with the BIST
+controller's ``running`` and the four ``chain_ready`` registers of the spine
+columns for the busy rule. The 18 cells of ``eco/release_1_2/sic_revision_eco.v``,
+mapped by Yosys to LVT cells, drive a load signal, high for a target 4
+access to 04h in the decode state, and new D logic for ``answer_error`` and
+``answer_done``. A read that release 1.1 answered with error is answered
+done, or busy during the memory clear. A start register that the logic
+reads more than once gets one tap buffer.
+
+In the decode state of a target 4 access to 04h, release 1.1's read data is
+0 and ``answer_rdata`` loads. Each bit of REVISION that reads 1 is therefore
+added to the start logic ahead of the D pin. Bits 31:8 take an OR of the
+load signal (OR2x2). Bits 7:0 are built for metal changes. Each bit has an
+AO21x1 gate, whose AND input takes the load signal and the bit's value from
+its own tie cell, and whose OR input takes the start logic. A tie cell of
+the other value stands beside the gate with its output open. Synthesis
+would fold these constants and share one tie cell, so the ECO script makes
+the cells by hand. Equivalence with the release 1.2 RTL holds because the
+tie cells are constants.
+
+The table gives the tie cell that each bit's gate reads in release 1.2,
+whose minor number is 02h. Each gate is ``revision_bitN_gate`` and its ties
+``revision_bitN_high`` and ``revision_bitN_low``.
+
+=====  =====  ==========================
+Bit    Value  Gate input A1 on
+=====  =====  ==========================
+7:2    0      ``revision_bitN_low``
+1      1      ``revision_bit1_high``
+0      0      ``revision_bit0_low``
+=====  =====  ==========================
+
+11.3 Frozen Checks and Goals
+----------------------------
+
+Each level has its own sign-off configuration with the locked limits
+(``signoff/sic_chain_1_2.toml``, ``signoff/melfi_sic_1_2.toml``) and a
+``[frozen]`` table whose start is release 1.1's routed database of that
+level. Both keep the place of every start cell, the pins, their order, the
+outline and the clock tree, and the partition also keeps its logic and the
+top its ports. Spares would count as added logic and their flip-flops as
+added clock tree sinks, so both tables leave out ``spare_*`` by name, with
+the reason, and cells_added still counts them. The goals hold cells_removed
+and cells_moved at 0, and cells_added and nets_rerouted to the ECO's own
+count (Melfi-SIC Integration Notes, section 12).

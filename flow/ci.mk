@@ -5,7 +5,7 @@
 CI_DIR   := build/ci
 FUNCTION := lock,design,bench,mutants,coverage
 CI_STEPS := function-melfi_sic function-sic_chain eco-sources function-melfi_sic_eco function-sic_chain_eco \
-            bist-fault reset-x check-cases sic_chain-flow melfi_sic-early
+            r12-sources function-melfi_sic_1_2 bist-fault reset-x check-cases sic_chain-flow melfi_sic-early
 
 .PHONY: ci ci-tally $(addprefix ci-,$(CI_STEPS))
 
@@ -26,6 +26,14 @@ ci-function-melfi_sic_eco: ci-eco-sources
 
 ci-function-sic_chain_eco: ci-function-melfi_sic_eco
 	$(call step,$(CI_DIR),function-sic_chain_eco,signoff run signoff/sic_chain_eco.toml --only $(FUNCTION))
+
+# Release 1.2: the top's checks on its patched sources. The partition's
+# function is release 1.1's, whose checks run above.
+ci-r12-sources: ci-eco-sources
+	$(call step,$(CI_DIR),r12-sources,$(MAKE) --no-print-directory r12-sources)
+
+ci-function-melfi_sic_1_2: ci-r12-sources
+	$(call step,$(CI_DIR),function-melfi_sic_1_2,signoff run signoff/melfi_sic_1_2.toml --only $(FUNCTION))
 
 ci-bist-fault:
 	$(call step,$(CI_DIR),bist-fault,$(MAKE) --no-print-directory bist-fault)
@@ -49,4 +57,4 @@ ci-tally: $(addprefix ci-,$(CI_STEPS))
 
 ci:
 	rm -rf $(CI_DIR)
-	$(MAKE) --no-print-directory -j 5 ci-tally
+	$(MAKE) --no-print-directory -j 6 ci-tally

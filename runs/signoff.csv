@@ -52,6 +52,23 @@ sic_chain,setup_slack_ns,0.015218
 sic_chain,synth_cells,47982
 sic_chain,timed_endpoints,26831
 sic_chain,wire_length_um,216477
+sic_chain_1_2,bench_bist_cycles,3596
+sic_chain_1_2,bench_cycles_per_sample,10
+sic_chain_1_2,bench_latency_cycles,23
+sic_chain_1_2,bench_workload_end_ns,9136.3
+sic_chain_1_2,bench_workload_start_ns,3916.2
+sic_chain_1_2,cell_area_um2,6340.22
+sic_chain_1_2,core_area_um2,14435.9
+sic_chain_1_2,die_area_um2,14959.7
+sic_chain_1_2,excepted_endpoints,0
+sic_chain_1_2,exceptions,7
+sic_chain_1_2,hold_slack_ns,0.005108
+sic_chain_1_2,period_ns,0.8138
+sic_chain_1_2,power_mw,28.1112
+sic_chain_1_2,setup_slack_ns,0.013177
+sic_chain_1_2,synth_cells,48092
+sic_chain_1_2,timed_endpoints,26843
+sic_chain_1_2,wire_length_um,218637
 sic_chain_eco,bench_bist_cycles,3596
 sic_chain_eco,bench_cycles_per_sample,10
 sic_chain_eco,bench_latency_cycles,23

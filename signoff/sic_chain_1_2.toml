@@ -25,7 +25,7 @@ reason = "release 1.2 adds seven spare clusters to release 1.1's routed partitio
 # ECO targets
 # ----------------------------------------------------------------------------
 # Seven clusters of twelve cells. The nets are the seven tie nets and those
-# that the router moves around the new cells.
+# that the router moves around the new cells, 75 in the first build (run 28).
 [[goal]]
 figure = "cells_added"
 max = 84
@@ -40,4 +40,4 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 200
+max = 90

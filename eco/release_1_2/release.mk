@@ -373,3 +373,21 @@ r12-tally: $(addprefix step-,$(R12_STEPS))
 release-1.2: $(call eco_synth,sic_chain) $(R12_SRC)/patched
 	rm -rf $(R12_RESULT_DIR)
 	$(MAKE) --no-print-directory -j 2 r12-tally
+
+# ----------------------------------------------------------------------------
+# Pictures
+# ----------------------------------------------------------------------------
+# Each level with its spare clusters ringed in yellow and, at the top, the
+# revision pairs in cyan, for the documents (doc/images/LEVEL_spares.png).
+.PHONY: r12-images
+r12-images: $(R12_PARTITION)/6_final.odb $(R12_TOP)/6_final.odb
+	mkdir -p $(R12_DIR)/images
+	$(foreach level,sic_chain melfi_sic,\
+	  QT_QPA_PLATFORM=offscreen ODB=$(if $(filter sic_chain,$(level)),$(R12_PARTITION),$(R12_TOP))/6_final.odb \
+	    IMAGE=$(R12_DIR)/images/$(level)_full.png MARKS=$(R12_DIR)/images/$(level).marks \
+	    $(openroad) flow/common/image_marked.tcl; \
+	  rings=(); \
+	  while read colour shape centre edge; do rings+=(-stroke $$colour -draw "$$shape $$centre $$edge"); done \
+	    < $(R12_DIR)/images/$(level).marks; \
+	  convert $(R12_DIR)/images/$(level)_full.png -fill none -strokewidth 5 "$${rings[@]}" -resize 900x \
+	    $(R12_DIR)/images/$(level)_spares.png;)
