@@ -23,12 +23,14 @@ reason = "release 1.2 adds the REVISION decode and read data gates, the revision
 # ----------------------------------------------------------------------------
 # ECO targets
 # ----------------------------------------------------------------------------
-# Ten spare clusters of twelve cells, the decode logic with its tap and
-# repair buffers, six OR gates for the bits 31:8 that read 1 and eight
-# revision pairs of three cells.
+# Ten spare clusters of twelve cells, the 18 cells of the decode logic with
+# its ten tap buffers, six OR gates for the bits 31:8 that read 1 and eight
+# revision pairs of three cells: 178 in all. The nets are the new cells' own,
+# the start nets that they tap or take off a D pin, and those that the
+# router moves around them, 119 in the first build (run 28).
 [[goal]]
 figure = "cells_added"
-max = 220
+max = 178
 
 [[goal]]
 figure = "cells_removed"
@@ -40,7 +42,7 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 400
+max = 140
 
 # ----------------------------------------------------------------------------
 # Partition views
