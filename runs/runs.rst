@@ -89,4 +89,8 @@ No.  Level      Commit        Stage             WNS      TNS       Hold         
                               eco-release and   +103.2             +5.0 FF                                 963
                               make signoff on
                               run 25's clone
+28   both       7d77e51 to    release 1.2 ECO   +13.2 /  0         +5.1 FF /      0         0              7,744 /    28_release_1_2_development
+                727db99,      on release 1.1,   +99.5              +5.1 FF                                 981
+                development   sign-off PASS
+                build         both levels
 ===  =========  ============  ================  =======  ========  =============  ========  =============  =========  ======================

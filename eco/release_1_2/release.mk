@@ -378,7 +378,7 @@ release-1.2: $(call eco_synth,sic_chain) $(R12_SRC)/patched
 # Pictures
 # ----------------------------------------------------------------------------
 # Each level with its spare clusters ringed in yellow and, at the top, the
-# revision pairs in cyan, for the documents (doc/images/LEVEL_spares.png).
+# revision pairs in magenta, for the documents (doc/images/LEVEL_spares.png).
 .PHONY: r12-images
 r12-images: $(R12_PARTITION)/6_final.odb $(R12_TOP)/6_final.odb
 	mkdir -p $(R12_DIR)/images

@@ -3,7 +3,7 @@
 # ----------------------------------------------------------------------------
 # Writes the picture of the whole die and, in MARKS, one line a ring
 # (colour, then an ImageMagick circle primitive) around each spare cluster
-# (yellow) and the revision pairs (cyan) at their place in it.
+# (yellow) and the revision pairs (magenta) at their place in it.
 
 read_db $::env(ODB)
 set block [ord::get_db_block]
@@ -45,7 +45,7 @@ dict for {group insts} $groups {
     set y [expr {$y + ([$box yMin] + [$box yMax]) / 2.0}]
   }
   lassign [pixel [expr {$x / [llength $insts]}] [expr {$y / [llength $insts]}]] column row
-  set colour [expr {[string match spare* $group] ? "yellow" : "cyan"}]
+  set colour [expr {[string match spare* $group] ? "yellow" : "magenta"}]
   puts $marks "$colour circle $column,$row [expr {$column + 22}],$row"
   puts "marked $group ([llength $insts] cells) at pixel $column $row"
 }
