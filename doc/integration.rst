@@ -445,9 +445,9 @@ Outline                                     122.58 x 122.04 um, all 243 signal p
 10. Known Limits
 ================
 
-Both levels are signed off, release 1.0 in run 24 and release 1.1 in run
-27, and ``signoff/pending`` holds no item. The items that stay open are
-listed below with their reasons.
+Both levels are signed off, release 1.0 in run 24, release 1.1 in run 27
+and release 1.2 in run 29, and ``signoff/pending`` holds no item. The
+items that stay open are listed below with their reasons.
 
 The partition budgets were judged for setup only until the hold budgets of
 section 9 were added. ``make flat-budgets`` now holds every copy's boundary
@@ -502,6 +502,21 @@ effect, and it cannot see the CTRL.enable gate of overflow. The ECO's tap
 buffer on the request address registers costs the partition's worst start
 path 1.7 ps (+15.2 to +13.5 ps at SS). The ECO's repair moved 52 of the new
 cells to SLVT.
+
+Release 1.2 adds these. The REVISION decode takes the start registers that
+it reads once straight from their outputs, without a tap buffer, so those
+nets now also run to the decode in the spine. Other paths from the same
+registers lost up to 65 ps of setup slack and keep at least 186 ps. The
+top's route moved the far branch of the clock, so the far partitions' clock
+pins are reached 3.9 ps later and the near ones 1.2 ps later than in
+release 1.1 (run 28). Sign-off and flat timing include this. The clock's
+wires were not held during the route. Sign-off counts 170 cells added at
+the top, where the ECO script adds 178, and the difference was not traced.
+The partition's regular cluster pattern reaches 41.6 um where the best
+placement of seven clusters reaches 39.5 um. The bench checks REVISION's
+tie cells only in the gate-level runs, and it would not notice a write to
+REVISION that cleared SEQ_STATUS, since no SEQ_STATUS flag is set when it
+writes REVISION.
 
 The memories have a typical timing and power view only. Every figure on a
 path through a memory, and the memory share of the power, is an estimate.

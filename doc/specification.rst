@@ -621,8 +621,8 @@ is release 1.1's.
 
 Every spare cluster holds the twelve cells below, all at x1 drive (the
 smallest that the flow allows) and RVT, the threshold voltage of most cells
-at both levels (34,155 of 50,899 placed cells in the partition and 4,116 of
-7,548 at the top, release 1.1).
+at both levels (34,155 of the partition's 50,899 cells and well taps, and
+4,116 of the top's 7,548, in release 1.1).
 
 ==========  =========  ==========================================================
 Cell        Area um2   Use
@@ -671,9 +671,10 @@ A cluster without a flip-flop cannot mend a missed register stage, and a
 second flip-flop costs a whole cluster. Seven clusters of twelve cells were
 chosen. They stand in three rows, at the points below, so that each row of
 the floorplan has its own. The best irregular placement reaches 39.5 um,
-and this regular one reaches 41.6 um at the corners of the band between the
-memories. Legalization moves a cluster's centre by less than 0.5 um, so the
-largest distance allowed in the partition is 42 um.
+and this regular one reaches 41.6 um, at the middle of the port edge. With
+the clusters' centres where legalization put them (at most 0.6 um from
+their points) it is 41.61 um over the same area (run 28), so the largest
+distance allowed in the partition is 42 um.
 
 =========  ===========  ============================================
 Cluster    Point (um)   Place
@@ -698,8 +699,8 @@ clear of it. The spares take 13.4 um2 of the spine.
 Spares go into free sites of the routed databases. Fill and decap cells
 are binned by row and by 3.24 um, the bins within two bins and two rows of
 a cluster's point are emptied, the spares are legalized with every start
-cell locked, and fill goes back into the gaps. Only the tie nets and the wires that the router moves around the new
-cells are routed again. ``scripts/spare_report.tcl`` reports each level's
+cell locked, and fill goes back into the gaps. Only the tie nets and the
+wires that the router moves around the new cells are routed again. ``scripts/spare_report.tcl`` reports each level's
 spares, their area, the utilization and the largest distance, and fails
 when a spare input is not on its cluster's tie cell, an output drives a
 net, a spare lies in a macro's halo or a channel, or the distance exceeds
@@ -716,8 +717,11 @@ columns for the busy rule. The 18 cells of ``eco/release_1_2/sic_revision_eco.v`
 mapped by Yosys to LVT cells, drive a load signal, high for a target 4
 access to 04h in the decode state, and new D logic for ``answer_error`` and
 ``answer_done``. A read that release 1.1 answered with error is answered
-done, or busy during the memory clear. A start register that the logic
-reads more than once gets one tap buffer.
+done, or busy during the memory clear. For such an access, once the
+adoption count has run out, the start logic at ``answer_error``'s D pin
+gives the sample-domain reset, so the new D logic of ``answer_done`` takes
+it from there rather than from the reset tree. A start register that the
+logic reads more than once gets one tap buffer.
 
 In the decode state of a target 4 access to 04h, release 1.1's read data is
 0 and ``answer_rdata`` loads. Each bit of REVISION that reads 1 is therefore
@@ -754,4 +758,6 @@ top its ports. Spares would count as added logic and their flip-flops as
 added clock tree sinks, so both tables leave out ``spare_*`` by name, with
 the reason, and cells_added still counts them. The goals hold cells_removed
 and cells_moved at 0, and cells_added and nets_rerouted to the ECO's own
-count (Melfi-SIC Integration Notes, section 12).
+count: 84 cells and 90 nets in the partition, 178 cells and 140 nets at the
+top. The nets are the new ones and those that the router moved in the first
+build (75 and 119, run 28), with some room.

@@ -7,11 +7,70 @@ complex FIR per transmit-receive pair with a joint LMS update and tap banks
 for 16 beam states. The block is built in ASAP7 at 1.2288 GHz as four copies
 of the hardened partition `sic_chain` and the top level `melfi_sic`, with
 memory BIST and scan. Release 1.1 adds two sticky saturation flags to each
-chain's STATUS register, as an ECO on release 1.0's routed databases.
+chain's STATUS register, and release 1.2 spare cells at both levels and a
+REVISION register whose minor number a metal-only change can raise, each as
+an ECO on the previous release's routed databases.
 
-![Routed top level, run 24 at 20997ef, unchanged in release 1.1](doc/images/melfi_sic_routed.png)
+![Routed top level of release 1.2 with the spine's spare clusters ringed in yellow and the revision pairs in magenta, run 28](doc/images/melfi_sic_spares.png)
 
 ## Status
+
+### Release 1.2
+
+A block that goes to tape-out needs spare cells, so that a fix found after
+the base layers are made costs metal masks only, and a revision number that
+such a fix can raise. Release 1.2 adds both to release 1.1's routed,
+signed-off databases (Melfi-SIC Specification, section 11).
+
+- Seven spare clusters in the partition, so that all four copies carry
+  them, and ten along the spine. A cluster holds a tie cell, INVx1, BUFx2,
+  NAND2x1, NOR2x1, AND2x2, OR2x2, XOR2x1, AOI21x1, OAI21x1, AO22x1 and a
+  non-scan DFFHQNx1, all RVT (1.341 um2), with every input on the tie cell
+  and every output open. The partition had only 10.5 um2 left under its
+  54% utilization ceiling, which seven clusters fit, and the outline did not
+  grow. Spares go into free sites with no start cell moved or removed
+  ([picture of the partition](doc/images/sic_chain_spares.png)).
+- REVISION at global address 04h reads 051C0102h: block code 051Ch, major
+  01h, minor 02h (Melfi-SIC Interface Specification, section 5.2). Bits 7:0
+  are each built from an AO21 and a pair of tie cells beside the register
+  file's read path, so that a metal change can set any value (Melfi-SIC
+  Integration Notes, section 12).
+- The RTL and bench changes are patches in `eco/release_1_2`, applied after
+  release 1.1's to a copy of its patched sources, so that releases 1.0 and
+  1.1 still rebuild unchanged.
+
+The table gives the figures before (release 1.1, run 27 at 3a029de) and
+after (release 1.2, run 28 in the development tree at 727db99, repeated by
+the clean run 29). Memory paths and power rest on the memory's
+typical-only views and are estimates.
+
+| Figure | Release 1.1 | Release 1.2 |
+|---|---|---|
+| Spares, partition: count, area, utilization | - | 84 in 7 clusters, 9.39 um2, 53.99% (ceiling 54%) |
+| Spares, top spine: count, area | - | 120 in 10 clusters, 13.41 um2 |
+| Largest distance from a standard cell to a cluster | - | partition 41.3 um (limit 42 um), top 22.6 um (limit 25 um) |
+| Cells added, removed, moved; nets rerouted | - | partition 84, 0, 0; 75. Top 170 as sign-off counts them (178 made), 0, 0; 119 |
+| Partition setup, func at SS | +13.5 ps | +13.2 ps |
+| Partition hold at SS / FF | +22.0 / +5.6 ps | +21.2 / +5.1 ps |
+| Top setup, func at SS | +103.2 ps | +99.5 ps |
+| Top hold at FF; scan at SS | +5.0; +5.6 ps | +5.1; +5.6 ps |
+| Flat setup at SS / TT / FF | +15.3 / +162.4 / +202.7 ps | +15.0 / +159.3 / +199.8 ps |
+| Flat hold at SS (scan) / TT / FF | +5.6 / +7.7 / +5.0 ps | +5.6 / +7.5 / +5.1 ps |
+| Memory paths on flat timing, tap in / history in / out (40 ps) | 57.0 / 65.8 / 54.4 ps | 56.7 / 65.7 / 54.5 ps |
+| Partition budgets, least top part of an output's hold (-15 ps) | -12.2 ps | -9.5 ps |
+| Power at TT on the workload, partition and top | 28.11 and 116.2 mW | 28.11 and 116.2 mW |
+| SLVT share of the block (25%) | 11.9% of 203,889 cells | 11.8% of 204,403 cells |
+| Scan chains, shift on the routed netlists | 16, 1,455 cycles | the same |
+| Coverage, mutants (top) | 100%; 29 of 30 and 20 of 20 | the same |
+
+The spares load no functional net. Compared endpoint by endpoint with
+release 1.1 in every mode at SS and FF, at most 3 of the partition's 8,857
+endpoints lost more than 2 ps. At the top about 300 of 3,660 did: the
+REVISION read path, which lost up to 131 ps to its new gates, the register
+file's other paths from the registers that the decode reads, up to 65 ps,
+and the far pair's boundary paths, whose partitions' clock pins the rerouted
+clock branch reaches 3.9 ps later. All of them keep at least 99.5 ps of
+setup slack and 24.9 ps of hold (run 28).
 
 ### Release 1.1
 
@@ -180,3 +239,9 @@ The test command is `bash .ci/run`, which installs what is missing and runs
 | `make eco-bench` | The twelve runs of the release 1.1 bench on the patched RTL |
 | `make eco` | Release 1.1: the partition ECO, both ECO sign-off configurations, the own checks and the hand-off |
 | `make eco-release` | Runs `signoff --release` on both ECO configurations |
+| `make r12-sources` | Release 1.1's patched sources with the patches of `eco/release_1_2` applied, in `build/release_1_2/src` |
+| `make r12-bench` | The twelve runs of the release 1.2 bench on the release 1.2 RTL |
+| `make release-1.2` | Release 1.2: both ECOs, both sign-off configurations with and without the release bars, the own checks, the endpoint comparison with release 1.1 and the hand-off |
+| `make r12-endpoints` | Every endpoint's setup and hold slack of releases 1.1 and 1.2, and those that lost more than 2 ps |
+| `make r12-bad-inputs` | The spare check and the endpoint comparison on inputs that they must reject |
+| `make r12-images` | Pictures of both release 1.2 levels with the spares and revision pairs ringed |
