@@ -649,6 +649,8 @@ reports the same chains as in releases 1.0 and 1.1. A metal change that
 uses the flop connects its clock to a leaf of the tree and its data, and
 leaves it out of scan. Spares are named ``spare_CLUSTER_KIND`` and are
 marked dont_touch in the database, so that no repair uses or removes them.
+The spare flip-flops add no unconstrained endpoint to flat timing, whose
+counts stay those of section 9.2 (run 28), so no class was added for them.
 
 The partition's floorplan check holds its utilization to 54%, and release
 1.1 uses 7,784.9 um2 of the 14,435.9 um2 core (53.93%), so the spares get
