@@ -690,3 +690,27 @@ keep list holds ``base_layers`` (the same cells in the same places, fill
 too) with ``pins``, ``pin_order``, ``outline`` and ``clock_tree``. The
 top's ``base_layers`` item sees each partition as one macro, so a change
 inside the partition is proved by the partition's own ``[frozen]`` check.
+
+12.4 Figures
+------------
+
+The figures of release 1.2 that an integrator reads are below (run 28,
+repeated by run 29). Memory paths and power are estimates, as for release
+1.0.
+
+==========================================  ======================================================
+Item                                        Value
+==========================================  ======================================================
+Partition setup and hold                    +13.2 ps at SS, +5.1 ps at FF
+Top setup and hold, on the new views        +99.5 ps at SS, +5.1 ps at FF
+Flat timing                                 setup +15.0 ps at SS, hold +5.1 ps at FF
+Memory paths on flat timing                 56.7 ps into the tap memories, 65.7 ps into the
+                                            history memories, 54.5 ps out
+Partition budgets                           met, the top's least output hold part -9.5 ps
+                                            against -15 ps
+Clock arrival at the partitions' clk pins   1.2 ps (near pair) and 3.9 ps (far pair) later than
+                                            in release 1.1, at SS
+Power at TT on the workload                 28.11 mW a partition, 116.2 mW the block
+Spares                                      84 a partition (9.39 um2), 120 in the spine
+                                            (13.41 um2)
+==========================================  ======================================================
