@@ -325,7 +325,10 @@ both synchronizers are bypassed, so that scan controls the resets directly.
 Case                                                   Outcome
 =====================================================  ====================================================
 Ring access while ``rst_n`` is low                     Busy at the answer time, no effect
-Ring access during the memory clear                    Busy, no effect
+Ring access during the memory clear                    Busy, no effect. An access that answers error at
+                                                       any time (unknown target, reserved bits, an
+                                                       unmapped global address, a write to a read-only
+                                                       global register) answers error here too
 Ring access in flight when ``rst_n`` falls             Busy, no effect. A write done before the reset is
                                                        cleared by it
 Ring access in flight when ``rst_n`` rises             Busy, no effect. The sample side adopts the request

@@ -413,9 +413,8 @@ A REVISION write with bit 0 set starts BIST       ``ring``
 ================================================  ==========================================
 
 Other limits of the bench are listed here. No write to REVISION is sent
-during the memory clear or while ``rst_n`` is low, because the Interface
-Specification answers it with error in section 5.2 and with busy in section
-7.1. REVISION is read while BIST_STATUS shows running and after BIST, but not
+during the memory clear, where the Interface Specification gives error
+(sections 5.2 and 7.1), or while ``rst_n`` is low, where it gives busy. REVISION is read while BIST_STATUS shows running and after BIST, but not
 in the memory clear that ends BIST, where the release 1.1 bench already
 accepts busy for BIST_STATUS. A write to REVISION that cleared SEQ_STATUS
 would not be seen, because no symbol has set its flags when the vectors
