@@ -39,9 +39,16 @@ signed-off databases (Melfi-SIC Specification, section 11).
   release 1.1's to a copy of its patched sources, so that releases 1.0 and
   1.1 still rebuild unchanged.
 
+`make release-1.2 THREADS=8` ran in a clean clone at commit 727db99 on
+release 1.1's databases of runs 25 and 27 (run 29) and gave SIGNOFF PASS
+for `sic_chain_1_2` and `melfi_sic_1_2`, with and without the release bars,
+and every own check passed. Its final databases are byte-identical to those
+of the development run 28. In a second clean clone, `make eco` rebuilt
+release 1.1 after release 1.2's patches had landed, with databases
+byte-identical to run 27's and SIGNOFF PASS at both levels.
+
 The table gives the figures before (release 1.1, run 27 at 3a029de) and
-after (release 1.2, run 28 in the development tree at 727db99, repeated by
-the clean run 29). Memory paths and power rest on the memory's
+after (release 1.2, runs 28 and 29 at 727db99). Memory paths and power rest on the memory's
 typical-only views and are estimates.
 
 | Figure | Release 1.1 | Release 1.2 |
@@ -171,14 +178,15 @@ for each memory.
 ## Done When
 
 The block is done when both levels sign off and the memory-slack and BIST
-results hold. Each condition stands below for release 1.1 with the run that
+results hold. Each condition stands below for release 1.2 with the run that
 shows it.
 
 | Condition | Result | Run |
 |---|---|---|
-| Both levels signed off | SIGNOFF PASS for `sic_chain_eco` and `melfi_sic_eco`, with and without the release bars | Run 27 at 3a029de |
-| Every functional memory path keeps 40 ps of setup slack on flat timing with the test logic in place | 54.4 ps at least, in `func` and `bist` at SS (estimate, typical-only memory view) | Flat timing in run 27 at 3a029de |
-| One ring command runs BIST on all eight memories in under 4,000 cycles, with pass or fail per memory | 3,596 cycles, a fail bit per memory, on the patched RTL and on the routed netlists of both levels (sign-off's gate-level runs of `test=bist`), and a stuck bit or short found in each memory by `make bist-fault` on the patched RTL | Run 27 at 3a029de |
+| Both levels signed off | SIGNOFF PASS for `sic_chain_1_2` and `melfi_sic_1_2`, with and without the release bars | Run 29, make release-1.2 at 727db99 |
+| Every functional memory path keeps 40 ps of setup slack on flat timing with the test logic in place | 54.5 ps at least, in `func` and `bist` at SS (estimate, typical-only memory view) | Flat timing in run 29 at 727db99 |
+| One ring command runs BIST on all eight memories in under 4,000 cycles, with pass or fail per memory | 3,596 cycles, a fail bit per memory, on the release 1.2 RTL and on the routed netlists of both levels (sign-off's gate-level runs of `test=bist`), and a stuck bit or short found in each memory by `make bist-fault` on the release 1.2 RTL | Run 29 at 727db99 |
+| Releases 1.0 and 1.1 still rebuild | `make eco` rebuilt release 1.1 after release 1.2 landed, with byte-identical databases and SIGNOFF PASS at both levels; `make signoff` of release 1.0 rebuilt no level and gave SIGNOFF PASS at both | Run 29, clone B at 27ea681 |
 
 ## Rebuild
 
@@ -188,7 +196,14 @@ hand-off, in 2 hours 17 minutes on this machine (run 24 at 20997ef). `make relea
 THREADS=8` then runs `signoff --release` on both levels, side by side, in 36 minutes.
 The hand-off lands in `build/handoff/LEVEL`.
 
-`make eco THREADS=8` then builds release 1.1 on release 1.0's databases,
+`make release-1.2 THREADS=8` then builds release 1.2 on release 1.1's
+databases, which `make eco` builds first where they are missing, runs both
+release 1.2 configurations with and without the release bars, the own
+checks, the endpoint comparison with release 1.1 and the hand-off into
+`build/release_1_2/handoff/LEVEL`, in 1 hour 39 minutes (run 29 at 727db99). The runs under the release bars
+take 4 threads each, beside the next step.
+
+`make eco THREADS=8` builds release 1.1 on release 1.0's databases,
 which it builds first where they are missing, and runs both ECO sign-off
 configurations, the own checks and the hand-off into
 `build/eco/handoff/LEVEL`, in 1 hour 15 minutes (run 27 at 3a029de). `make
