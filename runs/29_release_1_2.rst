@@ -110,4 +110,30 @@ parasitics only in their ``*DATE`` line.
 
 ``make signoff THREADS=6`` rebuilt no level (sic_chain-final 11 s,
 melfi_sic-final 19 s) and ran both release 1.0 configurations, the checks,
-the hand-off and the own simulations again.
+the hand-off and the own simulations again, in 58 minutes.
+
+::
+
+   pass sic_chain-final 11 s
+   pass sic_chain-signoff 1094 s
+   pass sic_chain-checks 6 s
+   pass melfi_sic-final 19 s
+   pass melfi_sic-signoff 1641 s
+   pass melfi_sic-checks 722 s
+   pass handoff 0 s
+   pass own-simulations 2 s
+   8 passed, 0 open, 0 failed
+
+   SIGNOFF PASS sic_chain: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS melfi_sic: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+Flat timing and the budgets, with their hold budgets, passed on release
+1.0 as in run 27, and all 16 chains shifted.
+
+5. CI
+=====
+
+A dry run of ``.ci/run`` on a clean clone of b4623fc, with an empty HOME,
+gave 12 passed in 969 s while the ``make signoff`` of section 4 ran beside
+it, the release 1.2 function checks included (``function-melfi_sic_1_2``
+458 s).

@@ -93,4 +93,9 @@ No.  Level      Commit        Stage             WNS      TNS       Hold         
                 727db99,      on release 1.1,   +99.5              +5.1 FF                                 981
                 development   sign-off PASS
                 build         both levels
+29   both       727db99;      make release-1.2  +13.2 /  0         +5.1 FF /      0         0              7,744 /    29_release_1_2
+                27ea681       in clone A; make  +99.5              +5.1 FF                                 981
+                              eco, make
+                              signoff in
+                              clone B
 ===  =========  ============  ================  =======  ========  =============  ========  =============  =========  ======================

@@ -141,6 +141,7 @@ frozen at commit b52c85e. Run 25 rebuilt release 1.0 from a clean clone of
 byte-identical to run 24's. After release 1.1, `make signoff` ran again in
 that clone at 3a029de: it rebuilt no level and gave SIGNOFF PASS at both
 levels, with every own check passing, the hold budgets included (run 27).
+After release 1.2 it did the same in a clean clone of 27ea681 (run 29).
 
 The table gives the specification's targets against what release 1.0 measured in run 24 (at 20997ef).
 Memory paths rest on the memory's typical-only timing view and are
