@@ -132,6 +132,10 @@ $(R12_LOGIC): eco/release_1_2/sic_revision_eco.v
 .PHONY: r12-melfi_sic
 r12-melfi_sic: $(R12_TOP)/6_final.odb
 
+# Release 1.1's top GDS is merged with release 1.1's partition views, and
+# the endpoint comparison times release 1.1 on them.
+$(R12_TOP_START)/6_final.gds: | $(eco_part_views)
+
 $(R12_TOP)/6_final.odb: $(R12_TOP_START)/6_final.gds $(r12_part_views) $(R12_PARTITION)/6_final.odb $(R12_LOGIC) \
                         eco/release_1_2/melfi_sic_revision.tcl eco/release_1_2/spares.tcl flow/common/signoff_view.tcl $(ECO_LIBS)
 	rm -rf $(R12_TOP)
@@ -285,7 +289,7 @@ define r12_compare
 endef
 
 .PHONY: r12-endpoints
-r12-endpoints: $(R12_PARTITION)/6_final.odb $(R12_TOP)/6_final.odb
+r12-endpoints: $(R12_PARTITION)/6_final.odb $(R12_TOP)/6_final.odb | $(eco_part_views)
 	$(call r12_slack,sic_chain,$(ECO_PARTITION)/6_final.odb,$(ECO_PARTITION)/6_final.spef,1_1,$(ECO_VIEWS)/sic_chain)
 	$(call r12_slack,sic_chain,$(R12_PARTITION)/6_final.odb,$(R12_PARTITION)/6_final.spef,1_2,$(R12_VIEWS)/sic_chain)
 	$(call r12_slack,melfi_sic,$(R12_TOP_START)/6_final.odb,$(top_eco)/6_final.spef,1_1,$(ECO_VIEWS)/sic_chain)
@@ -312,10 +316,10 @@ r12-handoff: $(r12_part_views) $(r12_top_views) $(call r12_handoff_sdc,sic_chain
 # ----------------------------------------------------------------------------
 # Release 1.2
 # ----------------------------------------------------------------------------
-# make release-1.2 builds release 1.2 on release 1.1's databases, which
-# make eco builds first where they are missing, runs both release 1.2
-# configurations with and without the release bars, the checks and the
-# own simulations on the release 1.2 RTL, and writes the hand-off views.
+# make release-1.2, after make eco, builds release 1.2 on release 1.1's
+# databases, runs both release 1.2 configurations with and without the
+# release bars, the checks and the own simulations on the release 1.2 RTL,
+# and writes the hand-off views.
 # Two steps run at a time, so that each run with the release bars, on half
 # the threads, goes beside the next level's build or the top's checks.
 R12_RESULT_DIR := $(R12_DIR)/release

@@ -197,19 +197,19 @@ hand-off, in 2 hours 17 minutes on this machine (run 24 at 20997ef). `make relea
 THREADS=8` then runs `signoff --release` on both levels, side by side, in 36 minutes.
 The hand-off lands in `build/handoff/LEVEL`.
 
-`make release-1.2 THREADS=8` then builds release 1.2 on release 1.1's
-databases, which `make eco` builds first where they are missing, runs both
-release 1.2 configurations with and without the release bars, the own
-checks, the endpoint comparison with release 1.1 and the hand-off into
-`build/release_1_2/handoff/LEVEL`, in 1 hour 39 minutes (run 29 at 727db99). The runs under the release bars
-take 4 threads each, beside the next step.
-
 `make eco THREADS=8` builds release 1.1 on release 1.0's databases,
 which it builds first where they are missing, and runs both ECO sign-off
 configurations, the own checks and the hand-off into
 `build/eco/handoff/LEVEL`, in 1 hour 15 minutes (run 27 at 3a029de). `make
 eco-release THREADS=8` then judges both ECO configurations with the release
 bars, side by side, in 37 minutes (run 27 at 3a029de).
+
+After `make eco`, `make release-1.2 THREADS=8` builds release 1.2 on
+release 1.1's databases, runs both release 1.2 configurations with and
+without the release bars, the own checks, the endpoint comparison with
+release 1.1 and the hand-off into `build/release_1_2/handoff/LEVEL`, in 1
+hour 39 minutes (run 29 at 727db99). The runs under the release bars take 4
+threads each, beside the next step.
 
 ## Documents
 
