@@ -140,4 +140,6 @@ Flat timing and the budgets, with their hold budgets, passed on release
 A dry run of ``.ci/run`` on a clean clone of b4623fc, with an empty HOME,
 gave 12 passed in 969 s while the ``make signoff`` of section 4 ran beside
 it, the release 1.2 function checks included (``function-melfi_sic_1_2``
-458 s).
+458 s). A second dry run on a clean clone of 26265f5, with the machine
+otherwise idle, gave 12 passed in 813 s (``function-melfi_sic_1_2`` 375 s,
+``sic_chain-flow`` 813 s).
