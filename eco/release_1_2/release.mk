@@ -261,8 +261,10 @@ r12-bad-inputs: $(R12_PARTITION)/6_final.odb
 # time.
 R12_ENDPOINTS = $(R12_DIR)/endpoints
 
-# r12_slack LEVEL,ODB,SPEF,RELEASE,PARTITION_VIEWS
+# r12_slack LEVEL,ODB,SPEF,RELEASE,PARTITION_VIEWS. Old lists go first, so
+# that a session that fails leaves none behind.
 define r12_slack
+	rm -rf $(R12_ENDPOINTS)/$(1)/$(4)
 	mkdir -p $(R12_ENDPOINTS)/$(1)/$(4)
 	for corner in SS FF; do \
 	  for mode in $(MODES); do \
@@ -275,17 +277,21 @@ define r12_slack
 	done
 endef
 
-# r12_compare LEVEL writes the level's comparison, all modes and corners.
+# r12_compare LEVEL writes the level's comparison, all modes and corners,
+# and fails when any list cannot be read.
 define r12_compare
+	status=0; \
 	for mode in $(MODES); do \
 	  for corner in SS FF; do \
 	    for check in setup hold; do \
 	      echo "$(1) $$mode $$corner $$check"; \
 	      tclsh scripts/endpoint_compare.tcl $(R12_ENDPOINTS)/$(1)/1_1/$${mode}_$${corner}_$$check.txt \
-	        $(R12_ENDPOINTS)/$(1)/1_2/$${mode}_$${corner}_$$check.txt 2; \
+	        $(R12_ENDPOINTS)/$(1)/1_2/$${mode}_$${corner}_$$check.txt 2 2>&1 || status=1; \
 	    done; \
 	  done; \
-	done | tee $(R12_ENDPOINTS)/$(1).rpt
+	done > $(R12_ENDPOINTS)/$(1).rpt; \
+	cat $(R12_ENDPOINTS)/$(1).rpt; \
+	exit $$status
 endef
 
 .PHONY: r12-endpoints

@@ -11,7 +11,7 @@ chain's STATUS register, and release 1.2 spare cells at both levels and a
 REVISION register whose minor number a metal-only change can raise, each as
 an ECO on the previous release's routed databases.
 
-![Routed top level of release 1.2 with the spine's spare clusters ringed in yellow and the revision pairs in magenta, run 28](doc/images/melfi_sic_spares.png)
+![Routed top level of release 1.2 with the spine's spare clusters ringed in yellow and the revision pairs in magenta, run 28 database (727db99), drawn by make r12-images at b58ff1b](doc/images/melfi_sic_spares.png)
 
 ## Status
 
@@ -27,9 +27,11 @@ signed-off databases (Melfi-SIC Specification, section 11).
   NAND2x1, NOR2x1, AND2x2, OR2x2, XOR2x1, AOI21x1, OAI21x1, AO22x1 and a
   non-scan DFFHQNx1, all RVT (1.341 um2), with every input on the tie cell
   and every output open. The partition had only 10.5 um2 left under its
-  54% utilization ceiling, which seven clusters fit, and the outline did not
-  grow. Spares go into free sites with no start cell moved or removed
-  ([picture of the partition](doc/images/sic_chain_spares.png)).
+  54% utilization ceiling (release 1.1's database of run 27 at 3a029de),
+  which seven clusters fit, and the outline did not grow. Spares go into
+  free sites with no start cell moved or removed ([picture of the
+  partition](doc/images/sic_chain_spares.png), run 28 database, drawn at
+  b58ff1b).
 - REVISION at global address 04h reads 051C0102h: block code 051Ch, major
   01h, minor 02h (Melfi-SIC Interface Specification, section 5.2). Bits 7:0
   are each built from an AO21 and a pair of tie cells beside the register
@@ -48,8 +50,9 @@ release 1.1 after release 1.2's patches had landed, with databases
 byte-identical to run 27's and SIGNOFF PASS at both levels.
 
 The table gives the figures before (release 1.1, run 27 at 3a029de) and
-after (release 1.2, runs 28 and 29 at 727db99). Memory paths and power rest on the memory's
-typical-only views and are estimates.
+after (release 1.2, runs 28 and 29 at 727db99, which gave the same
+figures). Memory paths and power rest on the memory's typical-only views
+and are estimates.
 
 | Figure | Release 1.1 | Release 1.2 |
 |---|---|---|
@@ -77,7 +80,8 @@ REVISION read path, which lost up to 131 ps to its new gates, the register
 file's other paths from the registers that the decode reads, up to 65 ps,
 and the far pair's boundary paths, whose partitions' clock pins the rerouted
 clock branch reaches 3.9 ps later. All of them keep at least 99.5 ps of
-setup slack and 24.9 ps of hold (run 28).
+setup slack and 24.9 ps of hold (make r12-endpoints in run 29 at 727db99,
+the same as in run 28).
 
 ### Release 1.1
 
