@@ -12,11 +12,7 @@ proc endpoints {file} {
   set handle [open $file]
   set slacks {}
   foreach line [split [read $handle] \n] {
-    if {[regexp {^(\S+) \(\S+\)\s+(-?[\d.]+)\s+(-?[\d.]+)\s+(-?[\d.]+) \((MET|VIOLATED)\)$} $line -> pin required actual slack]} {
-      if {![dict exists $slacks $pin] || $slack < [dict get $slacks $pin]} {
-        dict set slacks $pin $slack
-      }
-    } elseif {[regexp {^(\S+)\s+(-?[\d.]+)\s+(-?[\d.]+)\s+(-?[\d.]+) \((MET|VIOLATED)\)$} $line -> pin required actual slack]} {
+    if {[regexp {^(\S+)(?: \(\S+\))?\s+-?[\d.]+\s+-?[\d.]+\s+(-?[\d.]+) \((MET|VIOLATED)\)$} $line -> pin slack]} {
       if {![dict exists $slacks $pin] || $slack < [dict get $slacks $pin]} {
         dict set slacks $pin $slack
       }
@@ -33,16 +29,23 @@ proc endpoints {file} {
 set before [endpoints $before_file]
 set after  [endpoints $after_file]
 set lost {}
-set gained_worst 0.0
+set only_before {}
+set only_after  {}
 dict for {pin slack} $after {
-  if {![dict exists $before $pin]} continue
+  if {![dict exists $before $pin]} {
+    lappend only_after $pin
+    continue
+  }
   set change [expr {$slack - [dict get $before $pin]}]
   if {$change < -$limit} {
     lappend lost [list $pin [dict get $before $pin] $slack $change]
   }
 }
-set only_before [lmap pin [dict keys $before] {expr {[dict exists $after $pin] ? [continue] : $pin}}]
-set only_after  [lmap pin [dict keys $after] {expr {[dict exists $before $pin] ? [continue] : $pin}}]
+foreach pin [dict keys $before] {
+  if {![dict exists $after $pin]} {
+    lappend only_before $pin
+  }
+}
 puts [format "%d endpoints before, %d after, %d only before, %d only after, %d lost more than %s ps" \
   [dict size $before] [dict size $after] [llength $only_before] [llength $only_after] [llength $lost] $limit]
 foreach entry [lsort -real -index 3 $lost] {
