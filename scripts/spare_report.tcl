@@ -53,13 +53,9 @@ foreach inst [$block getInsts] {
     set used [expr {$used + [area $inst]}]
     continue
   }
-  if {[$master isFiller] || [string match DECAP* [$master getName]] || [$master getType] eq "CORE_WELLTAP"} {
-    if {[$master getType] eq "CORE_WELLTAP"} {
-      set used [expr {$used + [area $inst]}]
-    }
-    continue
-  }
+  if {[$master isFiller] || [string match DECAP* [$master getName]]} continue
   set used [expr {$used + [area $inst]}]
+  if {[$master getType] eq "CORE_WELLTAP"} continue
   if {[string match "$prefix*" [$inst getName]]} {
     if {![regexp "^${prefix}(\[A-Za-z0-9\]+)_" [$inst getName] -> cluster]} {
       error "spare [$inst getName] names no cluster"
