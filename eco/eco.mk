@@ -135,7 +135,7 @@ $(eco_top_views) &: $(ECO_TOP_ODB) $(eco_part_views) flow/common/views.tcl
 	$(call eco_views,melfi_sic,$(top_eco),$(ECO_VIEWS)/sic_chain/sic_chain_$$corner.lib,PARTITION_VIEWS=$(abspath $(ECO_VIEWS)/sic_chain))
 	ls -l $(eco_top_views)
 
-$(ECO_TOP)/6_final.gds: $(ECO_TOP_ODB) $(ECO_PARTITION)/6_final.odb
+$(ECO_TOP)/6_final.gds: $(ECO_TOP_ODB) $(ECO_PARTITION)/6_final.odb | $(eco_part_views)
 	rm -rf $(ECO_TOP)
 	mkdir -p $(ECO_TOP) $(ECO_DIR)/melfi_sic/logs/asap7/melfi_sic/flags
 	cp $(top_eco)/6_final.odb $(top_eco)/6_final.def $(ECO_TOP)/

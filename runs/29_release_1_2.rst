@@ -32,10 +32,13 @@ clone, and make then rebuilt nothing of releases 1.0 and 1.1.
 
 The commits after 727db99 change documents, run records, the picture
 script and the picture target, and add release 1.1's partition views as
-order-only prerequisites of release 1.1's top GDS and of the endpoint
-comparison in ``make release-1.2``, where clone A already had them. In the
-development tree ``make -q`` then still found release 1.2's top database up
-to date. Those after 27ea681 change no file that
+order-only prerequisites of release 1.1's top GDS (in ``eco/eco.mk``) and
+of the endpoint comparison, where clones A and B already had them. In the
+development tree ``make -q`` then still found release 1.1's top GDS and
+release 1.2's top database up to date. Later review commits make the
+endpoint comparison fail on a missing list and simplify the endpoint
+comparison and spare report scripts, whose outputs on run 28's databases
+came out the same. Those after 27ea681 change no file that
 releases 1.0 and 1.1 build from, and ``runs/signoff.csv`` only gained the
 rows of the release 1.2 configurations.
 

@@ -132,10 +132,6 @@ $(R12_LOGIC): eco/release_1_2/sic_revision_eco.v
 .PHONY: r12-melfi_sic
 r12-melfi_sic: $(R12_TOP)/6_final.odb
 
-# Release 1.1's top GDS is merged with release 1.1's partition views, and
-# the endpoint comparison times release 1.1 on them.
-$(R12_TOP_START)/6_final.gds: | $(eco_part_views)
-
 $(R12_TOP)/6_final.odb: $(R12_TOP_START)/6_final.gds $(r12_part_views) $(R12_PARTITION)/6_final.odb $(R12_LOGIC) \
                         eco/release_1_2/melfi_sic_revision.tcl eco/release_1_2/spares.tcl flow/common/signoff_view.tcl $(ECO_LIBS)
 	rm -rf $(R12_TOP)
