@@ -421,3 +421,4 @@ include flow/ci.mk
 include flow/signoff.mk
 include eco/eco.mk
 include eco/release_1_2/release.mk
+include eco/release_1_3/release.mk

@@ -143,3 +143,31 @@ S5    medium    The floorplan check counts every scan flop and  The spare flip-f
                 fails unless all are on chains                  (DFFHQNx1), so the check's figures of releases  1.2
                                                                 1.0 and 1.1 stay as they were
 ====  ========  ==============================================  ==============================================  ==========================================
+
+6. Release 1.3 Plan Review
+==========================
+
+The plan of release 1.3 (BIST_STATUS bit 2, passed, and REVISION minor
+number 03h, as a change of metal layers only on release 1.2's routed top)
+was reviewed once against the project as it stood at release 1.2, and
+fixed before the work began. The IDs below are those of that review.
+
+====  ========  ==============================================  ==============================================  ==========================================
+ID    Severity  Failing case                                    Fix or reason                                   Test or run
+====  ========  ==============================================  ==============================================  ==========================================
+T1    high      The read data register loads only when an       The term enters only through a load of a        Equivalence of the release 1.3 top with
+                answer is ready, and its hold path is in its D  target 4 read of 01h in the decode state, and   its RTL in ``melfi_sic_1_3``; reads of
+                logic. A passed term ORed into bit 2's D net    the RTL patch forms it beside REVISION's read   every global and chain register after a
+                sets the bit on every access after a clean      data (Specification, section 12.1)              clean BIST in the release 1.3 bench, on
+                BIST, and a change in the global read data's                                                    the RTL and the routed netlist
+                case loads it for targets 5 to 7 as well
+T2    medium    The sign-off bench's memory model has no        ``make bist-fault`` with ``BIST_PASSED=1``      ``make bist-fault`` of release 1.3 with
+                faults, so no netlist run sets a fail bit, and  checks passed in the clean run and beside the   the switch, every fail-bit mutant caught
+                a bit 2 check added in place to the fault       fail bit of each faulty memory. Only release    by ``make r13-mutants``, and
+                bench fails releases 1.0 to 1.2                 1.3 sets the switch. In the netlist the fail    ``make bist-fault`` of releases 1.0 to
+                                                                terms rest on equivalence                       1.2 as before
+T3    medium    Release 1.2's sign-off counted 170 added cells  The eight are the open tie of each revision     The frozen check and goals of
+                against the ECO's 178. If the eight are the     pair, which sign-off does not count. The goals  ``melfi_sic_1_3``, and the layer by layer
+                open ties, moving bit 0's net makes one appear  allow one added and one removed, and no except  GDS comparison of releases 1.2 and 1.3
+                and one vanish, and goals of 0 fail             is needed (Specification, section 12.4)         (``make r13-gds-layers``)
+====  ========  ==============================================  ==============================================  ==========================================

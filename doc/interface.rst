@@ -262,14 +262,24 @@ The global registers sit in the spine at target 4.
 Address  Name          Access  Content
 =======  ============  ======  =============================================================================
 00h      BIST_CTRL     W       Bit 0 start. Reads as 0
-01h      BIST_STATUS   R       Bit 0 running, bit 1 done, bits 15:8 fail, bit 8 + 2c history memory of
-                               chain c, bit 9 + 2c its tap memory
+01h      BIST_STATUS   R       Bit 0 running, bit 1 done, bit 2 passed, bits 15:8 fail, bit 8 + 2c
+                               history memory of chain c, bit 9 + 2c its tap memory
 02h      BIST_CYCLES   R       Bits 15:0 ``clk`` cycles from the accepted start to done
 03h      SEQ_STATUS    R/W1C   Bit 0 late announcement seen, bit 1 short symbol seen (both sticky,
                                write 1 to clear), bits 31:16 symbol count
 04h      REVISION      R       Bits 31:16 block code 051Ch, bits 15:8 major release number, bits 7:0
-                               minor release number. Reads 051C0102h in release 1.2
+                               minor release number. Reads 051C0102h in release 1.2 and 051C0103h
+                               in release 1.3
 =======  ============  ======  =============================================================================
+
+BIST_STATUS.passed is 1 when done is 1 and all eight fail bits are 0, and
+0 otherwise. It has no state of its own and follows done and the fail bits,
+so it reads 0 while BIST runs, after ``rst_n`` until a BIST completes, and
+after a BIST that found a fault, and it keeps its value through
+``ring_rst_n`` as they do. Test software can read this one bit for the
+result. Bits 7:3 read as 0. Bit 2 came with release 1.3 and reads as 0 in
+releases 1.0 to 1.2. Like every read-only register, BIST_STATUS answers a
+write with error and keeps its value.
 
 REVISION came with release 1.2. In releases 1.0 and 1.1 address 04h of
 target 4 is unmapped and answers error. Like every read-only register,

@@ -4,7 +4,8 @@
 # openroad -exit -no_init scripts/spare_report.tcl, with ODB, LIMIT_UM (the
 # largest distance allowed from a standard cell to a cluster), HALO_UM (the
 # macros' keep-out) and CHANNEL_UM (the widest gap between two macros that
-# counts as a channel) in the environment. Exits 1 when a target is missed
+# counts as a channel) in the environment, and SPARE_MAP (the spares that a
+# metal-only fix uses) when there is one. Exits 1 when a target is missed
 # or cannot be checked.
 
 set prefix     spare_
@@ -36,6 +37,18 @@ proc centre {inst} {
   set box [$inst getBBox]
   return [list [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]]
 }
+proc tied {iterm insts} {
+  set net [$iterm getNet]
+  set tie ""
+  if {$net ne "NULL"} {
+    foreach other [$net getITerms] {
+      if {[$other isOutputSignal] && [string match TIE* [[[$other getInst] getMaster] getName]]} {
+        set tie [$other getInst]
+      }
+    }
+  }
+  return [expr {$tie ne "" && [lsearch -exact $insts $tie] >= 0}]
+}
 
 # ----------------------------------------------------------------------------
 # Cells
@@ -57,10 +70,11 @@ foreach inst [$block getInsts] {
   set used [expr {$used + [area $inst]}]
   if {[$master getType] eq "CORE_WELLTAP"} continue
   if {[string match "$prefix*" [$inst getName]]} {
-    if {![regexp "^${prefix}(\[A-Za-z0-9\]+)_" [$inst getName] -> cluster]} {
+    if {![regexp "^${prefix}(\[A-Za-z0-9\]+)_(.+)$" [$inst getName] -> cluster kind]} {
       error "spare [$inst getName] names no cluster"
     }
     dict lappend clusters $cluster $inst
+    dict set spare_cells [$inst getName] [list $inst $cluster $kind]
     set spare_area [expr {$spare_area + [area $inst]}]
   } else {
     lappend cells $inst
@@ -74,10 +88,57 @@ if {![info exists clusters]} {
 }
 
 # ----------------------------------------------------------------------------
+# Spare map
+# ----------------------------------------------------------------------------
+# Each line but comments is INSTANCE MASTER PIN=NET ..., one spare that a
+# fix uses with every pin that the fix uses. A map that cannot be read
+# whole stops the report, because the tie check depends on it.
+set mapped {}
+if {[info exists ::env(SPARE_MAP)]} {
+  set map_file $::env(SPARE_MAP)
+  if {[catch {open $map_file} channel]} {
+    verdict map 0 "cannot read $map_file"
+    puts "SPARES FAIL: no spare map"
+    exit 1
+  }
+  set unparsed {}
+  set number 0
+  foreach line [split [read $channel] "\n"] {
+    incr number
+    set text [string trim $line]
+    if {$text eq "" || [string index $text 0] eq "#"} continue
+    set words [regexp -all -inline {\S+} $text]
+    lassign $words name master
+    set ok [expr {[llength $words] >= 3 && ![string match *=* $name] && ![string match *=* $master]}]
+    set pins {}
+    foreach word [lrange $words 2 end] {
+      if {![regexp {^([^=]+)=([^=]+)$} $word -> pin net] || [dict exists $pins $pin]} {
+        set ok 0
+        break
+      }
+      dict set pins $pin $net
+    }
+    if {!$ok} {
+      lappend unparsed "line $number does not parse: $text"
+    } elseif {[dict exists $mapped $name]} {
+      lappend unparsed "line $number lists $name again"
+    } else {
+      dict set mapped $name [list $master $pins]
+    }
+  }
+  close $channel
+  verdict map [expr {![llength $unparsed]}] "$map_file, [dict size $mapped] spares, [llength $unparsed] bad lines [lrange $unparsed 0 2]"
+  if {[llength $unparsed]} {
+    puts "SPARES FAIL: the spare map does not parse"
+    exit 1
+  }
+}
+
+# ----------------------------------------------------------------------------
 # Contents and ties
 # ----------------------------------------------------------------------------
-# Every spare input is on a net driven by a tie cell of the same cluster,
-# and no spare output drives a net.
+# Every input of an unused spare is on a net driven by a tie cell of the
+# same cluster, and no output of an unused spare drives a net.
 set spares 0
 set flops  0
 set loose  {}
@@ -91,6 +152,7 @@ dict for {cluster insts} $clusters {
     if {[[$inst getMaster] isSequential]} {
       incr flops
     }
+    if {[dict exists $mapped [$inst getName]]} continue
     foreach iterm [$inst getITerms] {
       set mterm [$iterm getMTerm]
       if {[$mterm getSigType] in {POWER GROUND}} continue
@@ -102,15 +164,7 @@ dict for {cluster insts} $clusters {
         }
         continue
       }
-      set tie ""
-      if {$net ne "NULL"} {
-        foreach other [$net getITerms] {
-          if {[$other isOutputSignal] && [string match TIE* [[[$other getInst] getMaster] getName]]} {
-            set tie [$other getInst]
-          }
-        }
-      }
-      if {$tie eq "" || [lsearch -exact $insts $tie] < 0} {
+      if {![tied $iterm $insts]} {
         lappend loose "[$inst getName]/[$mterm getName] is not tied in its cluster"
       }
     }
@@ -127,6 +181,95 @@ dict for {cluster contents} $kinds {
 verdict ties [expr {![llength $loose]}] "[llength $loose] loose pins [lrange $loose 0 2]"
 verdict contents [expr {![llength $unlike]}] \
   "[dict size $clusters] clusters of [llength $first] cells ([join $first {, }]) [expr {[llength $unlike] ? "unlike: $unlike" : ""}]"
+
+# ----------------------------------------------------------------------------
+# Used spares
+# ----------------------------------------------------------------------------
+# Each mapped spare has its master and every listed pin on its net. Its
+# other inputs stay on the cluster's tie, and its output drives at least
+# one load and shares its net with no other driver. A used flip-flop's
+# clock pin must be on a net of the clock tree.
+proc net_name {net} {
+  return [expr {$net eq "NULL" ? "no net" : [$net getName]}]
+}
+if {[info exists ::env(SPARE_MAP)]} {
+  set problems {}
+  dict for {name entry} $mapped {
+    lassign $entry master pins
+    if {![dict exists $spare_cells $name]} {
+      if {[$block findInst $name] eq "NULL"} {
+        lappend problems "$name is not a cell of [$block getName]"
+      } else {
+        lappend problems "$name is not a spare"
+      }
+      continue
+    }
+    lassign [dict get $spare_cells $name] inst cluster
+    set actual [[$inst getMaster] getName]
+    if {$actual ne $master} {
+      lappend problems "$name is $actual, not $master"
+      continue
+    }
+    dict for {pin net} $pins {
+      set iterm [$inst findITerm $pin]
+      if {$iterm eq "NULL" || [[$iterm getMTerm] getSigType] in {POWER GROUND}} {
+        lappend problems "$name has no signal pin $pin"
+      }
+    }
+    foreach iterm [$inst getITerms] {
+      set mterm [$iterm getMTerm]
+      if {[$mterm getSigType] in {POWER GROUND}} continue
+      set pin    [$mterm getName]
+      set net    [$iterm getNet]
+      set path   "$name/$pin"
+      set output [expr {[$mterm getIoType] eq "OUTPUT"}]
+      if {[dict exists $pins $pin]} {
+        if {[net_name $net] ne [dict get $pins $pin]} {
+          lappend problems "$path is on [net_name $net], not [dict get $pins $pin]"
+        }
+      } elseif {$output} {
+        lappend problems "$path, the output, is not in the map"
+      } elseif {![tied $iterm [dict get $clusters $cluster]]} {
+        lappend problems "$path is neither in the map nor tied in its cluster"
+      }
+      if {[$mterm getSigType] eq "CLOCK" && ($net eq "NULL" || [$net getSigType] ne "CLOCK")} {
+        lappend problems "$path is a clock pin on [net_name $net], which is no clock net"
+      }
+      if {!$output} continue
+      if {$net eq "NULL"} {
+        lappend problems "$path drives no net"
+        continue
+      }
+      set loads   0
+      set drivers 0
+      foreach other [$net getITerms] {
+        if {$other eq $iterm} continue
+        if {[$other isInputSignal]} {
+          incr loads
+        } elseif {[$other isOutputSignal]} {
+          incr drivers
+        }
+      }
+      foreach port [$net getBTerms] {
+        if {[$port getIoType] in {OUTPUT INOUT}} {
+          incr loads
+        } else {
+          incr drivers
+        }
+      }
+      if {!$loads} {
+        lappend problems "$path drives [$net getName], which has no load"
+      }
+      if {$drivers} {
+        lappend problems "$path drives [$net getName] with $drivers other drivers"
+      }
+    }
+  }
+  verdict used [expr {![llength $problems]}] "[dict size $mapped] spares as mapped, [llength $problems] problems"
+  foreach problem $problems {
+    puts "             $problem"
+  }
+}
 
 # ----------------------------------------------------------------------------
 # Keep-outs
@@ -188,8 +331,10 @@ dict for {cluster insts} $clusters {
 }
 set worst 0.0
 set worst_cell ""
+set points {}
 foreach inst $cells {
   lassign [centre $inst] x y
+  lappend points $x $y
   set nearest ""
   dict for {cluster point} $centres {
     set distance [expr {abs($x - [lindex $point 0]) + abs($y - [lindex $point 1])}]
@@ -204,6 +349,51 @@ foreach inst $cells {
 }
 verdict distance [expr {[llength $cells] > 0 && [um $worst] <= $limit}] \
   [format "largest %.1f um from %d standard cells (%s), limit %s um" [um $worst] [llength $cells] $worst_cell $limit]
+
+# ----------------------------------------------------------------------------
+# Spares by kind
+# ----------------------------------------------------------------------------
+# The largest distance from a standard cell to the nearest unused spare of
+# each kind, reported and not judged.
+set kind_count {}
+set kind_used  {}
+set kind_free  {}
+dict for {name entry} $spare_cells {
+  lassign $entry inst cluster kind
+  dict incr kind_count $kind
+  dict incr kind_used $kind 0
+  if {[dict exists $mapped $name]} {
+    dict incr kind_used $kind
+  } else {
+    dict lappend kind_free $kind {*}[centre $inst]
+  }
+}
+puts [format "%-8s %5s %5s %5s  %-11s  %s" kind all used left "farthest um" "from cell"]
+foreach kind [lsort [dict keys $kind_count]] {
+  set count [dict get $kind_count $kind]
+  set taken [dict get $kind_used $kind]
+  if {![dict exists $kind_free $kind]} {
+    puts [format "%-8s %5d %5d %5d  %11s  %s" $kind $count $taken 0 "none left" -]
+    continue
+  }
+  set free     [dict get $kind_free $kind]
+  set far      0.0
+  set far_cell -
+  foreach inst $cells {x y} $points {
+    set nearest ""
+    foreach {spare_x spare_y} $free {
+      set distance [expr {abs($x - $spare_x) + abs($y - $spare_y)}]
+      if {$nearest eq "" || $distance < $nearest} {
+        set nearest $distance
+      }
+    }
+    if {$nearest > $far} {
+      set far $nearest
+      set far_cell [$inst getName]
+    }
+  }
+  puts [format "%-8s %5d %5d %5d  %11.1f  %s" $kind $count $taken [expr {$count - $taken}] [um $far] $far_cell]
+}
 
 puts [format "spares %d in %d clusters, %d flip-flops, %.3f um2" $spares [dict size $clusters] $flops $spare_area]
 puts [format "utilization %.2f%% of %.0f um2 core, spares included" [expr {100.0 * $used / $core_area}] $core_area]
