@@ -420,3 +420,158 @@ accepts busy for BIST_STATUS. A write to REVISION that cleared SEQ_STATUS
 would not be seen, because no symbol has set its flags when the vectors
 write REVISION. The checks run on the RTL, in which bits 7:0 are a constant,
 so they do not show the tie cells that hold those bits in the layout.
+
+11. Release 1.3 Vectors and Bench
+=================================
+
+Release 1.3 adds BIST_STATUS.passed as bit 2 and reads REVISION as
+051C0103h (Melfi-SIC Interface Specification, section 5.2). The generator
+writes the vectors of release 1.3 into ``tests/cases/release_1_3`` in its
+release 1.3 mode (``tclsh model/gen_cases.tcl 2 tests/cases/release_1_3
+1.3``). The model's memories have no faults, so in that mode passed reads as
+done. Everything else is as in release 1.2. ``make cases`` writes all four
+sets, and those of releases 1.0 to 1.2 stay byte for byte as committed. The
+REVISION writes of ``registers.vec`` are now derived from the release's own
+value (its complement and the next minor number), which gives release 1.2's
+committed values again.
+
+The accesses that differ from release 1.2 are below. Each read answered
+done expects its value under a full mask, and each write to BIST_STATUS or
+REVISION expects error.
+
+====================  ================  ==========================================================
+File                  Section           Accesses
+====================  ================  ==========================================================
+``flags.vec``         ``bist``          BIST_STATUS reads 00000006h (done and passed) after BIST
+``fresh.vec``         ``after_bist``    BIST_STATUS reads 00000006h, then writes of 0, FFFFFFFFh
+                                        and FFFFFFF9h, each followed by a read of 00000006h.
+                                        BIST_CTRL, SEQ_STATUS and REVISION, and CTRL, TAP_INDEX,
+                                        BANK_ADDR and BANK_CMD of every chain, so that with the
+                                        reads kept from release 1.2 every register is read after
+                                        a clean BIST (BIST_CYCLES with its count masked). Reads
+                                        of targets 5 to 7 at address 01h, answered error
+``registers.vec``     ``registers``     REVISION reads 051C0103h. It is written with 0,
+                                        FFFFFFFFh, FAE3FEFCh and 051C0104h
+``reset_values.vec``  ``reset_values``  REVISION reads 051C0103h
+====================  ================  ==========================================================
+
+The bench of release 1.3 is ``eco/release_1_3/tb.patch``. ``make
+r13-sources`` applies it to a copy of release 1.2's patched bench, after the
+RTL patch of the same release. It reads the vectors above, compares REVISION
+with 051C0103h, keeps every check of release 1.2 and the same twelve runs,
+and adds the checks below. A clean BIST in this table is started with every
+chain disabled and polled to done. Every poll that shows running must read
+exactly 00000001h, done must read 00000006h, and every chain must be ready
+again before the run goes on.
+
+===============  ===========================================================================
+Run              Added checks
+===============  ===========================================================================
+``bist``         BIST_STATUS under a full mask before the start (0) and while BIST runs
+                 (00000001h). A write of FFFFFFFFh to it while BIST runs, answered error
+                 and followed by a read of 00000001h. Passed clear in every poll that shows
+                 running, set in the poll that shows done, and 00000006h after the run. The
+                 ``after_bist`` accesses above. A clean BIST after the ``fresh`` section,
+                 so that passed, set by the first BIST, must read 0 while the second runs
+``rst``          A clean BIST, then an ``rst_n`` of 8 cycles. A BIST_STATUS read whose byte
+                 6 arrives during the memory clear is answered busy, and BIST_STATUS reads 0
+                 after the clear
+``ring_rst``     A clean BIST, then ``ring_rst_n``, after which BIST_STATUS still reads
+                 00000006h
+``reset_min``    A clean BIST before each of the four scenarios. After ``ring_rst_n`` alone
+                 BIST_STATUS still reads 00000006h, and after ``rst_n`` the read of
+                 ``reset_values`` expects 0
+``taps``         The BIST_STATUS read of ``flags.vec`` after its BIST
+``ring``         The REVISION reads of ``registers.vec``
+===============  ===========================================================================
+
+In the ``rst`` run byte 6 of the BIST_STATUS read arrived 96 cycles after
+``rst_n`` rose. All twelve runs passed on the release 1.3 RTL, measured with
+``make r13-bench``: 23.4 s for the runs, 3 min 39 s with the Verilator
+build.
+
+The same bench on the release 1.2 RTL is the bad input that ``make
+r13-function-bad-inputs`` must see fail. Seven runs failed, as below, and
+``workload``, ``beams``, ``converge``, ``reset_xfer`` and ``delay_change``,
+which read neither register, passed.
+
+=========================  ==================================================================
+Run                        What failed on the release 1.2 RTL
+=========================  ==================================================================
+``taps``                   BIST_STATUS 00000002h after the BIST of ``flags.vec``
+``ring``                   REVISION 051C0102h. Every BIST_STATUS read of the run comes
+                           before any BIST
+``bist``                   BIST_STATUS without passed at done, in ``after_bist`` and after
+                           the second BIST, and REVISION
+``rst``                    BIST_STATUS without passed after the clean BIST, and REVISION
+``ring_rst``               BIST_STATUS without passed before and after ``ring_rst_n``, and
+                           REVISION
+``reset_min`` (both)       BIST_STATUS without passed after each clean BIST and after
+                           ``ring_rst_n`` alone, and REVISION
+=========================  ==================================================================
+
+``make bist-fault`` takes ``BIST_PASSED=1``, which adds ``+check_passed`` to
+each of its ten runs. Each run then also requires passed to read 0 in every
+poll before done, 0 beside the fail bit of each faulty memory and 1 in the
+run without a fault. Without the switch every run is as before. The runs
+below were made with ``RTL_DIR`` naming each release's sources.
+
+=================================  =========  ====================================================
+Command                            RTL        Result
+=================================  =========  ====================================================
+``make bist-fault``                1.0        10 of 10 pass
+``make bist-fault BIST_PASSED=1``  1.3        10 of 10 pass
+``make bist-fault BIST_PASSED=1``  1.2        The run without a fault fails (passed 0, 1
+                                              expected), the nine faulty runs pass
+=================================  =========  ====================================================
+
+``make r13-mutants`` writes each mutant of the passed term by one ``sed``
+edit into its own copy of the release 1.3 register file, builds the bench
+once for it and runs the bench that must catch it. A fail bit is set only by
+a faulty memory, so the mutants that drop one go to the fault runs with
+``BIST_PASSED=1``. The others go to ``test=ring`` and ``test=bist``. An edit
+that leaves the file as it was, or a bench that fails without a failing
+run, counts as not caught. The results of one run of the target are below.
+
+=====================  ====================================================  ===================================
+Mutant                 Edit                                                  Caught by
+=====================  ====================================================  ===================================
+``fail_0``             Fail bit 8 (history memory of chain 0) dropped        Fault run of ``u_chain0.u_history``
+``fail_1``             Fail bit 9 (tap memory of chain 0) dropped            Fault run of ``u_chain0.u_taps``
+``fail_2``             Fail bit 10 (history memory of chain 1) dropped       Stuck bit and short runs of
+                                                                             ``u_chain1.u_history``
+``fail_3``             Fail bit 11 (tap memory of chain 1) dropped           Fault run of ``u_chain1.u_taps``
+``fail_4``             Fail bit 12 (history memory of chain 2) dropped       Fault run of ``u_chain2.u_history``
+``fail_5``             Fail bit 13 (tap memory of chain 2) dropped           Fault run of ``u_chain2.u_taps``
+``fail_6``             Fail bit 14 (history memory of chain 3) dropped       Fault run of ``u_chain3.u_history``
+``fail_7``             Fail bit 15 (tap memory of chain 3) dropped           Fault run of ``u_chain3.u_taps``
+``done``               Passed without done                                   ``test=ring``, ``test=bist``
+``address_ctrl``       Passed on BIST_CTRL instead of BIST_STATUS            ``test=bist``
+``address_revision``   Passed on REVISION instead of BIST_STATUS             ``test=bist``
+``leak_ctrl``          Passed on BIST_CTRL as well                           ``test=bist``
+``leak_seq``           Passed on SEQ_STATUS as well                          ``test=bist``
+``leak_revision``      Passed on REVISION as well                            ``test=bist``
+``target_five``        Passed for target 5 instead of target 4               ``test=bist``
+``chain_targets``      Passed also in chain reads at address 01h (DELAY)     ``test=bist``
+=====================  ====================================================  ===================================
+
+All 16 were caught, in 28 min with one Verilator build each. Two more
+mutants survived a run of the same target
+(``R13_MUTANTS="target_any leak_cycles"``), and both are equivalent at the
+block's pins. ``target_any`` drops the target from the decode, so that
+passed also joins reads of targets 5 to 7 at address 01h. These answer
+error, and the ring node sends read data only with a done answer.
+``leak_cycles`` shows passed on BIST_CYCLES as well, where bit 2 is already
+set whenever passed is, because BIST takes a fixed 3,596 cycles (0E0Ch) in
+every run.
+
+In the gate-level netlist the fail-bit terms of passed rest on equivalence,
+because the sign-off bench's memory model has no faults, so no netlist run
+sets a fail bit. The fault runs above see them on the RTL only.
+
+Other limits of the bench are listed here. No run sets two fail bits at
+once. No write to BIST_STATUS is sent during the memory clear, where the
+Interface Specification gives error (section 7.1), or while ``rst_n`` is
+low. The model does not know BIST_CYCLES, so the vectors mask its count.
+Errors in ``after_bist`` give their line counted from the start of the
+``fresh`` section, as in release 1.2, so these numbers are negative.

@@ -8,8 +8,8 @@
 source [file join [file dirname [info script]] sic_model.tcl]
 
 set release   [expr {$argc > 2 ? [lindex $argv 2] : "1.0"}]
-if {$release ni {1.0 1.1 1.2}} {
-    error "release must be 1.0, 1.1 or 1.2, not $release"
+if {$release ni {1.0 1.1 1.2 1.3}} {
+    error "release must be 1.0, 1.1, 1.2 or 1.3, not $release"
 }
 set sic::release $release
 
@@ -88,6 +88,7 @@ proc open_case {name description} {
     switch -- $release {
         1.1 {puts $::out "# Release 1.1: STATUS bits 9 (overflow) and 10 (clipped) are read."}
         1.2 {puts $::out "# Release 1.2: STATUS bits 9 (overflow) and 10 (clipped) and REVISION (global 04h) are read."}
+        1.3 {puts $::out "# Release 1.3: STATUS bits 9 (overflow) and 10 (clipped), REVISION (global 04h) and BIST_STATUS bit 2 (passed) are read."}
     }
     puts $::out "L $lanes"
     set ::follows 0
@@ -249,7 +250,7 @@ proc read_all_registers {} {
     for {set address 0} {$address <= 3} {incr address} {
         read 4 $address
     }
-    if {$release eq "1.2"} {
+    if {$release ni {1.0 1.1}} {
         read 4 4
     }
 }
@@ -731,8 +732,29 @@ for {set c 0} {$c < 4} {incr c} {
 }
 read 4 1
 read 4 2
-if {$release eq "1.2"} {
+if {$release ni {1.0 1.1}} {
     read 4 4
+}
+
+# BIST_STATUS shows passed and keeps it through writes of every pattern.
+# The chain registers not read above, the other global registers and
+# targets 5 to 7 at its address are read beside it.
+if {$release ni {1.0 1.1 1.2}} {
+    for {set c 0} {$c < 4} {incr c} {
+        foreach address {0 5 7 10} {
+            read $c $address
+        }
+    }
+    read 4 0
+    read 4 3
+    set status [lindex [sic::block_read 4 1] 1]
+    foreach value [list 0 0xffffffff [expr {~$status & 0xffffffff}]] {
+        write 4 1 $value 3
+        read 4 1
+    }
+    for {set target 5} {$target < 8} {incr target} {
+        read $target 1
+    }
 }
 end_section
 
@@ -875,9 +897,11 @@ read 4 0
 read 4 1
 read 4 2
 
-# REVISION keeps its value through writes of every pattern
-if {$release eq "1.2"} {
-    foreach value {0 0xffffffff 0xfae3fefd 0x051c0103} {
+# REVISION keeps its value through writes of 0, all ones, its complement
+# and the next release's value
+if {$release ni {1.0 1.1}} {
+    set revision [sic::revision]
+    foreach value [list 0 0xffffffff [expr {~$revision & 0xffffffff}] [expr {$revision + 1}]] {
         write 4 4 $value 3
         read 4 4
     }

@@ -9,8 +9,9 @@ namespace eval sic {
     variable seq
     variable bist_done 0
 
-    # Release 1.0 reads STATUS bits 9 and 10 as 0, and releases before 1.2
-    # leave global address 04h unmapped
+    # Release 1.0 reads STATUS bits 9 and 10 as 0, releases before 1.2
+    # leave global address 04h unmapped, and releases before 1.3 read
+    # BIST_STATUS bit 2 as 0
     variable release 1.1
 
     # Ring status codes
@@ -499,6 +500,15 @@ proc sic::revision {} {
     expr {(0x051c << 16) | ($major << 8) | $minor}
 }
 
+# BIST_STATUS done and, from release 1.3, passed. The model's memories have
+# no faults, so every fail bit is 0 and passed follows done.
+proc sic::bist_status {} {
+    variable bist_done
+    variable release
+    set passed [expr {$release in {1.0 1.1 1.2} ? 0 : $bist_done}]
+    expr {($bist_done << 1) | ($passed << 2)}
+}
+
 # BIST_CYCLES is known only as zero before any BIST
 proc sic::block_read {target address} {
     variable bist_done
@@ -515,7 +525,7 @@ proc sic::block_read {target address} {
     }
     switch -- $address {
         0 {return [list $DONE 0 0xffffffff]}
-        1 {return [list $DONE [expr {$bist_done << 1}] 0xffffffff]}
+        1 {return [list $DONE [bist_status] 0xffffffff]}
         2 {return [list $DONE 0 [expr {$bist_done ? 0xffff0000 : 0xffffffff}]]}
         3 {return [list $DONE [seq_status] 0xffffffff]}
         4 {

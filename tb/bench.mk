@@ -17,6 +17,7 @@ cases:
 	tclsh model/gen_cases.tcl 2 tests/cases 1.0
 	tclsh model/gen_cases.tcl 2 tests/cases/release_1_1 1.1
 	tclsh model/gen_cases.tcl 2 tests/cases/release_1_2 1.2
+	tclsh model/gen_cases.tcl 2 tests/cases/release_1_3 1.3
 
 # The kit's cell models take their inputs through nets that only SDF drives,
 # so the few kit cells in the RTL are simulated from renamed copies with those
@@ -72,11 +73,16 @@ BIST_FAULTS := "none" \
                "+fault_macro=u_chain3.u_taps +fault_kind=1 +fault_addr=0 +fault_bit=34 +expect_fail=15" \
                "+fault_macro=u_chain1.u_history +fault_kind=3 +expect_fail=10"
 
+# BIST_PASSED=1 adds the check of BIST_STATUS.passed, which came with
+# release 1.3, to every run
+BIST_PASSED ?= 0
+BIST_FAULT_CHECKS := $(if $(filter 1,$(BIST_PASSED)),+check_passed)
+
 bist-fault: $(BENCH_DIR)/bist_fault_tb
 	@failed=0; \
 	for args in $(BIST_FAULTS); do \
-	  verdict=$$($< $$( [ "$$args" = none ] || echo $$args) | grep -v '^- ' | tail -n 1); \
-	  printf '%-8s %s\n' "$$verdict" "$$args"; \
+	  verdict=$$($< $$( [ "$$args" = none ] || echo $$args) $(BIST_FAULT_CHECKS) | grep -v '^- ' | tail -n 1); \
+	  printf '%-8s %s\n' "$$verdict" "$$args$(if $(BIST_FAULT_CHECKS), $(BIST_FAULT_CHECKS))"; \
 	  [ "$$verdict" = "BENCH PASS" ] || failed=1; \
 	done; \
 	exit $$failed

@@ -67,7 +67,9 @@ module bist_fault_tb;
 
   // +expect_fail=N names the BIST_STATUS fail bit that must be set (8 + 2c
   // for the history memory of chain c, 9 + 2c for its tap memory), or none
-  // when absent.
+  // when absent. +check_passed, for release 1.3 on, also requires passed
+  // (bit 2) to read 0 while BIST runs and beside a fail bit, and 1 after a
+  // run without one.
   initial begin
     int          expected_bit;
     logic [7:0]  expected;
@@ -76,9 +78,11 @@ module bist_fault_tb;
     int          polls;
     int          errors;
     bit          done;
+    bit          check_passed;
 
-    errors   = 0;
-    expected = 8'h00;
+    errors       = 0;
+    expected     = 8'h00;
+    check_passed = $test$plusargs("check_passed");
     if ($value$plusargs("expect_fail=%d", expected_bit)) expected[expected_bit - 8] = 1'b1;
     rst_n = 1'b0;
     fork
@@ -102,6 +106,10 @@ module bist_fault_tb;
       host.access(1'b0, 4, 8'h01, 32'h0, rdata, status);
       polls++;
       done = status == DONE && rdata[1];
+      if (check_passed && status == DONE && !done && rdata[2]) begin
+        $display("ERROR BIST_STATUS %08h shows passed before done", rdata);
+        errors++;
+      end
     end
     if (!done) begin
       $display("ERROR BIST never reported done");
@@ -111,6 +119,15 @@ module bist_fault_tb;
       errors++;
     end else begin
       $display("BIST fail flags %08b as expected", rdata[15:8]);
+    end
+
+    if (check_passed && done) begin
+      if (rdata[2] !== (expected == 8'h00)) begin
+        $display("ERROR BIST passed %b with fail flags %08b, expected %b", rdata[2], rdata[15:8], expected == 8'h00);
+        errors++;
+      end else begin
+        $display("BIST passed %b as expected", rdata[2]);
+      end
     end
 
     errors += host.errors;

@@ -247,9 +247,9 @@ r13-endpoints: $(R13_TOP)/6_final.odb
 # ----------------------------------------------------------------------------
 # Bad inputs
 # ----------------------------------------------------------------------------
-# The spare map and GDS layer checks on their bad inputs, and the wire
+# The spare map, GDS layer and function checks on their bad inputs, and the wire
 # comparison on an empty list and on a clock net whose digest was altered.
-r13-bad-inputs: r13-spare-bad-inputs r13-gds-bad-inputs
+r13-bad-inputs: r13-spare-bad-inputs r13-gds-bad-inputs r13-function-bad-inputs
 	mkdir -p $(R13_DIR)/cases
 	! tclsh eco/release_1_3/wire_compare.tcl /dev/null /dev/null | tee $(R13_DIR)/cases/wires_empty.log
 	grep -q "^WIRES FAIL: no net" $(R13_DIR)/cases/wires_empty.log
