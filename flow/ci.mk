@@ -5,7 +5,8 @@
 CI_DIR   := build/ci
 FUNCTION := lock,design,bench,mutants,coverage
 CI_STEPS := function-melfi_sic function-sic_chain eco-sources function-melfi_sic_eco function-sic_chain_eco \
-            r12-sources function-melfi_sic_1_2 bist-fault reset-x check-cases sic_chain-flow melfi_sic-early
+            r12-sources function-melfi_sic_1_2 r13-sources function-melfi_sic_1_3 bist-fault reset-x check-cases \
+            sic_chain-flow melfi_sic-early
 
 .PHONY: ci ci-tally $(addprefix ci-,$(CI_STEPS))
 
@@ -34,6 +35,14 @@ ci-r12-sources: ci-eco-sources
 
 ci-function-melfi_sic_1_2: ci-r12-sources
 	$(call step,$(CI_DIR),function-melfi_sic_1_2,signoff run signoff/melfi_sic_1_2.toml --only $(FUNCTION))
+
+# Release 1.3: the top's checks on its patched sources, after release 1.2's
+# so that the two benches do not build side by side
+ci-r13-sources: ci-r12-sources
+	$(call step,$(CI_DIR),r13-sources,$(MAKE) --no-print-directory r13-sources)
+
+ci-function-melfi_sic_1_3: ci-r13-sources ci-function-melfi_sic_1_2
+	$(call step,$(CI_DIR),function-melfi_sic_1_3,signoff run signoff/melfi_sic_1_3.toml --only $(FUNCTION))
 
 ci-bist-fault:
 	$(call step,$(CI_DIR),bist-fault,$(MAKE) --no-print-directory bist-fault)
