@@ -35,6 +35,24 @@ melfi_sic_1_2,setup_slack_ns,0.099508
 melfi_sic_1_2,synth_cells,3764
 melfi_sic_1_2,timed_endpoints,10984
 melfi_sic_1_2,wire_length_um,94087.6
+melfi_sic_1_3,bench_bist_cycles,3596
+melfi_sic_1_3,bench_cycles_per_sample,10
+melfi_sic_1_3,bench_latency_cycles,23
+melfi_sic_1_3,bench_workload_end_ns,9136.3
+melfi_sic_1_3,bench_workload_start_ns,3916.2
+melfi_sic_1_3,cell_area_um2,980.942
+melfi_sic_1_3,core_area_um2,67686.5
+melfi_sic_1_3,die_area_um2,68815.2
+melfi_sic_1_3,excepted_endpoints,924
+melfi_sic_1_3,exceptions,14
+melfi_sic_1_3,hold_slack_ns,0.005061
+melfi_sic_1_3,max_delays_ns,0.8138
+melfi_sic_1_3,period_ns,0.8138
+melfi_sic_1_3,power_mw,116.201
+melfi_sic_1_3,setup_slack_ns,0.100726
+melfi_sic_1_3,synth_cells,3765
+melfi_sic_1_3,timed_endpoints,10984
+melfi_sic_1_3,wire_length_um,94336
 melfi_sic_eco,bench_bist_cycles,3596
 melfi_sic_eco,bench_cycles_per_sample,10
 melfi_sic_eco,bench_latency_cycles,23
