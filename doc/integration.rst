@@ -714,3 +714,116 @@ Power at TT on the workload                 28.11 mW a partition, 116.2 mW the b
 Spares                                      84 a partition (9.39 um2), 120 in the spine
                                             (13.41 um2)
 ==========================================  ======================================================
+
+13. Release 1.3
+===============
+
+Release 1.3 adds BIST_STATUS bit 2, passed, and raises REVISION to
+051C0103h (Melfi-SIC Interface Specification, section 5.2) by a change of
+metal layers only on release 1.2's routed top (Melfi-SIC Specification,
+section 12). ``make release-1.3`` builds it after releases 1.0 to 1.2 and
+writes its hand-off into ``build/release_1_3/handoff/LEVEL`` with the same
+files as section 2. The partition's files there are release 1.2's. What
+changes for the chip is listed below.
+
+==================================  ================================================================
+View or figure                      Release 1.3 against release 1.2
+==================================  ================================================================
+Partition GDS, netlist, parasitics  Unchanged (release 1.2's)
+Partition abstract and timing       Unchanged (release 1.2's)
+views
+Top GDS                             New. Routing layers M1 to M7 and V1 to V6 only, every cell,
+                                    spares and fill included, at its master and place
+Top netlist, parasitics             New. 15 spare gates connected, REVISION bit 0 on its high tie,
+                                    36 nets with new wiring
+Top abstract and timing views       New
+Scan chains                         Unchanged
+==================================  ================================================================
+
+13.1 Spares Used
+----------------
+
+The fix uses 15 spares of three spine clusters. ``make r13-melfi_sic``
+writes their map to
+``build/release_1_3/melfi_sic/reports/asap7/melfi_sic/passed/passed_spares.map``
+and ``scripts/spare_report.tcl`` checks the database against it. The table
+gives each spare's pins, in the order of the term. Nets named
+``revision_*`` come from release 1.2's REVISION decode, and ``_0123_`` to
+``_0129_``, ``_0032_`` and ``_0031_`` are the QN nets of the BIST
+controller's ``fail[0]`` to ``fail[6]``, ``fail[7]`` and ``done``. An input
+not listed stays on the cluster's tie net.
+
+======================  ==========================================================  ====================
+Spare                   Pins                                                        Function
+======================  ==========================================================  ====================
+``spare_spine5_nor2``   A ``revision_02_net``, B ``revision_tap_address_n_0_out``,  Address bit 2 low,
+                        Y ``passed_address``                                        bit 0 high
+``spare_spine5_nand2``  A ``revision_12_net``, B ``revision_05_net``,               Decode, active low
+                        Y ``passed_decode_a_n``
+``spare_spine5_oai21``  A1 and A2 ``revision_tap_state_n_1_out``,                   State bit 1 and
+                        B ``revision_tap_target_n_0_out``, Y ``passed_decode_b_n``  target bit 0 low
+``spare_spine5_aoi21``  A1 ``passed_address``, A2 ``revision_tap_address_n_6_out``, Address, active low
+                        Y ``passed_decode_c_n``
+``spare_spine5_or2``    A ``passed_decode_a_n``, B ``passed_decode_b_n``,           Decode, active low
+                        Y ``passed_decode_ab_n``
+``spare_spine5_ao22``   A1 and A2 ``passed_decode_ab_n``, B1 and B2                 Load, active low
+                        ``passed_decode_c_n``, Y ``passed_load_n``
+``spare_spine7_aoi21``  A1 ``_0127_``, A2 ``_0128_``, Y ``passed_fail45``           fail[4] or fail[5]
+``spare_spine7_oai21``  A1 and A2 ``_0129_``, B ``_0032_``, Y ``passed_fail67``     fail[6] or fail[7]
+``spare_spine7_nor2``   A ``passed_fail45``, B ``passed_fail67``,                   No fail in 4 to 7
+                        Y ``passed_clean_high``
+``spare_spine6_nand2``  A ``_0125_``, B ``_0126_``, Y ``passed_fail23``             fail[2] or fail[3]
+``spare_spine6_oai21``  A1 and A2 ``_0123_``, B ``_0124_``, Y ``passed_fail01``     fail[0] or fail[1]
+``spare_spine6_aoi21``  A1 and A2 ``passed_fail23``, B ``passed_fail01``,           No fail in 0 to 3
+                        Y ``passed_clean_low``
+``spare_spine6_nor2``   A ``_0031_``, B ``passed_load_n``, Y ``passed_done_load``   Done and load
+``spare_spine6_and2``   A ``passed_clean_low``, B ``passed_clean_high``,            No fail at all
+                        Y ``passed_clean``
+``spare_spine6_ao22``   A1 ``passed_done_load``, A2 ``passed_clean``, B1 and B2     Bit 2 of the read
+                        ``_0976_``, Y ``passed_bit2``                               data, term ORed in
+======================  ==========================================================  ====================
+
+``passed_bit2`` drives input B of ``revision_bit2_gate`` in place of
+``_0976_``, the start logic of ``u_reg_file.answer_rdata[2]``. The spares
+that stay unused in the spine are below. The partition's 84 spares are all
+unused.
+
+=========  ============================================================================
+Cluster    Spares left
+=========  ============================================================================
+spine5     inv, buf, and2, xor2, dff
+spine6     inv, buf, or2, xor2, dff
+spine7     inv, buf, nand2, and2, or2, xor2, ao22, dff
+Others     All eleven (spine0 to spine4, spine8 and spine9)
+=========  ============================================================================
+
+The largest distance from a spine cell to an unused spare of each kind,
+which ``scripts/spare_report.tcl`` now prints, is 22.9 um for the kinds
+that no cluster has used and rises to 59.0 um for OAI21, of which three of
+the ten are used (run 30). The distance to a cluster, 22.6 um against 25
+um, is unchanged.
+
+13.2 Revision Pairs
+-------------------
+
+``revision_bit0_value`` is now on the H pin of ``revision_bit0_high``, and
+the L pin of ``revision_bit0_low`` is open. Bits 1 and 0 read 1 and bits 7
+to 2 read 0, so the minor number is 03h. The other pairs are as in section
+12.2.
+
+13.3 Changed Mask Layers
+------------------------
+
+``make r13-gds-layers`` compares release 1.2's and release 1.3's top GDS
+layer by layer (``scripts/gds_layers.py``, an XOR of each layer over the
+whole layout) and fails when a layer below M1 differs. The layers that
+differ are M1, V1, M2, V2, M3, V3, M4, V4, M5, V5, M6, V6 and M7. M1
+differs in 37 small shapes of 0.007 um2 in all. The router laid no M1
+wire, so these are the lower shapes of new V1 vias. M7 differs in one
+shape of 0.008 um2. M8, M9, V7, V8 and every layer below M1 are
+the same (run 30).
+
+13.4 Figures
+------------
+
+FIGURES_13_4

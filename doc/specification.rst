@@ -763,3 +763,136 @@ and cells_moved at 0, and cells_added and nets_rerouted to the ECO's own
 count: 84 cells and 90 nets in the partition, 178 cells and 140 nets at the
 top. The nets are the new ones and those that the router moved in the first
 build (75 and 119, run 28), with some room.
+
+12. Release 1.3
+===============
+
+Release 1.3 adds bit 2, passed, to BIST_STATUS and raises REVISION's minor
+number to 03h (Melfi-SIC Interface Specification, section 5.2). Test
+software then reads one bit for the BIST result. Both are a change of
+metal layers only on release 1.2's routed top, built from the spine's spare
+gates and its revision pairs. The partition does not change, and its
+database, views and sign-off report are release 1.2's.
+
+The RTL change is ``eco/release_1_3/rtl.patch`` and the bench change
+``eco/release_1_3/tb.patch``. ``make r13-sources`` copies release 1.2's
+patched sources to ``build/release_1_3/src`` and applies the two patches in
+that order, so releases 1.0 to 1.2 rebuild as before.
+
+12.1 Passed Term
+----------------
+
+The read data register loads only when an answer is ready, and its hold
+path is part of its D logic. The passed term therefore enters bit 2 only on
+the load of a target 4 read of 01h in the decode state, like REVISION's
+load signal of section 11.2. The RTL patch forms it beside REVISION's read
+data, so that targets 5 to 7 and unmapped addresses do not load it. In the
+decode state of such an access the start logic loads 0 into bit 2, so an OR
+of the term into the start logic gives bit 2 its new value and leaves every
+other access as it was.
+
+The term is the AND of 16 inputs, with every start flop giving only QN.
+Seven come from the decode: two product terms of release 1.2's REVISION
+decode (``revision_12_net``, target 4 in the decode state with address bit
+7 and target bit 1 low, and ``revision_05_net``, address bits 5, 4, 3 and 1
+low), four of its tapped register outputs and the inverter output of
+address bit 2. Nine are the QN outputs of the BIST controller's ``done``
+and eight ``fail`` flops. Sixteen inputs need 15 two-input gates, so 14
+gates and the OR into bit 2 take 15 spares. Each cluster offers seven gates
+that can reduce two inputs to one (NAND2, NOR2, AND2, OR2, AO22, and AOI21
+and OAI21 with a pin doubled or tied), so at least three clusters are used.
+The decode nets lie between x = 143 and 167 um, the BIST controller's flops
+between x = 171 and 184 um and the read data register at x = 170 um, so
+``spine5``, ``spine6`` and ``spine7`` are chosen. The table gives each
+spare's function, and the spare map of the Melfi-SIC Integration Notes,
+section 13.1, its nets.
+
+==========  ======================  ==================================================
+Cluster     Spares used             Function
+==========  ======================  ==================================================
+spine5      nor2, nand2, oai21,     Load, active low: decode state, target 4,
+            aoi21, or2, ao22        address 01h
+spine6      nand2, oai21, aoi21,    No fail in memories 0 to 3, done with the load,
+            nor2, and2, ao22        no fail at all, and the OR into bit 2
+spine7      aoi21, oai21, nor2      No fail in memories 4 to 7
+==========  ======================  ==================================================
+
+The NAND2 of ``spine7`` was the first choice for fail bits 4 and 5, but its
+output pin sits under a held M2 wire of ``bist_addr[4]``, and the detailed
+router left one short there in the first attempt of run 30. The AOI21 of
+the same cluster, with B on the tie, makes the same NAND and routes clean.
+
+Every new path starts at a flop that changes only at the end of BIST or at
+a new access, and ends at ``u_reg_file.answer_rdata[2]``. The OR adds one
+gate to the start logic of bit 2, whose setup fell from 194.8 ps to 141.6
+ps at SS after routing. The table gives the worst slack through the used
+spares in run 30.
+
+==================================  ======================  ======================
+Paths                               Before routing          After routing
+==================================  ======================  ======================
+Passed term, setup at SS            +319.7 ps               +232.2 ps
+Passed term, hold at FF             +46.6 ps                +61.4 ps
+Start logic of bit 2, setup at SS   +155.2 ps               +141.6 ps
+Start logic of bit 2, hold at FF    +56.0 ps                +60.6 ps
+==================================  ======================  ======================
+
+Before routing the changed nets are estimated from placement and every
+other net keeps its extracted parasitics from release 1.2. After routing
+all come from the new extraction.
+
+12.2 Revision Bit 0
+-------------------
+
+REVISION bit 0 reads 1, so ``revision_bit0_value`` moves from the L pin of
+``revision_bit0_low`` to the H pin of ``revision_bit0_high``. Only that
+net's wiring changes. ``revision_bit0_low`` is left with its output open.
+
+12.3 Metal-Only Route
+---------------------
+
+The ECO changes connections only. No cell is added, removed, moved or
+resized, fill stays as it is, and no repair or filler placement runs. The
+edit step makes the connections on release 1.2's routed top, times the new
+paths and writes the design with the wires of the 36 changed nets taken
+off. The route step reads it from DEF in a scratch session, because the
+detailed router crashes when it writes pin access back to a database read
+from ``.odb``. There every other signal net is held: its wires become
+special wiring, which the global and the detailed router take as fixed,
+so both route only the changed nets. A global route of the changed nets
+alone stands in for an incremental one, since the held nets give it no
+other net to route. The splice step copies the changed nets' wiring from
+the scratch DEF into the edited database, path by path. Every other net
+keeps release 1.2's wires, the clock nets included.
+
+The detailed router does not judge corner spacing against special wiring,
+so a changed wire can end too close to a held one. The splice step
+therefore runs the router's own design rule check around the changed nets'
+cells on the spliced database. Each marker on a changed net is blocked on
+its layer, 0.1 um beyond the marker, and the route and splice run again, at
+most four times. Run 30 needed two rounds for two corner spacing markers.
+
+``make r13-wires`` compares every net's wiring with release 1.2's by a
+digest of its shapes and fails unless the nets that differ are exactly the
+changed ones. It also gives the clock arrival at each partition's clk pin
+at SS and FF before and after.
+
+12.4 Frozen Checks and Goals
+----------------------------
+
+``signoff/melfi_sic_1_3.toml`` includes the locked limits, and its
+``[frozen]`` start is release 1.2's routed top. It keeps the ports, the
+base layers, the placement, the pins, their order, the outline and the
+clock tree, with no exception.
+
+Sign-off counts a cell as added or removed when it gains or loses its last
+signal connection, and leaves out cells with none. Release 1.2's ECO placed
+178 cells, and sign-off counted 170, because it left out the open tie of
+each revision pair: ``revision_bit0_high``, ``revision_bit1_low`` and
+``revision_bitN_high`` for bits 2 to 7. It left out the 355 new fill and
+decap cells in the same way. Moving bit 0's net makes
+``revision_bit0_high`` appear and ``revision_bit0_low`` vanish to sign-off,
+with both cells at their master and place, so the goals hold cells_added
+and cells_removed at 1, cells_resized and cells_moved at 0, and
+nets_rerouted at the ECO's own count of 36. Equivalence is judged against
+the release 1.3 RTL synthesized again.
