@@ -446,7 +446,8 @@ Outline                                     122.58 x 122.04 um, all 243 signal p
 ================
 
 Both levels are signed off, release 1.0 in run 24, release 1.1 in run 27
-and release 1.2 in run 29, and ``signoff/pending`` holds no item. The
+and release 1.2 in run 29, and the top of release 1.3 in run 31, and
+``signoff/pending`` holds no item. The
 items that stay open are listed below with their reasons.
 
 The partition budgets were judged for setup only until the hold budgets of
@@ -511,12 +512,30 @@ top's route moved the far branch of the clock, so the far partitions' clock
 pins are reached 3.9 ps later and the near ones 1.2 ps later than in
 release 1.1 (run 28). Sign-off and flat timing include this. The clock's
 wires were not held during the route. Sign-off counts 170 cells added at
-the top, where the ECO script adds 178, and the difference was not traced.
+the top, where the ECO script adds 178. The eight are the open ties of the
+revision pairs, which have no signal connection (traced in run 30).
 The partition's regular cluster pattern reaches 41.6 um where the best
 placement of seven clusters reaches 39.5 um. The bench checks REVISION's
 tie cells only in the gate-level runs, and it would not notice a write to
 REVISION that cleared SEQ_STATUS, since no SEQ_STATUS flag is set when it
 writes REVISION.
+
+Release 1.3 adds these. The new loads on the QN nets of the BIST
+controller's ``fail`` and ``done`` flops cost the scan inputs that those
+nets also drive up to 28.3 ps of setup slack, and they keep at least 647.6
+ps. The route holds every other net's wires, but the new wires change the
+coupling of their neighbours, so ``bist_addr[3]`` to the near partitions
+lost 9.2 ps. The detailed router does not judge corner spacing against
+held wiring, so the ECO relies on the router's own design rule check after
+the splice and on blocked rounds (Melfi-SIC Specification, section 12.3).
+The splice reads the changed nets' wiring from the text of the scratch DEF.
+In the gate-level runs the fail-bit terms of passed rest on equivalence,
+since the sign-off bench's memories have no faults. Two mutants of passed
+are equivalent at the block's pins and are listed in the Melfi-SIC
+Verification, section 11. The layer comparison merges each layer's shapes,
+so a swap of cells with the same footprint would not show on the layers
+they share, and it judges every routing layer alike, the top's M8 and M9
+included.
 
 The memories have a typical timing and power view only. Every figure on a
 path through a memory, and the memory share of the power, is an estimate.
@@ -826,4 +845,22 @@ the same (run 30).
 13.4 Figures
 ------------
 
-FIGURES_13_4
+The figures of release 1.3 that an integrator reads are below (run 31,
+the same as run 30). Memory paths and power are estimates, as for release
+1.0. The partition's figures are release 1.2's (section 12.4).
+
+==========================================  ======================================================
+Item                                        Value
+==========================================  ======================================================
+Top setup and hold                          +100.7 ps at SS, +5.1 ps at FF
+Flat timing                                 setup +15.0 ps at SS, hold +5.1 ps at FF
+Memory paths on flat timing                 56.7 ps into the tap memories, 65.7 ps into the
+                                            history memories, 54.5 ps out
+Partition budgets                           met, the top's least output hold part -10.3 ps
+                                            against -15 ps
+Clock arrival at the partitions' clk pins   within 0.05 ps of release 1.2's at SS and FF
+New paths through the spares                passed term +232.2 ps setup at SS, +61.4 ps hold at
+                                            FF; start logic of bit 2 +141.2 ps setup at SS
+Power at TT on the workload                 28.11 mW a partition, 116.2 mW the block
+Spares left                                 84 a partition, 105 in the spine
+==========================================  ======================================================

@@ -65,7 +65,8 @@ and the top's worst figures did not move. Repair changed nothing.
 
 The top's route took 12 minutes. Sign-off counted 170 cells added, where
 the script adds 178 (18 logic cells, ten tap buffers, six OR gates, 24
-pair cells and 120 spares). The difference of eight was not traced. 119
+pair cells and 120 spares). The difference of eight was traced later to the open ties of the
+revision pairs, which sign-off does not count (run 29, section 6). 119
 nets were rerouted. The spine's spares lie at most 22.6 um from a standard
 cell.
 

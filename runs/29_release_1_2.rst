@@ -146,3 +146,16 @@ it, the release 1.2 function checks included (``function-melfi_sic_1_2``
 458 s). A second dry run on a clean clone of 26265f5, with the machine
 otherwise idle, gave 12 passed in 813 s (``function-melfi_sic_1_2`` 375 s,
 ``sic_chain-flow`` 813 s).
+
+6. Added Cells at the Top
+=========================
+
+Sign-off counted 170 cells added at the top where the ECO made 178. The
+difference was traced later (run 30, section 2) in the netlists that
+sign-off's ``frozen`` check wrote for ``melfi_sic_1_2``. Of the 533 new
+instance names there, 170 have a signal connection. The other 363 are the
+355 fill and decap cells that went back around the new cells and the open
+tie of each revision pair: ``revision_bit0_high``, ``revision_bit1_low``
+and ``revision_bitN_high`` for bits 2 to 7. Sign-off counts a cell as
+added only once it has a signal connection, so the eight open ties are the
+difference. The goal of 178 held either way.

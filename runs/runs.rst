@@ -98,4 +98,14 @@ No.  Level      Commit        Stage             WNS      TNS       Hold         
                               eco, make
                               signoff in
                               clone B
+30   melfi_sic  fdf1933 to    release 1.3       +100.7   0         +5.1 FF        0         0              981        30_release_1_3_development
+                394bf90,      metal-only ECO
+                development   on release 1.2,
+                build         30 checks pass,
+                              record open
+31   melfi_sic  394bf90       make release-1.3  +100.7   0         +5.1 FF        0         0              981        31_release_1_3
+                              in clone A;
+                              make
+                              release-1.2 in
+                              clone B
 ===  =========  ============  ================  =======  ========  =============  ========  =============  =========  ======================

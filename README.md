@@ -7,13 +7,88 @@ complex FIR per transmit-receive pair with a joint LMS update and tap banks
 for 16 beam states. The block is built in ASAP7 at 1.2288 GHz as four copies
 of the hardened partition `sic_chain` and the top level `melfi_sic`, with
 memory BIST and scan. Release 1.1 adds two sticky saturation flags to each
-chain's STATUS register, and release 1.2 spare cells at both levels and a
-REVISION register whose minor number a metal-only change can raise, each as
-an ECO on the previous release's routed databases.
+chain's STATUS register, release 1.2 spare cells at both levels and a
+REVISION register whose minor number a metal-only change can raise, and
+release 1.3, the current one, a BIST pass bit built from those spares by a
+change of metal layers only, each as an ECO on the previous release's
+routed databases.
 
 ![Routed top level of release 1.2 with the spine's spare clusters ringed in yellow and the revision pairs in magenta, run 28 database (727db99), drawn by make r12-images at b58ff1b](doc/images/melfi_sic_spares.png)
 
 ## Status
+
+### Release 1.3
+
+Test software had to read eight fail bits and done to learn whether BIST
+passed. Release 1.3 gives it one bit, and is the first release that uses
+the spares of release 1.2: a change of metal layers only on release 1.2's
+routed top, with the partition unchanged (Melfi-SIC Specification, section
+12).
+
+- BIST_STATUS bit 2, passed, reads 1 when BIST is done and all eight fail
+  bits are 0, else 0, with no state of its own. REVISION reads 051C0103h
+  (Melfi-SIC Interface Specification, section 5.2).
+- The term is built from 15 spare gates of the spine clusters `spine5`,
+  `spine6` and `spine7`, beside the register file and the BIST controller,
+  and enters bit 2 of the read data only on the load of a target 4 read of
+  01h. REVISION bit 0 moves from its low tie to its high tie. No cell is
+  added, removed, moved or resized, and the fill stays as it is.
+- Only the 36 nets whose connections changed are routed again. Every other
+  net, the clock nets included, is held as fixed shapes during the route
+  and keeps its wires ([picture of the spine with the changed nets, used
+  spares and the bit 0 pair](doc/images/melfi_sic_passed.png), run 31
+  database, drawn by make r13-images at 394bf90).
+- The RTL and bench changes are patches in `eco/release_1_3`, applied after
+  release 1.2's to a copy of its patched sources, so that releases 1.0 to
+  1.2 rebuild unchanged.
+
+`make release-1.3 THREADS=8` ran in a clean clone at commit 394bf90 on
+release 1.2's databases of run 29 (run 31) and gave SIGNOFF PASS for
+`melfi_sic_1_3`, with and without the release bars, and every own check
+passed, in 1 hour 6 minutes. Its final database is byte-identical to that
+of the development run 30. In a second clean clone, `make release-1.2`
+rebuilt release 1.2 after release 1.3 landed, with databases
+byte-identical to run 29's (run 31).
+
+Sign-off counts a cell as added or removed when it gains or loses its last
+signal connection. Release 1.2's 170 added cells against the 178 that its
+ECO made are thus its eight open revision ties, and in release 1.3
+`revision_bit0_high` counts as added and `revision_bit0_low` as removed,
+though both keep their master and place. Only routing layers M1 to M7 and
+V1 to V6 differ from release 1.2's top GDS (make r13-gds-layers).
+
+The table gives the figures before (release 1.2, run 29 at 727db99) and
+after (release 1.3, run 31 at 394bf90, which gave the same databases as the
+development run 30). Memory paths and power rest on the memory's
+typical-only views and are estimates.
+
+| Figure | Release 1.2 | Release 1.3 |
+|---|---|---|
+| Cells added, removed, resized, moved (as sign-off counts them) | 170, 0, 0, 0 | 1, 1, 0, 0 (the bit 0 ties) |
+| Nets rerouted; clock nets among them | 119; the far clock branch | 36; none |
+| Changed mask layers against the release before | base and routing layers | M1 to M7, V1 to V6 |
+| New paths, passed term: setup at SS, hold at FF | - | +319.7, +46.6 ps before routing; +232.2, +61.4 ps after |
+| Top setup, func at SS / FF | +99.5 / +203.3 ps | +100.7 / +203.4 ps |
+| Top hold at SS / FF; scan at SS | +7.8 / +5.1; +5.6 ps | +7.3 / +5.1; +6.0 ps |
+| Flat setup at SS / TT / FF | +15.0 / +159.3 / +199.8 ps | +15.0 / +160.1 / +200.0 ps |
+| Flat hold at SS (scan) / TT (scan) / FF | +5.6 / +7.5 / +5.1 ps | +6.0 / +6.9 / +5.1 ps |
+| Memory paths on flat timing, tap in / history in / out (40 ps) | 56.7 / 65.7 / 54.5 ps | 56.7 / 65.7 / 54.5 ps |
+| Partition budgets, least top part of an output's hold (-15 ps) | -9.5 ps | -10.3 ps |
+| Clock arrival at the partitions' clk pins, change at SS | - | within 0.05 ps |
+| Power at TT on the workload, partition and top | 28.11 and 116.2 mW | the same |
+| IR drop, top; SLVT share of the block | 1.46%; 11.8% of 204,403 cells | the same |
+| Scan chains, shift on the routed netlists | 16, 1,455 cycles | the same |
+| Spares left in the spine | 120 | 105 (15 used in spine5 to spine7) |
+| Coverage, mutants (top) | 100%; 29 of 30 and 20 of 20 | the same; 16 of 16 hand-made mutants of passed caught |
+
+Compared endpoint by endpoint with release 1.2 in every mode at SS and
+FF, 32 of about 3,660 endpoints lost more than 2 ps of setup at SS and 14
+at FF, and one lost more than 2 ps of hold. The read data bit 2 lost 53.6
+ps to the OR of the term (141.3 ps left), the scan inputs that the fail and
+done flops' outputs also drive up to 28.3 ps (at least 647.6 ps left), and
+a few boundary paths beside the new wires up to 9.2 ps. The hold loser,
+`u_spine_east.out_residual[52]`, keeps 154.7 ps (make r13-endpoints in run
+31 at 394bf90, the same as in run 30).
 
 ### Release 1.2
 
@@ -183,15 +258,16 @@ for each memory.
 ## Done When
 
 The block is done when both levels sign off and the memory-slack and BIST
-results hold. Each condition stands below for release 1.2 with the run that
-shows it.
+results hold. Each condition stands below for release 1.3 with the run that
+shows it. The partition of release 1.3 is release 1.2's, signed off in run
+29.
 
 | Condition | Result | Run |
 |---|---|---|
-| Both levels signed off | SIGNOFF PASS for `sic_chain_1_2` and `melfi_sic_1_2`, with and without the release bars | Run 29, make release-1.2 at 727db99 |
-| Every functional memory path keeps 40 ps of setup slack on flat timing with the test logic in place | 54.5 ps at least, in `func` and `bist` at SS (estimate, typical-only memory view) | Flat timing in run 29 at 727db99 |
-| One ring command runs BIST on all eight memories in under 4,000 cycles, with pass or fail per memory | 3,596 cycles, a fail bit per memory, on the release 1.2 RTL and on the routed netlists of both levels (sign-off's gate-level runs of `test=bist`), and a stuck bit or short found in each memory by `make bist-fault` on the release 1.2 RTL | Run 29 at 727db99 |
-| Releases 1.0 and 1.1 still rebuild | `make eco` rebuilt release 1.1 after release 1.2 landed, with byte-identical databases and SIGNOFF PASS at both levels; `make signoff` of release 1.0 rebuilt no level and gave SIGNOFF PASS at both | Run 29, clone B at 27ea681 |
+| Both levels signed off | SIGNOFF PASS for `melfi_sic_1_3`, with and without the release bars; the partition's `sic_chain_1_2` SIGNOFF PASS, with and without them | Run 31, make release-1.3 at 394bf90; run 29 for the partition |
+| Every functional memory path keeps 40 ps of setup slack on flat timing with the test logic in place | 54.5 ps at least, in `func` and `bist` at SS (estimate, typical-only memory view) | Flat timing in run 31 at 394bf90 |
+| One ring command runs BIST on all eight memories in under 4,000 cycles, with pass or fail per memory and a pass bit | 3,596 cycles, a fail bit per memory and passed, on the release 1.3 RTL and the routed netlists (sign-off's gate-level runs of `test=bist`); a stuck bit or short found in each memory, with passed at 0, by `make bist-fault BIST_PASSED=1` on the release 1.3 RTL | Run 31 at 394bf90 |
+| Releases 1.0 to 1.2 still rebuild | `make release-1.2` rebuilt release 1.2 after release 1.3 landed, with byte-identical databases and SIGNOFF PASS for `sic_chain_1_2` and `melfi_sic_1_2` | Run 31, clone B at 394bf90 |
 
 ## Rebuild
 
@@ -214,6 +290,14 @@ without the release bars, the own checks, the endpoint comparison with
 release 1.1 and the hand-off into `build/release_1_2/handoff/LEVEL`, in 1
 hour 39 minutes (run 29 at 727db99). The runs under the release bars take 4
 threads each, beside the next step.
+
+After `make release-1.2`, `make release-1.3 THREADS=8` builds release 1.3
+on release 1.2's top, runs `melfi_sic_1_3` with and without the release
+bars, the own checks, the wire, mask and endpoint comparisons with release
+1.2, the own simulations on the release 1.3 RTL with the mutants of passed,
+and the hand-off into `build/release_1_3/handoff/LEVEL`, in 1 hour 6
+minutes (run 31 at 394bf90). The partition's files there are release
+1.2's.
 
 ## Documents
 
@@ -242,7 +326,7 @@ The test command is `bash .ci/run`, which installs what is missing and runs
 |---|---|
 | `make ci` | Everything that CI runs |
 | `make bench` | The twelve testbench runs on the RTL, with Verilator |
-| `make bist-fault` | BIST against a stuck bit in each memory and a short between two data bits |
+| `make bist-fault` | BIST against a stuck bit in each memory and a short between two data bits; `BIST_PASSED=1` also checks BIST_STATUS.passed (release 1.3) |
 | `make reset-x` | Four-state reset check in Icarus, which must fail on the kit's memory model |
 | `make cases` | Regenerates the test vectors from the reference model |
 | `make sic_chain-place` | Partition from RTL through detailed placement |
@@ -265,3 +349,12 @@ The test command is `bash .ci/run`, which installs what is missing and runs
 | `make r12-endpoints` | Every endpoint's setup and hold slack of releases 1.1 and 1.2, and those that lost more than 2 ps |
 | `make r12-bad-inputs` | The spare check and the endpoint comparison on inputs that they must reject |
 | `make r12-images` | Pictures of both release 1.2 levels with the spares and revision pairs ringed |
+| `make r13-sources` | Release 1.2's patched sources with the patches of `eco/release_1_3` applied, in `build/release_1_3/src` |
+| `make r13-bench` | The twelve runs of the release 1.3 bench on the release 1.3 RTL |
+| `make release-1.3` | Release 1.3: the top's metal-only ECO, `melfi_sic_1_3` with and without the release bars, the own checks, the wire, mask and endpoint comparisons with release 1.2 and the hand-off |
+| `make r13-wires` | Every net whose wiring differs from release 1.2's, with the clock arrival at the partitions' clk pins |
+| `make r13-gds-layers` | Release 1.2's and 1.3's top GDS compared layer by layer, failing on a base layer |
+| `make r13-endpoints` | Every endpoint's setup and hold slack of releases 1.2 and 1.3, and those that lost more than 2 ps |
+| `make r13-mutants` | Hand-made mutants of the passed term, each run on the bench that must catch it |
+| `make r13-bad-inputs` | The spare map, GDS layer, wire and function checks on inputs that they must reject |
+| `make r13-images` | Picture of the spine with the changed nets, the used spares and the bit 0 pair |
