@@ -36,7 +36,10 @@ time.
 The line is the same with and without ``--release``. The final database
 and netlist are byte-identical to those of the development run 30
 (``6_final.odb`` 2a866a29..., ``6_final.v`` 626166ad...), and so are the ECO's
-log lines, its two routing rounds and the endpoint comparison.
+log lines, its two routing rounds and the endpoint comparison. After the
+run only the ECO script's header comments changed (at 3c1f0d0 or later),
+and ``make r13-melfi_sic`` in the development tree then gave the same
+database and netlist again.
 
 2. Checks
 =========
@@ -99,3 +102,12 @@ switch passed 10 of 10 runs on the release 1.0 RTL.
 The release bars, checks, endpoint comparison, hand-off and own
 simulations of clone B's ``make release-1.2`` were still running when this
 record was first written.
+
+5. CI
+=====
+
+A dry run of ``.ci/run`` on a clean clone of 79c2a1d, with an empty HOME,
+gave 14 passed in 894 s, with clone B's ``make release-1.2`` running beside
+it. ``function-melfi_sic_1_3`` took 310 s after ``function-melfi_sic_1_2``
+(388 s), and ``sic_chain-flow`` (894 s) was the longest step, so release
+1.2's top checks stay in CI.

@@ -4,10 +4,7 @@
 # Release 1.3 on release 1.2's routed top changes connections only: spare
 # gates of three spine clusters build BIST_STATUS.passed into the read data
 # of bit 2, and REVISION bit 0 moves to its high tie. No cell is added,
-# removed, moved or resized, and no fill is touched. The edit step times the
-# new paths before routing. The route step applies the same edits and routes
-# only the nets whose connections changed, with every other net held as
-# fixed shapes.
+# removed, moved or resized, and no fill is touched.
 
 source $::env(FLOW_LIBRARY)/signoff_view.tcl
 
@@ -19,8 +16,7 @@ file mkdir [file dirname $output] $reports
 # ----------------------------------------------------------------------------
 # Fix
 # ----------------------------------------------------------------------------
-# Each line is a spare, the nets of its pins and, after the arrow, its
-# function. Pins not named stay on the cluster's tie net. A net is a start
+# Each line is a spare, the nets of its pins and its function. Pins not named stay on the cluster's tie net. A net is a start
 # net named below or a new net passed_NAME. The decode of a target 4 access
 # to 01h in the decode state reuses two product terms and five inputs of
 # release 1.2's REVISION decode. Every flop of the kit has only QN, so the
