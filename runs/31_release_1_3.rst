@@ -37,7 +37,7 @@ The line is the same with and without ``--release``. The final database
 and netlist are byte-identical to those of the development run 30
 (``6_final.odb`` 2a866a29..., ``6_final.v`` 626166ad...), and so are the ECO's
 log lines, its two routing rounds and the endpoint comparison. After the
-run only the ECO script's header comments changed (at 3c1f0d0 or later),
+run only the ECO script's header comments changed (commit 0953d34),
 and ``make r13-melfi_sic`` in the development tree then gave the same
 database and netlist again.
 
@@ -99,9 +99,31 @@ switch passed 10 of 10 runs on the release 1.0 RTL.
 4. Release 1.2's Other Steps
 ============================
 
-The release bars, checks, endpoint comparison, hand-off and own
-simulations of clone B's ``make release-1.2`` were still running when this
-record was first written.
+Clone B's ``make release-1.2`` ended from 19:11 to 21:08, beside clone A's
+run and the CI dry run of section 5:
+
+::
+
+   pass r12-sic_chain 1247 s
+   pass r12-sic_chain-signoff 1120 s
+   pass r12-sic_chain-checks 11 s
+   pass r12-bad-inputs 17 s
+   pass r12-melfi_sic 667 s
+   pass r12-melfi_sic-signoff 1236 s
+   pass r12-endpoints 315 s
+   pass r12-sic_chain-release 2184 s
+   pass r12-melfi_sic-checks 1053 s
+   pass r12-melfi_sic-release 2416 s
+   pass r12-handoff 0 s
+   pass r12-own-simulations 8 s
+   12 passed, 0 open, 0 failed
+
+   SIGNOFF PASS sic_chain_1_2: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS melfi_sic_1_2: 31 passed; not applicable: antenna, rebuilt, faults
+
+The lines are the same with and without ``--release``. The endpoint
+comparisons with release 1.1 came out byte for byte equal to run 29's, and
+the checks ran the new spare report on release 1.2's top (SPARES PASS).
 
 5. CI
 =====

@@ -48,7 +48,9 @@ release 1.2's databases of run 29 (run 31) and gave SIGNOFF PASS for
 passed, in 1 hour 6 minutes. Its final database is byte-identical to that
 of the development run 30. In a second clean clone, `make release-1.2`
 rebuilt release 1.2 after release 1.3 landed, with databases
-byte-identical to run 29's (run 31).
+byte-identical to run 29's and SIGNOFF PASS at both levels, with and
+without the release bars (run 31). `make eco` and `make signoff` were not
+run again.
 
 Sign-off counts a cell as added or removed when it gains or loses its last
 signal connection. Release 1.2's 170 added cells against the 178 that its
@@ -267,7 +269,7 @@ shows it. The partition of release 1.3 is release 1.2's, signed off in run
 | Both levels signed off | SIGNOFF PASS for `melfi_sic_1_3`, with and without the release bars; the partition's `sic_chain_1_2` SIGNOFF PASS, with and without them | Run 31, make release-1.3 at 394bf90; run 29 for the partition |
 | Every functional memory path keeps 40 ps of setup slack on flat timing with the test logic in place | 54.5 ps at least, in `func` and `bist` at SS (estimate, typical-only memory view) | Flat timing in run 31 at 394bf90 |
 | One ring command runs BIST on all eight memories in under 4,000 cycles, with pass or fail per memory and a pass bit | 3,596 cycles, a fail bit per memory and passed, on the release 1.3 RTL and the routed netlists (sign-off's gate-level runs of `test=bist`); a stuck bit or short found in each memory, with passed at 0, by `make bist-fault BIST_PASSED=1` on the release 1.3 RTL | Run 31 at 394bf90 |
-| Releases 1.0 to 1.2 still rebuild | `make release-1.2` rebuilt release 1.2 after release 1.3 landed, with byte-identical databases and SIGNOFF PASS for `sic_chain_1_2` and `melfi_sic_1_2` | Run 31, clone B at 394bf90 |
+| Releases 1.0 to 1.2 still rebuild | `make release-1.2` rebuilt release 1.2 after release 1.3 landed, with byte-identical databases and SIGNOFF PASS for `sic_chain_1_2` and `melfi_sic_1_2`, with and without the release bars (12 passed); `make eco` and `make signoff` were not run again, and `make -q` found their databases up to date | Run 31, clone B at 394bf90 |
 
 ## Rebuild
 
