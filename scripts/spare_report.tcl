@@ -329,24 +329,33 @@ dict for {cluster insts} $clusters {
   dict set centres $cluster [list [expr {$x / $count}] [expr {$y / $count}]]
   puts [format "cluster %-10s %2d cells at %8.2f %8.2f um" $cluster $count [um [expr {$x / $count}]] [um [expr {$y / $count}]]]
 }
-set worst 0.0
-set worst_cell ""
 set points {}
 foreach inst $cells {
-  lassign [centre $inst] x y
-  lappend points $x $y
-  set nearest ""
-  dict for {cluster point} $centres {
-    set distance [expr {abs($x - [lindex $point 0]) + abs($y - [lindex $point 1])}]
-    if {$nearest eq "" || $distance < $nearest} {
-      set nearest $distance
+  lappend points {*}[centre $inst]
+}
+
+# farthest TARGETS returns the largest Manhattan distance from a standard
+# cell's centre to the nearest of TARGETS (x y pairs), and that cell.
+proc farthest {targets} {
+  set worst 0.0
+  set worst_cell ""
+  foreach inst $::cells {x y} $::points {
+    set nearest ""
+    foreach {target_x target_y} $targets {
+      set distance [expr {abs($x - $target_x) + abs($y - $target_y)}]
+      if {$nearest eq "" || $distance < $nearest} {
+        set nearest $distance
+      }
+    }
+    if {$nearest > $worst} {
+      set worst $nearest
+      set worst_cell [$inst getName]
     }
   }
-  if {$nearest > $worst} {
-    set worst $nearest
-    set worst_cell [$inst getName]
-  }
+  return [list $worst $worst_cell]
 }
+
+lassign [farthest [concat {*}[dict values $centres]]] worst worst_cell
 verdict distance [expr {[llength $cells] > 0 && [um $worst] <= $limit}] \
   [format "largest %.1f um from %d standard cells (%s), limit %s um" [um $worst] [llength $cells] $worst_cell $limit]
 
@@ -376,23 +385,9 @@ foreach kind [lsort [dict keys $kind_count]] {
     puts [format "%-8s %5d %5d %5d  %11s  %s" $kind $count $taken 0 "none left" -]
     continue
   }
-  set free     [dict get $kind_free $kind]
-  set far      0.0
-  set far_cell -
-  foreach inst $cells {x y} $points {
-    set nearest ""
-    foreach {spare_x spare_y} $free {
-      set distance [expr {abs($x - $spare_x) + abs($y - $spare_y)}]
-      if {$nearest eq "" || $distance < $nearest} {
-        set nearest $distance
-      }
-    }
-    if {$nearest > $far} {
-      set far $nearest
-      set far_cell [$inst getName]
-    }
-  }
-  puts [format "%-8s %5d %5d %5d  %11.1f  %s" $kind $count $taken [expr {$count - $taken}] [um $far] $far_cell]
+  lassign [farthest [dict get $kind_free $kind]] far far_cell
+  puts [format "%-8s %5d %5d %5d  %11.1f  %s" $kind $count $taken [expr {$count - $taken}] [um $far] \
+    [expr {$far_cell eq "" ? "-" : $far_cell}]]
 }
 
 puts [format "spares %d in %d clusters, %d flip-flops, %.3f um2" $spares [dict size $clusters] $flops $spare_area]

@@ -7,6 +7,7 @@
 # removed, moved or resized, and no fill is touched.
 
 source $::env(FLOW_LIBRARY)/signoff_view.tcl
+source eco/release_1_3/wire_shapes.tcl
 
 set input   $::env(ECO_INPUT)
 set output  $::env(ECO_OUTPUT)
@@ -39,6 +40,24 @@ set fix {
   spine6 and2  {A passed_clean_low B passed_clean_high Y passed_clean}  "~|fail[7:0]"
   spine6 ao22  {A1 passed_done_load A2 passed_clean B1 bit2_old B2 bit2_old Y passed_bit2} \
                "read data bit 2, passed ORed in on the load"
+}
+
+# The nets whose connections change, as the edit step lists them
+proc changed_names {} {
+  set file  [open $::reports/passed_nets.txt]
+  set names [split [string trim [read $file]] \n]
+  close $file
+  return $names
+}
+
+# Both corners' libraries as sign-off reads them
+proc read_corner_libraries {} {
+  define_corners SS FF
+  foreach corner {SS FF} {
+    foreach lib [corner_libraries $corner] {
+      read_liberty -corner $corner $lib
+    }
+  }
 }
 
 # A register by its RTL name, as synthesis named its flop (name$_TYPE_)
@@ -215,12 +234,7 @@ proc report_new_paths {when} {
 # ----------------------------------------------------------------------------
 # The new paths on the routed database and its extracted parasitics
 if {$::env(ECO_STEP) eq "timing"} {
-  define_corners SS FF
-  foreach corner {SS FF} {
-    foreach lib [corner_libraries $corner] {
-      read_liberty -corner $corner $lib
-    }
-  }
+  read_corner_libraries
   read_db $input
   foreach corner {SS FF} {
     read_spef -corner $corner $::env(ECO_SPEF)
@@ -248,36 +262,20 @@ if {$::env(ECO_STEP) eq "route"} {
   read_def $input
   set block [ord::get_db_block]
   set changing {}
-  foreach name [split [string trim [read [open $reports/passed_nets.txt]]] \n] {
+  foreach name [changed_names] {
     dict set changing $name 1
   }
 
   set held   0
   set shapes 0
-  set path_itr [odb::dbWirePathItr]
-  set path     [odb::dbWirePath]
-  set step     [odb::dbWirePathShape]
   foreach net [$block getNets] {
     if {[$net isSpecial] || [dict exists $changing [$net getName]]} continue
     set wire [$net getWire]
     if {$wire eq "NULL"} continue
     set swire [odb::dbSWire_create $net ROUTED]
-    $path_itr begin $wire
-    while {[$path_itr getNextPath $path]} {
-      while {[$path_itr getNextShape $step]} {
-        set shape [$step cget -shape]
-        if {[$shape isVia]} {
-          set via [$shape getTechVia]
-          if {$via eq "NULL"} {
-            set via [$shape getVia]
-          }
-          lassign [$shape getViaXY] x y
-          odb::dbSBox_create $swire $via $x $y NONE
-        } else {
-          odb::dbSBox_create $swire [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] NONE
-        }
-        incr shapes
-      }
+    foreach item [wire_shapes $wire] {
+      odb::dbSBox_create $swire {*}[lrange $item 1 end] NONE
+      incr shapes
     }
     odb::dbWire_destroy $wire
     $net setSpecial
@@ -355,7 +353,7 @@ if {$::env(ECO_STEP) eq "splice"} {
 
   set encoder [odb::dbWireEncoder]
   set spliced 0
-  foreach name [split [string trim [read [open $reports/passed_nets.txt]]] \n] {
+  foreach name [changed_names] {
     set net [$block findNet $name]
     if {[$net getWire] ne "NULL"} {
       error "$name still has wires in [file tail $input]"
@@ -433,7 +431,7 @@ if {$::env(ECO_STEP) eq "splice"} {
   # Each marker on a changed net adds its box, grown by 0.1 um, to the
   # corners that the next round blocks.
   set area ""
-  foreach name [split [string trim [read [open $reports/passed_nets.txt]]] \n] {
+  foreach name [changed_names] {
     foreach iterm [[$block findNet $name] getITerms] {
       set box [[$iterm getInst] getBBox]
       if {$area eq ""} {
@@ -451,7 +449,7 @@ if {$::env(ECO_STEP) eq "splice"} {
   drt::check_drc -box [list [expr {$x1 - $margin}] [expr {$y1 - $margin}] [expr {$x2 + $margin}] [expr {$y2 + $margin}]] \
     -output_file $report
   set changing {}
-  foreach name [split [string trim [read [open $reports/passed_nets.txt]]] \n] {
+  foreach name [changed_names] {
     dict set changing $name 1
   }
   set markers 0
@@ -483,12 +481,7 @@ if {$::env(ECO_STEP) eq "splice"} {
 # ----------------------------------------------------------------------------
 # Edit step
 # ----------------------------------------------------------------------------
-define_corners SS FF
-foreach corner {SS FF} {
-  foreach lib [corner_libraries $corner] {
-    read_liberty -corner $corner $lib
-  }
-}
+read_corner_libraries
 read_db $input
 set block [ord::get_db_block]
 source $::env(SET_RC_TCL)

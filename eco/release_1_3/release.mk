@@ -64,7 +64,7 @@ r13_step      = $(r13_top_orfs) FLOW_VARIANT=passed ECO_STEP=$(1) ECO_INPUT=$(2)
 .PHONY: r13-melfi_sic
 r13-melfi_sic: $(R13_TOP)/6_final.odb
 
-$(R13_TOP)/6_final.odb: $(R13_TOP_START)/6_final.odb $(r12_part_views) eco/release_1_3/melfi_sic_passed.tcl \
+$(R13_TOP)/6_final.odb: $(R13_TOP_START)/6_final.odb $(r12_part_views) eco/release_1_3/melfi_sic_passed.tcl eco/release_1_3/wire_shapes.tcl \
                         flow/common/signoff_view.tcl $(ECO_LIBS)
 	rm -rf $(R13_TOP) $(R13_TOP_RPT)
 	mkdir -p $(R13_TOP)/steps $(R13_TOP_RPT)

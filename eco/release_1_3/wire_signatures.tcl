@@ -6,33 +6,20 @@
 # databases can be compared net by net.
 
 package require md5
+source eco/release_1_3/wire_shapes.tcl
 
 read_db $::env(ECO_ODB)
 set block [ord::get_db_block]
 
-set path_itr [odb::dbWirePathItr]
-set path     [odb::dbWirePath]
-set step     [odb::dbWirePathShape]
-set file     [open $::env(SIGNATURES) w]
-set count    0
+set file  [open $::env(SIGNATURES) w]
+set count 0
 foreach net [$block getNets] {
   set shapes {}
   set wire [$net getWire]
   if {$wire ne "NULL"} {
-    $path_itr begin $wire
-    while {[$path_itr getNextPath $path]} {
-      while {[$path_itr getNextShape $step]} {
-        set shape [$step cget -shape]
-        if {[$shape isVia]} {
-          set via [$shape getTechVia]
-          if {$via eq "NULL"} {
-            set via [$shape getVia]
-          }
-          lappend shapes "via [$via getName] [$shape getViaXY]"
-        } else {
-          lappend shapes "wire [[$shape getTechLayer] getName] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]"
-        }
-      }
+    foreach item [wire_shapes $wire] {
+      lassign $item kind object
+      lappend shapes [join [list $kind [$object getName] {*}[lrange $item 2 end]]]
     }
   }
   foreach swire [$net getSWires] {

@@ -33,9 +33,9 @@ routed top, with the partition unchanged (Melfi-SIC Specification, section
   and enters bit 2 of the read data only on the load of a target 4 read of
   01h. REVISION bit 0 moves from its low tie to its high tie. No cell is
   added, removed, moved or resized, and the fill stays as it is.
-- Only the 36 nets whose connections changed are routed again. Every other
-  net, the clock nets included, is held as fixed shapes during the route
-  and keeps its wires ([picture of the spine with the changed nets, used
+- Only the 36 nets whose connections changed are routed again (make
+  r13-wires in run 31 at 394bf90). Every other net, the clock nets
+  included, is held as fixed shapes during the route and keeps its wires ([picture of the spine with the changed nets, used
   spares and the bit 0 pair](doc/images/melfi_sic_passed.png), run 31
   database, drawn by make r13-images at 394bf90).
 - The RTL and bench changes are patches in `eco/release_1_3`, applied after
@@ -54,10 +54,13 @@ run again.
 
 Sign-off counts a cell as added or removed when it gains or loses its last
 signal connection. Release 1.2's 170 added cells against the 178 that its
-ECO made are thus its eight open revision ties, and in release 1.3
+ECO made are thus its eight open revision ties (traced in run 30 on the
+netlists that sign-off wrote for release 1.2's top of runs 28 and 29 at
+727db99), and in release 1.3
 `revision_bit0_high` counts as added and `revision_bit0_low` as removed,
 though both keep their master and place. Only routing layers M1 to M7 and
-V1 to V6 differ from release 1.2's top GDS (make r13-gds-layers).
+V1 to V6 differ from release 1.2's top GDS (make r13-gds-layers in run 31
+at 394bf90).
 
 The table gives the figures before (release 1.2, run 29 at 727db99) and
 after (release 1.3, run 31 at 394bf90, which gave the same databases as the
