@@ -37,9 +37,13 @@ The line is the same with and without ``--release``. The final database
 and netlist are byte-identical to those of the development run 30
 (``6_final.odb`` 2a866a29..., ``6_final.v`` 626166ad...), and so are the ECO's
 log lines, its two routing rounds and the endpoint comparison. After the
-run only the ECO script's header comments changed (commit 0953d34),
-and ``make r13-melfi_sic`` in the development tree then gave the same
-database and netlist again.
+run the ECO script's header comments changed (commit 0953d34), and the
+wire shape walk, the changed-net list and the library reading became procs
+shared within release 1.3's scripts, as did the spare report's distance
+loop (commit 20fdcbe). After each, ``make r13-melfi_sic`` in the
+development tree gave the same database and netlist again, and after the
+second ``make r13-wires`` and both spare reports printed the same as
+before.
 
 2. Checks
 =========
