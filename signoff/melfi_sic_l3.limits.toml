@@ -90,3 +90,11 @@ max = 24
 [[goal]]
 figure = "bench_max_bist_cycles"     # ring command accepted to BIST done, all eight memories
 max = 3999
+
+# Outline fixed at the derivative's RTL freeze: two partition outlines of
+# 142.722 x 141.48 um side by side across the 10.8 um channel and stacked on
+# the 20.25 um spine, in a 1.08 um core margin, with 0.108 um of width to put
+# the copies' pins on the top's tracks: 298.512 x 305.37 um. It never grows.
+[[goal]]
+figure = "die_area_um2"
+max = 91157

@@ -42,3 +42,10 @@ top_supply_layer = "M6"
 
 [power]
 macro_mw = { fakeram_256x64 = 2.0 }
+
+# Outline fixed at the derivative's RTL freeze: the first routed partition's
+# 10,571 um2 at 54% utilization in a 140.562 x 139.32 um core with a 1.08 um
+# margin, 142.722 x 141.48 um. It never grows.
+[[goal]]
+figure = "die_area_um2"
+max = 20193
