@@ -5,7 +5,7 @@
 CI_DIR   := build/ci
 FUNCTION := lock,design,bench,mutants,coverage
 CI_STEPS := function-melfi_sic function-sic_chain eco-sources function-melfi_sic_eco function-sic_chain_eco \
-            r12-sources function-melfi_sic_1_2 r13-sources function-melfi_sic_1_3 bist-fault reset-x check-cases \
+            r12-sources r13-sources function-melfi_sic_1_3 bist-fault reset-x check-cases \
             sic_chain-flow melfi_sic-early l3-sources function-melfi_sic_l3 function-sic_chain_l3 \
             sic_chain_l3-flow melfi_sic_l3-early
 
@@ -29,35 +29,30 @@ ci-function-melfi_sic_eco: ci-eco-sources
 ci-function-sic_chain_eco: ci-function-melfi_sic_eco
 	$(call step,$(CI_DIR),function-sic_chain_eco,signoff run signoff/sic_chain_eco.toml --only $(FUNCTION))
 
-# Release 1.2: the top's checks on its patched sources. The partition's
-# function is release 1.1's, whose checks run above.
+# Release 1.2's sources, on which release 1.3's patches apply. Release
+# 1.2's top function checks run outside CI (make r12-function), since
+# release 1.3 carries the same top with its own patches on top.
 ci-r12-sources: ci-eco-sources
 	$(call step,$(CI_DIR),r12-sources,$(MAKE) --no-print-directory r12-sources)
 
-ci-function-melfi_sic_1_2: ci-r12-sources
-	$(call step,$(CI_DIR),function-melfi_sic_1_2,signoff run signoff/melfi_sic_1_2.toml --only $(FUNCTION))
-
-# Release 1.3: the top's checks on its patched sources, after release 1.2's
-# so that the two benches do not build side by side
+# Release 1.3: the top's checks on its patched sources
 ci-r13-sources: ci-r12-sources
 	$(call step,$(CI_DIR),r13-sources,$(MAKE) --no-print-directory r13-sources)
 
-ci-function-melfi_sic_1_3: ci-r13-sources ci-function-melfi_sic_1_2
+ci-function-melfi_sic_1_3: ci-r13-sources
 	$(call step,$(CI_DIR),function-melfi_sic_1_3,signoff run signoff/melfi_sic_1_3.toml --only $(FUNCTION))
 
-# Three-lane derivative: the function checks after release 1.3's, the
-# partition through placement and the early sign-off of both levels.
-# Coverage is measured outside CI until the derivative's RTL freeze.
-L3_FUNCTION := lock,design,bench,mutants
-
+# Three-lane derivative: the function checks with coverage after release
+# 1.3's, so that the benches do not build side by side, the partition
+# through placement and the early sign-off of both levels
 ci-l3-sources: ci-r13-sources
 	$(call step,$(CI_DIR),l3-sources,$(MAKE) --no-print-directory l3-sources)
 
 ci-function-melfi_sic_l3: ci-l3-sources ci-function-melfi_sic_1_3
-	$(call step,$(CI_DIR),function-melfi_sic_l3,signoff run signoff/melfi_sic_l3.toml --only $(L3_FUNCTION))
+	$(call step,$(CI_DIR),function-melfi_sic_l3,signoff run signoff/melfi_sic_l3.toml --only $(FUNCTION))
 
 ci-function-sic_chain_l3: ci-function-melfi_sic_l3
-	$(call step,$(CI_DIR),function-sic_chain_l3,signoff run signoff/sic_chain_l3.toml --only $(L3_FUNCTION))
+	$(call step,$(CI_DIR),function-sic_chain_l3,signoff run signoff/sic_chain_l3.toml --only $(FUNCTION))
 
 ci-sic_chain_l3-flow: ci-l3-sources
 	$(call step,$(CI_DIR),sic_chain_l3-flow,$(MAKE) --no-print-directory sic_chain_l3-place \

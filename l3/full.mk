@@ -25,24 +25,62 @@ $(l3_part_eco)/6_final.odb: $(call l3_results,sic_chain_l3)/6_final.odb flow/sic
 	$(call l3_orfs,sic_chain_l3) FLOW_VARIANT=eco do-6_report do-gds
 	$(call eco_timing,sic_chain_l3,$(l3_part_eco),$(l3_part_eco_rp),$(call l3_orfs,sic_chain_l3),eco)
 
+# Hold and slew repair of the swapped partition on each mode's sign-off
+# constraints, in the flow variant eco_repair, whose database serves the
+# views, the top and sign-off
+l3_part_final    = $(L3_DIR)/sic_chain_l3/results/asap7/sic_chain_l3/eco_repair
+l3_part_final_rp = $(L3_DIR)/sic_chain_l3/reports/asap7/sic_chain_l3/eco_repair
+
+.PHONY: sic_chain_l3-eco-repair
+sic_chain_l3-eco-repair: $(l3_part_final)/6_final.odb
+
+$(l3_part_final)/6_final.odb: $(l3_part_eco)/6_final.odb flow/sic_chain_l3/eco.tcl flow/common/signoff_view.tcl \
+                              flow/common/eco_timing.tcl $(ECO_LIBS)
+	rm -rf $(l3_part_final)
+	mkdir -p $(l3_part_final)/steps
+	input=$(abspath $(l3_part_eco))/6_final.odb; \
+	for mode in $(MODES); do \
+	  $(call l3_orfs,sic_chain_l3) FLOW_VARIANT=eco_repair ECO_STEP=repair ECO_MODE=$$mode \
+	    ECO_INPUT=$$input ECO_SPEF=$(abspath $(l3_part_eco))/6_final.spef \
+	    ECO_OUTPUT=$(abspath $(l3_part_final))/steps/$$mode.odb \
+	    RUN_SCRIPT=flow/sic_chain_l3/eco.tcl RUN_LOG_NAME_STEM=eco_$$mode run > /dev/null; \
+	  input=$(abspath $(l3_part_final))/steps/$$mode.odb; \
+	done; \
+	$(call l3_orfs,sic_chain_l3) FLOW_VARIANT=eco_repair ECO_STEP=route ECO_INPUT=$$input \
+	  ECO_OUTPUT=$(abspath $(l3_part_final))/6_1_fill.odb \
+	  RUN_SCRIPT=flow/sic_chain_l3/eco.tcl RUN_LOG_NAME_STEM=eco_route run > /dev/null
+	cp $(l3_part_eco)/6_final.sdc $(l3_part_final)/6_1_fill.sdc
+	grep -h "^ECO " $(L3_DIR)/sic_chain_l3/logs/asap7/sic_chain_l3/eco_repair/eco_*.log
+	$(call l3_orfs,sic_chain_l3) FLOW_VARIANT=eco_repair do-6_report do-gds
+	$(call eco_timing,sic_chain_l3,$(l3_part_final),$(l3_part_final_rp),$(call l3_orfs,sic_chain_l3),eco_repair)
+
 # Views of the routed partition, one session a corner, for the top's full
 # pass
 L3_ROUTED_VIEWS := $(L3_DIR)/views_routed/sic_chain_l3
-l3_routed_views  = $(L3_ROUTED_VIEWS)/sic_chain_l3.lef $(foreach corner,$(VIEW_CORNERS),$(L3_ROUTED_VIEWS)/sic_chain_l3_$(corner).lib)
+l3_routed_views  = $(L3_ROUTED_VIEWS)/sic_chain_l3.lef $(foreach corner,$(VIEW_CORNERS),$(L3_ROUTED_VIEWS)/sic_chain_l3_$(corner).lib) \
+                   $(L3_ROUTED_VIEWS)/sic_chain_l3_insertion.txt
 
 .PHONY: sic_chain_l3-routed-views
 sic_chain_l3-routed-views: $(l3_routed_views)
 
-$(l3_routed_views) &: $(l3_part_eco)/6_final.odb flow/common/views.tcl
+$(l3_routed_views) &: $(l3_part_final)/6_final.odb flow/common/views.tcl l3/flop_insertion.tcl
 	mkdir -p $(L3_ROUTED_VIEWS)
 	for corner in $(VIEW_CORNERS); do \
 	  $(call l3_orfs,sic_chain_l3) WORK_HOME=$(L3_DIR)/views_routed/work \
 	    VIEW_LEVEL=sic_chain_l3 VIEW_CORNER=$$corner VIEWS_DIR=$(L3_ROUTED_VIEWS) \
-	    VIEW_ODB=$(l3_part_eco)/6_final.odb VIEW_SPEF=$(l3_part_eco)/6_final.spef \
+	    VIEW_ODB=$(l3_part_final)/6_final.odb VIEW_SPEF=$(l3_part_final)/6_final.spef \
 	    VIEW_SDC=constraints/sic_chain/flow.sdc VIEW_LIBS_$$corner= \
 	    RUN_SCRIPT=flow/common/views.tcl RUN_LOG_NAME_STEM=views_$$corner run > /dev/null; \
 	done
+	rm -f $(L3_ROUTED_VIEWS)/sic_chain_l3_insertion.txt
+	for corner in SS FF; do \
+	  $(call l3_orfs,sic_chain_l3) WORK_HOME=$(L3_DIR)/views_routed/work \
+	    VIEW_LEVEL=sic_chain_l3 VIEW_CORNER=$$corner VIEWS_DIR=$(L3_ROUTED_VIEWS) \
+	    VIEW_ODB=$(l3_part_final)/6_final.odb VIEW_SPEF=$(l3_part_final)/6_final.spef \
+	    VIEW_SDC=constraints/sic_chain/flow.sdc RUN_SCRIPT=l3/flop_insertion.tcl RUN_LOG_NAME_STEM=insertion_$$corner run > /dev/null; \
+	done
 	ls -l $(l3_routed_views)
+	cat $(L3_ROUTED_VIEWS)/sic_chain_l3_insertion.txt
 
 # ----------------------------------------------------------------------------
 # Top
@@ -51,7 +89,7 @@ $(l3_routed_views) &: $(l3_part_eco)/6_final.odb flow/common/views.tcl
 # partition's views, from synthesis to the final database, and its hold and
 # slew repair as the variant full_eco, with the base top's scripts.
 l3_top_full = $(call l3_orfs,melfi_sic_l3) FLOW_VARIANT=full PARTITION_VIEWS=$(abspath $(L3_ROUTED_VIEWS)) \
-	ADDITIONAL_GDS=$(abspath $(l3_part_eco))/6_final.gds
+	ADDITIONAL_GDS=$(abspath $(l3_part_final))/6_final.gds
 l3_top_full_results = $(L3_DIR)/melfi_sic_l3/results/asap7/melfi_sic_l3/full
 l3_top_eco          = $(L3_DIR)/melfi_sic_l3/results/asap7/melfi_sic_l3/full_eco
 l3_top_eco_rp       = $(L3_DIR)/melfi_sic_l3/reports/asap7/melfi_sic_l3/full_eco
@@ -91,7 +129,7 @@ $(l3_top_eco)/6_final.odb: $(l3_top_full_results)/6_final.odb flow/melfi_sic/eco
 # Sign-off
 # ----------------------------------------------------------------------------
 .PHONY: sic_chain_l3-signoff melfi_sic_l3-signoff
-sic_chain_l3-signoff: $(l3_part_eco)/6_final.odb
+sic_chain_l3-signoff: $(l3_part_final)/6_final.odb
 	signoff run signoff/sic_chain_l3.toml -j $(THREADS) --out $(L3_DIR)/signoff/sic_chain_l3
 
 melfi_sic_l3-signoff: $(l3_top_eco)/6_final.odb
@@ -104,15 +142,15 @@ melfi_sic_l3-signoff: $(l3_top_eco)/6_final.odb
 # the routed netlists
 .PHONY: l3-routed-checks
 l3-routed-checks:
-	ODB=$(l3_top_eco)/6_final.odb PARTITION_ODB=$(l3_part_eco)/6_final.odb LIMIT=25 \
+	ODB=$(l3_top_eco)/6_final.odb PARTITION_ODB=$(l3_part_final)/6_final.odb LIMIT=25 \
 	  $(openroad) scripts/slvt_share.tcl
 	$(MAKE) --no-print-directory melfi_sic_l3-channel-widths L3_CHANNEL_ODB=$(l3_top_eco)/6_final.odb
-	$(MAKE) --no-print-directory l3-spares-report LEVEL=sic_chain_l3 L3_SPARES_ODB=$(l3_part_eco)/6_final.odb
+	$(MAKE) --no-print-directory l3-spares-report LEVEL=sic_chain_l3 L3_SPARES_ODB=$(l3_part_final)/6_final.odb
 	$(MAKE) --no-print-directory l3-spares-report LEVEL=melfi_sic_l3 L3_SPARES_ODB=$(l3_top_eco)/6_final.odb
 	$(MAKE) --no-print-directory scan-shift SCAN_SHIFT_DIR=$(L3_DIR)/scan_shift_routed SCAN_SHIFT_TOP=melfi_sic_l3 \
-	  SCAN_SHIFT_PARTITION=sic_chain_l3 TOP_NETLIST=$(l3_top_eco)/6_final.v PARTITION_NETLIST=$(l3_part_eco)/6_final.v
+	  SCAN_SHIFT_PARTITION=sic_chain_l3 TOP_NETLIST=$(l3_top_eco)/6_final.v PARTITION_NETLIST=$(l3_part_final)/6_final.v
 	grep -E '^[0-9]+ ' $(L3_DIR)/scan_shift_routed/run/scan_shift.log
-	LEVEL=sic_chain_l3 ODB=$(l3_part_eco)/6_final.odb CONFIG=flow/sic_chain_l3/config.mk $(openroad) scripts/check_floorplan.tcl
+	LEVEL=sic_chain_l3 ODB=$(l3_part_final)/6_final.odb CONFIG=flow/sic_chain_l3/config.mk $(openroad) scripts/check_floorplan.tcl
 
 # ----------------------------------------------------------------------------
 # Flat timing
@@ -171,9 +209,9 @@ melfi_sic_l3-clocks: $(l3_top_eco)/6_final.odb
 
 # Pictures of both routed levels for the documents, in doc/images
 .PHONY: l3-routed-images
-l3-routed-images: $(l3_part_eco)/6_final.odb $(l3_top_eco)/6_final.odb
+l3-routed-images: $(l3_part_final)/6_final.odb $(l3_top_eco)/6_final.odb
 	mkdir -p $(L3_DIR)/images
-	QT_QPA_PLATFORM=offscreen ODB=$(l3_part_eco)/6_final.odb IMAGE=$(L3_DIR)/images/sic_chain_l3_routed.png \
+	QT_QPA_PLATFORM=offscreen ODB=$(l3_part_final)/6_final.odb IMAGE=$(L3_DIR)/images/sic_chain_l3_routed.png \
 	  $(openroad) flow/common/image.tcl
 	QT_QPA_PLATFORM=offscreen ODB=$(l3_top_eco)/6_final.odb IMAGE=$(L3_DIR)/images/melfi_sic_l3_routed.png \
 	  $(openroad) flow/common/image.tcl
@@ -189,11 +227,11 @@ L3_PART_HANDOFF := $(L3_DIR)/handoff/sic_chain_l3
 l3_part_sdc      = $(foreach mode,$(MODES),$(foreach corner,$(HANDOFF_CORNERS),$(L3_PART_HANDOFF)/sic_chain_l3_$(mode)_$(corner).sdc))
 
 .PHONY: l3-partition-budgets l3-flat-budgets
-$(l3_part_sdc) &: $(l3_part_eco)/6_final.odb flow/common/mode_sdc.tcl
+$(l3_part_sdc) &: $(l3_part_final)/6_final.odb flow/common/mode_sdc.tcl
 	mkdir -p $(L3_PART_HANDOFF)
 	for mode in $(MODES); do \
 	  for corner in $(HANDOFF_CORNERS); do \
-	    $(call l3_orfs,sic_chain_l3) FLOW_VARIANT=eco MODE=$$mode CORNER=$$corner FINAL_DIR=$(abspath $(l3_part_eco)) \
+	    $(call l3_orfs,sic_chain_l3) FLOW_VARIANT=eco_repair MODE=$$mode CORNER=$$corner FINAL_DIR=$(abspath $(l3_part_final)) \
 	      HANDOFF_SDC=$(abspath $(L3_PART_HANDOFF))/sic_chain_l3_$${mode}_$$corner.sdc \
 	      RUN_SCRIPT=flow/common/mode_sdc.tcl RUN_LOG_NAME_STEM=handoff_sdc_$${mode}_$$corner run > /dev/null; \
 	  done; \

@@ -69,12 +69,13 @@ sic_chain_l3-final: sic_chain_l3-route
 # placement. Their figures rest on estimated parasitics. Without the tree
 # the model counts the unbuffered clock net into every arc (2.4 ns).
 L3_VIEWS        := $(L3_DIR)/views/sic_chain_l3
-l3_partition_views = $(L3_VIEWS)/sic_chain_l3.lef $(foreach corner,$(VIEW_CORNERS),$(L3_VIEWS)/sic_chain_l3_$(corner).lib)
+l3_partition_views = $(L3_VIEWS)/sic_chain_l3.lef $(foreach corner,$(VIEW_CORNERS),$(L3_VIEWS)/sic_chain_l3_$(corner).lib) \
+                     $(L3_VIEWS)/sic_chain_l3_insertion.txt
 
 .PHONY: sic_chain_l3-views
 sic_chain_l3-views: $(l3_partition_views)
 
-$(l3_partition_views) &: $(call l3_results,sic_chain_l3)/4_cts.odb l3/placed_views.tcl flow/common/views.tcl
+$(l3_partition_views) &: $(call l3_results,sic_chain_l3)/4_cts.odb l3/placed_views.tcl flow/common/views.tcl l3/flop_insertion.tcl
 	mkdir -p $(L3_VIEWS)
 	for corner in $(VIEW_CORNERS); do \
 	  $(call l3_orfs,sic_chain_l3) WORK_HOME=$(L3_DIR)/views/work \
@@ -83,7 +84,15 @@ $(l3_partition_views) &: $(call l3_results,sic_chain_l3)/4_cts.odb l3/placed_vie
 	    VIEW_SDC=constraints/sic_chain/flow.sdc VIEW_LIBS_$$corner= \
 	    RUN_SCRIPT=l3/placed_views.tcl RUN_LOG_NAME_STEM=views_$$corner run > /dev/null; \
 	done
+	rm -f $(L3_VIEWS)/sic_chain_l3_insertion.txt
+	for corner in SS FF; do \
+	  $(call l3_orfs,sic_chain_l3) WORK_HOME=$(L3_DIR)/views/work \
+	    VIEW_LEVEL=sic_chain_l3 VIEW_CORNER=$$corner VIEWS_DIR=$(L3_VIEWS) \
+	    VIEW_ODB=$(call l3_results,sic_chain_l3)/4_cts.odb VIEW_SPEF=none \
+	    VIEW_SDC=constraints/sic_chain/flow.sdc RUN_SCRIPT=l3/flop_insertion.tcl RUN_LOG_NAME_STEM=insertion_$$corner run > /dev/null; \
+	done
 	ls -l $(l3_partition_views)
+	cat $(L3_VIEWS)/sic_chain_l3_insertion.txt
 
 include l3/bench.mk
 

@@ -17,6 +17,6 @@ gds   = "build/l3/melfi_sic_l3/results/asap7/melfi_sic_l3/full_eco/6_final.gds"
 [[macro]]
 name = "sic_chain_l3"
 lef  = "build/l3/views_routed/sic_chain_l3/sic_chain_l3.lef"
-gds  = "build/l3/sic_chain_l3/results/asap7/sic_chain_l3/eco/6_final.gds"
+gds  = "build/l3/sic_chain_l3/results/asap7/sic_chain_l3/eco_repair/6_final.gds"
 lib  = { slow = "build/l3/views_routed/sic_chain_l3/sic_chain_l3_SS.lib", typical = "build/l3/views_routed/sic_chain_l3/sic_chain_l3_TT.lib", fast = "build/l3/views_routed/sic_chain_l3/sic_chain_l3_FF.lib" }
 report = "build/l3/signoff/sic_chain_l3/report.json"

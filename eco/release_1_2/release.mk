@@ -32,6 +32,12 @@ R12_BENCH = RTL_DIR=$(R12_SRC)/rtl BENCH_DIR=$(R12_DIR)/bench \
 r12-bench: $(R12_SRC)/patched
 	$(MAKE) --no-print-directory bench $(R12_BENCH)
 
+# The top's function checks of release 1.2 (lock, design, bench, mutants and
+# coverage), which CI ran until the derivative's coverage took its place
+.PHONY: r12-function
+r12-function: $(R12_SRC)/patched
+	signoff run signoff/melfi_sic_1_2.toml --only lock,design,bench,mutants,coverage
+
 # ----------------------------------------------------------------------------
 # Flow calls
 # ----------------------------------------------------------------------------

@@ -88,7 +88,7 @@ export DETAIL_PLACEMENT_ARGS = -max_displacement {500 600}
 # Clock tree
 # ----------------------------------------------------------------------------
 export PRE_CTS_TCL         = $(BASE_DIR)/clock.tcl
-export POST_CTS_TCL        = $(BASE_DIR)/clock_repair.tcl
+export POST_CTS_TCL        = $(LEVEL_DIR)/clock_repair.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_BUF_LIST        = BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
 export HOLD_SLACK_MARGIN   = 10

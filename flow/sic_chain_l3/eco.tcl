@@ -1,0 +1,106 @@
+# ----------------------------------------------------------------------------
+# eco.tcl  Hold and slew repair of the routed partition
+# ----------------------------------------------------------------------------
+# A repair step runs once for each mode with the slow and fast corners
+# loaded, on the routed parasitics and the mode's sign-off constraints.
+# The route step then routes the changed nets once for all modes.
+
+source $::env(SCRIPTS_DIR)/util.tcl
+source $::env(FLOW_LIBRARY)/signoff_view.tcl
+
+set input  $::env(ECO_INPUT)
+set output $::env(ECO_OUTPUT)
+file mkdir [file dirname $output]
+
+# ----------------------------------------------------------------------------
+# Route step
+# ----------------------------------------------------------------------------
+if {$::env(ECO_STEP) eq "route"} {
+  read_db $input
+  source $::env(FASTROUTE_TCL)
+  global_route -allow_congestion
+  detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1
+  filler_placement $::env(FILL_CELLS)
+  global_connect
+  check_placement
+  write_db $output
+  exit
+}
+
+# ----------------------------------------------------------------------------
+# Repair step
+# ----------------------------------------------------------------------------
+set mode $::env(ECO_MODE)
+define_corners SS FF
+foreach corner {SS FF} {
+  foreach lib [corner_libraries $corner] {
+    read_liberty -corner $corner $lib
+  }
+}
+read_db $input
+foreach corner {SS FF} {
+  read_spef -corner $corner $::env(ECO_SPEF)
+}
+read_mode_constraints sic_chain_l3 $mode
+
+# Memory inputs
+# As in the flow's constraints, repair sees 40 ps more setup uncertainty at
+# the memories' clock pins, so that a hold buffer never takes the memory
+# paths under the specification's 40 ps. The pin's hold uncertainty is set
+# with it, since a pin's own uncertainty replaces the clock's.
+set memory_clocks [get_pins {u_history.u_ram/clk u_taps.u_ram/clk}]
+set_clock_uncertainty -setup 65 $memory_clocks
+set_clock_uncertainty -hold 8 $memory_clocks
+
+# Margins
+# Flat timing reads hold inside a partition 4 to 6 ps worse than the
+# partition alone, so hold is repaired to 8 ps. Slew is repaired to 10%
+# under its limit.
+set hold_margin 8.0
+set slew_margin 10
+
+set block   [ord::get_db_block]
+set dbu     [$block getDefUnits]
+set masters {}
+foreach inst [$block getInsts] {
+  dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+set_dont_use $::env(DONT_USE_CELLS)
+remove_fillers
+repair_design -slew_margin $slew_margin -cap_margin $slew_margin
+repair_timing -hold -hold_margin $hold_margin -setup_margin 0
+
+# Cells already placed are locked, so that only the new and resized cells
+# move in legalization.
+set changed {}
+set locked  {}
+set added_area 0.0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} {
+    lappend changed $inst
+    if {![dict exists $masters $name]} {
+      set master [$inst getMaster]
+      set added_area [expr {$added_area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+    }
+  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+puts [format "ECO %s: %d cells added or resized, %.2f um2 added" $mode [llength $changed] $added_area]
+
+# The wires of every net on a changed cell are taken off for the route step.
+foreach inst $changed {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+}
+write_db $output
