@@ -6,8 +6,7 @@
 # Partition
 # ----------------------------------------------------------------------------
 # Threshold swaps on the routed partition, as in the base, in the flow
-# variant eco, whose database, parasitics and GDS serve the views, the top
-# and sign-off
+# variant eco. Its timing is judged after the repair that follows.
 l3_part_eco    = $(L3_DIR)/sic_chain_l3/results/asap7/sic_chain_l3/eco
 l3_part_eco_rp = $(L3_DIR)/sic_chain_l3/reports/asap7/sic_chain_l3/eco
 
@@ -23,7 +22,6 @@ $(l3_part_eco)/6_final.odb: $(call l3_results,sic_chain_l3)/6_final.odb flow/sic
 	$(call l3_orfs,sic_chain_l3) FLOW_VARIANT=eco ECO_SOURCE=$(abspath $(call l3_results,sic_chain_l3)) \
 	  RUN_SCRIPT=flow/sic_chain/eco.tcl RUN_LOG_NAME_STEM=eco run
 	$(call l3_orfs,sic_chain_l3) FLOW_VARIANT=eco do-6_report do-gds
-	$(call eco_timing,sic_chain_l3,$(l3_part_eco),$(l3_part_eco_rp),$(call l3_orfs,sic_chain_l3),eco)
 
 # Hold and slew repair of the swapped partition on each mode's sign-off
 # constraints, in the flow variant eco_repair, whose database serves the
@@ -49,7 +47,7 @@ $(l3_part_final)/6_final.odb: $(l3_part_eco)/6_final.odb flow/sic_chain_l3/eco.t
 	$(call l3_orfs,sic_chain_l3) FLOW_VARIANT=eco_repair ECO_STEP=route ECO_INPUT=$$input \
 	  ECO_OUTPUT=$(abspath $(l3_part_final))/6_1_fill.odb \
 	  RUN_SCRIPT=flow/sic_chain_l3/eco.tcl RUN_LOG_NAME_STEM=eco_route run > /dev/null
-	cp $(l3_part_eco)/6_final.sdc $(l3_part_final)/6_1_fill.sdc
+	cp $(l3_part_eco)/6_1_fill.sdc $(l3_part_final)/6_1_fill.sdc
 	grep -h "^ECO " $(L3_DIR)/sic_chain_l3/logs/asap7/sic_chain_l3/eco_repair/eco_*.log
 	$(call l3_orfs,sic_chain_l3) FLOW_VARIANT=eco_repair do-6_report do-gds
 	$(call eco_timing,sic_chain_l3,$(l3_part_final),$(l3_part_final_rp),$(call l3_orfs,sic_chain_l3),eco_repair)
@@ -128,12 +126,13 @@ $(l3_top_eco)/6_final.odb: $(l3_top_full_results)/6_final.odb flow/melfi_sic/eco
 # ----------------------------------------------------------------------------
 # Sign-off
 # ----------------------------------------------------------------------------
+# L3_SIGNOFF_ARGS takes --record or --release.
 .PHONY: sic_chain_l3-signoff melfi_sic_l3-signoff
 sic_chain_l3-signoff: $(l3_part_final)/6_final.odb
-	signoff run signoff/sic_chain_l3.toml -j $(THREADS) --out $(L3_DIR)/signoff/sic_chain_l3
+	signoff run signoff/sic_chain_l3.toml -j $(THREADS) --out $(L3_DIR)/signoff/sic_chain_l3 $(L3_SIGNOFF_ARGS)
 
 melfi_sic_l3-signoff: $(l3_top_eco)/6_final.odb
-	signoff run signoff/melfi_sic_l3.toml -j $(THREADS) --out $(L3_DIR)/signoff/melfi_sic_l3
+	signoff run signoff/melfi_sic_l3.toml -j $(THREADS) --out $(L3_DIR)/signoff/melfi_sic_l3 $(L3_SIGNOFF_ARGS)
 
 # ----------------------------------------------------------------------------
 # Own checks on the routed levels

@@ -92,3 +92,9 @@ export POST_CTS_TCL        = $(LEVEL_DIR)/clock_repair.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_BUF_LIST        = BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
 export HOLD_SLACK_MARGIN   = 10
+
+# With the column registers on the partitions' mean flop arrival, the far
+# pair's scan outputs reach the south edge with little to spare, and one
+# repaired to 1.0 ps on global-route parasitics read -7.0 ps once routed.
+# Repair before routing keeps 20 ps of setup margin.
+export SETUP_SLACK_MARGIN  = 20
