@@ -6,7 +6,7 @@ design  = "designs/melfi_sic_l3.json"
 patience = 4
 
 [files]
-synth = "build/l3/melfi_sic_l3/results/asap7/melfi_sic_l3/base/1_2_yosys.v"
+synth = "build/l3/melfi_sic_l3/results/asap7/melfi_sic_l3/full/1_2_yosys.v"
 odb   = "build/l3/melfi_sic_l3/results/asap7/melfi_sic_l3/full_eco/6_final.odb"
 gds   = "build/l3/melfi_sic_l3/results/asap7/melfi_sic_l3/full_eco/6_final.gds"
 

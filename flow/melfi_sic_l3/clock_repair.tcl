@@ -26,12 +26,13 @@ proc clock_buffer {master name input x y} {
 # Partition trunk
 # ----------------------------------------------------------------------------
 # clk enters at the west end of the spine, where a root buffer drives the
-# trunk to the middle of the spine. The trunk splits into two equal
-# branches, one to each pair, and each branch buffer sits midway between
-# its pair's north and south clock pins.
+# trunk. The trunk splits into two equal branches, one to each pair, and
+# each branch buffer sits midway between its pair's north and south clock
+# pins. The trunk buffer sits midway between the two branch buffers, which
+# the die's middle is not: there the east pair's pins were clocked 19 ps
+# after the west pair's once routed.
 set clk_pin   [[$block findBTerm clk] getBBox]
 set spine_y   [um [expr {([$clk_pin yMin] + [$clk_pin yMax]) / 2}]]
-set die_x     [um [[$block getDieArea] xMax]]
 set pair_x    [dict create]
 foreach {name side row orientation} $::partitions {
   lassign [[[$block findInst $name] findITerm clk] getAvgXY] found x y
@@ -39,13 +40,16 @@ foreach {name side row orientation} $::partitions {
 }
 puts "Clock: partition pins at x [dict get $pair_x west] (west) and [dict get $pair_x east] (east)"
 
-set head_x  [expr {[um [[$block getCoreArea] xMin]] + 2.0}]
-set root    [clock_buffer $trunk_master clk_root $clk_net $head_x $spine_y]
-set trunk   [clock_buffer $trunk_master clk_trunk $root [expr {$die_x / 2}] $spine_y]
 foreach side {west east} {
   set xs [dict get $pair_x $side]
-  set branch_x [expr {([lindex $xs 0] + [lindex $xs 1]) / 2}]
-  set branch($side) [clock_buffer $trunk_master clk_branch_$side $trunk $branch_x $spine_y]
+  set branch_x($side) [expr {([lindex $xs 0] + [lindex $xs 1]) / 2}]
+}
+set head_x  [expr {[um [[$block getCoreArea] xMin]] + 2.0}]
+set trunk_x [expr {($branch_x(west) + $branch_x(east)) / 2}]
+set root    [clock_buffer $trunk_master clk_root $clk_net $head_x $spine_y]
+set trunk   [clock_buffer $trunk_master clk_trunk $root $trunk_x $spine_y]
+foreach side {west east} {
+  set branch($side) [clock_buffer $trunk_master clk_branch_$side $trunk $branch_x($side) $spine_y]
 }
 foreach {name side row orientation} $::partitions {
   [[$block findInst $name] findITerm clk] connect $branch($side)
@@ -57,11 +61,14 @@ foreach {name side row orientation} $::partitions {
 # The column registers exchange the partitions' ports, and the partition
 # budgets count from each copy's mean flop arrival: the pin's arrival plus
 # the partition's mean insertion, which its views step writes beside the
-# views. Buffers go in one at a time at the head of the register tree, and
-# the count that brings the column registers' mean arrival at SS closest
-# to that stands. Both sides are measured again after each buffer, because
-# each one takes the tree's head loads off the clock input and so also
-# speeds up the trunk.
+# views. Buffers go in one at a time at the head of the register tree until
+# the column registers' mean arrival at SS reaches that. Both sides are
+# measured again after each buffer, because each one takes the tree's head
+# loads off the clock input and so also speeds up the trunk. The count
+# nearest the target put the routed column registers 35 ps ahead of the
+# copies' flops at SS, which left input hold at the top's budget, because
+# these estimates read the register tree 18 ps slow and the trunk 10 ps
+# fast against the routed extraction.
 source /opt/signoff/sdc.tcl
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
@@ -103,30 +110,14 @@ while {$gap > 0} {
   if {$delays == 20} {
     error "the column registers stay [format %.1f $gap] ps short of the partitions' flops after 20 delay buffers"
   }
-  set previous $tree_input
   set tree_input [clock_buffer $delay_master clk_delay_$delays $tree_input $head_x $spine_y]
   foreach iterm $head_loads {
     $iterm disconnect
     $iterm connect $tree_input
   }
-  estimate_parasitics -placement
-  set next [expr {[partition_flops] - [column_registers]}]
-
-  # A buffer that overshoots by more than the gap before it comes out again.
-  if {$next < 0 && -$next > $gap} {
-    foreach iterm $head_loads {
-      $iterm disconnect
-      $iterm connect $previous
-    }
-    odb::dbInst_destroy [$block findInst clk_delay_$delays]
-    odb::dbNet_destroy $tree_input
-    set tree_input $previous
-    estimate_parasitics -placement
-    set gap [expr {[partition_flops] - [column_registers]}]
-    break
-  }
   incr delays
-  set gap $next
+  estimate_parasitics -placement
+  set gap [expr {[partition_flops] - [column_registers]}]
 }
 puts [format "Clock: partitions' flops at %.1f ps (mean insertion %.1f ps), column registers at %.1f ps after %d delay buffers" \
   [partition_flops] $::insertion [column_registers] $delays]
