@@ -62,13 +62,18 @@ foreach {name side row orientation} $::partitions {
 # budgets count from each copy's mean flop arrival: the pin's arrival plus
 # the partition's mean insertion, which its views step writes beside the
 # views. Buffers go in one at a time at the head of the register tree until
-# the column registers' mean arrival at SS reaches that. Both sides are
-# measured again after each buffer, because each one takes the tree's head
-# loads off the clock input and so also speeds up the trunk. The count
-# nearest the target put the routed column registers 35 ps ahead of the
-# copies' flops at SS, which left input hold at the top's budget, because
-# these estimates read the register tree 18 ps slow and the trunk 10 ps
-# fast against the routed extraction.
+# the column registers' mean arrival at SS comes within a lead of that.
+# Both sides are measured again after each buffer, because each one takes
+# the tree's head loads off the clock input and so also speeds up the
+# trunk.
+#
+# Input hold bounds how early the column registers may be clocked, and
+# output hold how late. Routed passes with the column registers 33 ps ahead
+# of the copies' flops and 6 ps behind them at FF each missed one side, and
+# the window between lies about 42 ps ahead to 5 ps ahead at FF, or 85 to
+# 13 ps ahead at SS. A lead of 40 ps at SS on these estimates routes near
+# its middle.
+set lead 40.0
 source /opt/signoff/sdc.tcl
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
@@ -105,7 +110,7 @@ set head_loads [lmap iterm [$clk_net getITerms] {
 }]
 set delays 0
 set tree_input $clk_net
-set gap [expr {[partition_flops] - [column_registers]}]
+set gap [expr {[partition_flops] - $lead - [column_registers]}]
 while {$gap > 0} {
   if {$delays == 20} {
     error "the column registers stay [format %.1f $gap] ps short of the partitions' flops after 20 delay buffers"
@@ -117,10 +122,10 @@ while {$gap > 0} {
   }
   incr delays
   estimate_parasitics -placement
-  set gap [expr {[partition_flops] - [column_registers]}]
+  set gap [expr {[partition_flops] - $lead - [column_registers]}]
 }
-puts [format "Clock: partitions' flops at %.1f ps (mean insertion %.1f ps), column registers at %.1f ps after %d delay buffers" \
-  [partition_flops] $::insertion [column_registers] $delays]
+puts [format "Clock: partitions' flops at %.1f ps (mean insertion %.1f ps), column registers at %.1f ps after %d delay buffers, lead %.1f ps" \
+  [partition_flops] $::insertion [column_registers] $delays $lead]
 
 # ----------------------------------------------------------------------------
 # Repair
