@@ -1270,3 +1270,59 @@ The trial outline of section 13.7 is 0.3% larger and 2.16 um taller, and
 the first full pass ran on it. Both configurations of the derivative hold
 the frozen outline as a die area goal, which the trial outline misses
 until the partition and the top are placed again on the frozen one.
+
+13.10 Closure on the frozen outline
+-----------------------------------
+
+Both levels are placed again on the frozen outline, and each class of
+miss of the first full pass is mended in the stage where it arose. Every
+change lives in the derivative's own hooks, constraints and ECO script, so
+the base flow and releases 1.0 to 1.3 are unchanged.
+
+The memories' hold misses at FF came from the flow constraints. The setup
+uncertainty of 65 ps that the flow sets on both memories' clock pins
+replaces the clock's uncertainty at those pins, and with it the hold
+uncertainty, so every repair before routing saw the memory inputs with no
+hold uncertainty against sign-off's 8 ps. The derivative's flow
+constraints set the 8 ps on the pins again. A routed repair stage then runs
+once for each mode on the mode's sign-off constraints, with both pin
+uncertainties in force, to 8 ps of hold at FF, because flat timing reads
+hold inside a partition 4 to 6 ps worse than the partition alone. It also
+repairs slew to 10% under the limit. The swaps of the base's ECO run
+before it, since they may spend hold down to 2 ps.
+
+The enable net that reached 339 ps of slew once routed had passed repair
+on estimated parasitics at 10% under the limit. Repair before routing now
+keeps 20% of margin in the partition.
+
+The frozen core leaves about 4 um2 under 54%, and the tree added 2 points
+of utilization in the first pass. Of that, 74 um2 were the tree builder's
+dummy loads (607 inverters), and a tree built without them on the same
+placement had the same skew within 1 ps, so the partition's tree is built
+without them. Hold repair after the tree uses the kit's RVT delay cells
+(``HB1xp67`` to ``HB4xp67``, which the platform bars with every ``*xp*``
+cell), freed for that repair alone.
+
+At the top the spine registers were clocked about 70 ps after the
+partitions' flops once routed. The tree stage had balanced them on a target
+taken once, before its delay buffers went in. Each buffer takes the
+register tree's head loads off the clock input, which speeds up the trunk
+to the partitions, so the partition pins ended 39 ps earlier than the
+target assumed. The target was also the view's latest flop, 274.3 ps behind
+the pin, while the partition budgets count from the copies' mean flop
+arrival, 244.8 ps behind it. The derivative's tree stage measures both
+sides again after each delay buffer and balances the column registers,
+which exchange the partitions' ports, against the copies' mean flop
+arrival, which the partition's views step writes beside the views at SS
+and FF. The trunk buffer sits midway between the two branch buffers, since
+at the die's middle the east pair's pins were clocked 19 ps after the west
+pair's.
+
+The partition budgets leave the column registers a window rather than a
+point. Input hold bounds how early they may be clocked and output hold how
+late. A routed pass with the column registers 18 ps behind the copies'
+flops at SS kept 85 ps of input hold there and missed output hold by up to
+12.9 ps, which puts the window at about 67 ps ahead to 5 ps behind at SS,
+and 36 ps ahead to 1 ps behind at FF. The tree stage aims the column
+registers 40 ps ahead at SS on its estimate, which routes near the middle
+(run 35).

@@ -68,11 +68,11 @@ foreach {name side row orientation} $::partitions {
 # trunk.
 #
 # Input hold bounds how early the column registers may be clocked, and
-# output hold how late. Routed passes with the column registers 33 ps ahead
-# of the copies' flops and 6 ps behind them at FF each missed one side, and
-# the window between lies about 42 ps ahead to 5 ps ahead at FF, or 85 to
-# 13 ps ahead at SS. A lead of 40 ps at SS on these estimates routes near
-# its middle.
+# output hold how late. A routed pass with them 18 ps behind the copies'
+# flops at SS kept 85 ps of input hold there and missed output hold by
+# 12.9 ps, which leaves them a window from about 67 ps ahead to 5 ps
+# behind at SS, and 36 ps ahead to 1 ps behind at FF. A lead of 40 ps at
+# SS on these estimates routes near its middle.
 set lead 40.0
 source /opt/signoff/sdc.tcl
 set_propagated_clock [all_clocks]
