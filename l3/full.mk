@@ -84,8 +84,8 @@ $(l3_routed_views) &: $(l3_part_final)/6_final.odb flow/common/views.tcl l3/flop
 # Top
 # ----------------------------------------------------------------------------
 # The full pass of the top runs as the flow variant full on the routed
-# partition's views, from synthesis to the final database, and its hold and
-# slew repair as the variant full_eco, with the base top's scripts.
+# partition's views, from synthesis to the final database, and its clock
+# trim, hold and slew repair as the variant full_eco.
 l3_top_full = $(call l3_orfs,melfi_sic_l3) FLOW_VARIANT=full PARTITION_VIEWS=$(abspath $(L3_ROUTED_VIEWS)) \
 	ADDITIONAL_GDS=$(abspath $(l3_part_final))/6_final.gds
 l3_top_full_results = $(L3_DIR)/melfi_sic_l3/results/asap7/melfi_sic_l3/full
@@ -104,20 +104,23 @@ melfi_sic_l3-full-final: melfi_sic_l3-full-cts
 
 melfi_sic_l3-eco: $(l3_top_eco)/6_final.odb
 
-$(l3_top_eco)/6_final.odb: $(l3_top_full_results)/6_final.odb flow/melfi_sic/eco.tcl flow/common/signoff_view.tcl \
+$(l3_top_eco)/6_final.odb: $(l3_top_full_results)/6_final.odb flow/melfi_sic_l3/eco.tcl flow/common/signoff_view.tcl \
                            flow/common/eco_timing.tcl $(ECO_LIBS)
 	rm -rf $(l3_top_eco)
 	mkdir -p $(l3_top_eco)/steps
-	input=$(abspath $(l3_top_full_results))/6_final.odb; \
+	$(l3_top_full) FLOW_VARIANT=full_eco ECO_STEP=clock ECO_INPUT=$(abspath $(l3_top_full_results))/6_final.odb \
+	  ECO_SPEF=$(abspath $(l3_top_full_results))/6_final.spef ECO_OUTPUT=$(abspath $(l3_top_eco))/steps/clock.odb \
+	  RUN_SCRIPT=flow/melfi_sic_l3/eco.tcl RUN_LOG_NAME_STEM=eco_clock run > /dev/null
+	input=$(abspath $(l3_top_eco))/steps/clock.odb; \
 	for mode in $(MODES); do \
 	  $(l3_top_full) FLOW_VARIANT=full_eco ECO_STEP=repair ECO_MODE=$$mode \
 	    ECO_INPUT=$$input ECO_SPEF=$(abspath $(l3_top_full_results))/6_final.spef \
 	    ECO_OUTPUT=$(abspath $(l3_top_eco))/steps/$$mode.odb \
-	    RUN_SCRIPT=flow/melfi_sic/eco.tcl RUN_LOG_NAME_STEM=eco_$$mode run > /dev/null; \
+	    RUN_SCRIPT=flow/melfi_sic_l3/eco.tcl RUN_LOG_NAME_STEM=eco_$$mode run > /dev/null; \
 	  input=$(abspath $(l3_top_eco))/steps/$$mode.odb; \
 	done; \
 	$(l3_top_full) FLOW_VARIANT=full_eco ECO_STEP=route ECO_INPUT=$$input ECO_OUTPUT=$(abspath $(l3_top_eco))/6_1_fill.odb \
-	  RUN_SCRIPT=flow/melfi_sic/eco.tcl RUN_LOG_NAME_STEM=eco_route run > /dev/null
+	  RUN_SCRIPT=flow/melfi_sic_l3/eco.tcl RUN_LOG_NAME_STEM=eco_route run > /dev/null
 	cp $(l3_top_full_results)/6_final.sdc $(l3_top_eco)/6_1_fill.sdc
 	grep -h "^ECO " $(L3_DIR)/melfi_sic_l3/logs/asap7/melfi_sic_l3/full_eco/eco_*.log
 	$(l3_top_full) FLOW_VARIANT=full_eco do-6_report do-gds
