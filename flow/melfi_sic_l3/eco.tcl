@@ -78,12 +78,12 @@ if {$::env(ECO_STEP) eq "clock"} {
   lassign [[$block findInst clk_delay_0] getLocation] x y
   for {set index 0} {$index < $count} {incr index} {
     set inst   [odb::dbInst_create $block $master clk_trim_$index]
-    set output [odb::dbNet_create $block clk_trim_${index}_net]
-    $output setSigType CLOCK
+    set trim_net [odb::dbNet_create $block clk_trim_${index}_net]
+    $trim_net setSigType CLOCK
     $head disconnect
     [$inst findITerm A] connect $clk
-    [$inst findITerm Y] connect $output
-    $head connect $output
+    [$inst findITerm Y] connect $trim_net
+    $head connect $trim_net
     $inst setLocation $x $y
     $inst setPlacementStatus PLACED
     set head [$inst findITerm A]
