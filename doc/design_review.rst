@@ -212,3 +212,41 @@ U4    low       The plan put only the derivative's bench and    CI adds the deri
                 about 1.34 times the cells adds about 1,200 s   releases 1.2 and 1.3 moved to their make
                 to the 894 s of the last dry run (run 31)       targets first if needed
 ====  ========  ==============================================  ==============================================  ==========================================
+
+8. Three-Lane Derivative Closure Plan Review
+============================================
+
+The plan to close the three-lane derivative on its frozen outline and
+release it was reviewed once against the requirements, the plan, the
+locked limits and the project after its first full pass (run 34), and the
+plan was fixed before the work began. The IDs below are those of that
+review.
+
+====  ========  ==============================================  ==============================================  ==========================================
+ID    Severity  Failing case                                    Fix or reason                                   Test or run
+====  ========  ==============================================  ==============================================  ==========================================
+V1    high      The frozen core holds 10,574.9 um2 at 54%, and  The routed utilization with every repair cell   The floorplan check on the routed
+                run 34's routed partition already had 10,571    is the gate. The tree's dummy loads (74 um2)    partition in ``make l3-routed-checks``:
+                um2, so the repairs of hold and slew that the   are dropped and hold repair uses delay cells,
+                closure adds could take the routed partition    and each repair's area is counted before
+                over 54% while the placed figure passes         routing. The outline does not grow              53.4% routed against 54% (run 35)
+V2    high      The fixes would land in the base's tree,        Every change is in the derivative's own hooks,  ``make -q`` on releases 1.0 to 1.3 at the
+                repair and ECO scripts and change releases 1.0  constraints and ECO script, or behind a          closure commit (run 35); ``make
+                to 1.3, which are ECOs on release 1.0's         setting whose default leaves the base flow      release-1.3`` in a clean clone with the
+                databases                                       unchanged                                       L3 release
+V3    high      Hold repair on the sign-off constraints alone   The routed repair runs on each mode's sign-off  Memory paths at SS in func and bist on
+                spends the memories' 40 ps setup margin, which  constraints in turn, with the memories' 65 ps   flat timing, and scan hold at FF in
+                lives only in the flow constraints, and a       setup uncertainty of the flow constraints in    sign-off (run 35)
+                functional repair drops the shift paths         force
+V4    medium    The top's configuration named no report for     The macro entry names the report that the       The levels item of ``melfi_sic_l3``
+                its partition macro, so the levels check read   partition's make target writes, as release      (run 35); a clean-clone release run
+                the default folder, which a clean clone lacks   1.3's does
+V5    medium    A clock figure within 10 ps does not make the   The budget check at SS and FF is the gate. The  ``make l3-flat-budgets`` at SS and FF
+                budgets pass: they count from each copy's mean  clock report reads the column registers        (run 35)
+                flop arrival, and the worst path ends in the    against each copy's mean flop arrival, and the
+                far column's registers                          partition's routed repair keeps 8 ps of hold
+====  ========  ==============================================  ==============================================  ==========================================
+
+The review also noted that CI ran the derivative's function checks without
+coverage. CI now runs them with coverage, and release 1.2's top function
+checks moved to ``make r12-function`` (run 36).
