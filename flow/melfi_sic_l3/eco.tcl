@@ -35,9 +35,13 @@ if {$::env(ECO_STEP) eq "route"} {
 # moved the partition pins by 20 ps either way from the tree stage's
 # estimate. On the routed parasitics, delay buffers go in or come out at the
 # head of the register tree's delay chain, where every net is short, until
-# the column registers stand nearest 10 ps ahead of the copies' mean flop
-# arrival at SS. That is the middle of the window that the partition
-# budgets leave them at FF (Melfi-SIC Specification, section 13.10).
+# the column registers stand nearest the copies' mean flop arrival at SS.
+# A buffer moves them about 24 ps at SS and 14 ps at FF, and the routed
+# column registers stand about 16 ps further ahead at FF than at SS, so
+# this puts them near the middle of the window that the partition budgets
+# leave them at FF, the narrower one (Melfi-SIC Specification, section
+# 13.10). With 10 ps of lead at SS they stood 27 ps ahead at SS and 34 ps
+# ahead at FF, 2 ps inside that window.
 if {$::env(ECO_STEP) eq "clock"} {
   foreach lib [corner_libraries SS] {
     read_liberty $lib
@@ -63,7 +67,7 @@ if {$::env(ECO_STEP) eq "clock"} {
   }
   set column [expr {[tcl::mathop::+ {*}$columns] / double([llength $columns])}]
   set step [expr {[get_property [get_pins clk_delay_1/A] arrival_max_rise] - [get_property [get_pins clk_delay_0/A] arrival_max_rise]}]
-  set lead 10.0
+  set lead 0.0
   set count [expr {int(round(($flops - $lead - $column) / $step))}]
   puts [format "ECO clock: column registers %.1f ps, copies' flops %.1f ps, %.1f ps a delay buffer, %+d buffers" \
     $column $flops $step $count]
