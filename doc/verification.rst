@@ -627,6 +627,9 @@ enable high in entry 14 of ``u_chain3``. The window's clock gate opens only
 on a clear or a shift, so the change acts only in ``test_mode``, where the
 residual is not specified, and the reset that follows clears the window.
 No test within the specification can see it, and it is listed as a miss.
+The closure on the frozen outline gave the same counts at both levels
+(run 35): 28 of 30 in the partition, 29 of 30 at the top, with this
+survivor.
 Coverage is 100% of lines and branches at both levels, with release 1.3's
 three exclusions, which hold for the derivative because it changes neither
 ``sic_chain_regs`` nor ``sic_sram_256x64`` nor the register file's access

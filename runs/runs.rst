@@ -127,4 +127,18 @@ No.  Level      Commit        Stage             WNS      TNS       Hold         
      _l3        development   sign-off OPEN
                 build         (levels, die
                               area)
+35   sic_chain  191016c to    frozen outline,   +9.8     0         +7.9 FF        0         0              10,456     35_l3_closure
+     _l3        4fda97c,      route, ECO,
+                development   sign-off PASS,
+                build         also --release
+35   melfi_sic  4fda97c to    six top passes,   +73.8    0         +3.5 FF scan   0         0              879        35_l3_closure
+     _l3        8b2eefa,      clock trim ECO,
+                development   sign-off PASS,
+                build         flat timing
+                              PASS, budgets
+                              open
+36   both L3    fdcd2e9       CI dry run on a   -        -         -              -         -              -          35_l3_closure
+                              loaded machine,
+                              18 steps pass in
+                              1,341 s
 ===  =========  ============  ================  =======  ========  =============  ========  =============  =========  ======================

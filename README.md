@@ -18,7 +18,7 @@ implemented from the RTL beside them.
 
 ## Status
 
-### Melfi-SIC L3, the three-lane derivative (routed once, not signed off)
+### Melfi-SIC L3, the three-lane derivative (closure on the frozen outline)
 
 The next chip needs a version for a radio unit whose leakage paths spread
 over more than ten samples. Melfi-SIC L3 is release 1.3's function at
@@ -32,58 +32,63 @@ unchanged.
   LANES = 3, REVISION on tie pairs) and `l3/02_lane_product.patch`, which
   completes each lane's complex product in the lane, so that the lane
   merge stays one 3:2 level inside its cycle and each partition loses 186
-  flops, which the scan chains need.
-- The RTL froze with these patches (a39ae48, and the bench's patch at
-  dac5050). The outline was derived from the first routed partition:
-  142.722 x 141.48 um and a die of 298.512 x 305.37 um, held as die area
-  goals (Specification, section 13.9).
-- Both levels went through one full pass on the trial outline of 140.94 x
-  143.64 um (run 34): placement with spares, trees, routing with no
-  violation, the base's ECOs and `signoff run`. The top's own layout passes
-  every group. The partition misses hold at FF by 8.1 ps on four history
-  memory inputs and slew by up to 18.6 ps on one enable net, and both
-  levels miss the frozen outline's die area goal, which the trial outline
-  is larger than. These stand in `signoff/pending`. No level is signed off.
+  flops, which the scan chains need. The RTL froze with these patches
+  (a39ae48, and the bench's patch at dac5050).
+- Both levels were built again on the frozen outline, 142.722 x 141.48 um
+  for the partition and 298.512 x 305.37 um for the die (run 35), with the
+  fixes of Specification, section 13.10: the memories' hold uncertainty in
+  the partition's flow constraints, 20% slew margin before routing, a tree
+  without dummy loads and hold repair with delay cells, a routed hold and
+  slew repair of the partition on each mode's sign-off constraints, and at
+  the top a balanced trunk and a clock trim on the routed parasitics that
+  puts the column registers in the window that the partition budgets
+  leave them.
+- `sic_chain_l3` gives SIGNOFF PASS, with and without `--release`.
+  `melfi_sic_l3` gives SIGNOFF PASS (29 groups); its run with
+  `--release` is recorded in run 35. Flat timing passes in every mode and
+  corner. The partition budgets on flat timing miss the partition's part
+  of hold at FF by 0.2 to 1.1 ps on two boundaries, which stands in
+  `signoff/pending` with its cause, so the block is not yet signed off as a
+  whole.
 
-![Routed sic_chain_l3 with both memories at the top corners and the ports along the bottom edge, run 34 database of 92163e2, drawn by make l3-routed-images, which gave the same pixels again after e4b86df](doc/images/sic_chain_l3_routed.png)
+![Routed sic_chain_l3 with both memories at the top corners and the ports along the bottom edge, run 35 database, drawn by make l3-routed-images](doc/images/sic_chain_l3_routed.png)
 
 The table gives each target with its figure and the run and commit that
-made it. Run 34's databases were built at 92163e2, and its own checks ran
-with the scripts committed by e9a26f0. Memory paths, power and IR drop
-rest on the memory's typical-only view and are estimates.
+made it. Memory paths, power and IR drop rest on the memory's typical-only
+view and are estimates.
 
 | Target | Limit | Figure | State | Run, commit |
 |---|---|---|---|---|
 | Partition cells after synthesis (sign-off's size check) | 81,000 | 69,747; top 3,811 of 24,000 | met | 32, a39ae48 |
-| Setup at SS, partition, every mode | 0 ps | +15.1 ps in sign-off | met | 34, 92163e2 |
-| Setup at SS, top, every mode | 0 ps | +105.7 ps in sign-off | met | 34, 92163e2 |
-| Hold at SS and FF, every mode, partition | 0 ps | +17.4 ps at SS, -8.1 ps at FF on 4 memory inputs | open | 34, 92163e2 |
-| Hold at SS and FF, every mode, top | 0 ps | +4.3 ps least | met | 34, 92163e2 |
-| Slew, partition | 320 ps | up to 338.6 ps at FF on 16 pins of one net | open | 34, 92163e2 |
-| Flat timing, SS / TT / FF | 0 ps | setup +15.6 / +176.4 / +219.3 ps; hold +16.8 / +10.4 / -8.0 ps | hold at FF open | 34, 92163e2 |
-| Memory paths with the test logic, on flat timing | 40 ps | 55.2 ps least | met (estimate) | 34, 92163e2 |
-| Partition budgets on flat timing | the partition's budget SDC | setup met; hold of the top's part of outputs down to -51.5 ps against -15 ps | hold open | 34, 92163e2; check at e9a26f0 |
-| Scan chains | 16 of at most 1,600 | 1,598 to 1,600, shifted on the routed netlists | met, 10 flops of room in the block | 34, 92163e2 |
-| Partition utilization | 54% | 53.8% routed on the trial outline | met; frozen outline derived | 34, 92163e2 |
-| Die area | frozen outline | 91,342 um2 against 91,157 um2 | open until the next pass | 34, 92163e2 |
-| Channel between the partitions | at most 12 um | 10.788 um | met | 34, 92163e2 |
-| SLVT share of the block | at most 25% | 14.0% of 292,102 cells | met | 34, 92163e2 |
-| Static IR drop, partition / top | 1% / 2% | 0.41% / 1.21% | met (estimate) | 34, 92163e2 |
-| Spares, every standard cell within 25 um of a cluster | 25 um | 22.1 um partition, 21.4 um spine | met | 34, 92163e2 |
-| BIST of all eight memories | under 4,000 cycles | 3,596 cycles, pass or fail a memory and passed | met | 34, 92163e2 |
-| Latency, throughput | 24 cycles, 10 cycles a sample | 23, 10.00 | met | 34, 92163e2 |
-| Bench, coverage, mutants | 12 runs; release 1.0's bars | 12 of 12; 100% of lines and branches; 29 of 30 top, 28 of 30 partition | met; one control-logic miss at the top | 34, 92163e2 |
-| Sign-off | SIGNOFF PASS | `sic_chain_l3` OPEN (hold, slew, die area, all pending), `melfi_sic_l3` OPEN (the partition's verdict, die area) | open | 34, 92163e2; second runs after 5ebbfd7 |
+| Setup at SS, partition, every mode | 0 ps | +9.8 ps in sign-off | met | 35, 4fda97c |
+| Hold at SS and FF, every mode, partition | 0 ps | +20.5 ps at SS, +7.9 ps at FF | met | 35, 4fda97c |
+| Slew and capacitance, partition | the kit's | 296.5 ps worst against 320 ps | met | 35, 4fda97c |
+| Setup at SS, top, every mode | 0 ps | +73.8 ps in sign-off | met | 35, 8b2eefa |
+| Hold at SS and FF, every mode, top | 0 ps | +22.1 ps at SS, +3.5 ps at FF in `scan` | met | 35, 8b2eefa |
+| Flat timing, SS / TT / FF, every mode | 0 ps | setup +11.4 / +117.6 / +148.5 ps; hold +15.5 / +11.5 / +3.5 ps | met | 35, 8b2eefa |
+| Memory paths with the test logic, on flat timing | 40 ps | 45.8 ps least (history memory outputs) | met (estimate) | 35, 8b2eefa |
+| Partition budgets on flat timing | the partition's budget SDC | every setup budget and every top's part of hold met; the partition's part of hold at FF -0.2 ps on `u_chain2/in_strobe` (0 ps) and 13.9 ps on `reg_ready` of two copies (15 ps) | open, in `signoff/pending` | 35, 8b2eefa |
+| Scan chains | 16 of at most 1,600 | 1,599 to 1,600, shifted on both routed netlists | met, 10 flops of room in the block | 35, 4fda97c |
+| Partition utilization | 54% | 51.7% placed, 53.4% routed with every spare, tree and repair cell | met | 35, 4fda97c |
+| Die area | frozen outline | 20,192 um2 partition, 91,157 um2 top | met | 35, 4fda97c |
+| Channel between the partitions | at most 12 um | 10.782 um | met | 35, 4fda97c |
+| SLVT share of the block | at most 25% | 14.1% of 284,327 cells | met | 35, 4fda97c |
+| Static IR drop, partition / top | 1% / 2% | 0.33% / 1.28% | met (estimate) | 35 |
+| Spares, every standard cell within 25 um of a cluster | 25 um | 22.0 um partition, 21.2 um spine | met | 35, 4fda97c |
+| BIST of all eight memories | under 4,000 cycles | 3,596 cycles, pass or fail a memory and passed | met | 35 |
+| Latency, throughput | 24 cycles, 10 cycles a sample | 23, 10.00 | met | 35 |
+| Bench, coverage, mutants | 12 runs; release 1.0's bars | 12 of 12; 100% of lines and branches; 28 of 30 partition, 29 of 30 top | met; one control-logic miss at the top | 35 |
+| Sign-off | SIGNOFF PASS | `sic_chain_l3` PASS, also with `--release`; `melfi_sic_l3` PASS | met at both levels; the budgets stay open | 35 |
 
-Placement (run 32, ae82d34) met the gate of -41 ps at both levels (-18.9
-ps in the partition, +54.9 ps at the top). The top's sign-off mutants caught 19 of
-20 in the control logic, against release 1.0's 20: the survivor acts only
-in `test_mode`, where the residual is not specified (Verification, section
-12, run 32 at dac5050). CI runs the derivative's function checks, its partition through
-placement and the early check of both levels, 19 steps in 1,125 s (run
-33 at 8f12bab) and 1,127 s (at 19e6701).
-The next pass places both levels on the frozen outline and repairs hold
-and slew on the routed partition.
+The top's sign-off mutants catch 19 of 20 in the control logic. The
+survivor holds the window's shift enable high in one entry and acts only
+in `test_mode`, where the Interface Specification, section 1.3, leaves
+the residual unspecified, so no test within the specification can see it,
+and it is listed as a miss (Verification, section 12). CI runs the
+derivative's function checks with coverage; release 1.2's top function
+checks moved to `make r12-function` (run 36). `make -q` finds the final
+databases of releases 1.0 to 1.3 up to date after every change of this
+run.
 
 ### Release 1.3
 
@@ -393,7 +398,15 @@ KLayout and Tcl 8.6.
 ## Test
 
 The test command is `bash .ci/run`, which installs what is missing and runs
-`make ci`. The main targets are:
+`make ci`. CI runs `signoff run --only lock,design,bench,mutants,coverage`
+on both levels of release 1.0, both of release 1.1, the top of release 1.3
+and both levels of the three-lane derivative; the BIST fault runs, the
+four-state reset check and the model's cases; the partitions of release 1.0
+and of the derivative through placement with the floorplan check; and the
+early check of both levels of the base and of the derivative. Release
+1.2's top function checks moved out of CI to `make r12-function`, because
+release 1.3 carries the same top with its own patches and CI has to stay
+near 20 minutes. The main targets are:
 
 | Target | What it does |
 |---|---|
@@ -418,6 +431,7 @@ The test command is `bash .ci/run`, which installs what is missing and runs
 | `make eco-release` | Runs `signoff --release` on both ECO configurations |
 | `make r12-sources` | Release 1.1's patched sources with the patches of `eco/release_1_2` applied, in `build/release_1_2/src` |
 | `make r12-bench` | The twelve runs of the release 1.2 bench on the release 1.2 RTL |
+| `make r12-function` | Release 1.2's top function checks (`signoff run --only lock,design,bench,mutants,coverage`), which CI no longer runs |
 | `make release-1.2` | Release 1.2: both ECOs, both sign-off configurations with and without the release bars, the own checks, the endpoint comparison with release 1.1 and the hand-off |
 | `make r12-endpoints` | Every endpoint's setup and hold slack of releases 1.1 and 1.2, and those that lost more than 2 ps |
 | `make r12-bad-inputs` | The spare check and the endpoint comparison on inputs that they must reject |
