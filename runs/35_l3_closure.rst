@@ -38,6 +38,23 @@ Delay cells, no dummy loads         1,243       126.9       none      10,452.3
 The skew after the tree was 148.6 ps without the dummy loads and 149.3 ps
 with them.
 
+The misses of run 34 by class, before and after:
+
+========================  =====================================  =====================================  ==============================================
+Class                     Run 34 (trial outline)                 Run 35 (frozen outline)                Fix
+========================  =====================================  =====================================  ==============================================
+Hold at FF, partition     -8.1 ps on 4 history memory inputs     +7.9 ps least, in every mode           8 ps pin hold uncertainty in the flow
+                                                                                                        constraints; routed repair per mode
+Slew, partition           338.6 ps at FF on one 61-load net      296.5 ps worst at SS                   20% slew margin before routing; routed repair
+Die area                  20,245 and 91,342 um2                  20,192 and 91,157 um2                  Both levels placed on the frozen outline
+Utilization, routed       53.8% of the trial core                53.4% of the frozen core               No dummy loads; delay cells for hold
+Flat timing               -8.0 ps hold at FF on 16 endpoints     setup +11.4 ps, hold +3.5 ps least     The partition's hold fixes
+Hold budgets, top's part  down to -51.5 ps against -15 ps        every one met                          Balanced trunk; column registers trimmed on
+                                                                                                        the routed parasitics
+Hold budgets, partition   -0.1 ps on ``u_chain2/in_strobe``      -0.2 ps on ``u_chain2/in_strobe``,     Not yet mended (section 4)
+                                                                 13.9 ps against 15 ps on ``reg_ready``
+========================  =====================================  =====================================  ==============================================
+
 2. Partition
 ============
 
@@ -227,10 +244,16 @@ part of hold at FF on two boundaries, by 0.2 ps and by up to 1.1 ps::
 
 The partition's routed repair keeps 8 ps of hold on its own sign-off
 constraints, whose output hold asks 0 ps at the pin, while the budget asks
-15 ps of the partition's part on an output. The fix is to repair the
-partition's boundary hold to its budget constraints, which changes the
-partition and so the top after it, and it was not run. The row stands in
-``signoff/pending`` with the three attempts on the budgets made here.
+15 ps of the partition's part on an output. A trial of the repair step in
+``func`` with the budget's 15 ps as an output minimum delay, and 5 ps more
+on the inputs, on the swapped partition, added one hold cell more than
+before (15 against 14) and was not taken further. The partition alone reads
+``reg_ready``'s output hold at +44.3 ps at FF, and +29.3 ps with the 15 ps
+asked, while the budget check counts the partition's part from the
+copy's late mean flop arrival to the pin's earliest data, so the clock
+path's early and late derates (about 140 ps of tree) sit in it. The next
+attempt repairs against that count, and it changes the partition and so the
+top after it. The row stands in ``signoff/pending``.
 
 5. Own Checks
 =============
@@ -277,7 +300,7 @@ Every change of this run is in the derivative's own files, except
 clone of 750de25 on the build folder of releases 1.0 to 1.3 (run 31),
 with its file times set before the build's and then brought to each
 commit of this run, found the final databases of all four releases up to
-date with ``make -q`` (7 databases, exit 0), at fdcd2e9 and at c2062ea. The
+date with ``make -q`` (7 databases, exit 0), at fdcd2e9, c2062ea and cbb11f0. The
 same clone with ``flow/sic_chain/eco.tcl`` touched gave exit 1 for
 release 1.0's partition, and 0 again once its time was set back.
 
