@@ -326,8 +326,12 @@ two levels. A dry run on an idle machine was not made in this run.
 8. Open and Not Run
 ===================
 
-``l3-flat-budgets`` stays in ``signoff/pending`` (section 4). The top's
-sign-off with ``--release`` ran after the ``--record`` run, and its
-verdict is added here when it ends. The stopped sign-off runs of
+``l3-flat-budgets`` stays in ``signoff/pending`` (section 4). Both
+levels' sign-off with ``--release`` passed, each with its own ``--out`` so
+that flat timing kept reading the ``--record`` runs' parasitics::
+
+   SIGNOFF PASS sic_chain_l3: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS melfi_sic_l3: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+ The stopped sign-off runs of
 passes 3 and 5 and the flat timing of passes 2 to 5 are in section 3. CI
 ran once during this run, on a loaded machine (run 36).

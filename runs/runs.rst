@@ -134,7 +134,8 @@ No.  Level      Commit        Stage             WNS      TNS       Hold         
 35   melfi_sic  4fda97c to    six top passes,   +73.8    0         +3.5 FF scan   0         0              879        35_l3_closure
      _l3        8b2eefa,      clock trim ECO,
                 development   sign-off PASS,
-                build         flat timing
+                build         also --release;
+                              flat timing
                               PASS, budgets
                               open
 36   both L3    fdcd2e9       CI dry run on a   -        -         -              -         -              -          35_l3_closure

@@ -44,8 +44,8 @@ unchanged.
   puts the column registers in the window that the partition budgets
   leave them.
 - `sic_chain_l3` gives SIGNOFF PASS, with and without `--release`.
-  `melfi_sic_l3` gives SIGNOFF PASS (29 groups); its run with
-  `--release` is recorded in run 35. Flat timing passes in every mode and
+  `melfi_sic_l3` gives SIGNOFF PASS (29 groups), and with `--release`
+  (30 groups). Flat timing passes in every mode and
   corner. The partition budgets on flat timing miss the partition's part
   of hold at FF by 0.2 to 1.1 ps on two boundaries, which stands in
   `signoff/pending` with its cause, so the block is not yet signed off as a
@@ -78,7 +78,7 @@ view and are estimates.
 | BIST of all eight memories | under 4,000 cycles | 3,596 cycles, pass or fail a memory and passed | met | 35 |
 | Latency, throughput | 24 cycles, 10 cycles a sample | 23, 10.00 | met | 35 |
 | Bench, coverage, mutants | 12 runs; release 1.0's bars | 12 of 12; 100% of lines and branches; 28 of 30 partition, 29 of 30 top | met; one control-logic miss at the top | 35 |
-| Sign-off | SIGNOFF PASS | `sic_chain_l3` PASS, also with `--release`; `melfi_sic_l3` PASS | met at both levels; the budgets stay open | 35 |
+| Sign-off | SIGNOFF PASS | `sic_chain_l3` PASS, `melfi_sic_l3` PASS, both also with `--release` | met at both levels; the budgets stay open | 35 |
 
 The top's sign-off mutants catch 19 of 20 in the control logic. The
 survivor holds the window's shift enable high in one entry and acts only
