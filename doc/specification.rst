@@ -1324,5 +1324,13 @@ late. A routed pass with the column registers 18 ps behind the copies'
 flops at SS kept 85 ps of input hold there and missed output hold by up to
 12.9 ps, which puts the window at about 67 ps ahead to 5 ps behind at SS,
 and 36 ps ahead to 1 ps behind at FF. The tree stage aims the column
-registers 40 ps ahead at SS on its estimate, which routes near the middle
-(run 35).
+registers 40 ps ahead at SS on its estimate. The trunk's long runs route on
+M4 in one pass and higher in another, which moves the partition pins by
+about 20 ps either way from any estimate, so the top's ECO begins with a
+clock step on the routed parasitics. It adds or removes delay buffers at
+the head of the delay chain, next to the clock input, where every net is
+short, until the column registers stand nearest the copies' mean flop
+arrival at SS. A buffer moves them about 24 ps at SS and 14 ps at FF, and
+the final top has them 3.9 ps ahead at SS and 20.1 ps ahead at FF, near the
+middle of the FF window, with the partition pins within 2.7 ps of each
+other (run 35).
