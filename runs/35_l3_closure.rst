@@ -319,9 +319,16 @@ partition of this run was routing with 8 threads::
    rc 0 time 1341
 
 The 1,341 s are over the 20 minutes that CI aims at, on a machine that
-was also routing the partition with 8 threads; the CI steps that this run
-changed are the moved function checks and the coverage of the derivative's
-two levels. A dry run on an idle machine was not made in this run.
+was also routing the partition with 8 threads. A second dry run, on a clean
+clone of 0e12983 (the closure's last flow change) with an idle machine,
+passed in 1,067 s, its longest chain the derivative's partition through
+placement::
+
+   pass function-melfi_sic_l3 390 s
+   pass sic_chain-flow 894 s
+   pass sic_chain_l3-flow 1058 s
+   18 passed, 0 open, 0 failed
+   rc 0 time 1067
 
 8. Open and Not Run
 ===================

@@ -138,8 +138,8 @@ No.  Level      Commit        Stage             WNS      TNS       Hold         
                               flat timing
                               PASS, budgets
                               open
-36   both L3    fdcd2e9       CI dry run on a   -        -         -              -         -              -          35_l3_closure
-                              loaded machine,
-                              18 steps pass in
-                              1,341 s
+36   both L3    fdcd2e9,      CI dry runs, 18   -        -         -              -         -              -          35_l3_closure
+                0e12983       steps pass in
+                              1,341 s loaded
+                              and 1,067 s idle
 ===  =========  ============  ================  =======  ========  =============  ========  =============  =========  ======================

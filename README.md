@@ -86,7 +86,8 @@ in `test_mode`, where the Interface Specification, section 1.3, leaves
 the residual unspecified, so no test within the specification can see it,
 and it is listed as a miss (Verification, section 12). CI runs the
 derivative's function checks with coverage; release 1.2's top function
-checks moved to `make r12-function` (run 36). `make -q` finds the final
+checks moved to `make r12-function`, and 18 steps pass in 1,067 s (run 36
+at 0e12983). `make -q` finds the final
 databases of releases 1.0 to 1.3 up to date after every change of this
 run.
 
