@@ -231,9 +231,9 @@ V1    high      The frozen core holds 10,574.9 um2 at 54%, and  The routed utili
                 closure adds could take the routed partition    and each repair's area is counted before
                 over 54% while the placed figure passes         routing. The outline does not grow              53.4% routed against 54% (run 35)
 V2    high      The fixes would land in the base's tree,        Every change is in the derivative's own hooks,  ``make -q`` on releases 1.0 to 1.3 at the
-                repair and ECO scripts and change releases 1.0  constraints and ECO script, or behind a          closure commit (run 35); ``make
-                to 1.3, which are ECOs on release 1.0's         setting whose default leaves the base flow      release-1.3`` in a clean clone with the
-                databases                                       unchanged                                       L3 release
+                repair and ECO scripts and change releases 1.0  constraints and ECO script, or behind a         closure commits (run 35);
+                to 1.3, which are ECOs on release 1.0's         setting whose default leaves the base flow      ``make release-1.3`` in a clean clone
+                databases                                       unchanged                                       with the L3 release
 V3    high      Hold repair on the sign-off constraints alone   The routed repair runs on each mode's sign-off  Memory paths at SS in func and bist on
                 spends the memories' 40 ps setup margin, which  constraints in turn, with the memories' 65 ps   flat timing, and scan hold at FF in
                 lives only in the flow constraints, and a       setup uncertainty of the flow constraints in    sign-off (run 35)
@@ -242,7 +242,7 @@ V4    medium    The top's configuration named no report for     The macro entry 
                 its partition macro, so the levels check read   partition's make target writes, as release      (run 35); a clean-clone release run
                 the default folder, which a clean clone lacks   1.3's does
 V5    medium    A clock figure within 10 ps does not make the   The budget check at SS and FF is the gate. The  ``make l3-flat-budgets`` at SS and FF
-                budgets pass: they count from each copy's mean  clock report reads the column registers        (run 35)
+                budgets pass: they count from each copy's mean  clock report reads the column registers         (run 35)
                 flop arrival, and the worst path ends in the    against each copy's mean flop arrival, and the
                 far column's registers                          partition's routed repair keeps 8 ps of hold
 ====  ========  ==============================================  ==============================================  ==========================================

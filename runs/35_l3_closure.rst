@@ -27,33 +27,34 @@ Before the runs, a trial of the tree stage on run 34's placement (three
 copies of the stage, side by side) measured the tree's and the hold
 repair's area:
 
-==================================  ==========  ==========  ========  ===========
-Tree stage on run 34's placement    Hold cells  Hold um2    Dummies   Total um2
-==================================  ==========  ==========  ========  ===========
-As in run 34                        1,892       137.9       607, 74.4 10,537.6
-Delay cells for hold                1,265       129.1       607, 74.4 10,528.7
-Delay cells, no dummy loads         1,243       126.9       none      10,452.3
-==================================  ==========  ==========  ========  ===========
+==================================  ==========  ==========  ==============  ===========
+Tree stage on run 34's placement    Hold cells  Hold um2    Dummies, um2    Total um2
+==================================  ==========  ==========  ==============  ===========
+As in run 34                        1,892       137.9       607, 74.4       10,537.6
+Delay cells for hold                1,265       129.1       607, 74.4       10,528.7
+Delay cells, no dummy loads         1,243       126.9       none            10,452.3
+==================================  ==========  ==========  ==============  ===========
 
 The skew after the tree was 148.6 ps without the dummy loads and 149.3 ps
 with them.
 
 The misses of run 34 by class, before and after:
 
-========================  =====================================  =====================================  ==============================================
-Class                     Run 34 (trial outline)                 Run 35 (frozen outline)                Fix
-========================  =====================================  =====================================  ==============================================
-Hold at FF, partition     -8.1 ps on 4 history memory inputs     +7.9 ps least, in every mode           8 ps pin hold uncertainty in the flow
-                                                                                                        constraints; routed repair per mode
-Slew, partition           338.6 ps at FF on one 61-load net      296.5 ps worst at SS                   20% slew margin before routing; routed repair
-Die area                  20,245 and 91,342 um2                  20,192 and 91,157 um2                  Both levels placed on the frozen outline
-Utilization, routed       53.8% of the trial core                53.4% of the frozen core               No dummy loads; delay cells for hold
-Flat timing               -8.0 ps hold at FF on 16 endpoints     setup +11.4 ps, hold +3.5 ps least     The partition's hold fixes
-Hold budgets, top's part  down to -51.5 ps against -15 ps        every one met                          Balanced trunk; column registers trimmed on
-                                                                                                        the routed parasitics
-Hold budgets, partition   -0.1 ps on ``u_chain2/in_strobe``      -0.2 ps on ``u_chain2/in_strobe``,     Not yet mended (section 4)
-                                                                 13.9 ps against 15 ps on ``reg_ready``
-========================  =====================================  =====================================  ==============================================
+==============================  ====================================  ======================================  ============================================
+Class                           Run 34 (trial outline)                Run 35 (frozen outline)                 Fix
+==============================  ====================================  ======================================  ============================================
+Hold at FF, partition           -8.1 ps on 4 history memory inputs    +7.9 ps least, in every mode            8 ps pin hold uncertainty in the flow
+                                                                                                              constraints; routed repair per mode
+Slew, partition                 338.6 ps at FF on one 61-load net     296.5 ps worst at SS                    20% slew margin before routing; routed
+                                                                                                              repair
+Die area                        20,245 and 91,342 um2                 20,192 and 91,157 um2                   Both levels placed on the frozen outline
+Utilization, routed             53.8% of the trial core               53.4% of the frozen core                No dummy loads; delay cells for hold
+Flat timing                     -8.0 ps hold at FF on 16 endpoints    setup +11.4 ps, hold +3.5 ps least      The partition's hold fixes
+Hold budgets, top's part        down to -51.5 ps against -15 ps       every one met                           Balanced trunk; column registers trimmed on
+                                                                                                              the routed parasitics
+Hold budgets, partition's part  -0.1 ps on ``u_chain2/in_strobe``     -0.2 ps on ``u_chain2/in_strobe``,      Not yet mended (section 4)
+                                                                      13.9 ps against 15 ps on ``reg_ready``
+==============================  ====================================  ======================================  ============================================
 
 2. Partition
 ============
@@ -339,6 +340,8 @@ that flat timing kept reading the ``--record`` runs' parasitics::
 
    SIGNOFF PASS sic_chain_l3: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
    SIGNOFF PASS melfi_sic_l3: 30 passed; not applicable: frozen, antenna, rebuilt, faults
- The stopped sign-off runs of
-passes 3 and 5 and the flat timing of passes 2 to 5 are in section 3. CI
-ran once during this run, on a loaded machine (run 36).
+
+The stopped sign-off runs of passes 3 and 5 and the flat timing of passes
+2 to 5 are in section 3. A release build from a clean clone, the
+derivative's hand-off views and its integration notes were not part of
+this run.
