@@ -252,9 +252,17 @@ before (15 against 14) and was not taken further. The partition alone reads
 ``reg_ready``'s output hold at +44.3 ps at FF, and +29.3 ps with the 15 ps
 asked, while the budget check counts the partition's part from the
 copy's late mean flop arrival to the pin's earliest data, so the clock
-path's early and late derates (about 140 ps of tree) sit in it. The next
-attempt repairs against that count, and it changes the partition and so the
-top after it. The row stands in ``signoff/pending``.
+path's early and late derates (about 140 ps of tree) sit in it. That count also
+carries the top's own clock spread at the partition pin, early 117.3 ps
+against late 133.2 ps at FF, which the partition alone cannot see. With the
+partition's own spread of about 14 ps between its reference register and
+the late mean flop clock, an output asks about 45 ps of the partition alone
+and an input about 16 ps more. A second trial of the step with those
+minimum delays added 115 hold cells (8.70 um2, against 119 um2 of room
+under 54%) on 113 endpoints. It was not routed and signed off in this run,
+because the partition, the top's ECO, both sign-offs and their
+``--release`` runs would all follow it. The row stands in
+``signoff/pending``.
 
 5. Own Checks
 =============
