@@ -11,8 +11,9 @@ chain's STATUS register, release 1.2 spare cells at both levels and a
 REVISION register whose minor number a metal-only change can raise, and
 release 1.3, the current one, a BIST pass bit built from those spares by a
 change of metal layers only, each as an ECO on the previous release's
-routed databases. A three-lane derivative, Melfi-SIC L3, is being
-implemented from the RTL beside them.
+routed databases. A three-lane derivative, Melfi-SIC L3, is implemented
+from the RTL beside them; both its levels sign off, with one budget item
+open.
 
 ![Routed top level of release 1.2 with the spine's spare clusters ringed in yellow and the revision pairs in magenta, run 28 database (727db99), drawn by make r12-images at b58ff1b](doc/images/melfi_sic_spares.png)
 
@@ -51,10 +52,11 @@ unchanged.
   `signoff/pending` with its cause, so the block is not yet signed off as a
   whole.
 
-![Routed sic_chain_l3 with both memories at the top corners and the ports along the bottom edge, run 35 database, drawn by make l3-routed-images](doc/images/sic_chain_l3_routed.png)
+![Routed sic_chain_l3 with both memories at the top corners and the ports along the bottom edge, run 35 database of 4fda97c, drawn by make l3-routed-images at 8b2eefa](doc/images/sic_chain_l3_routed.png)
 
 The table gives each target with its figure and the run and commit that
-made it. Memory paths, power and IR drop rest on the memory's typical-only
+made it: the partition's databases were built at 4fda97c and the top's
+at 8b2eefa, where two commits are named, partition first. Memory paths, power and IR drop rest on the memory's typical-only
 view and are estimates.
 
 | Target | Limit | Figure | State | Run, commit |
@@ -68,17 +70,17 @@ view and are estimates.
 | Flat timing, SS / TT / FF, every mode | 0 ps | setup +11.4 / +117.6 / +148.5 ps; hold +15.5 / +11.5 / +3.5 ps | met | 35, 8b2eefa |
 | Memory paths with the test logic, on flat timing | 40 ps | 45.8 ps least (history memory outputs) | met (estimate) | 35, 8b2eefa |
 | Partition budgets on flat timing | the partition's budget SDC | every setup budget and every top's part of hold met; the partition's part of hold at FF -0.2 ps on `u_chain2/in_strobe` (0 ps) and 13.9 ps on `reg_ready` of two copies (15 ps) | open, in `signoff/pending` | 35, 8b2eefa |
-| Scan chains | 16 of at most 1,600 | 1,599 to 1,600, shifted on both routed netlists | met, 10 flops of room in the block | 35, 4fda97c |
+| Scan chains | 16 of at most 1,600 | 1,599 to 1,600, shifted on both routed netlists | met, 10 flops of room in the block | 35, 8b2eefa |
 | Partition utilization | 54% | 51.7% placed, 53.4% routed with every spare, tree and repair cell | met | 35, 4fda97c |
 | Die area | frozen outline | 20,192 um2 partition, 91,157 um2 top | met | 35, 4fda97c |
-| Channel between the partitions | at most 12 um | 10.782 um | met | 35, 4fda97c |
-| SLVT share of the block | at most 25% | 14.1% of 284,327 cells | met | 35, 4fda97c |
-| Static IR drop, partition / top | 1% / 2% | 0.33% / 1.28% | met (estimate) | 35 |
-| Spares, every standard cell within 25 um of a cluster | 25 um | 22.0 um partition, 21.2 um spine | met | 35, 4fda97c |
-| BIST of all eight memories | under 4,000 cycles | 3,596 cycles, pass or fail a memory and passed | met | 35 |
-| Latency, throughput | 24 cycles, 10 cycles a sample | 23, 10.00 | met | 35 |
-| Bench, coverage, mutants | 12 runs; release 1.0's bars | 12 of 12; 100% of lines and branches; 28 of 30 partition, 29 of 30 top | met; one control-logic miss at the top | 35 |
-| Sign-off | SIGNOFF PASS | `sic_chain_l3` PASS, `melfi_sic_l3` PASS, both also with `--release` | met at both levels; the budgets stay open | 35 |
+| Channel between the partitions | at most 12 um | 10.782 um | met | 35, 8b2eefa |
+| SLVT share of the block | at most 25% | 14.1% of 284,346 cells | met | 35, 8b2eefa |
+| Static IR drop, partition / top | 1% / 2% | 0.33% / 1.28% | met (estimate) | 35, 4fda97c / 8b2eefa |
+| Spares, every standard cell within 25 um of a cluster | 25 um | 22.0 um partition, 21.2 um spine | met | 35, 4fda97c / 8b2eefa |
+| BIST of all eight memories | under 4,000 cycles | 3,596 cycles, pass or fail a memory and passed | met | 35, 8b2eefa |
+| Latency, throughput | 24 cycles, 10 cycles a sample | 23, 10.00 | met | 35, 8b2eefa |
+| Bench, coverage, mutants | 12 runs; release 1.0's bars | 12 of 12; 100% of lines and branches; 28 of 30 partition, 29 of 30 top | met; one control-logic miss at each level, listed in `tb/pending` | 35, 4fda97c / 8b2eefa |
+| Sign-off | SIGNOFF PASS | `sic_chain_l3` PASS, `melfi_sic_l3` PASS, both also with `--release` | met at both levels; the budgets stay open | 35, 4fda97c / 8b2eefa |
 
 The top's sign-off mutants catch 19 of 20 in the control logic. The
 survivor holds the window's shift enable high in one entry and acts only
@@ -89,7 +91,7 @@ derivative's function checks with coverage; release 1.2's top function
 checks moved to `make r12-function`, and 18 steps pass in 1,067 s (run 36
 at 0e12983). `make -q` finds the final
 databases of releases 1.0 to 1.3 up to date after every change of this
-run.
+run (run 35, at fdcd2e9, c2062ea, cbb11f0 and 5f6cd10).
 
 ### Release 1.3
 
@@ -454,8 +456,8 @@ near 20 minutes. The main targets are:
 | `make sic_chain_l3-check-floorplan`, `make l3-spares-report LEVEL=...`, `make l3-ir-estimate` | Floorplan and scan targets, spare distances and the IR drop estimate on the placed levels |
 | `make l3-scan-shift`, `make l3-scan-shift-bad` | Shift through all 16 chains on the placed netlists, and the same with three faults that it must reject |
 | `make l3-images` | Pictures of both placed levels |
-| `make sic_chain_l3-final`, `make sic_chain_l3-eco`, `make sic_chain_l3-routed-views` | The derivative's partition to GDS, its threshold swaps and its routed views |
-| `make melfi_sic_l3-full-final`, `make melfi_sic_l3-eco` | The derivative's top to GDS on the routed partition's views, with its hold and slew ECO |
-| `make sic_chain_l3-signoff`, `make melfi_sic_l3-signoff` | `signoff` on each routed level of the derivative |
+| `make sic_chain_l3-final`, `make sic_chain_l3-eco`, `make sic_chain_l3-eco-repair`, `make sic_chain_l3-routed-views` | The derivative's partition to GDS, its threshold swaps, its hold and slew repair on each mode's sign-off constraints, and its routed views with the mean flop insertion |
+| `make melfi_sic_l3-full-final`, `make melfi_sic_l3-eco` | The derivative's top to GDS on the routed partition's views, with its clock trim, hold and slew ECO |
+| `make sic_chain_l3-signoff`, `make melfi_sic_l3-signoff` | `signoff` on each routed level of the derivative; `L3_SIGNOFF_ARGS` takes `--record` or `--release` |
 | `make l3-routed-checks`, `make melfi_sic_l3-clocks`, `make l3-flat-timing`, `make l3-flat-budgets` | SLVT share, channels, spares, shift and floorplan on the routed levels; clock arrival at the partition pins and port registers; flat timing of both levels with the memory paths; the partition budgets on it |
 | `make l3-routed-images` | Pictures of both routed levels |
