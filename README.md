@@ -79,7 +79,7 @@ view and are estimates.
 | Spares, every standard cell within 25 um of a cluster | 25 um | 22.0 um partition, 21.2 um spine | met | 35, 4fda97c / 8b2eefa |
 | BIST of all eight memories | under 4,000 cycles | 3,596 cycles, pass or fail a memory and passed | met | 35, 8b2eefa |
 | Latency, throughput | 24 cycles, 10 cycles a sample | 23, 10.00 | met | 35, 8b2eefa |
-| Bench, coverage, mutants | 12 runs; release 1.0's bars | 12 of 12; 100% of lines and branches; 28 of 30 partition, 29 of 30 top | met; one control-logic miss at each level, listed in `tb/pending` | 35, 4fda97c / 8b2eefa |
+| Bench, coverage, mutants | 12 runs; release 1.0's bars | 12 of 12; 100% of lines and branches; 28 of 30 partition, 29 of 30 top | met; one control-logic miss at each level, listed in `signoff/pending` | 35, 4fda97c / 8b2eefa |
 | Sign-off | SIGNOFF PASS | `sic_chain_l3` PASS, `melfi_sic_l3` PASS, both also with `--release` | met at both levels; the budgets stay open | 35, 4fda97c / 8b2eefa |
 
 The top's sign-off mutants catch 19 of 20 in the control logic. The
