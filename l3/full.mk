@@ -8,7 +8,6 @@
 # Threshold swaps on the routed partition, as in the base, in the flow
 # variant eco. Its timing is judged after the repair that follows.
 l3_part_eco    = $(L3_DIR)/sic_chain_l3/results/asap7/sic_chain_l3/eco
-l3_part_eco_rp = $(L3_DIR)/sic_chain_l3/reports/asap7/sic_chain_l3/eco
 
 .PHONY: sic_chain_l3-eco
 sic_chain_l3-eco: $(l3_part_eco)/6_final.odb
@@ -25,20 +24,21 @@ $(l3_part_eco)/6_final.odb: $(call l3_results,sic_chain_l3)/6_final.odb flow/sic
 
 # Hold and slew repair of the swapped partition on each mode's sign-off
 # constraints, in the flow variant eco_repair, whose database serves the
-# views, the top and sign-off
+# views, the top and sign-off. The changed nets are routed by the top's
+# route step.
 l3_part_final    = $(L3_DIR)/sic_chain_l3/results/asap7/sic_chain_l3/eco_repair
 l3_part_final_rp = $(L3_DIR)/sic_chain_l3/reports/asap7/sic_chain_l3/eco_repair
 
 .PHONY: sic_chain_l3-eco-repair
 sic_chain_l3-eco-repair: $(l3_part_final)/6_final.odb
 
-$(l3_part_final)/6_final.odb: $(l3_part_eco)/6_final.odb flow/sic_chain_l3/eco.tcl flow/common/signoff_view.tcl \
+$(l3_part_final)/6_final.odb: $(l3_part_eco)/6_final.odb flow/sic_chain_l3/eco.tcl flow/melfi_sic/eco.tcl flow/common/signoff_view.tcl \
                               flow/common/eco_timing.tcl $(ECO_LIBS)
 	rm -rf $(l3_part_final)
 	mkdir -p $(l3_part_final)/steps
 	input=$(abspath $(l3_part_eco))/6_final.odb; \
 	for mode in $(MODES); do \
-	  $(call l3_orfs,sic_chain_l3) FLOW_VARIANT=eco_repair ECO_STEP=repair ECO_MODE=$$mode \
+	  $(call l3_orfs,sic_chain_l3) FLOW_VARIANT=eco_repair ECO_MODE=$$mode \
 	    ECO_INPUT=$$input ECO_SPEF=$(abspath $(l3_part_eco))/6_final.spef \
 	    ECO_OUTPUT=$(abspath $(l3_part_final))/steps/$$mode.odb \
 	    RUN_SCRIPT=flow/sic_chain_l3/eco.tcl RUN_LOG_NAME_STEM=eco_$$mode run > /dev/null; \
@@ -46,7 +46,7 @@ $(l3_part_final)/6_final.odb: $(l3_part_eco)/6_final.odb flow/sic_chain_l3/eco.t
 	done; \
 	$(call l3_orfs,sic_chain_l3) FLOW_VARIANT=eco_repair ECO_STEP=route ECO_INPUT=$$input \
 	  ECO_OUTPUT=$(abspath $(l3_part_final))/6_1_fill.odb \
-	  RUN_SCRIPT=flow/sic_chain_l3/eco.tcl RUN_LOG_NAME_STEM=eco_route run > /dev/null
+	  RUN_SCRIPT=flow/melfi_sic/eco.tcl RUN_LOG_NAME_STEM=eco_route run > /dev/null
 	cp $(l3_part_eco)/6_1_fill.sdc $(l3_part_final)/6_1_fill.sdc
 	grep -h "^ECO " $(L3_DIR)/sic_chain_l3/logs/asap7/sic_chain_l3/eco_repair/eco_*.log
 	$(call l3_orfs,sic_chain_l3) FLOW_VARIANT=eco_repair do-6_report do-gds
@@ -85,7 +85,7 @@ $(l3_routed_views) &: $(l3_part_final)/6_final.odb flow/common/views.tcl l3/flop
 # ----------------------------------------------------------------------------
 # The full pass of the top runs as the flow variant full on the routed
 # partition's views, from synthesis to the final database, and its clock
-# trim, hold and slew repair as the variant full_eco.
+# trim, then the base top's hold and slew repair, as the variant full_eco.
 l3_top_full = $(call l3_orfs,melfi_sic_l3) FLOW_VARIANT=full PARTITION_VIEWS=$(abspath $(L3_ROUTED_VIEWS)) \
 	ADDITIONAL_GDS=$(abspath $(l3_part_final))/6_final.gds
 l3_top_full_results = $(L3_DIR)/melfi_sic_l3/results/asap7/melfi_sic_l3/full
@@ -104,23 +104,24 @@ melfi_sic_l3-full-final: melfi_sic_l3-full-cts
 
 melfi_sic_l3-eco: $(l3_top_eco)/6_final.odb
 
-$(l3_top_eco)/6_final.odb: $(l3_top_full_results)/6_final.odb flow/melfi_sic_l3/eco.tcl flow/common/signoff_view.tcl \
+$(l3_top_eco)/6_final.odb: $(l3_top_full_results)/6_final.odb flow/melfi_sic_l3/clock_trim.tcl flow/melfi_sic/eco.tcl \
+                           flow/common/signoff_view.tcl \
                            flow/common/eco_timing.tcl $(ECO_LIBS)
 	rm -rf $(l3_top_eco)
 	mkdir -p $(l3_top_eco)/steps
-	$(l3_top_full) FLOW_VARIANT=full_eco ECO_STEP=clock ECO_INPUT=$(abspath $(l3_top_full_results))/6_final.odb \
+	$(l3_top_full) FLOW_VARIANT=full_eco ECO_INPUT=$(abspath $(l3_top_full_results))/6_final.odb \
 	  ECO_SPEF=$(abspath $(l3_top_full_results))/6_final.spef ECO_OUTPUT=$(abspath $(l3_top_eco))/steps/clock.odb \
-	  RUN_SCRIPT=flow/melfi_sic_l3/eco.tcl RUN_LOG_NAME_STEM=eco_clock run > /dev/null
+	  RUN_SCRIPT=flow/melfi_sic_l3/clock_trim.tcl RUN_LOG_NAME_STEM=eco_clock run > /dev/null
 	input=$(abspath $(l3_top_eco))/steps/clock.odb; \
 	for mode in $(MODES); do \
 	  $(l3_top_full) FLOW_VARIANT=full_eco ECO_STEP=repair ECO_MODE=$$mode \
 	    ECO_INPUT=$$input ECO_SPEF=$(abspath $(l3_top_full_results))/6_final.spef \
 	    ECO_OUTPUT=$(abspath $(l3_top_eco))/steps/$$mode.odb \
-	    RUN_SCRIPT=flow/melfi_sic_l3/eco.tcl RUN_LOG_NAME_STEM=eco_$$mode run > /dev/null; \
+	    RUN_SCRIPT=flow/melfi_sic/eco.tcl RUN_LOG_NAME_STEM=eco_$$mode run > /dev/null; \
 	  input=$(abspath $(l3_top_eco))/steps/$$mode.odb; \
 	done; \
 	$(l3_top_full) FLOW_VARIANT=full_eco ECO_STEP=route ECO_INPUT=$$input ECO_OUTPUT=$(abspath $(l3_top_eco))/6_1_fill.odb \
-	  RUN_SCRIPT=flow/melfi_sic_l3/eco.tcl RUN_LOG_NAME_STEM=eco_route run > /dev/null
+	  RUN_SCRIPT=flow/melfi_sic/eco.tcl RUN_LOG_NAME_STEM=eco_route run > /dev/null
 	cp $(l3_top_full_results)/6_final.sdc $(l3_top_eco)/6_1_fill.sdc
 	grep -h "^ECO " $(L3_DIR)/melfi_sic_l3/logs/asap7/melfi_sic_l3/full_eco/eco_*.log
 	$(l3_top_full) FLOW_VARIANT=full_eco do-6_report do-gds

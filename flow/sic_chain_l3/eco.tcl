@@ -1,9 +1,9 @@
 # ----------------------------------------------------------------------------
 # eco.tcl  Hold and slew repair of the routed partition
 # ----------------------------------------------------------------------------
-# A repair step runs once for each mode with the slow and fast corners
-# loaded, on the routed parasitics and the mode's sign-off constraints.
-# The route step then routes the changed nets once for all modes.
+# The repair runs once for each mode with the slow and fast corners loaded,
+# on the routed parasitics and the mode's sign-off constraints. The top's
+# route step then routes the changed nets once for all modes.
 
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(FLOW_LIBRARY)/signoff_view.tcl
@@ -12,24 +12,6 @@ set input  $::env(ECO_INPUT)
 set output $::env(ECO_OUTPUT)
 file mkdir [file dirname $output]
 
-# ----------------------------------------------------------------------------
-# Route step
-# ----------------------------------------------------------------------------
-if {$::env(ECO_STEP) eq "route"} {
-  read_db $input
-  source $::env(FASTROUTE_TCL)
-  global_route -allow_congestion
-  detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1
-  filler_placement $::env(FILL_CELLS)
-  global_connect
-  check_placement
-  write_db $output
-  exit
-}
-
-# ----------------------------------------------------------------------------
-# Repair step
-# ----------------------------------------------------------------------------
 set mode $::env(ECO_MODE)
 define_corners SS FF
 foreach corner {SS FF} {
