@@ -353,3 +353,12 @@ The stopped sign-off runs of passes 3 and 5 and the flat timing of passes
 2 to 5 are in section 3. A release build from a clean clone, the
 derivative's hand-off views and its integration notes were not part of
 this run.
+
+After the run, a review of the change moved the top's clock step into
+``flow/melfi_sic_l3/clock_trim.tcl`` and put the top's and the
+partition's ECOs back on the base top's repair and route steps, which
+copies had repeated (5d9343c). Run again by hand on this run's inputs, the
+clock step and the top's three repair steps gave byte-identical databases
+(``steps/clock.odb`` e94e685b, ``steps/func.odb`` 00212ea1), and so did the
+partition's ``func`` repair step. The route steps were not run again; their
+script text is the same.
