@@ -422,4 +422,5 @@ include flow/signoff.mk
 include eco/eco.mk
 include eco/release_1_2/release.mk
 include eco/release_1_3/release.mk
+include eco/release_1_4/release.mk
 include l3/l3.mk

@@ -5,7 +5,7 @@
 CI_DIR   := build/ci
 FUNCTION := lock,design,bench,mutants,coverage
 CI_STEPS := function-melfi_sic function-sic_chain eco-sources function-melfi_sic_eco function-sic_chain_eco \
-            r12-sources r13-sources function-melfi_sic_1_3 bist-fault reset-x check-cases \
+            r12-sources r13-sources r14-sources function-melfi_sic_1_4 bist-fault reset-x check-cases \
             sic_chain-flow melfi_sic-early l3-sources function-melfi_sic_l3 function-sic_chain_l3 \
             sic_chain_l3-flow melfi_sic_l3-early
 
@@ -35,20 +35,25 @@ ci-function-sic_chain_eco: ci-function-melfi_sic_eco
 ci-r12-sources: ci-eco-sources
 	$(call step,$(CI_DIR),r12-sources,$(MAKE) --no-print-directory r12-sources)
 
-# Release 1.3: the top's checks on its patched sources
+# Release 1.3's sources, on which release 1.4's patches apply. Release
+# 1.3's top function checks run outside CI (make r13-function).
 ci-r13-sources: ci-r12-sources
 	$(call step,$(CI_DIR),r13-sources,$(MAKE) --no-print-directory r13-sources)
 
-ci-function-melfi_sic_1_3: ci-r13-sources
-	$(call step,$(CI_DIR),function-melfi_sic_1_3,signoff run signoff/melfi_sic_1_3.toml --only $(FUNCTION))
+# Release 1.4: the top's checks on its patched sources
+ci-r14-sources: ci-r13-sources
+	$(call step,$(CI_DIR),r14-sources,$(MAKE) --no-print-directory r14-sources)
+
+ci-function-melfi_sic_1_4: ci-r14-sources
+	$(call step,$(CI_DIR),function-melfi_sic_1_4,signoff run signoff/melfi_sic_1_4.toml --only $(FUNCTION))
 
 # Three-lane derivative: the function checks with coverage after release
-# 1.3's, so that the benches do not build side by side, the partition
+# 1.4's, so that the benches do not build side by side, the partition
 # through placement and the early sign-off of both levels
-ci-l3-sources: ci-r13-sources
+ci-l3-sources: ci-r14-sources
 	$(call step,$(CI_DIR),l3-sources,$(MAKE) --no-print-directory l3-sources)
 
-ci-function-melfi_sic_l3: ci-l3-sources ci-function-melfi_sic_1_3
+ci-function-melfi_sic_l3: ci-l3-sources ci-function-melfi_sic_1_4
 	$(call step,$(CI_DIR),function-melfi_sic_l3,signoff run signoff/melfi_sic_l3.toml --only $(FUNCTION))
 
 ci-function-sic_chain_l3: ci-function-melfi_sic_l3

@@ -6,7 +6,7 @@ L3_DIR      := build/l3
 L3_SRC      := $(L3_DIR)/src
 L3_RTL       = $(sort $(wildcard $(L3_SRC)/rtl/*.v))
 
-# Release 1.3's patched sources, with the derivative's patches applied in
+# Release 1.4's patched sources, with the derivative's patches applied in
 # the order of their numbers. Release 1.1's list takes only eco/*.patch, so
 # these change no earlier release.
 L3_PATCHES  := $(sort $(wildcard l3/[0-9]*.patch)) $(wildcard l3/tb.patch)
@@ -14,10 +14,10 @@ L3_PATCHES  := $(sort $(wildcard l3/[0-9]*.patch)) $(wildcard l3/tb.patch)
 .PHONY: l3-sources
 l3-sources: $(L3_SRC)/patched
 
-$(L3_SRC)/patched: $(R13_SRC)/patched $(L3_PATCHES)
+$(L3_SRC)/patched: $(R14_SRC)/patched $(L3_PATCHES)
 	rm -rf $(L3_SRC)
 	mkdir -p $(L3_SRC)
-	cp -r $(R13_SRC)/rtl $(R13_SRC)/tb $(L3_SRC)/
+	cp -r $(R14_SRC)/rtl $(R14_SRC)/tb $(L3_SRC)/
 	for patch in $(L3_PATCHES); do patch -p1 -s -d $(L3_SRC) < $$patch; done
 	touch $@
 

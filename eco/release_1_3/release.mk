@@ -31,6 +31,12 @@ R13_BENCH = RTL_DIR=$(R13_SRC)/rtl BENCH_DIR=$(R13_DIR)/bench \
 r13-bench: $(R13_SRC)/patched
 	$(MAKE) --no-print-directory bench $(R13_BENCH)
 
+# The top's function checks of release 1.3, which CI ran until release 1.4
+# carried the same top with its own patches on top
+.PHONY: r13-function
+r13-function: $(R13_SRC)/patched
+	signoff run signoff/melfi_sic_1_3.toml --only lock,design,bench,mutants,coverage
+
 # ----------------------------------------------------------------------------
 # Flow calls
 # ----------------------------------------------------------------------------
@@ -64,7 +70,7 @@ r13_step      = $(r13_top_orfs) FLOW_VARIANT=passed ECO_STEP=$(1) ECO_INPUT=$(2)
 .PHONY: r13-melfi_sic
 r13-melfi_sic: $(R13_TOP)/6_final.odb
 
-$(R13_TOP)/6_final.odb: $(R13_TOP_START)/6_final.odb $(r12_part_views) eco/release_1_3/melfi_sic_passed.tcl eco/release_1_3/wire_shapes.tcl \
+$(R13_TOP)/6_final.odb: $(R13_TOP_START)/6_final.odb $(r12_part_views) eco/release_1_3/melfi_sic_passed.tcl eco/metal_eco.tcl eco/release_1_3/wire_shapes.tcl \
                         flow/common/signoff_view.tcl $(ECO_LIBS)
 	rm -rf $(R13_TOP) $(R13_TOP_RPT)
 	mkdir -p $(R13_TOP)/steps $(R13_TOP_RPT)

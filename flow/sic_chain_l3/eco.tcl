@@ -34,6 +34,16 @@ set memory_clocks [get_pins {u_history.u_ram/clk u_taps.u_ram/clk}]
 set_clock_uncertainty -setup 65 $memory_clocks
 set_clock_uncertainty -hold 8 $memory_clocks
 
+# Partition pins
+# The partition budgets count the partition's part of hold at a pin from
+# the copy's late mean flop clock, so it carries the partition's own clock
+# spread and the top's at the pin, about 14 and 16 ps at FF, which the
+# partition alone does not see. Repair holds outputs to 45 ps and inputs to
+# 16 ps more than the sign-off constraints.
+set spine [at_mean_arrival clk]
+set_output_delay {*}$spine -min -45 [all_outputs]
+set_input_delay  {*}$spine -min -16 [all_inputs -no_clocks]
+
 # Margins
 # Flat timing reads hold inside a partition 4 to 6 ps worse than the
 # partition alone, so hold is repaired to 8 ps. Slew is repaired to 10%

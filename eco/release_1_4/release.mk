@@ -1,0 +1,304 @@
+# ----------------------------------------------------------------------------
+# release.mk  Release 1.4 enable sampling mend, metal only
+# ----------------------------------------------------------------------------
+
+R14_DIR     := build/release_1_4
+R14_SRC     := $(R14_DIR)/src
+R14_RTL      = $(addprefix $(R14_SRC)/,$(RTL_FILES))
+
+# ----------------------------------------------------------------------------
+# Patched sources
+# ----------------------------------------------------------------------------
+# Release 1.3's patched sources, with release 1.4's patches applied in this
+# order. Releases 1.0 to 1.3 read none of them.
+R14_PATCHES := eco/release_1_4/rtl.patch $(wildcard eco/release_1_4/tb.patch)
+
+.PHONY: r14-sources
+r14-sources: $(R14_SRC)/patched
+
+$(R14_SRC)/patched: $(R13_SRC)/patched $(R14_PATCHES)
+	rm -rf $(R14_SRC)
+	mkdir -p $(R14_SRC)
+	cp -r $(R13_SRC)/rtl $(R13_SRC)/tb $(R14_SRC)/
+	for patch in $(R14_PATCHES); do patch -p1 -s -d $(R14_SRC) < $$patch; done
+	touch $@
+
+# The bench runs on the release 1.4 sources
+R14_BENCH = RTL_DIR=$(R14_SRC)/rtl BENCH_DIR=$(R14_DIR)/bench \
+	BENCH_FILES="$(R14_SRC)/tb/ring_host.sv $(R14_SRC)/tb/melfi_sic_tb.sv"
+
+.PHONY: r14-bench
+r14-bench: $(R14_SRC)/patched
+	$(MAKE) --no-print-directory bench $(R14_BENCH)
+
+# ----------------------------------------------------------------------------
+# Flow calls
+# ----------------------------------------------------------------------------
+r14_orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=flow/$(1)/config.mk \
+	WORK_HOME=$(R14_DIR)/$(1) \
+	NUM_CORES=$(THREADS) \
+	DONT_USE_CELLS="$(DONT_USE)" \
+	DESIGN_RTL="$(R14_RTL)"
+
+# r14_metal LEVEL,ORFS,VARIANT,SCRIPT,START,RESULTS,LOGS makes one level's
+# metal change on the routed database START. The edit step connects the
+# spares or ties and times the new paths before routing, the route step
+# routes the changed nets in a scratch session with every other net held,
+# and the splice step copies their wiring into the edited database. A
+# marker on a changed net blocks its corner for the next round, four
+# rounds at most. The final report and GDS follow as the flow variant, and
+# the new paths are timed again on the extracted parasitics.
+r14_step = $(1) FLOW_VARIANT=$(2) ECO_STEP=$(4) ECO_INPUT=$(5) ECO_OUTPUT=$(6) $(7) \
+	RUN_SCRIPT=$(3) RUN_LOG_NAME_STEM=$(2)_$(4) run > /dev/null
+
+define r14_metal
+	rm -rf $(6)
+	mkdir -p $(6)/steps
+	$(call r14_step,$(2),$(3),$(4),edit,$(5)/6_final.odb,$(6)/steps/edit.odb,ECO_SPEF=$(5)/6_final.spef)
+	grep -h "^ECO" $(7)/$(3)_edit.log
+	for round in 1 2 3 4; do \
+	  $(call r14_step,$(2),$(3),$(4),route,$(6)/steps/edit.def,$(6)/steps/route.def,ECO_OBSTACLES=$(6)/steps/obstacles.txt); \
+	  grep -h "^ECO\|DRT-0199" $(7)/$(3)_route.log | tail -n 3; \
+	  $(call r14_step,$(2),$(3),$(4),splice,$(6)/steps/edit.odb,$(6)/6_1_fill.odb,ECO_ROUTED=$(6)/steps/route.def ECO_OBSTACLES=$(6)/steps/obstacles.txt); \
+	  grep -h "^ECO" $(7)/$(3)_splice.log; \
+	  if grep -q "^ECO DRC: 0 markers" $(7)/$(3)_splice.log; then break; fi; \
+	  [ $$round -lt 4 ] || { echo "ECO: markers on changed nets after four rounds"; exit 1; }; \
+	done
+	cp $(5)/6_1_fill.sdc $(6)/6_1_fill.sdc
+	$(2) FLOW_VARIANT=$(3) do-6_report do-gds
+	$(call r14_step,$(2),$(3),$(4),timing,$(6)/6_final.odb,$(6)/6_final.odb,ECO_SPEF=$(6)/6_final.spef)
+	grep -h "^ECO" $(7)/$(3)_timing.log
+endef
+
+# ----------------------------------------------------------------------------
+# Partition
+# ----------------------------------------------------------------------------
+# Spare flip-flops of two clusters of release 1.2's partition, which
+# release 1.3 kept, register CTRL.enable and CTRL.adapt for the sweep and
+# the update, as the flow variant sampled.
+R14_PART_START = $(R12_PARTITION)
+R14_PARTITION  = $(R14_DIR)/sic_chain/results/asap7/sic_chain/sampled
+R14_PART_RPT   = $(R14_DIR)/sic_chain/reports/asap7/sic_chain/sampled
+R14_PART_LOG   = $(R14_DIR)/sic_chain/logs/asap7/sic_chain/sampled
+
+.PHONY: r14-sic_chain
+r14-sic_chain: $(R14_PARTITION)/6_final.odb
+
+$(R14_PARTITION)/6_final.odb: $(R14_PART_START)/6_final.odb $(R14_SRC)/patched eco/release_1_4/sic_chain_sampled.tcl eco/metal_eco.tcl \
+                              eco/release_1_3/wire_shapes.tcl flow/common/signoff_view.tcl $(ECO_LIBS)
+	$(call r14_metal,sic_chain,$(call r14_orfs,sic_chain),sampled,eco/release_1_4/sic_chain_sampled.tcl,$(abspath $(R14_PART_START)),$(abspath $(R14_PARTITION)),$(R14_PART_LOG))
+	$(call eco_timing,sic_chain,$(R14_PARTITION),$(R14_PART_RPT),$(call r14_orfs,sic_chain),sampled)
+
+# The abstract and one timing model a corner, each in a session of its own.
+# The abstract must equal release 1.2's, since no pin or shape of the
+# outline changes.
+R14_VIEWS      = $(R14_DIR)/views
+r14_part_views = $(R14_VIEWS)/sic_chain/sic_chain.lef $(foreach corner,$(VIEW_CORNERS),$(R14_VIEWS)/sic_chain/sic_chain_$(corner).lib)
+r14_top_views  = $(R14_VIEWS)/melfi_sic/melfi_sic.lef $(foreach corner,$(VIEW_CORNERS),$(R14_VIEWS)/melfi_sic/melfi_sic_$(corner).lib)
+
+r14_views = for corner in $(VIEW_CORNERS); do \
+	  $(call r14_orfs,$(1)) WORK_HOME=$(R14_VIEWS)/$(1)/work \
+	    VIEW_LEVEL=$(1) VIEW_CORNER=$$corner VIEWS_DIR=$(R14_VIEWS)/$(1) \
+	    VIEW_ODB=$(2)/6_final.odb VIEW_SPEF=$(2)/6_final.spef \
+	    VIEW_SDC=constraints/$(1)/flow.sdc VIEW_LIBS_$$corner="$(3)" $(4) \
+	    RUN_SCRIPT=flow/common/views.tcl RUN_LOG_NAME_STEM=views_$$corner run > /dev/null; \
+	done
+
+$(r14_part_views) &: $(R14_PARTITION)/6_final.odb flow/common/views.tcl
+	mkdir -p $(R14_VIEWS)/sic_chain
+	$(call r14_views,sic_chain,$(R14_PARTITION),,)
+	ls -l $(r14_part_views)
+	cmp $(R14_VIEWS)/sic_chain/sic_chain.lef $(R12_VIEWS)/sic_chain/sic_chain.lef
+
+# ----------------------------------------------------------------------------
+# Top
+# ----------------------------------------------------------------------------
+# REVISION's minor number moves from 03h to 04h on release 1.3's top, by
+# the tie pairs of bits 0 to 2, as the flow variant minor. The top reads
+# release 1.4's partition views and GDS.
+R14_TOP_START = $(R13_TOP)
+R14_TOP       = $(R14_DIR)/melfi_sic/results/asap7/melfi_sic/minor
+R14_TOP_RPT   = $(R14_DIR)/melfi_sic/reports/asap7/melfi_sic/minor
+R14_TOP_LOG   = $(R14_DIR)/melfi_sic/logs/asap7/melfi_sic/minor
+r14_top_orfs  = $(call r14_orfs,melfi_sic) PARTITION_VIEWS=$(abspath $(R14_VIEWS)/sic_chain) \
+	ADDITIONAL_GDS=$(abspath $(R14_PARTITION)/6_final.gds)
+
+.PHONY: r14-melfi_sic
+r14-melfi_sic: $(R14_TOP)/6_final.odb
+
+$(R14_TOP)/6_final.odb: $(R14_TOP_START)/6_final.odb $(r14_part_views) $(R14_SRC)/patched eco/release_1_4/melfi_sic_minor.tcl \
+                        eco/metal_eco.tcl eco/release_1_3/wire_shapes.tcl flow/common/signoff_view.tcl $(ECO_LIBS)
+	$(call r14_metal,melfi_sic,$(r14_top_orfs),minor,eco/release_1_4/melfi_sic_minor.tcl,$(abspath $(R14_TOP_START)),$(abspath $(R14_TOP)),$(R14_TOP_LOG))
+	$(call eco_timing,melfi_sic,$(R14_TOP),$(R14_TOP_RPT),$(r14_top_orfs),minor)
+
+# The release 1.4 RTL synthesized with release 1.0's settings, the
+# references of the equivalence checks
+r14_synth = $(foreach level,sic_chain melfi_sic,$(R14_DIR)/$(level)/results/asap7/$(level)/base/1_2_yosys.v)
+
+.PHONY: r14-synth
+r14-synth: $(r14_synth)
+
+$(foreach level,sic_chain melfi_sic,$(eval \
+  $(R14_DIR)/$(level)/results/asap7/$(level)/base/1_2_yosys.v: $(R14_SRC)/patched ; $$(call r14_orfs,$(level)) $$@))
+
+$(r14_top_views) &: $(R14_TOP)/6_final.odb $(r14_part_views) flow/common/views.tcl
+	mkdir -p $(R14_VIEWS)/melfi_sic
+	$(call r14_views,melfi_sic,$(R14_TOP),$(R14_VIEWS)/sic_chain/sic_chain_$$corner.lib,PARTITION_VIEWS=$(abspath $(R14_VIEWS)/sic_chain))
+	ls -l $(r14_top_views)
+
+.PHONY: r14-views
+r14-views: $(r14_part_views) $(r14_top_views)
+
+# ----------------------------------------------------------------------------
+# Sign-off
+# ----------------------------------------------------------------------------
+# R14_SIGNOFF_ARGS takes --record or --release.
+.PHONY: r14-sic_chain-signoff r14-melfi_sic-signoff
+r14-sic_chain-signoff: $(R14_PARTITION)/6_final.odb $(r14_synth)
+	signoff run signoff/sic_chain_1_4.toml -j $(THREADS) --out build/signoff/sic_chain_1_4$(R14_SIGNOFF_OUT) $(R14_SIGNOFF_ARGS)
+
+r14-melfi_sic-signoff: $(R14_TOP)/6_final.odb $(r14_synth)
+	signoff run signoff/melfi_sic_1_4.toml -j $(THREADS) --out build/signoff/melfi_sic_1_4$(R14_SIGNOFF_OUT) $(R14_SIGNOFF_ARGS)
+
+# ----------------------------------------------------------------------------
+# Hand-off constraints and views
+# ----------------------------------------------------------------------------
+R14_HANDOFF     = $(R14_DIR)/handoff
+r14_handoff_sdc = $(foreach mode,$(MODES),$(foreach corner,$(HANDOFF_CORNERS),$(R14_HANDOFF)/$(1)/$(1)_$(mode)_$(corner).sdc))
+
+define r14_write_sdc
+	mkdir -p $(R14_HANDOFF)/$(1)
+	for mode in $(MODES); do \
+	  for corner in $(HANDOFF_CORNERS); do \
+	    $(call r14_orfs,$(1)) MODE=$$mode CORNER=$$corner FINAL_DIR=$(2) SDC_LIBS_$$corner="$(3)" $(4) \
+	      HANDOFF_SDC=$(R14_HANDOFF)/$(1)/$(1)_$${mode}_$$corner.sdc \
+	      RUN_SCRIPT=flow/common/mode_sdc.tcl RUN_LOG_NAME_STEM=handoff_sdc_$${mode}_$$corner run > /dev/null; \
+	  done; \
+	done
+endef
+
+$(call r14_handoff_sdc,sic_chain) &: $(R14_PARTITION)/6_final.odb flow/common/mode_sdc.tcl flow/common/signoff_view.tcl \
+                                     $(ECO_LIBS) $(wildcard constraints/sic_chain/*.sdc)
+	$(call r14_write_sdc,sic_chain,$(R14_PARTITION),,)
+
+$(call r14_handoff_sdc,melfi_sic) &: $(R14_TOP)/6_final.odb $(r14_part_views) flow/common/mode_sdc.tcl flow/common/signoff_view.tcl \
+                                     $(ECO_LIBS) $(wildcard constraints/melfi_sic/*.sdc)
+	$(call r14_write_sdc,melfi_sic,$(R14_TOP),$(R14_VIEWS)/sic_chain/sic_chain_$$corner.lib,PARTITION_VIEWS=$(abspath $(R14_VIEWS)/sic_chain))
+
+.PHONY: r14-handoff
+r14-handoff: $(r14_part_views) $(r14_top_views) $(call r14_handoff_sdc,sic_chain) $(call r14_handoff_sdc,melfi_sic)
+	for level in sic_chain melfi_sic; do \
+	  final=$$([ $$level = sic_chain ] && echo $(R14_PARTITION) || echo $(R14_TOP)); \
+	  cp $$final/6_final.gds $(R14_HANDOFF)/$$level/$$level.gds; \
+	  cp $$final/6_final.v $(R14_HANDOFF)/$$level/$$level.v; \
+	  cp $$final/6_final.spef $(R14_HANDOFF)/$$level/$$level.spef; \
+	  cp $(R14_VIEWS)/$$level/$$level.lef $(R14_VIEWS)/$$level/$$level*.lib $(R14_HANDOFF)/$$level/; \
+	done
+	ls -l $(R14_HANDOFF)/sic_chain $(R14_HANDOFF)/melfi_sic
+
+# ----------------------------------------------------------------------------
+# Checks
+# ----------------------------------------------------------------------------
+# Release 1.3's checks on both release 1.4 databases. The spare reports
+# read each ECO's map of used spares and its list of changed nets.
+R14_FLAT = FLAT_DIR=$(R14_DIR)/flat_timing FLAT_HANDOFF_DIR=$(R14_HANDOFF)/melfi_sic/flat \
+	FLAT_TOP_NETLIST=build/signoff/melfi_sic_1_4/layout/final.v \
+	FLAT_PARTITION_NETLIST=build/signoff/sic_chain_1_4/layout/final.v \
+	FLAT_TOP_PARASITICS=build/signoff/melfi_sic_1_4/parasitics \
+	FLAT_PARTITION_PARASITICS=build/signoff/sic_chain_1_4/parasitics \
+	FLAT_TOP_SDC_DIR=$(R14_HANDOFF)/melfi_sic \
+	BUDGET_DIR=$(R14_HANDOFF)/sic_chain BUDGET_ABSTRACT=$(R14_VIEWS)/sic_chain/sic_chain.lef \
+	BUDGET_SIGNOFF_REPORT=build/signoff/sic_chain_1_4/report.json
+
+.PHONY: r14-checks
+r14-checks: $(R14_PARTITION)/6_final.odb $(R14_TOP)/6_final.odb $(call r14_handoff_sdc,melfi_sic) $(call r14_handoff_sdc,sic_chain)
+	ODB=$(R14_PARTITION)/6_final.odb SPARE_MAP=$(R14_PART_RPT)/sampled_spares.map $(R12_SPARES_PARTITION) $(openroad) scripts/spare_report.tcl
+	ODB=$(R14_TOP)/6_final.odb SPARE_MAP=$(R13_TOP_RPT)/passed_spares.map $(R12_SPARES_TOP) $(openroad) scripts/spare_report.tcl
+	$(MAKE) --no-print-directory scan-shift SCAN_SHIFT_DIR=$(R14_DIR)/scan_shift \
+	  TOP_NETLIST=$(R14_TOP)/6_final.v PARTITION_NETLIST=$(R14_PARTITION)/6_final.v
+	$(MAKE) --no-print-directory flat-timing $(R14_FLAT)
+	$(MAKE) --no-print-directory flat-budgets $(R14_FLAT)
+	$(MAKE) --no-print-directory channel-widths CHANNEL_ODB=$(R14_TOP)/6_final.odb
+	$(MAKE) --no-print-directory block-slvt-share SLVT_TOP_ODB=$(R14_TOP)/6_final.odb SLVT_PARTITION_ODB=$(R14_PARTITION)/6_final.odb
+
+# Every net whose wiring differs from the start database, at both levels,
+# must be one of the ECO's changed nets.
+R14_WIRES = $(R14_DIR)/wires
+
+r14_signatures = $(call r14_orfs,$(1)) NUM_CORES=1 FLOW_VARIANT=wires_$(2) ECO_ODB=$(3) SIGNATURES=$(abspath $(R14_WIRES))/$(1)_$(2).txt \
+	RUN_SCRIPT=eco/release_1_3/wire_signatures.tcl RUN_LOG_NAME_STEM=signatures_$(2) run > /dev/null
+
+.PHONY: r14-wires
+r14-wires: $(R14_PARTITION)/6_final.odb $(R14_TOP)/6_final.odb
+	rm -rf $(R14_WIRES)
+	mkdir -p $(R14_WIRES)
+	$(call r14_signatures,sic_chain,start,$(abspath $(R14_PART_START))/6_final.odb) & \
+	$(call r14_signatures,sic_chain,final,$(abspath $(R14_PARTITION))/6_final.odb) & \
+	$(call r14_signatures,melfi_sic,start,$(abspath $(R14_TOP_START))/6_final.odb) & \
+	$(call r14_signatures,melfi_sic,final,$(abspath $(R14_TOP))/6_final.odb) & \
+	wait
+	for level in sic_chain melfi_sic; do \
+	  report=$$([ $$level = sic_chain ] && echo $(R14_PART_RPT)/sampled_nets.txt || echo $(R14_TOP_RPT)/minor_nets.txt); \
+	  tclsh eco/release_1_3/wire_compare.tcl $(R14_WIRES)/$${level}_start.txt $(R14_WIRES)/$${level}_final.txt | tee $(R14_WIRES)/$$level.rpt; \
+	  cmp -s <(sort $$report) <(awk 'NR > 1 && !/^WIRES/ {print $$1}' $(R14_WIRES)/$$level.rpt | sort) \
+	    || { echo "WIRES FAIL: the changed wiring of $$level is not that of its changed nets"; exit 1; }; \
+	done
+
+# ----------------------------------------------------------------------------
+# Release 1.4
+# ----------------------------------------------------------------------------
+# make release-1.4, after make release-1.3, builds release 1.4 on release
+# 1.3's databases, runs both release 1.4 configurations with and without
+# the release bars, the checks, the wire comparison, the bench's check of
+# the mend on release 1.3 and the hand-off views.
+R14_RESULT_DIR := $(R14_DIR)/release
+R14_STEPS      := r14-sic_chain r14-sic_chain-signoff r14-sic_chain-release r14-melfi_sic r14-melfi_sic-signoff \
+                  r14-melfi_sic-release r14-checks r14-wires r14-function-bad-inputs r14-handoff r14-own-simulations
+
+.PHONY: release-1.4 r14-tally $(addprefix step-,$(R14_STEPS))
+
+step-r14-sic_chain:
+	$(call step,$(R14_RESULT_DIR),r14-sic_chain,$(MAKE) --no-print-directory r14-sic_chain $(r14_part_views) $(r14_synth))
+
+step-r14-sic_chain-signoff: step-r14-sic_chain
+	$(call step,$(R14_RESULT_DIR),r14-sic_chain-signoff,$(MAKE) --no-print-directory r14-sic_chain-signoff)
+
+step-r14-sic_chain-release: step-r14-sic_chain-signoff
+	$(call step,$(R14_RESULT_DIR),r14-sic_chain-release,$(MAKE) --no-print-directory r14-sic_chain-signoff \
+	  R14_SIGNOFF_ARGS=--release R14_SIGNOFF_OUT=_release THREADS=$(R12_HALF))
+
+step-r14-melfi_sic: step-r14-sic_chain-signoff
+	$(call step,$(R14_RESULT_DIR),r14-melfi_sic,$(MAKE) --no-print-directory r14-melfi_sic r14-views)
+
+step-r14-melfi_sic-signoff: step-r14-melfi_sic
+	$(call step,$(R14_RESULT_DIR),r14-melfi_sic-signoff,$(MAKE) --no-print-directory r14-melfi_sic-signoff)
+
+step-r14-melfi_sic-release: step-r14-melfi_sic-signoff step-r14-sic_chain-release
+	$(call step,$(R14_RESULT_DIR),r14-melfi_sic-release,$(MAKE) --no-print-directory r14-melfi_sic-signoff \
+	  R14_SIGNOFF_ARGS=--release R14_SIGNOFF_OUT=_release THREADS=$(R12_HALF))
+
+step-r14-checks: step-r14-melfi_sic-signoff
+	$(call step,$(R14_RESULT_DIR),r14-checks,$(MAKE) --no-print-directory r14-checks)
+
+step-r14-wires: step-r14-melfi_sic
+	$(call step,$(R14_RESULT_DIR),r14-wires,$(MAKE) --no-print-directory r14-wires)
+
+step-r14-function-bad-inputs: step-r14-wires
+	$(call step,$(R14_RESULT_DIR),r14-function-bad-inputs,$(MAKE) --no-print-directory r14-function-bad-inputs)
+
+step-r14-handoff: step-r14-checks
+	$(call step,$(R14_RESULT_DIR),r14-handoff,$(MAKE) --no-print-directory r14-handoff)
+
+# The four-state reset check and BIST against faulty memories on the
+# release 1.4 RTL
+step-r14-own-simulations: step-r14-function-bad-inputs
+	$(call step,$(R14_RESULT_DIR),r14-own-simulations,$(MAKE) --no-print-directory bist-fault reset-x \
+	  RTL_DIR=$(R14_SRC)/rtl BENCH_DIR=$(R14_DIR)/own_simulations BIST_PASSED=1)
+
+r14-tally: $(addprefix step-,$(R14_STEPS))
+	$(call tally,$(addprefix $(R14_RESULT_DIR)/,$(addsuffix .result,$(R14_STEPS))))
+
+release-1.4: $(R14_SRC)/patched
+	rm -rf $(R14_RESULT_DIR)
+	$(MAKE) --no-print-directory -j 2 r14-tally

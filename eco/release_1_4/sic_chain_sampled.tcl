@@ -1,0 +1,322 @@
+# ----------------------------------------------------------------------------
+# sic_chain_sampled.tcl  Sampled CTRL copies from spares, metal only
+# ----------------------------------------------------------------------------
+# Release 1.4 on release 1.2's routed partition changes connections only:
+# the spare flip-flops of two clusters register CTRL.enable and CTRL.adapt
+# every cycle, and the sweep and update read these copies. No cell is
+# added, removed, moved or resized, and no fill is touched.
+
+source $::env(FLOW_LIBRARY)/signoff_view.tcl
+source eco/release_1_3/wire_shapes.tcl
+
+set input      $::env(ECO_INPUT)
+set output     $::env(ECO_OUTPUT)
+set reports    $::env(REPORTS_DIR)
+set eco_prefix sampled
+file mkdir [file dirname $output] $reports
+
+source eco/metal_eco.tcl
+
+# ----------------------------------------------------------------------------
+# Netlist queries
+# ----------------------------------------------------------------------------
+proc is_buffer {inst} {
+  return [regexp {^(BUF|HB)} [[$inst getMaster] getName]]
+}
+
+proc is_inverter {inst} {
+  return [regexp {^INV} [[$inst getMaster] getName]]
+}
+
+proc output_net {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getNet]
+    }
+  }
+  return NULL
+}
+
+# taps FLOP returns each net that carries the flop's state through buffers
+# and inverters only, with 1 where the net is inverted. Every flop of the
+# kit has only QN, so the flop's own output net is inverted.
+proc taps {flop} {
+  set found {}
+  set front [list [[$flop findITerm QN] getNet] 1]
+  while {[llength $front]} {
+    set next {}
+    foreach {net inverted} $front {
+      if {[dict exists $found [$net getName]]} continue
+      dict set found [$net getName] $inverted
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        if {[is_buffer $inst] || [is_inverter $inst]} {
+          set out [output_net $inst]
+          if {$out ne "NULL"} {
+            lappend next $out [expr {$inverted ^ [is_inverter $inst]}]
+          }
+        }
+      }
+    }
+    set front $next
+  }
+  return $found
+}
+
+# A clock net reaches the clk port through buffers and inverters only,
+# never through a clock gate.
+proc ungated {net} {
+  while {1} {
+    if {[llength [$net getBTerms]]} {
+      return 1
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || !([is_buffer $driver] || [is_inverter $driver] || [string match CKINV* [[$driver getMaster] getName]])} {
+      return 0
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+}
+
+proc centre {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc distance {a b} {
+  lassign $a ax ay
+  lassign $b bx by
+  return [expr {abs($ax - $bx) + abs($ay - $by)}]
+}
+
+# ----------------------------------------------------------------------------
+# Fix
+# ----------------------------------------------------------------------------
+# The sweep's and the update's reads of CTRL are the gates that take a tap
+# of CTRL.enable together with a tap of sample_shift, since the bank logic
+# reads CTRL with the input register's accept instead. Their CTRL pins move
+# to the sampled copies, each with the polarity that it had. The RTL has
+# four such reads (sweep_enabled, sweep_adapt, update_apply and the first
+# tap write of an update), and any other count stops the edit.
+set expected_gates 4
+
+proc apply_fix {} {
+  global block
+
+  set enable [taps [register u_regs.ctrl_enable]]
+  set adapt  [taps [register u_regs.ctrl_adapt]]
+  set shift  [taps [register u_sweep_ctrl.sample_shift]]
+
+  set moves {}
+  set gates {}
+  foreach {name inverted} $enable {
+    foreach iterm [[$block findNet $name] getITerms] {
+      set inst [$iterm getInst]
+      if {![$iterm isInputSignal] || [is_buffer $inst] || [is_inverter $inst] || $inst in $gates} continue
+      set reads_shift 0
+      foreach other [$inst getITerms] {
+        set net [$other getNet]
+        if {[$other isInputSignal] && $net ne "NULL" && [dict exists $shift [$net getName]]} {
+          set reads_shift 1
+        }
+      }
+      if {!$reads_shift} continue
+      lappend gates $inst
+      foreach other [$inst getITerms] {
+        set net [$other getNet]
+        if {![$other isInputSignal] || $net eq "NULL"} continue
+        foreach {kind set} [list enable $enable adapt $adapt] {
+          if {[dict exists $set [$net getName]]} {
+            lappend moves $other $kind [dict get $set [$net getName]]
+          }
+        }
+      }
+    }
+  }
+  if {[llength $gates] != $::expected_gates} {
+    error "[llength $gates] gates read a tap of CTRL.enable with one of sample_shift, not $::expected_gates"
+  }
+
+  # The two clusters nearest the gates, the nearer one for CTRL.enable,
+  # which has more loads
+  set points [lmap inst $gates {centre $inst}]
+  set mean [list [expr {[::tcl::mathop::+ {*}[lmap point $points {lindex $point 0}]] / [llength $points]}] \
+                 [expr {[::tcl::mathop::+ {*}[lmap point $points {lindex $point 1}]] / [llength $points]}]]
+  set clusters {}
+  foreach inst [$block getInsts] {
+    if {[regexp {^spare_(.+)_dff$} [$inst getName] -> cluster]} {
+      lappend clusters [list [distance [centre $inst] $mean] $cluster]
+    }
+  }
+  lassign [lsort -integer -index 0 $clusters] nearest second
+  set cluster(enable) [lindex $nearest 1]
+  set cluster(adapt)  [lindex $second 1]
+
+  # Each spare flop takes the clock of the nearest ungated functional flop
+  set sinks {}
+  foreach inst [$block getInsts] {
+    set clock [$inst findITerm CLK]
+    if {$clock eq "NULL" || [string match spare_* [$inst getName]]} continue
+    set net [$clock getNet]
+    if {$net ne "NULL"} {
+      lappend sinks [list [centre $inst] $net]
+    }
+  }
+
+  set changed {}
+  set ::map {}
+  foreach kind {enable adapt} source {u_regs.ctrl_enable u_regs.ctrl_adapt} {
+    set flop  [start_inst spare_$cluster($kind)_dff]
+    set inv   [start_inst spare_$cluster($kind)_inv]
+    set tie   [start_net spare_$cluster($kind)_low]
+    set state [[[register $source] findITerm QN] getNet]
+
+    set best ""
+    foreach sink $sinks {
+      lassign $sink point net
+      set far [distance $point [centre $flop]]
+      if {($best eq "" || $far < [lindex $best 0]) && [ungated $net]} {
+        set best [list $far $net]
+      }
+    }
+    set clock [lindex $best 1]
+
+    # QN of a flop fed from the source's QN gives the sampled state, and the
+    # inverter its complement.
+    set sampled   [odb::dbNet_create $block sampled_$kind]
+    set sampled_n [odb::dbNet_create $block sampled_${kind}_n]
+    foreach {iterm net} [list [$flop findITerm CLK] $clock [$flop findITerm D] $state [$flop findITerm QN] $sampled \
+                             [$inv findITerm A] $sampled [$inv findITerm Y] $sampled_n] {
+      set old [$iterm getNet]
+      if {$old ne "NULL" && $old ne $tie} {
+        error "[[$iterm getInst] getName]/[[$iterm getMTerm] getName] is on [$old getName], not on its tie net"
+      }
+      reconnect $iterm $net
+    }
+    lappend changed $tie $clock $state $sampled $sampled_n
+    lappend ::map "# sampled CTRL.$kind and its complement" \
+      [format "%-22s %-22s CLK=%s D=%s QN=%s" [$flop getName] [[$flop getMaster] getName] [$clock getName] [$state getName] [$sampled getName]] \
+      [format "%-22s %-22s A=%s Y=%s" [$inv getName] [[$inv getMaster] getName] [$sampled getName] [$sampled_n getName]]
+    set new($kind,0) $sampled
+    set new($kind,1) $sampled_n
+  }
+
+  foreach {iterm kind inverted} $moves {
+    set old [$iterm getNet]
+    reconnect $iterm $new($kind,$inverted)
+    lappend changed $old
+    lappend ::map [format "%-22s %-22s %s=%s, was %s" [[$iterm getInst] getName] [[[$iterm getInst] getMaster] getName] \
+      [[$iterm getMTerm] getName] [$new($kind,$inverted) getName] [$old getName]]
+  }
+  set ::moved_pins [lmap {iterm kind inverted} $moves {$iterm}]
+  set ::used [list spare_$cluster(enable)_dff spare_$cluster(enable)_inv spare_$cluster(adapt)_dff spare_$cluster(adapt)_inv]
+
+  # A complement that no gate reads leaves its inverter driving an open net
+  set unique {}
+  foreach net $changed {
+    if {$net ni $unique} {
+      lappend unique $net
+    }
+  }
+  return $unique
+}
+
+# ----------------------------------------------------------------------------
+# New paths
+# ----------------------------------------------------------------------------
+# Worst setup at SS and hold at FF into and out of the used spares and
+# through the moved pins. A search frees the paths of the one before, so
+# each slack is read at once.
+proc worst {args} {
+  set setup [sta::time_sta_ui [[lindex [find_timing_paths -path_delay max -corner SS {*}$args] 0] slack]]
+  set hold  [sta::time_sta_ui [[lindex [find_timing_paths -path_delay min -corner FF {*}$args] 0] slack]]
+  return [format "setup %.1f ps (SS), hold %.1f ps (FF)" $setup $hold]
+}
+
+proc report_new_paths {when} {
+  set flops [get_cells [lsearch -all -inline $::used *_dff]]
+  set data  [get_pins -of_objects $flops -filter {name == D}]
+  set moved [get_pins $::moved_names]
+  puts "ECO into the sampled copies $when: [worst -to $data]"
+  puts "ECO out of the sampled copies $when: [worst -from $flops]"
+  puts "ECO through the moved pins $when: [worst -through $moved]"
+  report_checks -path_delay max -corner SS -through $moved -group_path_count 10 -format end
+  report_checks -path_delay min -corner FF -through $moved -group_path_count 10 -format end
+  report_checks -path_delay max -corner SS -from $flops -fields {slew cap fanout}
+  report_checks -path_delay min -corner FF -to $data
+}
+
+# The used spares and moved pins, as the edit step lists them
+proc read_map {} {
+  set ::used {}
+  set ::moved_names {}
+  foreach line [split [string trim [read [open $::reports/sampled_spares.map]]] \n] {
+    if {[string match #* $line]} continue
+    set name [lindex $line 0]
+    if {[string match spare_* $name]} {
+      lappend ::used $name
+    } else {
+      regexp {^(\S+)=} [lindex $line 2] -> pin
+      lappend ::moved_names $name/$pin
+    }
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Timing step
+# ----------------------------------------------------------------------------
+# The new paths on the routed database and its extracted parasitics
+if {$::env(ECO_STEP) eq "timing"} {
+  read_corner_libraries
+  read_db $input
+  foreach corner {SS FF} {
+    read_spef -corner $corner $::env(ECO_SPEF)
+  }
+  read_mode_constraints sic_chain func
+  read_map
+  report_new_paths "after routing"
+  exit
+}
+
+# ----------------------------------------------------------------------------
+# Edit step
+# ----------------------------------------------------------------------------
+read_corner_libraries
+read_db $input
+set block [ord::get_db_block]
+source $::env(SET_RC_TCL)
+
+set changed [apply_fix]
+set file [open $reports/sampled_nets.txt w]
+puts $file [join [lsort [lmap net $changed {$net getName}]] \n]
+close $file
+
+set file [open $reports/sampled_spares.map w]
+puts $file [format "# %-20s %-22s %s" instance master pins]
+puts $file [join $::map \n]
+close $file
+puts "ECO: [llength $changed] nets change connections"
+puts [join $::map \n]
+
+# ----------------------------------------------------------------------------
+# Timing before routing
+# ----------------------------------------------------------------------------
+read_start_parasitics $changed $output
+read_mode_constraints sic_chain func
+read_map
+
+report_new_paths "before routing"
+
+foreach net $changed {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+write_db $output
+write_def [file rootname $output].def
