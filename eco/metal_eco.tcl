@@ -82,6 +82,36 @@ proc reconnect {iterm net} {
   }
 }
 
+# The changed nets' list, which the route and splice steps read, and the
+# map of the used spares
+proc write_edit_lists {changed map} {
+  set file [open $::reports/${::eco_prefix}_nets.txt w]
+  puts $file [join [lsort [lmap net $changed {$net getName}]] \n]
+  close $file
+  if {[llength $map]} {
+    set file [open $::reports/${::eco_prefix}_spares.map w]
+    puts $file [format "# %-20s %-22s %s" instance master pins]
+    puts $file [join $map \n]
+    close $file
+  }
+  puts "ECO: [llength $changed] nets change connections"
+  if {[llength $map]} {
+    puts [join $map \n]
+  }
+}
+
+# The edited design with the changed nets' wires taken off, as a database
+# and as DEF for the route step
+proc write_edited {changed output} {
+  foreach net $changed {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  write_db $output
+  write_def [file rootname $output].def
+}
+
 # read_start_parasitics CHANGED OUTPUT reads the start SPEF for every net
 # but the changed ones, whose entries are cut from a run-time copy beside
 # OUTPUT, so that they are estimated from placement.

@@ -179,16 +179,7 @@ set block [ord::get_db_block]
 source $::env(SET_RC_TCL)
 
 set changed [apply_fix]
-set file [open $reports/passed_nets.txt w]
-puts $file [join [lsort [lmap net $changed {$net getName}]] \n]
-close $file
-
-set file [open $reports/passed_spares.map w]
-puts $file [format "# %-20s %-22s %s" instance master pins]
-puts $file [join $::map \n]
-close $file
-puts "ECO: [llength $changed] nets change connections"
-puts [join $::map \n]
+write_edit_lists $changed $::map
 
 # ----------------------------------------------------------------------------
 # Timing before routing
@@ -198,10 +189,4 @@ read_mode_constraints melfi_sic func
 
 report_new_paths "before routing"
 
-foreach net $changed {
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-}
-write_db $output
-write_def [file rootname $output].def
+write_edited $changed $output

@@ -76,10 +76,7 @@ for {set bit 0} {$bit < 8} {incr bit} {
     [expr {$wanted ? "high" : "low"}]]
 }
 
-set file [open $reports/minor_nets.txt w]
-puts $file [join [lsort [lmap net $changed {$net getName}]] \n]
-close $file
-puts "ECO: [llength $changed] nets change connections"
+write_edit_lists $changed {}
 puts [join $lines \n]
 
 # ----------------------------------------------------------------------------
@@ -89,10 +86,4 @@ read_start_parasitics $changed $output
 read_mode_constraints melfi_sic func
 report_pairs "before routing"
 
-foreach net $changed {
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-}
-write_db $output
-write_def [file rootname $output].def
+write_edited $changed $output

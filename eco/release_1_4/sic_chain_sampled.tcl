@@ -293,16 +293,7 @@ set block [ord::get_db_block]
 source $::env(SET_RC_TCL)
 
 set changed [apply_fix]
-set file [open $reports/sampled_nets.txt w]
-puts $file [join [lsort [lmap net $changed {$net getName}]] \n]
-close $file
-
-set file [open $reports/sampled_spares.map w]
-puts $file [format "# %-20s %-22s %s" instance master pins]
-puts $file [join $::map \n]
-close $file
-puts "ECO: [llength $changed] nets change connections"
-puts [join $::map \n]
+write_edit_lists $changed $::map
 
 # ----------------------------------------------------------------------------
 # Timing before routing
@@ -313,10 +304,4 @@ read_map
 
 report_new_paths "before routing"
 
-foreach net $changed {
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-}
-write_db $output
-write_def [file rootname $output].def
+write_edited $changed $output
