@@ -72,8 +72,11 @@ Port                   Dir    Width  Description
 ``test_mode`` and ``scan_en`` are held low in functional use. The scan
 chains are inserted after synthesis. In the RTL ``scan_out`` is driven low. In
 ``test_mode`` the input registers load in every cycle and the memories are
-bypassed, so only the strobe timing, the markers, the ring and the resets
-behave as in functional use, and the residual values are not specified.
+bypassed, so only the strobe timing, the markers, the forwarding of ring
+frames and the resets behave as in functional use, and the residual values
+are not specified. An access that a node executes in ``test_mode`` answers
+busy and may still take effect, so registers are accessed only with
+``test_mode`` low.
 
 2. Partition Ports
 ==================
@@ -191,18 +194,19 @@ byte and, for a read that is done, the four data bytes. All other bytes are
 forwarded unchanged. Bytes outside a frame are forwarded with
 ``ring_out_frame`` low.
 
-A new ``ring_in_frame`` pulse before byte 7 of the current frame starts a new
-frame. The cut frame is forwarded but not executed.
+A new ``ring_in_frame`` pulse in the place of any of bytes 1 to 7 of the
+current frame starts a new frame. The cut frame is forwarded but not
+executed.
 
 4.3 Answer time
 ---------------
 
-The node starts the access once byte 6 has arrived and waits for it until
-the cycle in which byte 2 leaves the node. An access that has not completed
-by then is answered busy. It then never takes effect later, because the
-sample domain withdraws every request that it has not started when it
-leaves reset (section 7.1). Without a reset, every access completes in time,
-since the partition answers within 32 ``clk`` cycles.
+The node starts the access when byte 7 arrives without a new frame pulse,
+and waits for it until the cycle in which byte 2 leaves the node. An access
+that has not completed by then is answered busy. It then never takes effect
+later, because the sample domain withdraws every request that it has not
+started when it leaves reset (section 7.1). Without a reset, every access
+completes in time, since the partition answers within 32 ``clk`` cycles.
 
 An access that cannot be started is answered busy at once. This is the case
 while the previous access of this node is still in flight, that is, while its
@@ -224,7 +228,8 @@ Address  Name          Access  Content
 01h      DELAY         RW      Bits 7:0 loop delay d in samples, 0 to 255. Reset 0
 02h      STEP          RW      Bits 4:0 update shift. Reset 0
 03h      CUT           RW      Bits 3:0 residual cut shift. Reset 0
-04h      STATUS        R/W1C   Bit 0 ready, bit 1 enabled, bit 2 bank valid, bits 7:4 current bank,
+04h      STATUS        R/W1C   Bit 0 ready, bit 1 CTRL.enable, bit 2 bank valid, bits 7:4 current bank
+                               (while bit 2 is 0, the last current bank, or 0 after a memory clear),
                                bit 8 late, bit 9 overflow, bit 10 clipped (bits 8 to 10 sticky,
                                write 1 to clear)
 05h      TAP_INDEX     RW      Bits 4:0 tap index i = 5 * LANES * p + k. Reset 0
@@ -264,12 +269,13 @@ Address  Name          Access  Content
 00h      BIST_CTRL     W       Bit 0 start. Reads as 0
 01h      BIST_STATUS   R       Bit 0 running, bit 1 done, bit 2 passed, bits 15:8 fail, bit 8 + 2c
                                history memory of chain c, bit 9 + 2c its tap memory
-02h      BIST_CYCLES   R       Bits 15:0 ``clk`` cycles from the accepted start to done
+02h      BIST_CYCLES   R       Bits 15:0 ``clk`` cycles from the accepted start to done. Reads 0 after
+                               ``rst_n`` and counts while BIST runs
 03h      SEQ_STATUS    R/W1C   Bit 0 late announcement seen, bit 1 short symbol seen (both sticky,
                                write 1 to clear), bits 31:16 symbol count
 04h      REVISION      R       Bits 31:16 block code 051Ch, bits 15:8 major release number, bits 7:0
-                               minor release number. Reads 051C0102h in release 1.2 and 051C0103h
-                               in release 1.3
+                               minor release number. Reads 051C0102h in release 1.2, 051C0103h in
+                               release 1.3 and 051C0104h in release 1.4
 =======  ============  ======  =============================================================================
 
 BIST_STATUS.passed is 1 when done is 1 and all eight fail bits are 0, and
@@ -334,11 +340,15 @@ both synchronizers are bypassed, so that scan controls the resets directly.
 =====================================================  ====================================================
 Case                                                   Outcome
 =====================================================  ====================================================
-Ring access while ``rst_n`` is low                     Busy at the answer time, no effect
-Ring access during the memory clear                    Busy, no effect. An access that answers error at
+Ring access whose byte 6 arrives while ``rst_n`` is    No effect. An access that answers error at any
+low or at one of the first three ``ring_clk`` edges    time (next row) answers busy or error, and any
+after it rises                                         other access answers busy
+Ring access later in the memory clear                  Busy, no effect. An access that answers error at
                                                        any time (unknown target, reserved bits, an
                                                        unmapped global address, a write to a read-only
-                                                       global register) answers error here too
+                                                       global register) answers error here too. Any
+                                                       other access to a chain target answers busy, at
+                                                       every address
 Ring access in flight when ``rst_n`` falls             Busy, no effect. A write done before the reset is
                                                        cleared by it
 Ring access in flight when ``rst_n`` rises             Busy, no effect. The sample side adopts the request
@@ -346,10 +356,10 @@ Ring access in flight when ``rst_n`` rises             Busy, no effect. The samp
 First ring access after the clear                      Executed normally
 Frame in progress when ``ring_rst_n`` falls            Lost. Its access, if started, may or may not take
                                                        effect, and no answer is given
-Frame whose byte 0 comes within 3 ``ring_clk`` cycles  Not executed and not forwarded as a frame
-after ``ring_rst_n`` rises
+Frame whose byte 0 is sampled at one of the first      Not executed and not forwarded as a frame. Frames
+three ``ring_clk`` edges after ``ring_rst_n`` rises    from the fourth edge on are handled normally
 Samples while ``ring_rst_n`` is low                    Processed normally
-Ring frames while ``rst_n`` is low                     Forwarded normally, executed accesses answer busy
+Ring frames while ``rst_n`` is low                     Forwarded normally
 ``rst_n`` with STATUS.overflow or clipped set          Both cleared, and both read 0 when the memory clear
                                                        ends
 STATUS write during the memory clear                   Busy, no effect on late, overflow and clipped
@@ -365,7 +375,11 @@ Case                                                   Outcome
 Write to DELAY, STEP or CUT while CTRL.enable is 1     Busy, no effect
 Write to CTRL at any time                              Done. A change of enable or adapt takes effect at a
                                                        sample boundary, and which sample is the first
-                                                       affected is not specified
+                                                       affected is not specified. The boundary is one
+                                                       for the whole chain, so the first affected sample
+                                                       takes the new value in its residual, its update,
+                                                       the announcement count, the symbol start and the
+                                                       swap
 TAP_DATA read while the chain adapts                   Done. The value is that of the active tap in one
                                                        cycle of the access, and its order with respect to
                                                        the updates is free
@@ -373,7 +387,9 @@ TAP_DATA write while CTRL.enable is 1                  Busy, no effect
 BANK_CMD while CTRL.enable is 1                        Busy, no effect
 BIST start while a chain is enabled                    Busy, no effect
 BIST start while BIST runs or a memory clear runs      Busy, no effect
-Chain register access while BIST runs                  Busy, no effect
+Chain register access while BIST runs                  Busy, no effect. An access with nonzero reserved
+                                                       bits answers error. Any other access to a chain
+                                                       target answers busy, at every address
 CTRL.enable write while BIST runs                      Busy (chain registers are busy during BIST)
 Second frame to this node before the first completed   Busy, no effect
 STATUS.overflow or clipped set in the cycle of a       Done. The flag stays set
@@ -382,6 +398,11 @@ Samples in the chain's pipeline when CTRL.enable       Whether they set overflow
 changes                                                specified
 =====================================================  ====================================================
 
+As a known limitation of releases 1.0 to 1.3, a CTRL write in the cycle
+after a sample enters the partition's input register can split that sample,
+whose announcement count, symbol start and swap then take the old value while
+its residual and update take the new one.
+
 7.3 Beam and symbol rules
 -------------------------
 
@@ -389,7 +410,7 @@ At the strobe s that carries ``in_symbol`` while the chain is enabled, the
 announced bank B is the ``in_beam`` value at the strobe before. The
 announcement is proper when ``in_beam`` equalled B at each of the three
 strobes s-3, s-2 and s-1, and none of them carried ``in_symbol``. Only
-strobes received while the chain was enabled count.
+strobes received since the chain was last enabled count.
 
 =====================================================  ====================================================
 Case                                                   Outcome
@@ -398,15 +419,20 @@ Proper, B is the current bank                          The active taps carry on,
                                                        written back to bank B
 Proper, B differs or no bank is current                The active taps become bank B. The taps they
                                                        replace are written back to the old bank, if any
-Not proper (late announcement or short symbol)         No bank change and no write-back. The active taps
-                                                       carry on and STATUS.late is set
+Not proper (``in_beam`` differed among s-3 to s-1,     No bank change and no write-back. The active taps
+or one of them carried ``in_symbol`` or came before    carry on and STATUS.late is set
+the last enable)
 =====================================================  ====================================================
 
 The sequencer in the spine also records the rules of section 3 in
 SEQ_STATUS. A late announcement is an ``in_symbol`` strobe at which
 ``in_beam`` differed among the four strobes before it, and a short symbol is
 an ``in_symbol`` strobe less than 8 strobes after the previous one. These
-flags only report, and never change what a chain does.
+flags only report, and never change what a chain does. The sequencer sees
+every strobe while ``rst_n`` is high, in the memory clear and in BIST too.
+An ``in_symbol`` strobe with fewer than four strobes before it since
+``rst_n`` counts as late, and the first ``in_symbol`` strobe after ``rst_n``
+is never short.
 
 7.4 Disable and enable
 ----------------------
@@ -414,7 +440,8 @@ flags only report, and never change what a chain does.
 When a chain is disabled it stops applying and updating its taps, and its
 residual equals its received sample. It keeps its active taps, and no bank
 is current any more, so the first symbol after the next enable writes
-nothing back. A write-back in progress completes.
+nothing back. STATUS bank valid reads 0 from the disable write on. A
+write-back in progress completes.
 
 The samples of a disabled chain set neither STATUS.overflow nor
 STATUS.clipped, even where the cut would saturate them. Both flags keep
@@ -427,7 +454,8 @@ BIST is started by one write of BIST_CTRL and runs on all eight memories at
 once. While it runs the chains are not ready, accept no samples and answer
 busy. It ends with both memories of every chain cleared, and each chain then
 behaves as after its clear at reset: history, window and taps are zero and
-no bank is current. The configuration registers keep their values.
+no bank is current. CTRL, DELAY, STEP, CUT, TAP_INDEX, BANK_ADDR, BANK_LO
+and BANK_HI keep their values.
 
 The sticky flags of STATUS behave as below around BIST. BIST starts only
 while every chain is disabled.
@@ -448,15 +476,15 @@ Melfi-SIC L3 has three lanes in each chain and 15 taps in each pair. Its
 top level is ``melfi_sic_l3`` and its partition ``sic_chain_l3``, with the
 ports of ``melfi_sic`` and ``sic_chain`` (sections 1 and 2). The ring
 protocol, the sample interface timing, the resets and the outcome of every
-conflict are those of release 1.3. The registers that differ are below.
+conflict are those of release 1.4. The registers that differ are below.
 
 ==========================  ==========================  ==========================
-Item                        Release 1.3                 Melfi-SIC L3
+Item                        Release 1.4                 Melfi-SIC L3
 ==========================  ==========================  ==========================
 TAP_INDEX of a tap          i = 10p + k, 0 to 19        i = 15p + k, 0 to 29
 TAP_DATA answers error at   TAP_INDEX 20 to 31          TAP_INDEX 30 and 31
 Tap memory words of bank b  16b to 16b+9                16b to 16b+14
-REVISION                    051C0103h                   051D0100h
+REVISION                    051C0104h                   051D0100h
 ==========================  ==========================  ==========================
 
 A TAP_DATA access out of range answers error while the chain is enabled

@@ -116,11 +116,12 @@ The tap set W(n) used for sample n is
 
     W(n) = W(n-1) + U(n-2)  if update n-2 applies, else W(n-1).
 
-Update m applies when the chain is enabled with CTRL.adapt set, samples m+1
-and m+2 follow sample m at exactly 10 and 20 cycles, and neither of them
-carries ``in_symbol``. The last two updates of a symbol are therefore
-dropped, because they would land on the next symbol's taps, and so are the
-last two updates before a gap in the strobe.
+Update m applies when sample m is processed with CTRL.enable and CTRL.adapt
+set and sample m+2 with CTRL.enable set, samples m+1 and m+2 follow sample m
+at exactly 10 and 20 cycles, and neither of them carries ``in_symbol``. The
+last two updates of a symbol are therefore dropped, because they would land
+on the next symbol's taps, and so are the last two updates before a gap in
+the strobe.
 
 2.5 Tap banks
 -------------
