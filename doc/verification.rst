@@ -580,9 +580,9 @@ Errors in ``after_bist`` give their line counted from the start of the
 =========================
 
 The derivative's sources are built by ``make l3-sources``, and its bench is
-release 1.3's with ``l3/tb.patch``, run at LANES = 3 on ``melfi_sic_l3``. The
+release 1.4's with ``l3/tb.patch``, run at LANES = 3 on ``melfi_sic_l3``. The
 model writes the derivative's vectors to ``tests/cases/l3`` (``make
-l3-cases``), with release 1.3's function and REVISION 051D0100h. After a
+l3-cases``), with release 1.4's function and REVISION 051D0100h. After a
 change of loop delay the vectors play 16 strobes, K + 1 at three lanes,
 before they compare residuals, so that the window holds only the new
 delay's samples. At two lanes this is still 12, and the vectors of releases
@@ -638,3 +638,145 @@ rules.
 The bench of releases 1.0 to 1.3 still plays 12 strobes after a change of
 loop delay, which refills the window only up to about 11 taps a pair. It
 is right at two lanes and is listed here for any later change of K.
+
+The derivative's ``test=beams`` holds the CTRL sweep of section 13 at 15
+taps a pair, and all twelve runs passed on its RTL with ``make l3-bench``
+(section 13).
+
+13. Release 1.4 Bench
+=====================
+
+Release 1.4 lets the sweep and the update of a chain read CTRL.enable and
+CTRL.adapt as they stood in the input register cycle of each sample, as the
+bank logic does, and reads REVISION as 051C0104h (Melfi-SIC Interface
+Specification, sections 5.2 and 7.2). The generator writes the vectors of
+release 1.4 into ``tests/cases/release_1_4`` in its release 1.4 mode
+(``tclsh model/gen_cases.tcl 2 tests/cases/release_1_4 1.4``). They differ
+from release 1.3's only in the header line, in the REVISION reads and in the
+REVISION writes derived from that value. ``make cases`` writes all five sets
+and the derivative's, and those of releases 1.0 to 1.3 and of the derivative
+stay byte for byte as committed.
+
+The bench of release 1.4 is ``eco/release_1_4/tb.patch``. ``make
+r14-sources`` applies it to a copy of release 1.3's patched bench, after the
+RTL patch of the same release. It reads the vectors above, compares REVISION
+with 051C0104h, keeps every check of release 1.3 and the same twelve runs,
+and adds the CTRL sweep to ``test=beams``, after the vectors of that run.
+
+The sweep meets a symbol strobe with ring writes of CTRL on chain 0, while
+the other chains are disabled. Chain 0 runs at loop delay 0 with CTRL.adapt
+clear, so that each of its residuals follows from the taps in force. Three
+random tap sets are written once: one through TAP_DATA as the active taps,
+and one each into banks 5 and 6 through BANK_CMD. Each try plays K + 5
+strobes ten cycles apart, all announcing the bank whose taps are not active,
+and strobe s, the (K + 3)-th, carries ``in_symbol``. The cycle in which a
+ring write takes effect is not seen at the ports. Each try is therefore
+placed by the time from the ring edge that samples byte 6 of the write to
+the ``clk`` edge that samples s, and moves that time on by at most 0.97 of a
+``clk`` period, so that no cycle of the write against s is skipped. The two
+sweeps are given below.
+
+=========  ==========================  ========  =====  ============================
+Sweep      Chain 0 before the write    Write     Tries  s after byte 6, clk periods
+=========  ==========================  ========  =====  ============================
+Disable    Enabled, no bank current    CTRL = 0  53     -4 to 44
+Enable     Disabled                    CTRL = 1  53     14 to 62
+=========  ==========================  ========  =====  ============================
+
+For each strobe from s-3 on the bench forms the received sample, the
+residual with the active taps and, from s on, the residual with the
+announced bank's taps (Melfi-SIC Specification, section 2.2), and draws the
+strobes again until all of them differ. Every residual of a try must be one
+of these. The first strobe that shows the new CTRL is the chain's one
+boundary (Interface Specification, section 7.2), and every strobe after it
+must show the new CTRL as well. After the strobes the bench reads the first
+and the last tap through TAP_DATA, and STATUS. The try must then give the
+outcome that its boundary allows under sections 7.3 and 7.4 of the same
+document, as listed below.
+
+=========  ================  ===============================  ==============  ===========================
+Sweep      First strobe      Enabled residuals from s on      Taps read back  STATUS
+           with new CTRL
+=========  ================  ===============================  ==============  ===========================
+Disable    s-3 to s          None                             Active          Bank valid 0, late 0
+Disable    After s           With the announced bank's taps   Announced bank  Bank valid 0, late 0
+Enable     s-3 or earlier    With the announced bank's taps   Announced bank  Bank valid 1, the announced
+                                                                              bank, late 0
+Enable     s-2 to s          With the active taps             Active          Bank valid 0, late 1
+Enable     After s           With the active taps, from s+1   Active          Bank valid 0, late 0
+=========  ================  ===============================  ==============  ===========================
+
+The residuals of the disabled chains must equal their received samples.
+Each sweep must reach both sides of its edge in at least three tries each
+(s enabled and s disabled, or a swap and late at s), or it fails. After both
+sweeps banks 5 and 6 must still hold their taps, because no try starts a
+symbol while a bank is current.
+
+On the release 1.4 RTL every try gave an allowed outcome. In the disable
+sweep s was enabled in 22 tries and disabled in 31, and in the enable sweep
+s swapped in 18 tries, set late in 32 and was disabled in 3. The edges lie
+at about 13 ns (s in the disable sweep) and 38 ns (s-3 in the enable sweep)
+after byte 6. With the sweep ``test=beams`` simulates 227 us at two lanes,
+against 94 us before, and 271 us at three lanes. The twelve runs of both
+benches passed at the commit that adds this section, measured with ``make
+r14-bench`` and ``make l3-bench`` on a machine that ran layout jobs at the
+same time.
+
+=============================  ===========  ============
+Run                            Release 1.4  Melfi-SIC L3
+=============================  ===========  ============
+``test=workload``              0.46 s       0.54 s
+``test=taps``                  5.31 s       10.43 s
+``test=beams``                 9.40 s       12.54 s
+``test=converge``              1.77 s       2.37 s
+``test=ring``                  2.52 s       4.87 s
+``test=bist``                  2.07 s       3.48 s
+``test=rst``                   1.30 s       1.60 s
+``test=ring_rst``              0.42 s       0.51 s
+``test=reset_min +seed=1``     3.50 s       4.78 s
+``test=reset_min +seed=2``     4.24 s       4.17 s
+``test=reset_xfer``            2.22 s       3.62 s
+``test=delay_change``          0.78 s       1.01 s
+=============================  ===========  ============
+
+The same bench on the release 1.3 RTL is the bad input that ``make
+r14-function-bad-inputs`` must see fail. It plays ``test=beams`` only,
+which reads no REVISION, and requires it to fail in both sweeps with no
+error but those of the sweep, and to pass on the release 1.4 RTL. Three
+tries failed, and every other try gave an allowed outcome.
+
+=========  ==============  ====================================================================
+Sweep      s after byte 6  What the release 1.3 RTL did
+=========  ==============  ====================================================================
+Disable    12.617 ns       s came out as its received sample, but TAP_DATA read bank 6's taps,
+                           so the chain swapped at a sample that it processed as disabled
+Enable     12.877 ns       s was formed with the active taps after a disabled s-3, but
+                           STATUS.late stayed clear
+Enable     37.197 ns       s-3 to s were formed with the taps, but s kept the active taps and
+                           set STATUS.late, so the announcement count missed s-3
+=========  ==============  ====================================================================
+
+The messages of the three tries were these.
+
+::
+
+   CTRL sweep disable with s 12.617 ns after byte 6 of the write: the first strobe with the
+   new CTRL is s, so s is disabled, with no swap and the old taps kept, but TAP_DATA reads
+   the taps of bank 6 and STATUS 00000461, expected 00000001 under 00000107
+   CTRL sweep enable with s 12.877 ns after byte 6 of the write: the first strobe with the
+   new CTRL is s, so s-3 is disabled and s sets late with no swap, but TAP_DATA reads the
+   taps of bank 6 and STATUS 00000463, expected 00000103 under 00000107
+   CTRL sweep enable with s 37.197 ns after byte 6 of the write: the first strobe with the
+   new CTRL is s-3, so s-3 to s are enabled and s swaps to bank 5 without late, but the
+   residual of s is formed with the taps of bank 6
+
+On the release 1.4 RTL the same three placements gave s+1, s+1 and s-2 as
+the first strobe with the new CTRL, each with its allowed outcome.
+
+Other limits of the sweep are listed here. CTRL.adapt stays clear, so the
+sweep does not show that the update of a sample follows the same boundary
+as its residual. No bank is current at s, so a write-back at a split sample
+is not seen either. Only chain 0 is swept, at one seed, and only the first
+and the last tap are read back, although the residuals depend on every tap.
+The windows are set from the latency of the write on the RTL, so a change
+of that latency fails the check by leaving one side of an edge unreached.

@@ -10,7 +10,7 @@ L3_OWN        = RTL_DIR=$(L3_SRC)/rtl
 
 .PHONY: l3-cases l3-bench l3-bist-fault l3-reset-x
 
-# Vectors at three lanes with release 1.3's function and the derivative's
+# Vectors at three lanes with release 1.4's function and the derivative's
 # REVISION
 l3-cases:
 	tclsh model/gen_cases.tcl 3 tests/cases/l3 l3

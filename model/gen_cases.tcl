@@ -8,8 +8,8 @@
 source [file join [file dirname [info script]] sic_model.tcl]
 
 set release   [expr {$argc > 2 ? [lindex $argv 2] : "1.0"}]
-if {$release ni {1.0 1.1 1.2 1.3 l3}} {
-    error "release must be 1.0, 1.1, 1.2, 1.3 or l3, not $release"
+if {$release ni {1.0 1.1 1.2 1.3 1.4 l3}} {
+    error "release must be 1.0, 1.1, 1.2, 1.3, 1.4 or l3, not $release"
 }
 set sic::release $release
 
@@ -94,7 +94,8 @@ proc open_case {name description} {
         1.1 {puts $::out "# Release 1.1: STATUS bits 9 (overflow) and 10 (clipped) are read."}
         1.2 {puts $::out "# Release 1.2: STATUS bits 9 (overflow) and 10 (clipped) and REVISION (global 04h) are read."}
         1.3 {puts $::out "# Release 1.3: STATUS bits 9 (overflow) and 10 (clipped), REVISION (global 04h) and BIST_STATUS bit 2 (passed) are read."}
-        l3  {puts $::out "# Three-lane derivative: release 1.3's function at LANES = 3, REVISION 051D0100h."}
+        1.4 {puts $::out "# Release 1.4: STATUS bits 9 (overflow) and 10 (clipped), REVISION (global 04h) and BIST_STATUS bit 2 (passed) are read."}
+        l3  {puts $::out "# Three-lane derivative: release 1.4's function at LANES = 3, REVISION 051D0100h."}
     }
     puts $::out "L $lanes"
     set ::follows 0

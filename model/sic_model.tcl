@@ -11,8 +11,10 @@ namespace eval sic {
 
     # Release 1.0 reads STATUS bits 9 and 10 as 0, releases before 1.2
     # leave global address 04h unmapped, and releases before 1.3 read
-    # BIST_STATUS bit 2 as 0. Release l3, the three-lane derivative, has
-    # release 1.3's function and a REVISION of its own.
+    # BIST_STATUS bit 2 as 0. The model applies CTRL at sample boundaries,
+    # so release 1.4 differs from 1.3 here only in REVISION. Release l3, the
+    # three-lane derivative, has release 1.4's function and a REVISION of
+    # its own.
     variable release 1.1
 
     # Ring status codes

@@ -18,6 +18,7 @@ cases:
 	tclsh model/gen_cases.tcl 2 tests/cases/release_1_1 1.1
 	tclsh model/gen_cases.tcl 2 tests/cases/release_1_2 1.2
 	tclsh model/gen_cases.tcl 2 tests/cases/release_1_3 1.3
+	tclsh model/gen_cases.tcl 2 tests/cases/release_1_4 1.4
 
 # The kit's cell models take their inputs through nets that only SDF drives,
 # so the few kit cells in the RTL are simulated from renamed copies with those

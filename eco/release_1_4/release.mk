@@ -245,16 +245,25 @@ r14-wires: $(R14_PARTITION)/6_final.odb $(R14_TOP)/6_final.odb
 	    || { echo "WIRES FAIL: the changed wiring of $$level is not that of its changed nets"; exit 1; }; \
 	done
 
+# Both levels' GDS against their start, layer by layer. No layer below M1
+# may differ. Layer 31/0, which the kit's layer map does not name, gets
+# release 1.3's name.
+.PHONY: r14-gds-layers
+r14-gds-layers: $(R14_PARTITION)/6_final.odb $(R14_TOP)/6_final.odb
+	mkdir -p $(R14_WIRES)
+	$(r13_layers) $(R13_GDS_NAMES) $(R14_PART_START)/6_final.gds $(R14_PARTITION)/6_final.gds | tee $(R14_WIRES)/gds_layers_sic_chain.rpt
+	$(r13_layers) $(R13_GDS_NAMES) $(R14_TOP_START)/6_final.gds $(R14_TOP)/6_final.gds | tee $(R14_WIRES)/gds_layers_melfi_sic.rpt
+
 # ----------------------------------------------------------------------------
 # Release 1.4
 # ----------------------------------------------------------------------------
 # make release-1.4, after make release-1.3, builds release 1.4 on release
 # 1.3's databases, runs both release 1.4 configurations with and without
-# the release bars, the checks, the wire comparison, the bench's check of
-# the mend on release 1.3 and the hand-off views.
+# the release bars, the checks, the wire and mask comparisons, the bench's
+# check of the mend on release 1.3 and the hand-off views.
 R14_RESULT_DIR := $(R14_DIR)/release
 R14_STEPS      := r14-sic_chain r14-sic_chain-signoff r14-sic_chain-release r14-melfi_sic r14-melfi_sic-signoff \
-                  r14-melfi_sic-release r14-checks r14-wires r14-function-bad-inputs r14-handoff r14-own-simulations
+                  r14-melfi_sic-release r14-checks r14-wires r14-gds-layers r14-function-bad-inputs r14-handoff r14-own-simulations
 
 .PHONY: release-1.4 r14-tally $(addprefix step-,$(R14_STEPS))
 
@@ -284,7 +293,10 @@ step-r14-checks: step-r14-melfi_sic-signoff
 step-r14-wires: step-r14-melfi_sic
 	$(call step,$(R14_RESULT_DIR),r14-wires,$(MAKE) --no-print-directory r14-wires)
 
-step-r14-function-bad-inputs: step-r14-wires
+step-r14-gds-layers: step-r14-wires
+	$(call step,$(R14_RESULT_DIR),r14-gds-layers,$(MAKE) --no-print-directory r14-gds-layers)
+
+step-r14-function-bad-inputs: step-r14-gds-layers
 	$(call step,$(R14_RESULT_DIR),r14-function-bad-inputs,$(MAKE) --no-print-directory r14-function-bad-inputs)
 
 step-r14-handoff: step-r14-checks
@@ -302,3 +314,5 @@ r14-tally: $(addprefix step-,$(R14_STEPS))
 release-1.4: $(R14_SRC)/patched
 	rm -rf $(R14_RESULT_DIR)
 	$(MAKE) --no-print-directory -j 2 r14-tally
+
+include eco/release_1_4/function.mk
