@@ -155,8 +155,8 @@ proc apply_fix {} {
     }
   }
   lassign [lsort -integer -index 0 $clusters] nearest second
-  set cluster(enable) [lindex $nearest 1]
-  set cluster(adapt)  [lindex $second 1]
+  set chosen(enable) [lindex $nearest 1]
+  set chosen(adapt)  [lindex $second 1]
 
   # Each spare flop takes the clock of the nearest ungated functional flop
   set sinks {}
@@ -172,9 +172,9 @@ proc apply_fix {} {
   set changed {}
   set ::map {}
   foreach kind {enable adapt} source {u_regs.ctrl_enable u_regs.ctrl_adapt} {
-    set flop  [start_inst spare_$cluster($kind)_dff]
-    set inv   [start_inst spare_$cluster($kind)_inv]
-    set tie   [start_net spare_$cluster($kind)_low]
+    set flop  [start_inst spare_$chosen($kind)_dff]
+    set inv   [start_inst spare_$chosen($kind)_inv]
+    set tie   [start_net spare_$chosen($kind)_low]
     set state [[[register $source] findITerm QN] getNet]
 
     set best ""
@@ -187,24 +187,42 @@ proc apply_fix {} {
     }
     set clock [lindex $best 1]
 
-    # QN of a flop fed from the source's QN gives the sampled state, and the
-    # inverter its complement.
-    set sampled   [odb::dbNet_create $block sampled_$kind]
-    set sampled_n [odb::dbNet_create $block sampled_${kind}_n]
-    foreach {iterm net} [list [$flop findITerm CLK] $clock [$flop findITerm D] $state [$flop findITerm QN] $sampled \
-                             [$inv findITerm A] $sampled [$inv findITerm Y] $sampled_n] {
+    # The flop's QN drives the polarity that most moved pins read, so that
+    # the inverter stays off their paths. Its D takes the register's QN net
+    # for the sampled state at QN, or the first true tap for the complement.
+    set loads {0 0 1 0}
+    foreach {iterm moved inverted} $moves {
+      if {$moved eq $kind} {
+        dict incr loads $inverted
+      }
+    }
+    set data $state
+    set flop_inverted 0
+    if {[dict get $loads 1] > [dict get $loads 0]} {
+      dict for {name inverted} [set $kind] {
+        if {!$inverted} {
+          set data [$block findNet $name]
+          set flop_inverted 1
+          break
+        }
+      }
+    }
+    set new($kind,0) [odb::dbNet_create $block sampled_$kind]
+    set new($kind,1) [odb::dbNet_create $block sampled_${kind}_n]
+    set at_flop $new($kind,$flop_inverted)
+    set at_inv  $new($kind,[expr {!$flop_inverted}])
+    foreach {iterm net} [list [$flop findITerm CLK] $clock [$flop findITerm D] $data [$flop findITerm QN] $at_flop \
+                             [$inv findITerm A] $at_flop [$inv findITerm Y] $at_inv] {
       set old [$iterm getNet]
       if {$old ne "NULL" && $old ne $tie} {
         error "[[$iterm getInst] getName]/[[$iterm getMTerm] getName] is on [$old getName], not on its tie net"
       }
       reconnect $iterm $net
     }
-    lappend changed $tie $clock $state $sampled $sampled_n
+    lappend changed $tie $clock $data $at_flop $at_inv
     lappend ::map "# sampled CTRL.$kind and its complement" \
-      [format "%-22s %-22s CLK=%s D=%s QN=%s" [$flop getName] [[$flop getMaster] getName] [$clock getName] [$state getName] [$sampled getName]] \
-      [format "%-22s %-22s A=%s Y=%s" [$inv getName] [[$inv getMaster] getName] [$sampled getName] [$sampled_n getName]]
-    set new($kind,0) $sampled
-    set new($kind,1) $sampled_n
+      [format "%-22s %-22s CLK=%s D=%s QN=%s" [$flop getName] [[$flop getMaster] getName] [$clock getName] [$data getName] [$at_flop getName]] \
+      [format "%-22s %-22s A=%s Y=%s" [$inv getName] [[$inv getMaster] getName] [$at_flop getName] [$at_inv getName]]
   }
 
   foreach {iterm kind inverted} $moves {
@@ -214,8 +232,7 @@ proc apply_fix {} {
     lappend ::map [format "%-22s %-22s %s=%s, was %s" [[$iterm getInst] getName] [[[$iterm getInst] getMaster] getName] \
       [[$iterm getMTerm] getName] [$new($kind,$inverted) getName] [$old getName]]
   }
-  set ::moved_pins [lmap {iterm kind inverted} $moves {$iterm}]
-  set ::used [list spare_$cluster(enable)_dff spare_$cluster(enable)_inv spare_$cluster(adapt)_dff spare_$cluster(adapt)_inv]
+  set ::used [list spare_$chosen(enable)_dff spare_$chosen(enable)_inv spare_$chosen(adapt)_dff spare_$chosen(adapt)_inv]
 
   # A complement that no gate reads leaves its inverter driving an open net
   set unique {}
