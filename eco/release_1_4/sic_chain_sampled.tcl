@@ -171,6 +171,7 @@ proc apply_fix {} {
 
   set changed {}
   set ::map {}
+  set ::used [list spare_$chosen(enable)_dff spare_$chosen(adapt)_dff]
   foreach kind {enable adapt} source {u_regs.ctrl_enable u_regs.ctrl_adapt} {
     set flop  [start_inst spare_$chosen($kind)_dff]
     set inv   [start_inst spare_$chosen($kind)_inv]
@@ -207,22 +208,31 @@ proc apply_fix {} {
         }
       }
     }
-    set new($kind,0) [odb::dbNet_create $block sampled_$kind]
-    set new($kind,1) [odb::dbNet_create $block sampled_${kind}_n]
-    set at_flop $new($kind,$flop_inverted)
-    set at_inv  $new($kind,[expr {!$flop_inverted}])
-    foreach {iterm net} [list [$flop findITerm CLK] $clock [$flop findITerm D] $data [$flop findITerm QN] $at_flop \
-                             [$inv findITerm A] $at_flop [$inv findITerm Y] $at_inv] {
+    set suffix  {"" _n}
+    set at_flop [odb::dbNet_create $block sampled_$kind[lindex $suffix $flop_inverted]]
+    set new($kind,$flop_inverted) $at_flop
+    set connect [list [$flop findITerm CLK] $clock [$flop findITerm D] $data [$flop findITerm QN] $at_flop]
+    lappend changed $tie $clock $data $at_flop
+    lappend ::map "# sampled CTRL.$kind" \
+      [format "%-22s %-22s CLK=%s D=%s QN=%s" [$flop getName] [[$flop getMaster] getName] [$clock getName] [$data getName] [$at_flop getName]]
+
+    # The inverter serves only where a moved pin reads the other polarity
+    set other [expr {!$flop_inverted}]
+    if {[dict get $loads $other]} {
+      set at_inv [odb::dbNet_create $block sampled_$kind[lindex $suffix $other]]
+      set new($kind,$other) $at_inv
+      lappend connect [$inv findITerm A] $at_flop [$inv findITerm Y] $at_inv
+      lappend changed $at_inv
+      lappend ::used spare_$chosen($kind)_inv
+      lappend ::map [format "%-22s %-22s A=%s Y=%s" [$inv getName] [[$inv getMaster] getName] [$at_flop getName] [$at_inv getName]]
+    }
+    foreach {iterm net} $connect {
       set old [$iterm getNet]
       if {$old ne "NULL" && $old ne $tie} {
         error "[[$iterm getInst] getName]/[[$iterm getMTerm] getName] is on [$old getName], not on its tie net"
       }
       reconnect $iterm $net
     }
-    lappend changed $tie $clock $data $at_flop $at_inv
-    lappend ::map "# sampled CTRL.$kind and its complement" \
-      [format "%-22s %-22s CLK=%s D=%s QN=%s" [$flop getName] [[$flop getMaster] getName] [$clock getName] [$data getName] [$at_flop getName]] \
-      [format "%-22s %-22s A=%s Y=%s" [$inv getName] [[$inv getMaster] getName] [$at_flop getName] [$at_inv getName]]
   }
 
   foreach {iterm kind inverted} $moves {
@@ -232,9 +242,8 @@ proc apply_fix {} {
     lappend ::map [format "%-22s %-22s %s=%s, was %s" [[$iterm getInst] getName] [[[$iterm getInst] getMaster] getName] \
       [[$iterm getMTerm] getName] [$new($kind,$inverted) getName] [$old getName]]
   }
-  set ::used [list spare_$chosen(enable)_dff spare_$chosen(enable)_inv spare_$chosen(adapt)_dff spare_$chosen(adapt)_inv]
 
-  # A complement that no gate reads leaves its inverter driving an open net
+  # Each changed net once
   set unique {}
   foreach net $changed {
     if {$net ni $unique} {
