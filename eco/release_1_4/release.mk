@@ -76,18 +76,38 @@ endef
 # ----------------------------------------------------------------------------
 # Spare flip-flops of two clusters of release 1.2's partition, which
 # release 1.3 kept, register CTRL.enable and CTRL.adapt for the sweep and
-# the update, as the flow variant sampled.
+# the update, as the flow variant sampled. The changed nets run through
+# the dense spare clusters, where routing them against held wires left
+# corner spacing markers that four rounds of blocked corners did not clear,
+# so the partition's changed nets are routed by the routed top's ECO route
+# step, in which the detailed router may move other nets' wires. Cells and
+# fill stay as they are.
 R14_PART_START = $(R12_PARTITION)
 R14_PARTITION  = $(R14_DIR)/sic_chain/results/asap7/sic_chain/sampled
 R14_PART_RPT   = $(R14_DIR)/sic_chain/reports/asap7/sic_chain/sampled
 R14_PART_LOG   = $(R14_DIR)/sic_chain/logs/asap7/sic_chain/sampled
+r14_part_orfs  = $(call r14_orfs,sic_chain) FLOW_VARIANT=sampled
 
 .PHONY: r14-sic_chain
 r14-sic_chain: $(R14_PARTITION)/6_final.odb
 
-$(R14_PARTITION)/6_final.odb: $(R14_PART_START)/6_final.odb $(R14_SRC)/patched eco/release_1_4/sic_chain_sampled.tcl eco/metal_eco.tcl \
-                              eco/release_1_3/wire_shapes.tcl flow/common/signoff_view.tcl $(ECO_LIBS)
-	$(call r14_metal,sic_chain,$(call r14_orfs,sic_chain),sampled,eco/release_1_4/sic_chain_sampled.tcl,$(abspath $(R14_PART_START)),$(abspath $(R14_PARTITION)),$(R14_PART_LOG))
+$(R14_PARTITION)/steps/edit.odb: $(R14_PART_START)/6_final.odb $(R14_SRC)/patched eco/release_1_4/sic_chain_sampled.tcl \
+                                 eco/metal_eco.tcl flow/common/signoff_view.tcl $(ECO_LIBS)
+	rm -rf $(R14_PARTITION)
+	mkdir -p $(R14_PARTITION)/steps
+	$(call r14_step,$(r14_part_orfs),sampled,eco/release_1_4/sic_chain_sampled.tcl,edit,$(abspath $(R14_PART_START))/6_final.odb,$(abspath $@),ECO_SPEF=$(abspath $(R14_PART_START))/6_final.spef)
+	grep -h "^ECO" $(R14_PART_LOG)/sampled_edit.log
+
+$(R14_PARTITION)/6_1_fill.odb: $(R14_PARTITION)/steps/edit.odb flow/melfi_sic/eco.tcl
+	$(r14_part_orfs) ECO_STEP=route ECO_INPUT=$(abspath $<) ECO_OUTPUT=$(abspath $@) \
+	  RUN_SCRIPT=flow/melfi_sic/eco.tcl RUN_LOG_NAME_STEM=sampled_route run > /dev/null
+	grep "DRT-0199" $(R14_PART_LOG)/sampled_route.log | tail -n 1
+	cp $(R14_PART_START)/6_1_fill.sdc $(R14_PARTITION)/6_1_fill.sdc
+
+$(R14_PARTITION)/6_final.odb: $(R14_PARTITION)/6_1_fill.odb
+	$(r14_part_orfs) do-6_report do-gds
+	$(call r14_step,$(r14_part_orfs),sampled,eco/release_1_4/sic_chain_sampled.tcl,timing,$(abspath $@),$(abspath $@),ECO_SPEF=$(abspath $(R14_PARTITION))/6_final.spef)
+	grep -h "^ECO" $(R14_PART_LOG)/sampled_timing.log
 	$(call eco_timing,sic_chain,$(R14_PARTITION),$(R14_PART_RPT),$(call r14_orfs,sic_chain),sampled)
 
 # The abstract and one timing model a corner, each in a session of its own.
@@ -222,8 +242,9 @@ r14-checks: $(R14_PARTITION)/6_final.odb $(R14_TOP)/6_final.odb $(call r14_hando
 	$(MAKE) --no-print-directory channel-widths CHANNEL_ODB=$(R14_TOP)/6_final.odb
 	$(MAKE) --no-print-directory block-slvt-share SLVT_TOP_ODB=$(R14_TOP)/6_final.odb SLVT_PARTITION_ODB=$(R14_PARTITION)/6_final.odb
 
-# Every net whose wiring differs from the start database, at both levels,
-# must be one of the ECO's changed nets.
+# Every net whose wiring differs from the start database. At the top they
+# must be exactly the ECO's changed nets, and in the partition they must
+# hold every changed net, beside the nets whose wires the router moved.
 R14_WIRES = $(R14_DIR)/wires
 
 r14_signatures = $(call r14_orfs,$(1)) NUM_CORES=1 FLOW_VARIANT=wires_$(2) ECO_ODB=$(3) SIGNATURES=$(abspath $(R14_WIRES))/$(1)_$(2).txt \
@@ -239,11 +260,15 @@ r14-wires: $(R14_PARTITION)/6_final.odb $(R14_TOP)/6_final.odb
 	$(call r14_signatures,melfi_sic,final,$(abspath $(R14_TOP))/6_final.odb) & \
 	wait
 	for level in sic_chain melfi_sic; do \
-	  report=$$([ $$level = sic_chain ] && echo $(R14_PART_RPT)/sampled_nets.txt || echo $(R14_TOP_RPT)/minor_nets.txt); \
-	  tclsh eco/release_1_3/wire_compare.tcl $(R14_WIRES)/$${level}_start.txt $(R14_WIRES)/$${level}_final.txt | tee $(R14_WIRES)/$$level.rpt; \
-	  cmp -s <(sort $$report) <(awk 'NR > 1 && !/^WIRES/ {print $$1}' $(R14_WIRES)/$$level.rpt | sort) \
-	    || { echo "WIRES FAIL: the changed wiring of $$level is not that of its changed nets"; exit 1; }; \
+	  tclsh eco/release_1_3/wire_compare.tcl $(R14_WIRES)/$${level}_start.txt $(R14_WIRES)/$${level}_final.txt > $(R14_WIRES)/$$level.rpt; \
+	  tail -n 1 $(R14_WIRES)/$$level.rpt; \
+	  awk 'NR > 1 && !/^WIRES/ {print $$1}' $(R14_WIRES)/$$level.rpt | sort > $(R14_WIRES)/$${level}_differ.txt; \
 	done
+	sort $(R14_TOP_RPT)/minor_nets.txt | cmp -s - $(R14_WIRES)/melfi_sic_differ.txt \
+	  || { echo "WIRES FAIL: the changed wiring of melfi_sic is not that of its changed nets"; exit 1; }
+	missing=$$(sort $(R14_PART_RPT)/sampled_nets.txt | comm -23 - $(R14_WIRES)/sic_chain_differ.txt); \
+	[ -z "$$missing" ] || { echo "WIRES FAIL: changed nets of sic_chain with their old wiring: $$missing"; exit 1; }
+	echo "WIRES sic_chain: $$(wc -l < $(R14_PART_RPT)/sampled_nets.txt) changed nets, $$(sort $(R14_PART_RPT)/sampled_nets.txt | comm -13 - $(R14_WIRES)/sic_chain_differ.txt | wc -l) more nets moved by the router"
 
 # Both levels' GDS against their start, layer by layer. No layer below M1
 # may differ. Layer 31/0, which the kit's layer map does not name, gets
