@@ -18,5 +18,5 @@ set ::partition_master $::env(PARTITION_MASTER)
 # Partition chain 0 is held short for the ring segment, and chains 1 to 3
 # share the rest. The lengths are those that the partition's scan stitch
 # reports. The top's segments fill every chain to a common length.
-set ::partition_chain_lengths {1384 1552 1552 1553}
+set ::partition_chain_lengths {1384 1553 1553 1553}
 set ::scan_chain_limit        1600
