@@ -64,6 +64,26 @@ proc taps {flop} {
   return $found
 }
 
+# A clock net reaches the clk port through buffers and inverters only,
+# never through a clock gate.
+proc ungated {net} {
+  while {1} {
+    if {[llength [$net getBTerms]]} {
+      return 1
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || !([is_buffer $driver] || [is_inverter $driver] || [string match CKINV* [[$driver getMaster] getName]])} {
+      return 0
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+}
+
 proc centre {inst} {
   set box [$inst getBBox]
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
@@ -138,6 +158,17 @@ proc apply_fix {} {
   set chosen(enable) [lindex $nearest 1]
   set chosen(adapt)  [lindex $second 1]
 
+  # Each spare flop takes the clock of the nearest ungated functional flop
+  set sinks {}
+  foreach inst [$block getInsts] {
+    set clock [$inst findITerm CLK]
+    if {$clock eq "NULL" || [string match spare_* [$inst getName]]} continue
+    set net [$clock getNet]
+    if {$net ne "NULL"} {
+      lappend sinks [list [centre $inst] $net]
+    }
+  }
+
   set changed {}
   set ::map {}
   set ::used [list spare_$chosen(enable)_dff spare_$chosen(adapt)_dff]
@@ -145,13 +176,17 @@ proc apply_fix {} {
     set flop  [start_inst spare_$chosen($kind)_dff]
     set inv   [start_inst spare_$chosen($kind)_inv]
     set tie   [start_net spare_$chosen($kind)_low]
-    set register [register $source]
-    set state    [[$register findITerm QN] getNet]
+    set state [[[register $source] findITerm QN] getNet]
 
-    # The copy is clocked from its register's own clock net, so that it
-    # launches when the register did. A nearer leaf of the tree was 64 ps
-    # later and cost the update's tap write 40 ps of setup.
-    set clock [[$register findITerm CLK] getNet]
+    set best ""
+    foreach sink $sinks {
+      lassign $sink point net
+      set far [distance $point [centre $flop]]
+      if {($best eq "" || $far < [lindex $best 0]) && [ungated $net]} {
+        set best [list $far $net]
+      }
+    }
+    set clock [lindex $best 1]
 
     # The flop's QN drives the polarity that most moved pins read, so that
     # the inverter stays off their paths. Its D takes the register's QN net
