@@ -901,21 +901,21 @@ the release 1.3 RTL synthesized again.
 13. Three-Lane Derivative
 =========================
 
-Melfi-SIC L3 is release 1.3's function with three lanes in each chain and
+Melfi-SIC L3 is release 1.4's function with three lanes in each chain and
 K = 15 taps in each pair. Both levels are implemented from the RTL in an
 outline of their own, to the targets of the base design. The top
 level ``melfi_sic_l3`` places the partition ``sic_chain_l3`` four times,
 as ``u_chain0`` to ``u_chain3``. Clocks, modes, ports, the ring protocol
-and the outcome of every conflict are those of release 1.3, and the
+and the outcome of every conflict are those of release 1.4, and the
 registers that differ are listed in the Melfi-SIC Interface Specification,
 section 8.
 
-The RTL is release 1.3's patched sources with two patches of its own.
+The RTL is release 1.4's patched sources with two patches of its own.
 ``make l3-sources`` copies those sources to ``build/l3/src`` and applies
 ``l3/01_names.patch``, which renames both levels, sets ``LANES`` = 3 and
 builds REVISION, and then ``l3/02_lane_product.patch``, which completes
 each lane's complex product inside the lane (section 13.4). The patches
-lie outside ``eco/`` and change no source of releases 1.0 to 1.3.
+lie outside ``eco/`` and change no source of releases 1.0 to 1.4.
 
 The main parameters of the derivative are below.
 
@@ -927,8 +927,8 @@ Taps per pair            K = 5 * ``LANES`` = 15, 30 taps a chain
 Tap memory words a bank  15
 Latency                  23 cycles, ``in_strobe`` to ``out_strobe``
 REVISION                 051D0100h
-Partition outline        140.94 x 143.64 um, a trial (section 13.7)
-Die                      294.948 x 309.69 um (section 13.7)
+Partition outline        142.722 x 141.48 um, frozen (section 13.9)
+Die                      298.512 x 305.37 um (section 13.9)
 =======================  ===================================================
 
 13.1 Sweep
@@ -1150,7 +1150,9 @@ stitch takes the first chain's length as a setting, and the top's takes
 the four partition chain lengths, from which it plans its shares and
 stops when a chain would pass 1,600. With the top's 1,426 flops a
 partition may hold at most 6,043, and every flop that a partition gains
-costs four. The lengths below are from the scan shift on the placed
+costs four. Release 1.4's two copies of CTRL take the partition to exactly
+6,043 (run 37), and the top's setup file states the partition chain
+lengths that its stitch plans with (1,384, 1,553, 1,553 and 1,553). The lengths below are from the scan shift on the placed
 netlists of run 32.
 
 =====  ===============  ==========  ==========  ========
@@ -1250,6 +1252,10 @@ committed in dac5050. The first full pass of both levels called for no
 change to them (run 34): its setup misses are none after the partition's
 threshold swaps, and its hold and slew misses are physical. A later change
 to the patches needs a reason from a report, a review or a failing test.
+Release 1.4's mend of the chain's CTRL reads (section 14) came into the
+derivative's sources after the freeze, because the bench's CTRL phase check
+fails without it. It adds two flops to each partition, and
+``l3/01_names.patch`` changed only in the context line of REVISION.
 
 The outline is fixed at the freeze from the first routed partition, as in
 section 8.1. Its cells after scan, the tree and repair, with taps, hold
@@ -1292,6 +1298,15 @@ hold inside a partition 4 to 6 ps worse than the partition alone. It also
 repairs slew to 10% under the limit. The swaps of the base's ECO run
 before it, since they may spend hold down to 2 ps.
 
+The same repair holds the partition's pins to more hold than its sign-off
+constraints ask, 45 ps at the outputs and 16 ps at the inputs. The
+partition budgets on flat timing count the partition's part of hold at a
+pin from the copy's late mean flop clock, so that part carries the
+partition's own clock spread, about 14 ps at FF, and the top's at the pin,
+about 16 ps at FF between its early and late arrival, neither of which the
+partition alone can see. Without the margins the partition's part missed
+its budget by up to 1.1 ps at FF on two boundaries (run 35).
+
 The enable net that reached 339 ps of slew once routed had passed repair
 on estimated parasitics at 10% under the limit. Repair before routing now
 keeps 20% of margin in the partition.
@@ -1331,7 +1346,110 @@ about 20 ps either way from any estimate, so the top's ECO begins with a
 clock step on the routed parasitics. It adds or removes delay buffers at
 the head of the delay chain, next to the clock input, where every net is
 short, until the column registers stand nearest the copies' mean flop
-arrival at SS. A buffer moves them about 24 ps at SS and 14 ps at FF, and
-the final top has them 3.9 ps ahead at SS and 20.1 ps ahead at FF, near the
-middle of the FF window, with the partition pins within 2.7 ps of each
-other (run 35).
+arrival at SS. A buffer moves them about 24 ps at SS and 14 ps at FF. In
+run 35 the trim left them 3.9 ps ahead at SS and 20.1 ps ahead at FF, near
+the middle of the FF window, and in run 37 it added one buffer to a top
+whose column registers stood 24.8 ps ahead at SS.
+
+14. Release 1.4
+===============
+
+Release 1.4 mends the chain's reads of CTRL and raises REVISION's minor
+number to 04h (Melfi-SIC Interface Specification, sections 5.2 and 7.2).
+In releases 1.0 to 1.3 the bank logic reads CTRL.enable in the cycle in
+which a sample is in the partition's input register, while the sweep and
+the update read CTRL.enable and CTRL.adapt one cycle later, at
+``sample_shift``. A CTRL write that lands between the two cycles splits the
+sample: the bank logic can swap on a symbol start whose residual is formed
+as disabled, or leave out of the announcement count a strobe whose
+residual is formed as enabled. In release 1.4 ``sic_sweep_ctrl`` registers
+CTRL.enable and CTRL.adapt in every cycle (``enable_sampled`` and
+``adapt_sampled``) and forms ``sweep_enabled``, ``sweep_adapt`` and the
+update start from these copies, so every part of the chain reads CTRL as it
+stood in the sample's input register cycle. Melfi-SIC L3 takes the same
+change from the RTL (section 13.9).
+
+Both levels change by metal layers only, on release 1.2's routed partition,
+which release 1.3 kept, and on release 1.3's routed top. The RTL change is
+``eco/release_1_4/rtl.patch`` and the bench change
+``eco/release_1_4/tb.patch``. ``make r14-sources`` copies release 1.3's
+patched sources to ``build/release_1_4/src`` and applies the two patches in
+that order, so releases 1.0 to 1.3 rebuild as before.
+
+14.1 Partition
+--------------
+
+The copies are two spare flip-flops. The netlist has no hierarchy left, so
+the ECO script finds the gates to change by function. The sweep and the
+update are the only logic that reads a CTRL.enable tap together with a
+``sample_shift`` tap, through buffers and inverters only, because the bank
+logic reads CTRL with the input register's accept. Four gates do, one for
+each read of the RTL, and the script stops on any other count. Each of
+their CTRL pins moves to the copy or its complement, whichever keeps the
+pin's polarity.
+
+Every flop of the kit has only QN, so each spare flop's QN drives the
+polarity that most of its moved pins read, and its D pin takes the CTRL
+register's QN net or a true tap of it accordingly. The update's first tap
+write, the partition's critical path, then reads the flop directly. The
+cluster's inverter gives the other polarity where a pin reads it. The
+table gives the gates of release 1.2's routed partition and their pins.
+
+==============  ==========================  =========================================
+Gate            RTL read                    Pins moved
+==============  ==========================  =========================================
+OA211x2         ``sweep_enabled``           A2 to the enable copy (inverter)
+OR3x1           ``sweep_adapt``             B to the enable complement, C to the
+                                            adapt complement (both flop QN)
+OR5x1           ``update_apply``            E to the enable complement (flop QN)
+OR4x1           first tap write of update   D to the enable complement (flop QN)
+==============  ==========================  =========================================
+
+The two clusters nearest the four gates serve, the nearer one for
+CTRL.enable, which has four loads: ``bottom1`` for CTRL.enable, with its
+inverter, and ``middle2`` for CTRL.adapt, without. The gates stand beside
+the CTRL registers, 22 um from ``bottom1``. Each spare flop's clock pin
+joins the clock net of the nearest functional flop whose clock reaches
+``clk`` through buffers and inverters only, never through a clock gate.
+The spare flops are non-scan flops and stay out of the scan chains, as
+section 11.1 allows for a metal change. The copies need no reset, because
+they load CTRL in every cycle of ``rst_n`` too, and CTRL is cleared by it.
+
+The update's first tap write is the partition's critical path, and the
+enable copy now starts it from the cluster, through a 22 um wire driven by
+the x1 spare flop. After routing it misses setup at SS by 20.4 ps (run
+38), so release 1.4's partition is not signed off (Melfi-SIC Integration
+Notes, section 14).
+
+14.2 Top
+--------
+
+REVISION's minor number goes from 03h to 04h. ``revision_bit0_value`` and
+``revision_bit1_value`` move from the H pins of their high ties to the L
+pins of their low ties, and ``revision_bit2_value`` from the L pin of
+``revision_bit2_low`` to the H pin of ``revision_bit2_high``. The top reads
+release 1.4's partition views, whose abstract equals release 1.2's.
+
+14.3 Metal-Only Route and Frozen Checks
+---------------------------------------
+
+The top's three nets are routed as in section 12.3, with the edit, route
+and splice steps that release 1.3's script and release 1.4's two scripts
+share in ``eco/metal_eco.tcl``. In the partition the changed nets run
+through the spare clusters, where the cells stand densest. Routed there
+against held wires, they left 15 corner spacing markers in the first round
+and 9 router violations in the second, with the corners blocked. The
+partition's changed nets, among them the clock net that the spare flops
+join, are therefore routed by the routed top's ECO route step, a global
+and detailed route of the whole design from its routed state, in which the
+detailed router may also move other nets' wires. No cell and no fill moves
+in either level.
+
+``signoff/sic_chain_1_4.toml`` starts from release 1.2's routed partition
+and keeps its base layers, placement, pins, their order, the outline and
+the clock tree, leaving out ``spare_*`` by name, because the used spare
+flops join the tree as sinks. ``signoff/melfi_sic_1_4.toml`` starts from
+release 1.3's routed top and keeps the same items and the ports. The goals
+hold cells_resized and cells_moved at 0 and nets_rerouted at each ECO's
+own count. Equivalence is judged against the release 1.4 RTL synthesized
+again.

@@ -718,7 +718,7 @@ s swapped in 18 tries, set late in 32 and was disabled in 3. The edges lie
 at about 13 ns (s in the disable sweep) and 38 ns (s-3 in the enable sweep)
 after byte 6. With the sweep ``test=beams`` simulates 227 us at two lanes,
 against 94 us before, and 271 us at three lanes. The twelve runs of both
-benches passed at the commit that adds this section, measured with ``make
+benches passed at 10f560e, measured with ``make
 r14-bench`` and ``make l3-bench`` on a machine that ran layout jobs at the
 same time.
 

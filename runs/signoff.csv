@@ -145,15 +145,15 @@ sic_chain_l3,bench_cycles_per_sample,10
 sic_chain_l3,bench_latency_cycles,23
 sic_chain_l3,bench_workload_end_ns,9136.3
 sic_chain_l3,bench_workload_start_ns,3916.2
-sic_chain_l3,cell_area_um2,8985.9
+sic_chain_l3,cell_area_um2,9200.53
 sic_chain_l3,core_area_um2,19583.1
 sic_chain_l3,die_area_um2,20192.3
 sic_chain_l3,excepted_endpoints,0
 sic_chain_l3,exceptions,7
-sic_chain_l3,hold_slack_ns,0.0079
+sic_chain_l3,hold_slack_ns,0.0081
 sic_chain_l3,period_ns,0.8138
-sic_chain_l3,power_mw,34.5132
-sic_chain_l3,setup_slack_ns,0.009845
-sic_chain_l3,synth_cells,69747
-sic_chain_l3,timed_endpoints,36402
-sic_chain_l3,wire_length_um,323085
+sic_chain_l3,power_mw,34.8111
+sic_chain_l3,setup_slack_ns,0.015047
+sic_chain_l3,synth_cells,69785
+sic_chain_l3,timed_endpoints,36410
+sic_chain_l3,wire_length_um,321581
