@@ -8,90 +8,131 @@ for 16 beam states. The block is built in ASAP7 at 1.2288 GHz as four copies
 of the hardened partition `sic_chain` and the top level `melfi_sic`, with
 memory BIST and scan. Release 1.1 adds two sticky saturation flags to each
 chain's STATUS register, release 1.2 spare cells at both levels and a
-REVISION register whose minor number a metal-only change can raise, and
-release 1.3, the current one, a BIST pass bit built from those spares by a
-change of metal layers only, each as an ECO on the previous release's
-routed databases. A three-lane derivative, Melfi-SIC L3, is implemented
-from the RTL beside them; both its levels sign off, with one budget item
-open.
+REVISION register whose minor number a metal-only change can raise,
+release 1.3 a BIST pass bit built from those spares, and release 1.4, the
+current one, mends the chain's reads of CTRL from the spares of the
+partition, each as an ECO on the previous release's routed databases. A
+three-lane derivative, Melfi-SIC L3, is implemented from the RTL beside
+them.
 
 ![Routed top level of release 1.2 with the spine's spare clusters ringed in yellow and the revision pairs in magenta, run 28 database (727db99), drawn by make r12-images at b58ff1b](doc/images/melfi_sic_spares.png)
 
 ## Status
 
-### Melfi-SIC L3, the three-lane derivative (closure on the frozen outline)
+### Release 1.4
+
+A CTRL write that reached a chain in the cycle after a sample entered the
+partition could split that sample: the bank logic read CTRL.enable in the
+input register cycle, and the sweep and the update read CTRL one cycle
+later. The chain could then swap banks on a symbol start whose residual it
+formed as disabled, or set STATUS.late at a symbol whose announcing
+strobes it had processed as enabled. Release 1.4 registers CTRL.enable and
+CTRL.adapt for the sweep and the update, so that every part of the chain
+reads CTRL as it stood in one cycle of each sample (Melfi-SIC Interface
+Specification, section 7.2, and Specification, section 14). REVISION reads
+051C0104h.
+
+- The partition's change is a metal change of release 1.2's routed
+  partition, which release 1.3 kept: two spare flip-flops and one spare
+  inverter of the clusters `bottom1` and `middle2` are connected, and five
+  gate pins of the sweep and update logic move to them. No cell is added,
+  removed, moved or resized.
+- The top's change is a metal change of release 1.3's routed top: REVISION
+  bits 0 to 2 move to their other tie cells.
+- The bench's `test=beams` sweeps a CTRL write over every `clk` cycle of
+  phase against a symbol strobe, to disable and to enable, and checks the
+  residuals of the symbol and the three strobes before it against TAP_DATA
+  and STATUS. On release 1.3's RTL it fails in three phases, and on release
+  1.4's and the derivative's it passes (`make r14-function-bad-inputs`,
+  Melfi-SIC Verification, section 13).
+- The RTL and bench changes are patches in `eco/release_1_4`, applied after
+  release 1.3's to a copy of its patched sources, so that releases 1.0 to
+  1.3 rebuild unchanged.
+
+Release 1.4 is not signed off. Its function checks pass (`signoff run
+signoff/melfi_sic_1_4.toml --only lock,design,bench,mutants,coverage` in run
+38 at 10f560e). The partition's metal change was built and routed with no
+violation in the development tree, but its timing after routing misses
+setup at SS by 20.4 ps on the update's first tap write, which the enable
+copy now starts from a spare flip-flop 22 um from the gates (run 38 at
+381b172). Two routed attempts and two trials of the edit step did not
+close it, and the miss stands in `signoff/pending` with its cause. The top's
+metal change, the release 1.4 views and both release 1.4 sign-off runs
+were not run. The scripts are `eco/release_1_4/sic_chain_sampled.tcl` and
+`eco/release_1_4/melfi_sic_minor.tcl`, and `make release-1.4` runs them
+and the checks.
+
+The table gives the figures of the partition before (release 1.2's
+partition, which release 1.3 kept, run 28 at 727db99) and after (run 38).
+
+| Figure | Release 1.3 | Release 1.4 (run 38) |
+|---|---|---|
+| Partition setup at SS, func | +13.2 ps | -20.4 ps (the update's first tap write), open |
+| Partition hold at FF | +5.1 ps | +5.4 ps |
+| Worst slew at SS | 303.6 ps | 303.6 ps |
+| Spares used in the partition | none | 2 flip-flops, 1 inverter |
+| Changed mask layers | - | routing layers only, not yet compared layer by layer |
+| Bench on release 1.3's RTL with the CTRL sweep | - | fails in 3 phases, as it must |
+| Function checks of the top, release 1.4 RTL | - | lock, design, bench, coverage 100%, mutants passed |
+
+### Melfi-SIC L3, the three-lane derivative
 
 The next chip needs a version for a radio unit whose leakage paths spread
-over more than ten samples. Melfi-SIC L3 is release 1.3's function at
+over more than ten samples. Melfi-SIC L3 is release 1.4's function at
 LANES = 3, 15 taps a pair, implemented from the RTL at both levels in its
 own outline: the partition `sic_chain_l3`, placed four times in the top
 `melfi_sic_l3`. REVISION reads 051D0100h (Melfi-SIC Specification, section
-13, and Interface Specification, section 8). Releases 1.0 to 1.3 are
-unchanged.
+13, and Interface Specification, section 8). Releases 1.0 to 1.4 are
+unchanged by it.
 
-- Sources: release 1.3's patched sources with `l3/01_names.patch` (names,
+- Sources: release 1.4's patched sources with `l3/01_names.patch` (names,
   LANES = 3, REVISION on tie pairs) and `l3/02_lane_product.patch`, which
-  completes each lane's complex product in the lane, so that the lane
-  merge stays one 3:2 level inside its cycle and each partition loses 186
-  flops, which the scan chains need. The RTL froze with these patches
-  (a39ae48, and the bench's patch at dac5050).
-- Both levels were built again on the frozen outline, 142.722 x 141.48 um
-  for the partition and 298.512 x 305.37 um for the die (run 35), with the
-  fixes of Specification, section 13.10: the memories' hold uncertainty in
-  the partition's flow constraints, 20% slew margin before routing, a tree
-  without dummy loads and hold repair with delay cells, a routed hold and
-  slew repair of the partition on each mode's sign-off constraints, and at
-  the top a balanced trunk and a clock trim on the routed parasitics that
-  puts the column registers in the window that the partition budgets
-  leave them.
-- `sic_chain_l3` gives SIGNOFF PASS, with and without `--release`.
-  `melfi_sic_l3` gives SIGNOFF PASS (29 groups), and with `--release`
-  (30 groups). Flat timing passes in every mode and
-  corner. The partition budgets on flat timing miss the partition's part
-  of hold at FF by 0.2 to 1.1 ps on two boundaries, which stands in
-  `signoff/pending` with its cause, so the block is not yet signed off as a
-  whole.
+  completes each lane's complex product in the lane. The RTL froze with
+  these patches (a39ae48, and the bench's patch at dac5050), and release
+  1.4's mend of the chain's CTRL reads came in after the freeze, with two
+  flops in each partition.
+- Both levels were built again from the RTL on the frozen outline,
+  142.722 x 141.48 um for the partition and 298.512 x 305.37 um for the die
+  (run 37), with the fixes of Specification, section 13.10, and a routed
+  repair that gives the partition's pins the hold margin that the
+  partition budgets need.
+- `sic_chain_l3` gives SIGNOFF PASS (28 groups, run 37). Its run with
+  `--release` had not ended when this was written.
+  `melfi_sic_l3` does not sign off: setup at SS misses by 13.1 ps in
+  `func` and `bist` on `scan_out[10]`, whose path runs from a partition
+  output down a channel wire to the south edge, and flat timing also finds
+  the history memories' outputs at 37.9 ps against the 40 ps margin. Both
+  stand in `signoff/pending` with the partition's utilization, so the
+  derivative is not signed off. Run 35's databases, built from release
+  1.3's sources, had met all of these but the partition budgets.
 
 ![Routed sic_chain_l3 with both memories at the top corners and the ports along the bottom edge, run 35 database of 4fda97c, drawn by make l3-routed-images at 8b2eefa](doc/images/sic_chain_l3_routed.png)
 
 The table gives each target with its figure and the run and commit that
-made it: the partition's databases were built at 4fda97c and the top's
-at 8b2eefa, where two commits are named, partition first. Memory paths, power and IR drop rest on the memory's typical-only
-view and are estimates.
+made it. The partition of run 37 was built at 18fbfdb and its top at
+8ef75c2 (the top's ECO script at a later commit that changed only its
+comments). Memory paths, power and IR drop rest on the memory's
+typical-only view and are estimates.
 
 | Target | Limit | Figure | State | Run, commit |
 |---|---|---|---|---|
-| Partition cells after synthesis (sign-off's size check) | 81,000 | 69,747; top 3,811 of 24,000 | met | 32, a39ae48 |
-| Setup at SS, partition, every mode | 0 ps | +9.8 ps in sign-off | met | 35, 4fda97c |
-| Hold at SS and FF, every mode, partition | 0 ps | +20.5 ps at SS, +7.9 ps at FF | met | 35, 4fda97c |
-| Slew and capacitance, partition | the kit's | 296.5 ps worst against 320 ps | met | 35, 4fda97c |
-| Setup at SS, top, every mode | 0 ps | +73.8 ps in sign-off | met | 35, 8b2eefa |
-| Hold at SS and FF, every mode, top | 0 ps | +22.1 ps at SS, +3.5 ps at FF in `scan` | met | 35, 8b2eefa |
-| Flat timing, SS / TT / FF, every mode | 0 ps | setup +11.4 / +117.6 / +148.5 ps; hold +15.5 / +11.5 / +3.5 ps | met | 35, 8b2eefa |
-| Memory paths with the test logic, on flat timing | 40 ps | 45.8 ps least (history memory outputs) | met (estimate) | 35, 8b2eefa |
-| Partition budgets on flat timing | the partition's budget SDC | every setup budget and every top's part of hold met; the partition's part of hold at FF -0.2 ps on `u_chain2/in_strobe` (0 ps) and 13.9 ps on `reg_ready` of two copies (15 ps) | open, in `signoff/pending` | 35, 8b2eefa |
-| Scan chains | 16 of at most 1,600 | 1,599 to 1,600, shifted on both routed netlists | met, 10 flops of room in the block | 35, 8b2eefa |
-| Partition utilization | 54% | 51.7% placed, 53.4% routed with every spare, tree and repair cell | met | 35, 4fda97c |
-| Die area | frozen outline | 20,192 um2 partition, 91,157 um2 top | met | 35, 4fda97c |
-| Channel between the partitions | at most 12 um | 10.782 um | met | 35, 8b2eefa |
-| SLVT share of the block | at most 25% | 14.1% of 284,346 cells | met | 35, 8b2eefa |
-| Static IR drop, partition / top | 1% / 2% | 0.33% / 1.28% | met (estimate) | 35, 4fda97c / 8b2eefa |
-| Spares, every standard cell within 25 um of a cluster | 25 um | 22.0 um partition, 21.2 um spine | met | 35, 4fda97c / 8b2eefa |
-| BIST of all eight memories | under 4,000 cycles | 3,596 cycles, pass or fail a memory and passed | met | 35, 8b2eefa |
-| Latency, throughput | 24 cycles, 10 cycles a sample | 23, 10.00 | met | 35, 8b2eefa |
-| Bench, coverage, mutants | 12 runs; release 1.0's bars | 12 of 12; 100% of lines and branches; 28 of 30 partition, 29 of 30 top | met; one control-logic miss at each level, listed in `signoff/pending` | 35, 4fda97c / 8b2eefa |
-| Sign-off | SIGNOFF PASS | `sic_chain_l3` PASS, `melfi_sic_l3` PASS, both also with `--release` | met at both levels; the budgets stay open | 35, 4fda97c / 8b2eefa |
-
-The top's sign-off mutants catch 19 of 20 in the control logic. The
-survivor holds the window's shift enable high in one entry and acts only
-in `test_mode`, where the Interface Specification, section 1.3, leaves
-the residual unspecified, so no test within the specification can see it,
-and it is listed as a miss (Verification, section 12). CI runs the
-derivative's function checks with coverage; release 1.2's top function
-checks moved to `make r12-function`, and 18 steps pass in 1,067 s (run 36
-at 0e12983). `make -q` finds the final
-databases of releases 1.0 to 1.3 up to date after every change of this
-run (run 35, at fdcd2e9, c2062ea, cbb11f0 and 5f6cd10).
+| Partition cells after synthesis (sign-off's size check) | 81,000 | 69,785 | met | 37, 18fbfdb |
+| Setup at SS, partition, every mode | 0 ps | +15.0 ps in sign-off | met | 37, 18fbfdb |
+| Hold at SS and FF, every mode, partition | 0 ps | +21.8 ps at SS, +8.1 ps at FF | met | 37, 18fbfdb |
+| Slew and capacitance, partition | the kit's | 293.1 ps worst against 320 ps | met | 37, 18fbfdb |
+| Setup at SS, top, every mode | 0 ps | -13.1 ps in `func` and `bist` on `scan_out[10]`; +160.8 ps in `scan` | missed, in `signoff/pending` | 37, 8ef75c2 |
+| Hold at SS and FF, every mode, top | 0 ps | +7.7 ps at SS, +5.7 ps at FF, both in `scan` | met | 37, 8ef75c2 |
+| Flat timing, SS / TT / FF, every mode | 0 ps | setup -21.9 / +65.0 / +113.0 ps (the same port at SS); hold +7.7 / +9.1 / +5.7 ps | setup missed at SS | 37, 8ef75c2 |
+| Partition budgets on flat timing | the partition's budget SDC | every budget met; least margins at FF 9.6 ps on the top's part (`reg_rdata` of `u_chain1`, -5.4 ps against -15 ps) and 7.8 ps on the partition's part (register outputs of `u_chain2`, 22.8 ps against 15 ps) | met | 37, 8ef75c2 |
+| Memory paths with the test logic, on flat timing | 40 ps | 37.9 ps out of the history memories, 55.7 ps into the tap memories, 58.4 ps into the history memories | missed (estimate), in `signoff/pending` | 37, 8ef75c2 |
+| Scan chains | 16 of at most 1,600 | 1,599 to 1,600, shifted on both routed netlists | met, 2 flops of room in the block | 37, 8ef75c2 |
+| Partition utilization | 54% | 52.2% placed, 54.5% routed | missed by 0.5 points, in `signoff/pending` | 37, 18fbfdb |
+| Die area | frozen outline | 20,192 um2 partition, 91,157 um2 top | met | 37 |
+| SLVT share of the block | at most 25% | 10.3% of 294,388 cells | met | 37, 8ef75c2 |
+| Static IR drop, partition | 1% | 0.41% | met (estimate) | 37, 18fbfdb |
+| Spares, every standard cell within 25 um of a cluster | 25 um | 22.2 um partition, 21.2 um | met | 37 |
+| Bench and mutants | 12 runs; release 1.0's bars | 12 of 12 with the CTRL sweep; mutants as in run 35 at both levels | met; one control-logic miss at each level, listed in `signoff/pending` | 37 |
+| Sign-off | SIGNOFF PASS | `sic_chain_l3` PASS; `melfi_sic_l3` fails its slack check on the setup above | open at the top | 37 |
 
 ### Release 1.3
 
@@ -339,9 +380,10 @@ for each memory.
 ## Done When
 
 The block is done when both levels sign off and the memory-slack and BIST
-results hold. Each condition stands below for release 1.3 with the run that
-shows it. The partition of release 1.3 is release 1.2's, signed off in run
-29.
+results hold. Release 1.3 is the last release for which this holds, and
+each condition stands below for it with the run that shows it. The
+partition of release 1.3 is release 1.2's, signed off in run 29. Release
+1.4 and Melfi-SIC L3 are open (sections above and `signoff/pending`).
 
 | Condition | Result | Run |
 |---|---|---|
@@ -380,6 +422,14 @@ and the hand-off into `build/release_1_3/handoff/LEVEL`, in 1 hour 6
 minutes (run 31 at 394bf90). The partition's files there are release
 1.2's.
 
+After `make release-1.3`, `make release-1.4 THREADS=8` builds release 1.4
+on release 1.3's databases: the partition's and the top's metal changes,
+both release 1.4 configurations with and without the release bars, the own
+checks, the wire and mask comparisons, the bench's check of the mend on
+release 1.3's RTL and the hand-off into `build/release_1_4/handoff/LEVEL`.
+In run 38 its first step stopped at the partition's timing after routing
+(setup -20.4 ps), so the steps after it were not run.
+
 ## Documents
 
 | Document | Content |
@@ -402,14 +452,14 @@ KLayout and Tcl 8.6.
 
 The test command is `bash .ci/run`, which installs what is missing and runs
 `make ci`. CI runs `signoff run --only lock,design,bench,mutants,coverage`
-on both levels of release 1.0, both of release 1.1, the top of release 1.3
+on both levels of release 1.0, both of release 1.1, the top of release 1.4
 and both levels of the three-lane derivative; the BIST fault runs, the
 four-state reset check and the model's cases; the partitions of release 1.0
 and of the derivative through placement with the floorplan check; and the
-early check of both levels of the base and of the derivative. Release
-1.2's top function checks moved out of CI to `make r12-function`, because
-release 1.3 carries the same top with its own patches and CI has to stay
-near 20 minutes. The main targets are:
+early check of both levels of the base and of the derivative. The top
+function checks of releases 1.2 and 1.3 moved out of CI to `make
+r12-function` and `make r13-function`, because each later release carries
+the same top with its own patches and CI has to stay near 20 minutes. The main targets are:
 
 | Target | What it does |
 |---|---|
@@ -448,7 +498,13 @@ near 20 minutes. The main targets are:
 | `make r13-mutants` | Hand-made mutants of the passed term, each run on the bench that must catch it |
 | `make r13-bad-inputs` | The spare map, GDS layer, wire and function checks on inputs that they must reject |
 | `make r13-images` | Picture of the spine with the changed nets, the used spares and the bit 0 pair |
-| `make l3-sources` | Release 1.3's patched sources with the patches of `l3/` applied, in `build/l3/src` |
+| `make r13-function` | Release 1.3's top function checks, which CI no longer runs |
+| `make r14-sources` | Release 1.3's patched sources with the patches of `eco/release_1_4` applied, in `build/release_1_4/src` |
+| `make r14-bench` | The twelve runs of the release 1.4 bench, with the CTRL sweep, on the release 1.4 RTL |
+| `make r14-function-bad-inputs` | The release 1.4 bench on release 1.3's RTL, where the CTRL sweep must fail, and on release 1.4's, where it must pass |
+| `make release-1.4` | Release 1.4: both metal changes, both sign-off configurations with and without the release bars, the own checks, the wire and mask comparisons and the hand-off |
+| `make r14-sic_chain`, `make r14-melfi_sic` | Release 1.4's partition and top metal changes alone |
+| `make l3-sources` | Release 1.4's patched sources with the patches of `l3/` applied, in `build/l3/src` |
 | `make l3-bench`, `make l3-bist-fault`, `make l3-reset-x`, `make l3-mutants` | The twelve bench runs, the BIST fault runs, the four-state reset check and the hand-made mutants on the derivative's RTL |
 | `make sic_chain_l3-place`, `make melfi_sic_l3-place` | Each level of the derivative from RTL through placement, with its spares; the top reads the views that `make sic_chain_l3-views` writes from the partition with its tree |
 | `make sic_chain_l3-timing`, `make melfi_sic_l3-timing` | Setup at SS in each mode on the placed level |
