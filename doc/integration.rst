@@ -781,7 +781,8 @@ Spare                   Pins                                                    
                         Y ``passed_decode_a_n``
 ``spare_spine5_oai21``  A1 and A2 ``revision_tap_state_n_1_out``,                   State bit 1 and
                         B ``revision_tap_target_n_0_out``, Y ``passed_decode_b_n``  target bit 0 low
-``spare_spine5_aoi21``  A1 ``passed_address``, A2 ``revision_tap_address_n_6_out``, Address, active low
+``spare_spine5_aoi21``  A1 ``passed_address``,                                      Address, active low
+                        A2 ``revision_tap_address_n_6_out``,
                         Y ``passed_decode_c_n``
 ``spare_spine5_or2``    A ``passed_decode_a_n``, B ``passed_decode_b_n``,           Decode, active low
                         Y ``passed_decode_ab_n``

@@ -82,3 +82,75 @@ The shift passed, because it checks the shift and not the length, so the
 length was read from its table. The lengths in the setup file were mended
 (8ef75c2) and the top was placed again from global placement. The stitch
 then planned 1,599 or 1,600 flops on every chain.
+
+The top's ECO then trimmed the clock by one delay buffer::
+
+   ECO clock: column registers 417.4 ps, copies' flops 442.2 ps, 26.6 ps a delay buffer, +1 buffers
+
+and its timing on the routed parasitics missed setup at SS on one port::
+
+   func  SS  setup     -13.1 hold    15.4 slew  314.4 of  320.0
+   scan  FF  setup     422.2 hold     5.7 slew  253.9 of  320.0
+   ECO timing fails: func  SS  setup     -13.1 hold    15.4 slew  314.4 of  320.0
+   ECO timing fails: bist  SS  setup     -13.1 hold    15.4 slew  314.4 of  320.0
+
+   scan_out[10] (output)                 812.92  826.02  -13.10 (VIOLATED)
+   scan_out[11] (output)                 812.92  763.75   49.17 (MET)
+
+The path leaves ``u_chain2`` at ``scan_out[2]`` 433 ps after the
+partition's clock pin, passes three spine buffers at their largest SLVT
+sizes and then the 145 um channel wire to the port on the south edge,
+70.9 ps of wire alone. A setup repair in ``func`` on the routed top, added
+to the top's ECO as its own step (flow/melfi_sic_l3/setup_repair.tcl),
+found the port 5.8 ps short of its 10 ps margin and changed no cell. The
+first top of this run, placed on the stale chain lengths, had met setup
+with +11.9 ps least, so the miss follows the new placement of the scan
+segments and of the partition's chain 2.
+
+``signoff run signoff/melfi_sic_l3.toml --record`` failed its slack check
+on the same port (``FAIL slack 43 of 45 items passed``), and every other
+group that had ended at the time of writing passed.
+
+4. Checks and Flat Timing
+=========================
+
+``make l3-routed-checks`` on the final databases::
+
+   SLVT PASS 10.3% of 294388 cells (limit 25%)
+   CHANNEL PASS u_chain0 u_chain2 west-east 10.782 um, limit 12 um
+   PASS distance     largest 22.2 um from 71804 standard cells (output182), limit 25 um
+   PASS distance     largest 21.2 um from 5684 standard cells (u_column_far/_411_), limit 25 um
+   SCAN-SHIFT PASS 16 chains shifted 1728 cycles
+   FAIL utilization      54.5% of 19583 um2 (target 54%)
+   PASS scan_chains      lengths 1384 1553 1553 1553 (at most 1384 1600 1600 1600)
+
+The 16 chains hold 1,599 flops (two of them) or 1,600 flops (fourteen).
+``make l3-flat-timing`` and ``make l3-flat-budgets``::
+
+     mode  corner    setup_wns      setup_tns  failing     hold_wns
+     func  SS            -21.9          -21.9        1         15.4
+     scan  SS            160.8            0.0        0          7.7
+     func  TT             65.0            0.0        0         12.7
+     func  FF            113.0            0.0        0          6.8
+     scan  FF            422.2            0.0        0          5.7
+   FAIL u_chain0/u_history.u_ram: func_out slack 37.9 ps, under 40 ps
+   FLAT TIMING FAIL
+   BUDGETS PASS
+
+The setup miss is the same port. The history memories' output paths read
+37.9 ps against the 40 ps margin in every copy (run 35: 45.8 ps); the
+cause was not read in this run. Every partition budget is met, the least
+at FF being 9.6 ps of margin on the top's part (``reg_rdata`` of
+``u_chain1``, -5.4 ps against -15 ps) and 7.8 ps on the partition's part
+(register outputs of ``u_chain2``, 22.8 ps against 15 ps). The pin hold
+margins of the partition's repair closed the budget row that run 35 left
+open.
+
+5. Open and Not Run
+===================
+
+Open, in ``signoff/pending``: the top's setup on ``scan_out[10]``, the
+history memories' output margin on flat timing and the partition's
+utilization. The partition's run with ``--release``, the top's run with
+``--release``, ``make melfi_sic_l3-clocks``, the routed pictures and a
+``make -q`` of releases 1.0 to 1.3 were not run or had not ended.

@@ -142,4 +142,18 @@ No.  Level      Commit        Stage             WNS      TNS       Hold         
                 0e12983       steps pass in
                               1,341 s loaded
                               and 1,067 s idle
+37   sic_chain  18fbfdb,      release 1.4's     +15.0    0         +8.1 FF        0         0              10,671     37_l3_release_1_4
+     _l3        development   sources, RTL to
+                build         route, ECO,
+                              sign-off PASS
+37   melfi_sic  8ef75c2,      full pass again   -13.1    -13.1     +5.7 FF scan   0         0              -          37_l3_release_1_4
+     _l3        development   on mended chain
+                build         lengths, ECO,
+                              sign-off FAIL
+                              (slack)
+38   sic_chain  381b172,      release 1.4       -20.4    -20.4     +5.4 FF        -         0              -          38_release_1_4_development
+                development   metal change,
+                build         routed, timing
+                              fails; top not
+                              built
 ===  =========  ============  ================  =======  ========  =============  ========  =============  =========  ======================
