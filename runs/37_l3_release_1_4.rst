@@ -108,8 +108,14 @@ with +11.9 ps least, so the miss follows the new placement of the scan
 segments and of the partition's chain 2.
 
 ``signoff run signoff/melfi_sic_l3.toml --record`` failed its slack check
-on the same port (``FAIL slack 43 of 45 items passed``), and every other
-group that had ended at the time of writing passed.
+on the same port, and every other group passed, IR drop at 1.17% and power
+at 143.0 mW at TT (estimates)::
+
+   FAIL  slack        43 of 45 items passed, 47 s
+   SIGNOFF FAIL melfi_sic_l3 (not signed off): 28 passed; failed: slack; not applicable: frozen, antenna, rebuilt, faults, record
+
+The record in ``runs/signoff.csv`` now holds this run's figures of both
+levels.
 
 4. Checks and Flat Timing
 =========================

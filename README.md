@@ -129,10 +129,11 @@ typical-only view and are estimates.
 | Partition utilization | 54% | 52.2% placed, 54.5% routed | missed by 0.5 points, in `signoff/pending` | 37, 18fbfdb |
 | Die area | frozen outline | 20,192 um2 partition, 91,157 um2 top | met | 37 |
 | SLVT share of the block | at most 25% | 10.3% of 294,388 cells | met | 37, 8ef75c2 |
-| Static IR drop, partition | 1% | 0.41% | met (estimate) | 37, 18fbfdb |
+| Static IR drop, partition / top | 1% / 2% | 0.41% / 1.17% | met (estimate) | 37, 18fbfdb / 8ef75c2 |
+| Power at TT on the workload, partition / top | none | 34.8 mW / 143.0 mW | estimate | 37, 18fbfdb / 8ef75c2 |
 | Spares, every standard cell within 25 um of a cluster | 25 um | 22.2 um partition, 21.2 um | met | 37 |
 | Bench and mutants | 12 runs; release 1.0's bars | 12 of 12 with the CTRL sweep; mutants as in run 35 at both levels | met; one control-logic miss at each level, listed in `signoff/pending` | 37 |
-| Sign-off | SIGNOFF PASS | `sic_chain_l3` PASS; `melfi_sic_l3` fails its slack check on the setup above | open at the top | 37 |
+| Sign-off | SIGNOFF PASS | `sic_chain_l3` PASS (28 groups); `melfi_sic_l3` FAIL, 28 groups passed and the slack check failed on the setup above | open at the top | 37 |
 
 ### Release 1.3
 
