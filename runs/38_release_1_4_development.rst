@@ -113,3 +113,13 @@ RTL, with the bench of ``eco/release_1_4/tb.patch`` (bench 303 s, coverage
 ``make r14-function-bad-inputs`` failed the release 1.4 bench on release
 1.3's RTL in three phases of the CTRL sweep and passed it on release 1.4's
 (Melfi-SIC Verification, section 13).
+
+4. CI (run 39)
+==============
+
+A clean clone of ab3ae95 ran ``.ci/run`` with an empty HOME while the
+derivative's sign-off runs and flat timing used most of the machine. All
+19 steps passed in 42 minutes 34 seconds (``19 passed, 0 open, 0 failed``).
+The longest was ``sic_chain_l3-flow`` at 2,535 s, against 1,058 s on an idle
+machine in run 36. Release 1.4's top function checks took release 1.3's
+place (1,086 s).

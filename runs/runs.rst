@@ -156,4 +156,8 @@ No.  Level      Commit        Stage             WNS      TNS       Hold         
                 build         routed, timing
                               fails; top not
                               built
+39   all        ab3ae95       CI dry run, 19    -        -         -              -         -              -          38_release_1_4_development
+                              steps pass in
+                              2,554 s on a
+                              loaded machine
 ===  =========  ============  ================  =======  ========  =============  ========  =============  =========  ======================

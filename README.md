@@ -462,6 +462,9 @@ function checks of releases 1.2 and 1.3 moved out of CI to `make
 r12-function` and `make r13-function`, because each later release carries
 the same top with its own patches and CI has to stay near 20 minutes. The main targets are:
 
+A clean clone of ab3ae95 passed all 19 steps in 42 minutes on a machine
+that was running sign-off at the same time (run 39).
+
 | Target | What it does |
 |---|---|
 | `make ci` | Everything that CI runs |
