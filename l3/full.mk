@@ -85,8 +85,7 @@ $(l3_routed_views) &: $(l3_part_final)/6_final.odb flow/common/views.tcl l3/flop
 # ----------------------------------------------------------------------------
 # The full pass of the top runs as the flow variant full on the routed
 # partition's views, from synthesis to the final database, and its clock
-# trim, a setup repair in func and the base top's hold and slew repair, as
-# the variant full_eco.
+# trim, then the base top's hold and slew repair, as the variant full_eco.
 l3_top_full = $(call l3_orfs,melfi_sic_l3) FLOW_VARIANT=full PARTITION_VIEWS=$(abspath $(L3_ROUTED_VIEWS)) \
 	ADDITIONAL_GDS=$(abspath $(l3_part_final))/6_final.gds
 l3_top_full_results = $(L3_DIR)/melfi_sic_l3/results/asap7/melfi_sic_l3/full
@@ -105,7 +104,7 @@ melfi_sic_l3-full-final: melfi_sic_l3-full-cts
 
 melfi_sic_l3-eco: $(l3_top_eco)/6_final.odb
 
-$(l3_top_eco)/6_final.odb: $(l3_top_full_results)/6_final.odb flow/melfi_sic_l3/clock_trim.tcl flow/melfi_sic_l3/setup_repair.tcl flow/melfi_sic/eco.tcl \
+$(l3_top_eco)/6_final.odb: $(l3_top_full_results)/6_final.odb flow/melfi_sic_l3/clock_trim.tcl flow/melfi_sic/eco.tcl \
                            flow/common/signoff_view.tcl \
                            flow/common/eco_timing.tcl $(ECO_LIBS)
 	rm -rf $(l3_top_eco)
@@ -113,10 +112,7 @@ $(l3_top_eco)/6_final.odb: $(l3_top_full_results)/6_final.odb flow/melfi_sic_l3/
 	$(l3_top_full) FLOW_VARIANT=full_eco ECO_INPUT=$(abspath $(l3_top_full_results))/6_final.odb \
 	  ECO_SPEF=$(abspath $(l3_top_full_results))/6_final.spef ECO_OUTPUT=$(abspath $(l3_top_eco))/steps/clock.odb \
 	  RUN_SCRIPT=flow/melfi_sic_l3/clock_trim.tcl RUN_LOG_NAME_STEM=eco_clock run > /dev/null
-	$(l3_top_full) FLOW_VARIANT=full_eco ECO_INPUT=$(abspath $(l3_top_eco))/steps/clock.odb \
-	  ECO_SPEF=$(abspath $(l3_top_full_results))/6_final.spef ECO_OUTPUT=$(abspath $(l3_top_eco))/steps/setup.odb \
-	  RUN_SCRIPT=flow/melfi_sic_l3/setup_repair.tcl RUN_LOG_NAME_STEM=eco_setup run > /dev/null
-	input=$(abspath $(l3_top_eco))/steps/setup.odb; \
+	input=$(abspath $(l3_top_eco))/steps/clock.odb; \
 	for mode in $(MODES); do \
 	  $(l3_top_full) FLOW_VARIANT=full_eco ECO_STEP=repair ECO_MODE=$$mode \
 	    ECO_INPUT=$$input ECO_SPEF=$(abspath $(l3_top_full_results))/6_final.spef \

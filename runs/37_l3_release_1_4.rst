@@ -46,6 +46,10 @@ The threshold swaps and the routed repair::
 
    SIGNOFF PASS sic_chain_l3: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
+and with ``--release``, into its own folder::
+
+   SIGNOFF PASS sic_chain_l3: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
 ==================================  ===================  ===================
 Figure                              Run 35               Run 37
 ==================================  ===================  ===================
@@ -100,9 +104,13 @@ and its timing on the routed parasitics missed setup at SS on one port::
 The path leaves ``u_chain2`` at ``scan_out[2]`` 433 ps after the
 partition's clock pin, passes three spine buffers at their largest SLVT
 sizes and then the 145 um channel wire to the port on the south edge,
-70.9 ps of wire alone. A setup repair in ``func`` on the routed top, added
-to the top's ECO as its own step (flow/melfi_sic_l3/setup_repair.tcl),
-found the port 5.8 ps short of its 10 ps margin and changed no cell. The
+70.9 ps of wire alone. A setup repair in ``func`` on the routed top, tried
+as a step of the top's ECO (``flow/melfi_sic_l3/setup_repair.tcl`` at
+5ca6c90), found the port 5.8 ps short of its 10 ps margin and changed no
+cell. The step was removed again, since it cannot reach a path whose
+delay lies in the partition and the channel, and the top's ECO without it
+gave the same database and netlist (SHA-256 83f4dafff3b46fd9... and
+286151468eda196e...). The
 first top of this run, placed on the stale chain lengths, had met setup
 with +11.9 ps least, so the miss follows the new placement of the scan
 segments and of the partition's chain 2.
@@ -157,6 +165,7 @@ open.
 
 Open, in ``signoff/pending``: the top's setup on ``scan_out[10]``, the
 history memories' output margin on flat timing and the partition's
-utilization. The partition's run with ``--release``, the top's run with
-``--release``, ``make melfi_sic_l3-clocks``, the routed pictures and a
-``make -q`` of releases 1.0 to 1.3 were not run or had not ended.
+utilization. The top's run with ``--release``, ``make melfi_sic_l3-clocks``
+and a ``make -q`` of releases 1.0 to 1.3 were not run. ``make l3-routed-images`` drew
+both levels of this run (``doc/images/sic_chain_l3_routed.png`` and
+``melfi_sic_l3_routed.png``).

@@ -78,10 +78,10 @@ endef
 # release 1.3 kept, register CTRL.enable and CTRL.adapt for the sweep and
 # the update, as the flow variant sampled. The changed nets run through
 # the dense spare clusters, where routing them against held wires left
-# corner spacing markers that four rounds of blocked corners did not clear,
-# so the partition's changed nets are routed by the routed top's ECO route
-# step, in which the detailed router may move other nets' wires. Cells and
-# fill stay as they are.
+# corner spacing markers that a second round with those corners blocked
+# did not clear, so the partition's changed nets are routed by the routed
+# top's ECO route step, in which the detailed router may move other nets'
+# wires. Cells and fill stay as they are.
 R14_PART_START = $(R12_PARTITION)
 R14_PARTITION  = $(R14_DIR)/sic_chain/results/asap7/sic_chain/sampled
 R14_PART_RPT   = $(R14_DIR)/sic_chain/reports/asap7/sic_chain/sampled
@@ -260,7 +260,8 @@ r14-wires: $(R14_PARTITION)/6_final.odb $(R14_TOP)/6_final.odb
 	$(call r14_signatures,melfi_sic,final,$(abspath $(R14_TOP))/6_final.odb) & \
 	wait
 	for level in sic_chain melfi_sic; do \
-	  tclsh eco/release_1_3/wire_compare.tcl $(R14_WIRES)/$${level}_start.txt $(R14_WIRES)/$${level}_final.txt > $(R14_WIRES)/$$level.rpt; \
+	  tclsh eco/release_1_3/wire_compare.tcl $(R14_WIRES)/$${level}_start.txt $(R14_WIRES)/$${level}_final.txt > $(R14_WIRES)/$$level.rpt \
+	    || { cat $(R14_WIRES)/$$level.rpt; exit 1; }; \
 	  tail -n 1 $(R14_WIRES)/$$level.rpt; \
 	  awk 'NR > 1 && !/^WIRES/ {print $$1}' $(R14_WIRES)/$$level.rpt | sort > $(R14_WIRES)/$${level}_differ.txt; \
 	done

@@ -171,7 +171,6 @@ proc apply_fix {} {
 
   set changed {}
   set ::map {}
-  set ::used [list spare_$chosen(enable)_dff spare_$chosen(adapt)_dff]
   foreach kind {enable adapt} source {u_regs.ctrl_enable u_regs.ctrl_adapt} {
     set flop  [start_inst spare_$chosen($kind)_dff]
     set inv   [start_inst spare_$chosen($kind)_inv]
@@ -223,7 +222,6 @@ proc apply_fix {} {
       set new($kind,$other) $at_inv
       lappend connect [$inv findITerm A] $at_flop [$inv findITerm Y] $at_inv
       lappend changed $at_inv
-      lappend ::used spare_$chosen($kind)_inv
       lappend ::map [format "%-22s %-22s A=%s Y=%s" [$inv getName] [[$inv getMaster] getName] [$at_flop getName] [$at_inv getName]]
     }
     foreach {iterm net} $connect {

@@ -62,18 +62,21 @@ were not run. The scripts are `eco/release_1_4/sic_chain_sampled.tcl` and
 `eco/release_1_4/melfi_sic_minor.tcl`, and `make release-1.4` runs them
 and the checks.
 
-The table gives the figures of the partition before (release 1.2's
-partition, which release 1.3 kept, run 28 at 727db99) and after (run 38).
+The table gives the figures before (release 1.2's partition, which
+release 1.3 kept, run 28 at 727db99, and release 1.3's top checks) and
+after (release 1.4, run 38), with the commit of each figure of release 1.4.
+The partition's timing is that of the ECO's own timing step on the routed
+parasitics, not of a sign-off run.
 
-| Figure | Release 1.3 | Release 1.4 (run 38) |
-|---|---|---|
-| Partition setup at SS, func | +13.2 ps | -20.4 ps (the update's first tap write), open |
-| Partition hold at FF | +5.1 ps | +5.4 ps |
-| Worst slew at SS | 303.6 ps | 303.6 ps |
-| Spares used in the partition | none | 2 flip-flops, 1 inverter |
-| Changed mask layers | - | routing layers only, not yet compared layer by layer |
-| Bench on release 1.3's RTL with the CTRL sweep | - | fails in 3 phases, as it must |
-| Function checks of the top, release 1.4 RTL | - | lock, design, bench, coverage 100%, mutants passed |
+| Figure | Release 1.3 | Release 1.4 | Run 38 at |
+|---|---|---|---|
+| Partition setup at SS, func | +13.2 ps | -20.4 ps (the update's first tap write), open | 381b172 |
+| Partition hold at FF | +5.1 ps | +5.4 ps | 381b172 |
+| Worst slew at SS | 303.6 ps | 303.6 ps | 381b172 |
+| Spares used in the partition | none | 2 flip-flops, 1 inverter | 381b172 |
+| Changed mask layers | - | not compared (`make r14-gds-layers` was not run) | - |
+| Bench on release 1.3's RTL with the CTRL sweep | - | fails in 3 phases, as it must | 10f560e |
+| Function checks of the top on the RTL | passed (run 31) | lock, design, bench, coverage and mutants passed | 10f560e |
 
 ### Melfi-SIC L3, the three-lane derivative
 
@@ -96,8 +99,8 @@ unchanged by it.
   (run 37), with the fixes of Specification, section 13.10, and a routed
   repair that gives the partition's pins the hold margin that the
   partition budgets need.
-- `sic_chain_l3` gives SIGNOFF PASS (28 groups, run 37). Its run with
-  `--release` had not ended when this was written.
+- `sic_chain_l3` gives SIGNOFF PASS (28 groups, run 37), and with
+  `--release` (29 groups).
   `melfi_sic_l3` does not sign off: setup at SS misses by 13.1 ps in
   `func` and `bist` on `scan_out[10]`, whose path runs from a partition
   output down a channel wire to the south edge, and flat timing also finds
@@ -106,12 +109,13 @@ unchanged by it.
   derivative is not signed off. Run 35's databases, built from release
   1.3's sources, had met all of these but the partition budgets.
 
-![Routed sic_chain_l3 with both memories at the top corners and the ports along the bottom edge, run 35 database of 4fda97c, drawn by make l3-routed-images at 8b2eefa](doc/images/sic_chain_l3_routed.png)
+![Routed sic_chain_l3 with both memories at the top corners and the ports along the bottom edge, run 37 database of 18fbfdb, drawn by make l3-routed-images on run 37's databases](doc/images/sic_chain_l3_routed.png)
 
 The table gives each target with its figure and the run and commit that
 made it. The partition of run 37 was built at 18fbfdb and its top at
-8ef75c2 (the top's ECO script at a later commit that changed only its
-comments). Memory paths, power and IR drop rest on the memory's
+8ef75c2. The top's ECO ran then with a setup repair step in func, which
+changed no cell and is gone since; the ECO without it gives the same
+database and netlist. Memory paths, power and IR drop rest on the memory's
 typical-only view and are estimates.
 
 | Target | Limit | Figure | State | Run, commit |
@@ -127,13 +131,13 @@ typical-only view and are estimates.
 | Memory paths with the test logic, on flat timing | 40 ps | 37.9 ps out of the history memories, 55.7 ps into the tap memories, 58.4 ps into the history memories | missed (estimate), in `signoff/pending` | 37, 8ef75c2 |
 | Scan chains | 16 of at most 1,600 | 1,599 to 1,600, shifted on both routed netlists | met, 2 flops of room in the block | 37, 8ef75c2 |
 | Partition utilization | 54% | 52.2% placed, 54.5% routed | missed by 0.5 points, in `signoff/pending` | 37, 18fbfdb |
-| Die area | frozen outline | 20,192 um2 partition, 91,157 um2 top | met | 37 |
+| Die area | frozen outline | 20,192 um2 partition, 91,157 um2 top | met | 37, 18fbfdb / 8ef75c2 |
 | SLVT share of the block | at most 25% | 10.3% of 294,388 cells | met | 37, 8ef75c2 |
 | Static IR drop, partition / top | 1% / 2% | 0.41% / 1.17% | met (estimate) | 37, 18fbfdb / 8ef75c2 |
 | Power at TT on the workload, partition / top | none | 34.8 mW / 143.0 mW | estimate | 37, 18fbfdb / 8ef75c2 |
-| Spares, every standard cell within 25 um of a cluster | 25 um | 22.2 um partition, 21.2 um | met | 37 |
-| Bench and mutants | 12 runs; release 1.0's bars | 12 of 12 with the CTRL sweep; mutants as in run 35 at both levels | met; one control-logic miss at each level, listed in `signoff/pending` | 37 |
-| Sign-off | SIGNOFF PASS | `sic_chain_l3` PASS (28 groups); `melfi_sic_l3` FAIL, 28 groups passed and the slack check failed on the setup above | open at the top | 37 |
+| Spares, every standard cell within 25 um of a cluster | 25 um | 22.2 um partition, 21.2 um spine | met | 37, 18fbfdb / 8ef75c2 |
+| Bench and mutants | 12 runs; release 1.0's bars | 12 of 12 with the CTRL sweep; the same surviving mutants as in run 35 at both levels | met; one control-logic miss at each level, listed in `signoff/pending` | 37, 18fbfdb / 8ef75c2 |
+| Sign-off | SIGNOFF PASS | `sic_chain_l3` PASS (28 groups), also with `--release` (29 groups); `melfi_sic_l3` FAIL, 28 groups passed and the slack check failed on the setup above | open at the top | 37, 18fbfdb / 8ef75c2 |
 
 ### Release 1.3
 
@@ -168,7 +172,12 @@ of the development run 30. In a second clean clone, `make release-1.2`
 rebuilt release 1.2 after release 1.3 landed, with databases
 byte-identical to run 29's and SIGNOFF PASS at both levels, with and
 without the release bars (run 31). `make eco` and `make signoff` were not
-run again.
+run again. In run 38 the development tree rebuilt releases 1.0 to 1.3 in an
+empty build folder: the databases of releases 1.0 to 1.2 came out
+byte-identical to their sign-off runs', but release 1.3's top did not
+(SHA-256 ebb525d7... against 2a866a29...), with release 1.3's script of
+1f87ac3 as well. The cause was not found, and release 1.3's sign-off was
+not run on that database.
 
 Sign-off counts a cell as added or removed when it gains or loses its last
 signal connection. Release 1.2's 170 added cells against the 178 that its
